@@ -1,0 +1,414 @@
+Joint detection block interface
+===============================
+
+``jd_top`` has a 32-bit input stream from the front end, a 64-bit output
+stream of soft symbols to the demodulator, an AXI4-Lite slave for its
+registers, two clocks with their resets, and scan ports. Everything in this
+document can be seen at the ports. The arithmetic that relates outputs to
+inputs is given in the specification (Joint detection block specification,
+section Arithmetic), and the Python reference model computes it bit for bit.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - 120 MHz core clock
+   * - ``clk_cfg``
+     - in
+     - 1
+     -
+     - 60 MHz register clock, ``clk_core`` divided by two, rising edges
+       aligned
+   * - ``rst_core_n``
+     - in
+     - 1
+     -
+     - core reset, active low
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     -
+     - register reset, active low
+   * - ``fe_data``
+     - in
+     - 32
+     - clk_core
+     - front-end word
+   * - ``fe_valid``
+     - in
+     - 1
+     - clk_core
+     - ``fe_data`` holds a word
+   * - ``fe_ready``
+     - out
+     - 1
+     - clk_core
+     - the block takes a word in this cycle if ``fe_valid`` is high
+   * - ``sym_data``
+     - out
+     - 64
+     - clk_core
+     - symbol word
+   * - ``sym_valid``
+     - out
+     - 1
+     - clk_core
+     - ``sym_data`` and ``sym_last`` hold a word
+   * - ``sym_last``
+     - out
+     - 1
+     - clk_core
+     - last word of a slot
+   * - ``sym_ready``
+     - in
+     - 1
+     - clk_core
+     - the demodulator takes the word
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``,
+       ``s_axi_r*``
+     -
+     -
+     - clk_cfg
+     - AXI4-Lite slave: ``awaddr`` and ``araddr`` 8 bits, ``wdata`` and
+       ``rdata`` 32 bits, ``wstrb`` 4 bits, ``bresp`` and ``rresp`` 2 bits;
+       no ``awprot`` or ``arprot``
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - test mode: bypasses the reset synchronizers; 0 in operation
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable; 0 in operation
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs, low in the RTL
+
+Both streams follow the AXI4-Stream rule: a word moves in a cycle in which
+valid and ready are both high at the rising edge of ``clk_core``. Once valid
+is high, the sender holds the word and valid until it moves. The block never
+waits for ``fe_valid`` before raising ``fe_ready``, and never waits for
+``sym_ready`` before raising ``sym_valid``. Every output of the block comes
+from a flop, and no path runs from an input port to an output port without
+a flop.
+
+Front-end stream
+----------------
+
+Word formats
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bit 31
+     - Bits 30:24
+     - Bits 23:12
+     - Bits 11:0
+   * - chip
+     - slot mark
+     - 0
+     - I, 12-bit two's complement
+     - Q, 12-bit two's complement
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bit 31
+     - Bits 30:16
+     - Bit 15
+     - Bits 14:0
+   * - response tap
+     - 0
+     - I, 15-bit two's complement
+     - 0
+     - Q, 15-bit two's complement
+
+The bits shown as 0 must be sent as 0. The block stores chip and response
+words as received and uses only the fields above, except bit 31, which
+always acts as the slot mark.
+
+Slot
+~~~~
+
+A slot is ``704 + 31 K`` words: chips 0 to 351 of field 1, chips 0 to 351 of
+field 2, then taps 0 to 30 of code 0, code 1 and so on to code ``K - 1``.
+Bit 31 is set on the first word and on no other. ``K`` is the code count of
+the parameter set that the slot captures (see Parameter set).
+
+The block is not obliged to take a word in any given cycle. It holds
+``fe_ready`` low when both chip-buffer pairs are in use, while the responses
+of a slot wait for the previous slot's factorization, and while the core is
+in reset. ``fe_ready`` may fall in a cycle in which ``fe_valid`` is high, and
+the word offered then is not taken.
+
+Framing
+~~~~~~~
+
+* A marked word always starts a new slot. It is taken as chip 0 of field 1,
+  and the slot captures the committed parameter set in the cycle in which
+  this word moves.
+* If a marked word arrives before the current slot's last word, the current
+  slot is dropped with its words, nothing of it reaches the output, and the
+  framing error bit is set.
+* Unmarked words that arrive with no slot open are dropped, and the framing
+  error bit is set once for the run of dropped words. This is the case after
+  a core reset that falls inside a slot, until the next mark.
+* The word after a slot's last word must be a mark. An unmarked word there
+  is dropped as above.
+
+Slot order
+~~~~~~~~~~
+
+Slots are processed and output in the order of their marks. The block holds
+at most two slots: one being processed and one being received.
+
+Symbol output stream
+--------------------
+
+Each slot gives ``22 K`` words. Word ``r = n K + k`` (``n`` = 0 to 21,
+``k`` = 0 to ``K - 1``) carries symbol ``n`` of code ``k`` of both fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 63:48
+     - field 2, I (16-bit two's complement)
+   * - 47:32
+     - field 2, Q
+   * - 31:16
+     - field 1, I
+   * - 15:0
+     - field 1, Q
+
+``sym_last`` is high with word ``22 K - 1`` and low with every other word.
+With ``sym_ready`` held high, a slot's words move one a cycle. A slot cut
+short by a core reset ends without ``sym_last``.
+
+Registers
+---------
+
+AXI4-Lite transfers
+~~~~~~~~~~~~~~~~~~~
+
+* A write is taken when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high
+  and no write response is waiting. ``s_axi_awready`` and ``s_axi_wready``
+  are then high together for one cycle. The address and data channels can
+  arrive in any order. The write response (``s_axi_bvalid``) follows in a
+  later cycle and is held until ``s_axi_bready``.
+* A read is taken when ``s_axi_arvalid`` is high and no read data is
+  waiting. ``s_axi_arready`` is high for one cycle, and ``s_axi_rvalid``
+  with the data follows in a later cycle and is held until
+  ``s_axi_rready``.
+* The two lower address bits are ignored. ``s_axi_wstrb`` is ignored, and
+  every write writes the whole register.
+* A read and a write taken in the same cycle are independent. The read
+  returns the value from before the write.
+* All ready and valid outputs are low while clk_cfg is in reset. A transfer
+  under way at a clk_cfg reset is dropped without a response.
+
+Responses are OKAY (``2'b00``) or SLVERR (``2'b10``).
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``CONTROL``
+     - W
+     - 0
+     - bit 0 ``COMMIT``: writing 1 copies the staged set to the committed
+       set. Reads as 0.
+   * - 0x04
+     - ``CODES``
+     - RW
+     - 16
+     - bits 4:0: staged code count, legal 1 to 16
+   * - 0x08
+     - ``THRESHOLD``
+     - RW
+     - 0
+     - bits 15:0: staged convergence threshold, in LSB of the factor
+   * - 0x0C
+     - ``ROW_LIMIT``
+     - RW
+     - 5
+     - bits 2:0: staged row limit, legal 2 to 5
+   * - 0x10
+     - ``STATUS``
+     - R, W1C
+     - 0
+     - bit 0 ``BUSY`` (R): a slot is held in the block; bit 1
+       ``FRAME_ERROR`` (W1C); bit 2 ``ILLEGAL`` (W1C); bit 3 ``PIVOT``
+       (W1C); bits 15:8 ``SLOTS`` (R): slots output in full, modulo 256;
+       bits 18:16 ``FROZEN`` (R): frozen row of the last slot output
+   * - 0x14
+     - ``ACTIVE``
+     - R
+     - see fields
+     - the committed set: bits 4:0 code count (16), bits 10:8 row limit
+       (5), bits 31:16 threshold (0)
+   * - 0x18
+     - ``ID``
+     - R
+     - 0x4A440100
+     - block identifier
+
+Unused bits read as 0. The written value of an unused bit has no effect.
+
+Responses
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Effect
+     - Response
+   * - write ``CONTROL``
+     - bit 0 set: commit; else nothing
+     - OKAY
+   * - write ``CODES`` with bits 4:0 in 1..16
+     - staged value replaced
+     - OKAY
+   * - write ``CODES`` with bits 4:0 of 0 or 17..31
+     - value kept, ``ILLEGAL`` set
+     - SLVERR
+   * - write ``THRESHOLD``
+     - staged value replaced (bits 15:0)
+     - OKAY
+   * - write ``ROW_LIMIT`` with bits 2:0 in 2..5
+     - staged value replaced
+     - OKAY
+   * - write ``ROW_LIMIT`` with bits 2:0 of 0, 1, 6 or 7
+     - value kept, ``ILLEGAL`` set
+     - SLVERR
+   * - write ``STATUS``
+     - each of bits 3:1 written as 1 is cleared
+     - OKAY
+   * - write ``ACTIVE``, ``ID`` or an unmapped offset (0x1C to 0xFC)
+     - nothing
+     - SLVERR
+   * - read any mapped offset
+     - value
+     - OKAY
+   * - read an unmapped offset
+     - reads 0
+     - SLVERR
+
+Parameter set
+~~~~~~~~~~~~~
+
+Software writes the staged ``CODES``, ``THRESHOLD`` and ``ROW_LIMIT`` and
+then sets ``COMMIT``. The committed set changes only at a commit, as a whole.
+A slot captures the committed set in the cycle in which its marked word
+moves, and uses it to the end: its word count, its processing and its
+output. A commit never reaches a slot already in the block. The staged
+registers hold legal values only, since an illegal write is refused.
+
+Status
+~~~~~~
+
+``FRAME_ERROR`` is set when the input drops words or a slot (see Framing).
+``ILLEGAL`` is set by a refused write. ``PIVOT`` is set when a slot's
+factorization clamps a diagonal to 1 (specification, section
+Factorization). The three bits stay set until software writes 1 to them.
+If an event sets a bit in the same cycle in which software clears it, the
+bit stays set. ``SLOTS`` and ``FROZEN`` change when a slot's last word has
+moved on the output.
+
+Collisions and order
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - commit in the cycle in which a marked word moves
+     - the slot takes either the old set or the new one, whole; which one is
+       free
+   * - write of a staged register after a commit, before the mark
+     - the slot takes the committed set; the write waits for the next
+       commit
+   * - ``STATUS`` clear in the cycle of the event
+     - the bit stays set
+   * - two events of one kind within two clk_core cycles
+     - they may count as one (``SLOTS`` counts slots, which are never that
+       close)
+   * - mark while a slot is incomplete
+     - the old slot is dropped, the new one starts (Framing)
+   * - read and write in the same cycle
+     - the read returns the old value
+   * - core reset while a slot is output
+     - the output stops, ``sym_valid`` falls, no ``sym_last``
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect at the ports
+   * - ``rst_core_n`` low
+     - 4 clk_core cycles
+     - ``fe_ready`` and ``sym_valid`` low; slots in the block are lost; after
+       release the input hunts for a mark; registers keep their values;
+       ``BUSY`` reads 0
+   * - ``rst_cfg_n`` low
+     - 4 clk_cfg cycles
+     - AXI4-Lite outputs low; registers, committed set and status return
+       to reset values; slots in the block keep their parameter sets and
+       complete
+   * - both low
+     - 4 clk_cfg cycles
+     - both of the above
+
+Both reset ports are asynchronous to the clocks. Each is synchronized in
+its own domain, so the effects begin at the second rising edge of the
+domain's clock after the port falls, and end at the second rising edge
+after it rises. ``fe_ready`` can rise from the third clk_core edge after
+``rst_core_n`` rises, and the AXI4-Lite ready outputs from the third
+clk_cfg edge after ``rst_cfg_n`` rises. A transfer offered in the first
+cycle after a reset ends is held by its sender until taken.
+
+Scan
+----
+
+In operation ``scan_mode`` and ``scan_en`` are 0 and ``scan_in`` is
+ignored. In the RTL ``scan_out`` is tied low. The flow stitches eight chains
+from ``scan_in[i]`` to ``scan_out[i]``, with chain 7 on clk_cfg and the rest
+on clk_core, and shifts them at 25 MHz.

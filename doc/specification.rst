@@ -1,0 +1,554 @@
+Joint detection block specification
+====================================
+
+The joint detection block (``jd_top``) is the multi-user detector of a
+TD-SCDMA handset modem. For each 675 us slot it receives two data fields of
+352 chips and the combined responses of up to 16 codes, forms the banded Gram
+matrix and the matched-filter outputs, factors the matrix by a truncated
+block Cholesky decomposition, solves both fields by forward and backward
+substitution and streams soft symbol estimates to the demodulator.
+
+It is built as one flat level on IHP SG13G2 for 120 MHz at the slow corner,
+with eight SRAM macros of the PDK and about 32,000 cells. What is seen at the
+ports and registers is specified in the interface document (Joint detection
+block interface). This document is the plan: units, arithmetic, schedule,
+clocking and floorplan.
+
+Notation
+--------
+
+* ``K`` is the slot's code count (1 to 16), ``R`` its row limit (2 to 5)
+  and ``N = 22 K`` the number of symbols of one field.
+* Symbol ``n`` (0 to 21) of code ``k`` has the scalar index ``r = n K + k``.
+  A block row is the set of ``K`` scalar rows of one symbol time ``n``.
+* ``round(x, s)`` is ``(x + 2^(s-1)) >> s`` with an arithmetic shift, so
+  halves round up. ``sat16(x)`` clamps to -32768 .. 32767. Both act on the
+  real and imaginary parts separately.
+* Complex values are stored as 16-bit two's complement pairs, real part in
+  bits 31:16 and imaginary part in bits 15:0 of a 32-bit half word.
+* Accumulators are exact. They are at least 40 bits wide, which no legal
+  input can overflow, so the order in which products are added never
+  changes a result. The model relies on this, and any split of a sum across
+  lanes gives the same bits.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   fe_data --> jd_input --+--> u_chip0..3 (chips) --------+
+                          +--> u_gram[31:0] (responses) --+--> jd_corr
+                                                          |
+           u_gram[63:32] (Gram) <-------------------------+
+           u_sym (matched filter) <-----------------------+
+                          |
+                          v
+   u_gram, u_sym --> jd_solver <--> u_fact0, u_fact1
+                          |
+                     u_sym (symbols) --> jd_output --> sym_data
+
+A slot is processed in one sequence: correlator, factorization, forward
+substitution, backward substitution, output. Only the input of the next
+slot overlaps it.
+
+Slot input
+----------
+
+The front end sends a slot as ``704 + 31 K`` words in this order:
+
+#. chips 0 to 351 of field 1,
+#. chips 0 to 351 of field 2,
+#. the 31 response taps of code 0, then of code 1, up to code ``K - 1``.
+
+Bit 31 of every word is the slot mark. It is set on the first chip of field
+1 and clear on every other word. Chip words carry 12-bit I and Q; response
+words carry 15-bit I and Q, so bit 31 is free in both (see the interface
+document for the bit fields). ``K`` is not sent with the slot. It comes
+from the parameter set that ``jd_input`` copies from ``jd_regs`` when it
+accepts the marked word.
+
+Arithmetic
+----------
+
+Responses ``b_k[t]`` (``t`` = 0 to 30) are 15-bit complex values, chips
+``e_f[p]`` (field ``f``, chip ``p`` = 0 to 351) are 12-bit complex values.
+Every product is a full complex product of 16-bit operands, with the
+conjugate taken where the formula shows it.
+
+Gram matrix
+~~~~~~~~~~~
+
+The Gram matrix ``T = A^H A`` of the system matrix ``A``, whose column
+``(n, k)`` holds ``b_k`` at chips ``16 n`` to ``16 n + 30``, is block
+tridiagonal and Toeplitz. Its diagonal block ``T0`` and lower off-diagonal
+block ``T1`` are
+
+.. code-block:: text
+
+   T0[i][j] = sat16(round( sum_{t=0..30} conj(b_i[t]) * b_j[t]      , 14))   j <= i
+   T1[i][j] = sat16(round( sum_{t=0..14} conj(b_i[t]) * b_j[t + 16] , 14))   all j
+
+``T1[i][j]`` is the entry at row ``(n, i)`` and column ``(n - 1, j)``. The
+Gram is taken as Toeplitz over the whole field, so the last symbol's
+truncated column is not corrected. The fixed shift of 14 puts a code energy
+of 2^27 at 1.0 in the factor format below. The front end scales its
+responses to a code energy of 2^26 to 2^28.
+
+Matched filter
+~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   y_f[n K + k] = sat16(round( sum_{t: 16 n + t < 352} conj(b_k[t]) * e_f[16 n + t] , 11))
+
+Taps that fall outside the 352 chips of a field are skipped, so symbol 21
+uses taps 0 to 15 only.
+
+Factor format
+~~~~~~~~~~~~~
+
+The factor ``L`` is block lower bidiagonal. Block row ``n`` holds the
+off-diagonal block ``M_n`` (columns of block row ``n - 1``) and the lower
+triangular diagonal block ``L_n``. Block row 0 has no ``M`` block. We store
+a scalar row ``(n, i)`` as entries ``e`` = 0 to ``K + i``:
+
+* ``e < K``: ``M_n[i][e]``, column ``(n - 1, e)``,
+* ``e >= K``: ``L_n[i][e - K]``, column ``(n, e - K)``; ``e = K + i`` is the
+  diagonal.
+
+The Gram uses the same layout: entry ``e`` of row ``i`` is ``T1[i][e]`` for
+``e < K`` and ``T0[i][e - K]`` otherwise. Row ``i`` starts at place
+``base(i) = i K + i (i + 1) / 2``, which gives 392 places at 16 codes.
+Entries of ``L`` and ``T`` are read as Q2.13 (1.0 is 8192). The reciprocal
+of each diagonal, ``inv``, is an unsigned Q3.12 value (1.0 is 4096).
+
+Factorization
+~~~~~~~~~~~~~
+
+Block rows ``n`` = 0, 1, 2 and so on are factored in turn, and inside a block
+row the scalar rows ``i`` = 0 to ``K - 1``, each from left to right. Let
+``s = 0`` for ``n >= 1`` and ``s = K`` for ``n = 0``. Entry ``e`` of row
+``(n, i)`` is
+
+.. code-block:: text
+
+   e < K + i  (off the diagonal):
+     acc = (T[i][e] << 13) - sum_{m=s..e-1} own[m] * conj(other[m'])
+     a   = sat16(round(acc, 13))
+     own[e] = sat16(round(a * inv_c, 12))
+
+   e = K + i  (diagonal):
+     acc = (Re T[i][e] << 13) - sum_{m=s..e-1} (Re own[m]^2 + Im own[m]^2)
+     d   = sat16(round(acc, 13)); if d < 1 then d = 1 and the pivot flag is set
+     inv = rsqrt(d)
+     own[e] = (sat16(round(d * inv, 12)), 0)
+
+Here ``own`` is row ``(n, i)`` itself. For ``e < K`` the column is
+``c = (n - 1, e)``, ``other`` is the stored row ``(n - 1, e)``, ``m' = m + K``
+and ``inv_c`` is that row's ``inv``. For ``e >= K`` the column is
+``c = (n, e - K)``, ``other`` is the stored row ``(n, e - K)``, ``m' = m``
+and ``inv_c`` is that row's ``inv``. Note that row 0 has ``s = K`` and
+reads only ``L_0``. The real part of a diagonal Gram entry is used alone,
+since its imaginary part is zero by construction.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rsqrt(d)`` takes ``d`` from 1 to 32767 (Q2.13) and returns ``inv`` in
+Q3.12. It is one table look-up and one Newton-Raphson step, all in integers:
+
+.. code-block:: text
+
+   sh = least even number >= 0 with (d << sh) >= 8192
+   x  = d << sh                                  (8192 .. 32767)
+   y0 = TABLE[x >> 9]                            (index 16 .. 63)
+   p  = (y0 * y0) >> 15
+   q  = (x * p) >> 15
+   y1 = (y0 * (24576 - q)) >> 14
+   inv = min(32767, ((y1 << (sh / 2)) + 4) >> 3)
+
+``TABLE[k] = floor(131072 / sqrt(k + 0.5) + 0.5)``, which is:
+
+.. code-block:: text
+
+   16: 32268  17: 31332  18: 30474  19: 29682  20: 28949  21: 28268  22: 27632  23: 27038
+   24: 26481  25: 25956  26: 25462  27: 24994  28: 24552  29: 24132  30: 23733  31: 23354
+   32: 22992  33: 22646  34: 22315  35: 21999  36: 21695  37: 21404  38: 21124  39: 20855
+   40: 20596  41: 20346  42: 20106  43: 19873  44: 19649  45: 19431  46: 19221  47: 19018
+   48: 18821  49: 18630  50: 18444  51: 18264  52: 18090  53: 17920  54: 17755  55: 17594
+   56: 17438  57: 17285  58: 17137  59: 16992  60: 16851  61: 16714  62: 16579  63: 16448
+
+Over every legal ``d`` the result is within 9 LSB of the exact value, and
+within 2^-12 of it relative to the result.
+
+Convergence and freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+After block row ``n >= 2`` is complete, it is compared with block row
+``n - 1``. The difference is the largest of ``|Re a - Re b|`` and
+``|Im a - Im b|`` over every stored entry (the 392 places at 16 codes,
+diagonals included, ``inv`` excluded). The row converges when this
+difference is at most the slot's threshold (16-bit unsigned, in LSB of
+Q2.13). The frozen row ``F`` is the first converged row, or ``R - 1`` if
+none converges before it. Rows ``0`` to ``F`` are stored. Every later block
+row of the field is taken as equal to row ``F``. ``F`` is at least 1, since
+row 0 has no off-diagonal block.
+
+Substitution
+~~~~~~~~~~~~
+
+Both fields are solved with the same factor. Row ``(n, i)`` uses stored row
+``min(n, F)``, written ``G_n``, and its ``inv``.
+
+.. code-block:: text
+
+   forward, r = 0 .. N-1:
+     acc  = (y[r] << 13) - sum_{e=s..K+i-1} G_n[i][e] * z[c(e)]
+     z[r] = sat16(round(sat16(round(acc, 13)) * inv, 12))
+
+   backward, r = N-1 .. 0:
+     acc  = (z[r] << 13) - sum_{j=i+1..K-1}  conj(G_n[j][K + i]) * x[(n, j)]
+                         - sum_{j=0..K-1}    conj(G_{n+1}[j][i]) * x[(n + 1, j)]   (n < 21)
+     x[r] = sat16(round(sat16(round(acc, 13)) * inv, 12))
+
+In the forward pass ``c(e)`` is ``(n - 1, e)`` for ``e < K`` and
+``(n, e - K)`` otherwise, with ``s`` as in the factorization. The outputs are
+``x`` of both fields.
+
+Operating point
+~~~~~~~~~~~~~~~
+
+With responses at a code energy of 2^27 and chips formed as
+``(sum_k b_k * d_k) >> 5`` from unit QPSK symbols, the Gram diagonal is near
+1.0, the matched-filter outputs near 2048 and the symbol estimates near
+2048 per unit of symbol amplitude. Everything else in this section is exact
+and holds for any input.
+
+Memories
+--------
+
+Every memory is a single-port macro with a bit mask. Its wrapper registers
+the read data at the pins, so read data is usable two cycles after the
+request (request in cycle ``t``, data in cycle ``t + 2``). Each macro has
+exactly one user in any phase of the schedule. Every unit drives its
+request lines to zero while it does not use a macro, and ``jd_top`` ORs the
+requests of all users.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_chip0`` .. ``u_chip3``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - pair 0 is ``u_chip0`` (field 1) and ``u_chip1`` (field 2), pair 1 is
+       ``u_chip2`` and ``u_chip3``; chip ``p`` at address ``p`` as received
+   * - ``u_gram``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - bits 31:0 of address ``31 k + t``: response tap ``t`` of code ``k``
+       as received; bits 63:32 of address ``base(i) + e``: Gram entry
+   * - ``u_fact0``, ``u_fact1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - stored factor rows, two entries a word (see below)
+   * - ``u_sym``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - address ``r``: field 1 in bits 31:0, field 2 in bits 63:32;
+       matched-filter outputs, then forward, then backward results
+
+The factor banks hold five block rows of 408 places: the 392 entries of the
+layout above and 16 ``inv`` values (place 392 + ``i``, real part only, zero
+imaginary part). Place ``P = 408 q + base(i) + e`` of stored row ``q``
+(0 to 4) is in word ``W = P >> 1``, half ``P & 1`` (0 is bits 31:0), bank
+``W & 1`` and address ``W >> 1``. Any three consecutive places lie in two
+words of different banks, so three lanes can read three consecutive
+entries of one row in one cycle. The five rows fill 2,040 of the 2,048
+places.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``jd_top``
+     - ports, unit instances, memory request OR, reset synchronizers,
+       clock gates
+   * - ``jd_input``
+     - registered port capture, skid buffer, framing by mark and count,
+       parameter capture, chip and response writes
+   * - ``jd_corr``
+     - two complex MAC lanes, a register cache of one code's 31 taps, Gram
+       and matched-filter outputs
+   * - ``jd_solver``
+     - factorization, convergence check, forward and backward substitution,
+       with ``LANES`` lanes (``jd_lane``) and ``jd_rsqrt``
+   * - ``jd_output``
+     - reads the symbol store, 64-bit skid buffer to the demodulator
+   * - ``jd_seq``
+     - slot sequencer: chip-buffer pairs, Gram store ownership, phase start
+       and done, status events
+   * - ``jd_regs``
+     - AXI4-Lite slave and registers on clk_cfg, staged parameter set and
+       commit
+   * - ``jd_sram_512x32``, ``jd_sram_512x64``
+     - macro wrappers: BIST pins tied off, ``A_DLY`` tied to 1, read data
+       registered at the pins
+   * - ``jd_clock_gate``
+     - ``sg13g2_slgcp_1``, test enable from ``scan_en``
+   * - ``jd_reset_sync``
+     - two-flop reset synchronizer, bypassed by ``scan_mode``
+
+Input
+~~~~~
+
+``fe_data`` and ``fe_valid`` go straight to flops at the west edge, and
+``fe_ready`` comes straight from a flop. A word is transferred in a cycle in
+which the registered ``fe_ready`` and ``fe_valid`` are both high. Since the
+ready is registered, a skid buffer of two words behind the port register
+takes the words that arrive after ``jd_input`` decides to stop.
+
+``jd_input`` fills the two chip-buffer pairs in turn. It accepts a marked
+word only when the next pair is free, and it accepts response words only
+while it owns the Gram store. The ownership passes to the slot when its last
+word is written and comes back when that slot's factorization ends, so the
+responses of slot ``s + 1`` wait for the factorization of slot ``s``.
+
+A marked word starts a new slot whatever the count. If the previous slot is
+incomplete, its words are dropped, the framing error event is raised and
+the new slot takes the same pair. After a clk_core reset the input drops
+words up to the next mark, and raises the framing error event if it drops
+any.
+
+Correlator
+~~~~~~~~~~
+
+For each code ``i`` the correlator loads ``b_i`` into its tap cache (31
+reads), then streams ``b_j`` for ``j`` = 0 to ``K - 1``. Lane 0 forms
+``T0[i][j]`` (for ``j <= i``) and lane 1 forms ``T1[i][j]`` from the same
+reads. It then streams both fields' chips for each symbol ``n``, lane 0 on
+field 1 and lane 1 on field 2, and writes ``y`` of both fields in one word.
+Gram writes use the upper half of ``u_gram`` under the bit mask.
+
+Solver
+~~~~~~
+
+The solver factors the rows one entry at a time. The terms of one entry are
+spread over the ``LANES`` lanes (term ``m`` on lane ``m mod LANES``) and the
+lane sums are added at the end. The own row is held in a register file of
+32 complex entries, and the other row comes from the factor banks, three
+consecutive places a cycle. Each finished entry is written to its place in
+the factor banks. ``inv`` of the current and previous block rows is held in
+registers. After each block row from row 2 on, a compare pass reads both
+rows from the banks and forms the difference.
+
+Substitution reads the symbol store one word (both fields) and the factor
+banks one entry a cycle. Two lanes take the two fields. The solution of a
+row is forwarded to the next row's last term and written back to the symbol
+store.
+
+Architectural loops
+~~~~~~~~~~~~~~~~~~~
+
+Two loops bound the solver's rate, and the RTL asserts both latencies.
+
+* Reciprocal square root: at most 9 cycles from the cycle in which the
+  diagonal's last term is accumulated to the first cycle in which a lane
+  can use ``inv``.
+* Substitution: at most 5 cycles from the cycle in which a symbol's
+  solution is registered to the cycle in which it enters a lane multiplier
+  as an operand of the next row.
+
+The cycle-by-cycle drawings follow from the RTL and are given below.
+
+.. code-block:: text
+
+   reciprocal square root (cycle, stage)
+     0  last term enters the accumulator
+     1  acc -> d (round, clamp), register
+     2  normalize: sh, x, table index
+     3  y0 = TABLE[index]
+     4  p = y0 * y0 >> 15
+     5  q = x * p >> 15
+     6  y1 = y0 * (24576 - q) >> 14
+     7  inv = shift, round, saturate; register
+     8  inv usable by the lanes
+
+   substitution (cycle, stage)
+     0  z[r] registered (acc rounded, times inv, rounded)
+     1  z[r] selected as the lane operand, register
+     2  product of the next row's last term
+     3  product added to the lane sum
+
+Slot schedule
+-------------
+
+Cycles at 16 codes and row limit 5 with no early convergence. The counts are
+estimates from the schedule above, to be replaced by the bench's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Work
+     - LANES 2
+     - LANES 3
+     - LANES 4
+   * - input
+     - 704 chip and 496 response words
+     - overlapped
+     - overlapped
+     - overlapped
+   * - correlator
+     - 8,056 Gram and 21,344 matched-filter MACs
+     - 19,800
+     - 19,800
+     - 19,800
+   * - factorization
+     - 2,040 entries, about 20,300 MACs, 80 ``rsqrt``
+     - 23,600
+     - 21,600
+     - 19,500
+   * - substitution
+     - 2 passes of 352 rows, 34,500 MACs
+     - 22,200
+     - 22,200
+     - 22,200
+   * - output
+     - 352 words
+     - 352
+     - 352
+     - 352
+   * - slot
+     -
+     - 66,000
+     - 64,000
+     - 62,000
+
+The budget is 81,000 cycles per slot. Substitution is bound by the single
+read port of the symbol store, one word of both fields a cycle, so lanes
+beyond two do not shorten it.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 8.333 ns
+     - input, correlator, solver, output, sequencer, memories
+   * - ``clk_cfg``
+     - 16.667 ns
+     - AXI4-Lite and registers
+
+``clk_cfg`` is divided by two from the same source outside the block, with
+rising edges aligned. Paths between the domains are timed and carry no
+synchronizer. The committed parameter set is a clk_cfg level that
+``jd_input`` samples in clk_core. It changes only on a clk_cfg edge, so a
+sample takes either the old set or the new one as a whole. Events from
+clk_core to clk_cfg (slot done, framing error, pivot clamp) are pulses held
+for exactly two clk_core cycles from flops that reset to zero, so exactly one
+clk_cfg edge samples each pulse, and a reset of either domain can lose an
+event but never creates one. Status levels (busy, last frozen row) are read
+directly.
+
+Resets
+~~~~~~
+
+Each domain has its own reset port, active low, which reaches only that
+domain's ``jd_reset_sync``. The synchronizer asserts and releases the
+domain's reset on the domain's own clock, two cycles after the port. Every
+flop takes its reset synchronously through its D input, and the flops'
+asynchronous reset pins are tied inactive. Reset assertion and release are
+therefore ordinary timed paths to every port flop and every flop that the
+other domain reads. Clock gates are forced open while their domain is in
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_core_n``
+     - 4 clk_core cycles
+     - every slot in flight is dropped, both pairs and the Gram store are
+       free, the output stream stops (a slot cut short has no
+       ``sym_last``), ``fe_ready`` and ``sym_valid`` are low; the input
+       then hunts for a mark
+   * - ``rst_cfg_n``
+     - 4 clk_cfg cycles
+     - registers return to their reset values (staged and committed sets
+       included), status clears, an AXI4-Lite transfer in progress is
+       dropped; slots in flight keep their captured sets
+   * - both
+     - 4 clk_cfg cycles
+     - both of the above
+
+The minimum length covers the synchronizer (two cycles) and one cycle for
+the flops to take the reset. No port accepts a transfer while the logic
+behind it is in reset: ``fe_ready`` is low from the first clk_core edge at
+which the synchronized reset is asserted until two cycles after it is
+released, and the AXI4-Lite ready outputs are low while clk_cfg is in reset.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+There are two modes, ``func`` and ``shift``. In ``shift`` both clocks run at
+40 ns. Full scan replaces every flop with ``sg13g2_sdfrbp``, stitched in
+eight chains: seven on clk_core, one on clk_cfg. No chain crosses clocks or
+ends on a synchronizer's first stage. ``scan_mode`` bypasses both reset
+synchronizers, and ``scan_en`` drives the test enable of every clock gate.
+The scan ports stand in the RTL, with ``scan_out`` tied low until the chains
+are stitched in the flow.
+
+Clock gates (``jd_clock_gate``) are placed on each unit that idles for long
+stretches: the correlator, the solver lanes, the rest of the solver and the
+output. Their enables come from flops of the sequencer.
+
+Floorplan and margins
+---------------------
+
+The outline is a 1.5:1 rectangle, wider than tall, whose core gives 52%
+utilization of cells and macros at the first synthesis. The figures are
+taken from that synthesis and fixed at RTL freeze. The eight macros stand in
+three horizontal strips, 191.34 um tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Macros, west to east
+     - Pins face
+   * - north, at the north edge
+     - ``u_chip0`` to ``u_chip3``
+     - south, towards the correlator
+   * - middle, to the east edge
+     - ``u_gram``, channel, ``u_sym``
+     - south, towards the solver
+   * - south, at the south edge
+     - ``u_fact0``, gap for the south pins, ``u_fact1``
+     - north, towards the solver
+
+Main budgets:
+
+* SRAM read: the macros' clock-to-output at the slow corner is 6.3 to 6.6 ns
+  of the 8.333 ns period, and their outputs may carry 64 fF. Every read is
+  captured in a register at the macro's pins with no logic between, which
+  leaves about 0.9 ns of wire and setup.
+* SRAM hold: data, mask and address inputs need up to 1.05 ns of hold at the
+  slow corner, so about 840 inputs need one or two delay cells each, about
+  1,700 cells in the size estimate.
+* Front end: 5.4 ns outside on each side leaves 2.9 ns inside, less
+  uncertainty, so the port flops sit at the west edge.
+* Symbol stream: 3.7 ns outside leaves 4.4 ns for ``sym_ready`` into the
+  output register's load enable.
+* AXI4-Lite: 8.3 ns of the 16.667 ns clk_cfg period outside.
+* Port budgets count from the mean clock arrival at the registers, so port
+  registers sit within 300 ps of that mean.
