@@ -1,0 +1,13 @@
+include = "signoff/jd_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/jd_top/base/1_synth.v"
+odb = "build/flow/results/ihp-sg13g2/jd_top/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/jd_top/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
