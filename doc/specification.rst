@@ -178,16 +178,19 @@ Q3.12. It is one table look-up and one Newton-Raphson step, all in integers:
    48: 18821  49: 18630  50: 18444  51: 18264  52: 18090  53: 17920  54: 17755  55: 17594
    56: 17438  57: 17285  58: 17137  59: 16992  60: 16851  61: 16714  62: 16579  63: 16448
 
-Over every legal ``d`` the result is within 9 LSB of the exact value, and
-within 2^-12 of it relative to the result.
+Over every legal ``d`` the result is within 9 LSB of the exact value
+saturated at 32767. Where the exact value fits (``d`` above 128) the
+relative error is below 2^-11. The result is not monotonic (it rises by one
+LSB from ``d`` = 20479 to 20480), and nothing relies on that.
 
 Convergence and freeze
 ~~~~~~~~~~~~~~~~~~~~~~
 
 After block row ``n >= 2`` is complete, it is compared with block row
 ``n - 1``. The difference is the largest of ``|Re a - Re b|`` and
-``|Im a - Im b|`` over every stored entry (the 392 places at 16 codes,
-diagonals included, ``inv`` excluded). The row converges when this
+``|Im a - Im b|`` over every stored entry of the layout at the slot's
+``K`` (``K^2 + K (K + 1) / 2`` places, 392 at 16 codes, diagonals
+included, ``inv`` excluded). The row converges when this
 difference is at most the slot's threshold (16-bit unsigned, in LSB of
 Q2.13). The frozen row ``F`` is the first converged row, or ``R - 1`` if
 none converges before it. Rows ``0`` to ``F`` are stored. Every later block
@@ -223,6 +226,13 @@ With responses at a code energy of 2^27 and chips formed as
 1.0, the matched-filter outputs near 2048 and the symbol estimates near
 2048 per unit of symbol amplitude. Everything else in this section is exact
 and holds for any input.
+
+Two effects of the method are accepted. The Gram is Toeplitz while the
+matched filter sees only the 352 chips of the field, so the last symbols of
+a field carry a small error at 16 codes. Freezing the factor at a row that
+has not converged adds an error that grows as the row limit falls. On the
+reference model's slot library the fixed-point result lies within 2.2% of
+a floating-point solution frozen at the same row.
 
 Memories
 --------
@@ -263,7 +273,9 @@ imaginary part). Place ``P = 408 q + base(i) + e`` of stored row ``q``
 ``W & 1`` and address ``W >> 1``. Any three consecutive places lie in two
 words of different banks, so three lanes can read three consecutive
 entries of one row in one cycle. The five rows fill 2,040 of the 2,048
-places.
+places. Places that the layout does not use (``e < K`` of stored row 0, and
+the places beyond the layout when ``K`` is below 16) are never written or
+read, so their contents are free.
 
 Units
 -----
