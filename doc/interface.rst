@@ -168,8 +168,8 @@ Framing
 ~~~~~~~
 
 * A marked word always starts a new slot. It is taken as chip 0 of field 1,
-  and the slot captures the committed parameter set in the cycle in which
-  this word moves.
+  and the slot captures the committed parameter set one clk_core cycle
+  after this word moves at the port.
 * If a marked word arrives before the current slot's last word, the current
   slot is dropped with its words, nothing of it reaches the output, and the
   framing error bit is set.
@@ -332,9 +332,10 @@ Parameter set
 
 Software writes the staged ``CODES``, ``THRESHOLD`` and ``ROW_LIMIT`` and
 then sets ``COMMIT``. The committed set changes only at a commit, as a whole.
-A slot captures the committed set in the cycle in which its marked word
-moves, and uses it to the end: its word count, its processing and its
-output. A commit never reaches a slot already in the block. The staged
+A slot captures the committed set one clk_core cycle after its marked word
+moves at the port, and uses it to the end: its word count, its processing and its
+output. A commit taken by clk_cfg more than one clk_core cycle after the mark
+moved never reaches that slot. The staged
 registers hold legal values only, since an illegal write is refused.
 
 Status
@@ -356,7 +357,7 @@ Collisions and order
 
    * - Case
      - Outcome
-   * - commit in the cycle in which a marked word moves
+   * - commit in the clk_cfg cycle in which a marked word moves
      - the slot takes either the old set or the new one, whole; which one is
        free
    * - write of a staged register after a commit, before the mark
@@ -398,9 +399,10 @@ Resets
      - both of the above
 
 Both reset ports are asynchronous to the clocks. Each is synchronized in
-its own domain, so the effects begin at the second rising edge of the
-domain's clock after the port falls, and end at the second rising edge
-after it rises. ``fe_ready`` can rise from the third clk_core edge after
+its own domain by two flops, so the domain's logic is in reset from the
+second rising edge of its clock after the port falls to the second rising
+edge after it rises. The port outputs take their reset values by the third
+edge after the port falls. ``fe_ready`` can rise from the third clk_core edge after
 ``rst_core_n`` rises, and the AXI4-Lite ready outputs from the third
 clk_cfg edge after ``rst_cfg_n`` rises. A transfer offered in the first
 cycle after a reset ends is held by its sender until taken.

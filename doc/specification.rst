@@ -337,12 +337,21 @@ any.
 Correlator
 ~~~~~~~~~~
 
-For each code ``i`` the correlator loads ``b_i`` into its tap cache (31
-reads), then streams ``b_j`` for ``j`` = 0 to ``K - 1``. Lane 0 forms
-``T0[i][j]`` (for ``j <= i``) and lane 1 forms ``T1[i][j]`` from the same
-reads. It then streams both fields' chips for each symbol ``n``, lane 0 on
-field 1 and lane 1 on field 2, and writes ``y`` of both fields in one word.
-Gram writes use the upper half of ``u_gram`` under the bit mask.
+For each code ``i`` the correlator makes one pass over ``b_i`` that loads
+it into the tap cache and gives ``T0[i][i]`` and ``T1[i][i]``. It then
+streams every earlier code ``j < i`` once. From each of these passes lane 0
+forms ``T0[i][j]``, and lane 1 forms ``T1[j][i]`` (taps 0 to 14 against
+cached taps 16 to 30) and then ``T1[i][j]``. Response reads therefore fall
+to ``31 K (K + 1) / 2``, 4,216 at 16 codes. Gram writes use the upper half
+of ``u_gram`` under the bit mask and take the port ahead of a pending read,
+which stalls the read by one cycle.
+
+After its Gram passes the correlator streams both fields' chips for each
+symbol ``n`` of code ``i``, lane 0 on field 1 and lane 1 on field 2, and
+writes ``y`` of both fields in one word. Each lane uses three real
+multipliers for its complex product. The sums start from the rounding
+constant, and chips enter scaled by 8, so both outputs round at bit 14.
+These forms are exact and give the bits of the formulas above.
 
 Solver
 ~~~~~~
