@@ -363,12 +363,15 @@ lane sums are added at the end. The own row is held in a register file of
 consecutive places a cycle. Each finished entry is written to its place in
 the factor banks. ``inv`` of the current and previous block rows is held in
 registers. After each block row from row 2 on, a compare pass reads both
-rows from the banks and forms the difference.
+rows from the banks and forms the difference. The pass after row ``R - 1``
+is skipped, since it cannot change ``F``.
 
 Substitution reads the symbol store one word (both fields) and the factor
-banks one entry a cycle. Two lanes take the two fields. The solution of a
-row is forwarded to the next row's last term and written back to the symbol
-store.
+banks one entry a cycle, and takes ``inv`` of each row from the banks. Two
+lanes take the two fields. The solution of a row is forwarded to the next
+row's term on it and written back to the symbol store. The solver holds
+``codes``, ``threshold`` and ``row_limit`` from the sequencer, which keeps
+them stable from start to done.
 
 Architectural loops
 ~~~~~~~~~~~~~~~~~~~
@@ -382,32 +385,45 @@ Two loops bound the solver's rate, and the RTL asserts both latencies.
   solution is registered to the cycle in which it enters a lane multiplier
   as an operand of the next row.
 
-The cycle-by-cycle drawings follow from the RTL and are given below.
+The drawings below are those of the RTL at ``LANES`` 2 and 3. At
+``LANES`` 4 the lane sums take a second combine stage, and ``inv`` is usable
+one cycle later (cycle 9).
 
 .. code-block:: text
 
    reciprocal square root (cycle, stage)
-     0  last term enters the accumulator
-     1  acc -> d (round, clamp), register
-     2  normalize: sh, x, table index
-     3  y0 = TABLE[index]
+     0  last term enters the lane accumulators
+     1  lane sums added, register
+     2  sum >> 13 (rounding bit preloaded), clamp to 1..32767, pivot flag; d register
+     3  normalize: shift, x, table index; y0 = TABLE[index]; register
      4  p = y0 * y0 >> 15
-     5  q = x * p >> 15
+     5  q = x * p >> 15; 24576 - q
      6  y1 = y0 * (24576 - q) >> 14
      7  inv = shift, round, saturate; register
-     8  inv usable by the lanes
+     8  inv usable: the diagonal's own scale uses it, the factor-bank write is
+        requested, and the inverse file holds it from cycle 9
 
    substitution (cycle, stage)
-     0  z[r] registered (acc rounded, times inv, rounded)
-     1  z[r] selected as the lane operand, register
-     2  product of the next row's last term
+    -4  last term of row r in the multiplier
+    -3  product added to the lane sum
+    -2  sum >> 13, saturate; register
+    -1  times inv
+     0  z[r] registered (round, saturate), both fields; also the u_sym write data
+     1  z[r] selected as the lane operand, register; u_sym write of z[r] requested
+     2  product of the next row's term on column r
      3  product added to the lane sum
+
+The substitution loop is two cycles (registered solution to multiplier
+operand), against the bound of 5, because the term on the fresh solution is
+placed at a fixed cycle of the next row rather than issued last. The free
+symbol-store cycle that this leaves reads the matched filter of the row
+after. Assertions in ``jd_solver`` measure both latencies on every use.
 
 Slot schedule
 -------------
 
-Cycles at 16 codes and row limit 5 with no early convergence. The counts are
-estimates from the schedule above, to be replaced by the bench's figures.
+Cycles at 16 codes and row limit 5 with no early convergence, measured on
+the RTL in unit benches (correlator and solver) from start to done.
 
 .. list-table::
    :header-rows: 1
@@ -424,19 +440,19 @@ estimates from the schedule above, to be replaced by the bench's figures.
      - overlapped
    * - correlator
      - 8,056 Gram and 21,344 matched-filter MACs
-     - 19,800
-     - 19,800
-     - 19,800
+     - 15,257
+     - 15,257
+     - 15,257
    * - factorization
-     - 2,040 entries, about 20,300 MACs, 80 ``rsqrt``
-     - 23,600
-     - 21,600
-     - 19,500
+     - 1,704 entries, 19,784 MACs, 80 ``rsqrt``, compare passes
+     - 16,023
+     - 13,472
+     - 14,259
    * - substitution
-     - 2 passes of 352 rows, 34,500 MACs
-     - 22,200
-     - 22,200
-     - 22,200
+     - 2 passes of 352 rows, 32,064 MACs
+     - 16,780
+     - 16,780
+     - 16,780
    * - output
      - 352 words
      - 352
@@ -444,13 +460,18 @@ estimates from the schedule above, to be replaced by the bench's figures.
      - 352
    * - slot
      -
-     - 66,000
-     - 64,000
-     - 62,000
+     - 48,400
+     - 45,900
+     - 46,600
 
-The budget is 81,000 cycles per slot. Substitution is bound by the single
-read port of the symbol store, one word of both fields a cycle, so lanes
-beyond two do not shorten it.
+The budget is 81,000 cycles per slot. Factorization is bound by the loop
+from one entry to the next (7 cycles, 8 at ``LANES`` 4), so lanes beyond
+three do not help, and at four the second combine stage makes it slower.
+Substitution takes one cycle more than its terms for each row, since the
+symbol store's single port also serves the matched-filter read and the
+result write, so it is the same at every ``LANES``. The slot figure is the
+sum of the phases plus the sequencer's hand-overs; the testbench's
+``FIGURE slot_cycles`` is the measured one.
 
 Clocks, resets and modes
 ------------------------
