@@ -1,6 +1,6 @@
 // Joint detection block of the TD-SCDMA handset modem.
 module jd_top #(
-    parameter LANES = 3
+    parameter LANES = 2
 ) (
     input  wire        clk_core,
     input  wire        clk_cfg,

@@ -11,3 +11,4 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
