@@ -53,7 +53,18 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=codes",
+      "+test=converge",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=reset_min +seed=3",
+      "+test=registers",
+      "+test=framing",
+      "+test=params",
+      "+test=pivot"
     ]
   },
   "spec": "doc/specification.rst",
