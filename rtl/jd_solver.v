@@ -66,6 +66,9 @@ module jd_solver #(
     localparam [3:0] PREPARE = 4'd8;
     localparam [3:0] ROW = 4'd9;
     localparam [3:0] PASS_END = 4'd10;
+    localparam [3:0] PASS_WAIT = 4'd11;
+    localparam [3:0] PASS_LOAD = 4'd12;
+    localparam [3:0] PREPARE_WAIT = 4'd13;
 
     localparam [1:0] SOURCE_ZERO = 2'd0;
     localparam [1:0] SOURCE_MEMORY = 2'd1;
@@ -123,11 +126,16 @@ module jd_solver #(
     reg [10:0] walk_place;
     reg [8:0]  walk_address;
     reg [4:0]  walk_count;
+    reg        walk_empty;        // walk_count == 0
+    reg        walk_one;          // walk_count == 1
+    reg        gap_done;          // since_last >= FORWARD_GAP in ROW
     reg [5:0]  walk_step;
     reg        second_pending;
     reg [10:0] second_place;
     reg [8:0]  second_address;
     reg [4:0]  second_count;
+    reg        second_empty;
+    reg        second_one;
     reg [1:0]  outstanding;
 
     reg [4:0]  next_block;
@@ -145,6 +153,10 @@ module jd_solver #(
     reg [10:0] prepared_second_place;
     reg [8:0]  prepared_second_address;
     reg [4:0]  prepared_second_count;
+    reg        prepared_walk_empty;
+    reg        prepared_walk_one;
+    reg        prepared_second_empty;
+    reg        prepared_second_one;
     reg [10:0] prepared_forward_place;
     reg [10:0] prepared_inverse_place;
     reg [8:0]  prepared_next_address;
@@ -206,7 +218,10 @@ module jd_solver #(
     reg [LANES-1:0] slot_terms_2;
     reg [3:0]       slot_group_0;
     reg [3:0]       slot_group_1;
-    reg [3:0]       slot_group_2;
+    reg             slot_solve_0;
+    reg             slot_solve_1;
+    reg             slot_solve_2;
+    reg             solve_late;
     reg [1:0]       slot_source_0;
     reg [1:0]       slot_source_1;
     reg [1:0]       slot_source_2;
@@ -238,15 +253,18 @@ module jd_solver #(
     reg [COMBINE:0] post_diagonal;
     reg [5:0]       inverse_pipe;
     reg             scale_valid;
-    reg             round_valid;
+    reg             scale_symbol;
+    reg             round_factor;
+    reg             round_symbol;
+    reg             row_free;         // !round_symbol while substituting
     reg             round_diagonal;
 
     wire sub_saturate = substituting & post_last[0];
     wire fact_saturate = !substituting & post_last[COMBINE] & !post_diagonal[COMBINE];
     wire diagonal_saturate = !substituting & post_last[COMBINE] & post_diagonal[COMBINE];
     wire inverse_ready = inverse_pipe[5];
-    wire fact_round = !substituting & round_valid;
-    wire symbol_write = substituting & round_valid;
+    wire fact_round = round_factor;
+    wire symbol_write = round_symbol;
     wire fact_write = fact_round | inverse_ready;
 
     // FACTORIZATION DECISIONS
@@ -287,86 +305,67 @@ module jd_solver #(
     wire [10:0] group_place_next = ((block == 3'd0) ? {5'd0, codes_first} : ((entry < codes) ? lower_base : block_place)) + {2'd0, column_base};
 
     // SUBSTITUTION DECISIONS
-    wire special_due = special_pending & (special_zero | (since_last >= FORWARD_GAP));
+    wire special_due = special_pending & (special_zero | gap_done);
     // The last walked term reads the solution of the row two back, which may
     // not be written yet, so it waits while two rows are still outstanding.
-    wire walk_final = (walk_count == 5'd1) & !second_pending;
-    wire issue_special = (state == ROW) & special_due & !symbol_write;
-    wire issue_walk = (state == ROW) & !special_due & (walk_count != 5'd0) & !symbol_write & (!walk_final | (outstanding < 2'd2));
-    wire row_complete = (issue_special & (walk_count == 5'd0)) | (issue_walk & walk_final & !special_pending);
+    wire walk_final = walk_one & !second_pending;
+    wire issue_special = (state == ROW) & special_due & row_free;
+    wire issue_walk = (state == ROW) & !special_due & !walk_empty & row_free & (!walk_final | !outstanding[1]);
+    wire row_complete = (issue_special & walk_empty) | (issue_walk & walk_final & !special_pending);
     wire issue_sub = issue_special | issue_walk;
-    wire [10:0] next_inverse_first = backward ? frozen_place + INVERSE_PLACE + {6'd0, codes} - 11'd1 : INVERSE_PLACE;
+    wire [10:0] next_inverse_first = backward ? inverse_first_back : INVERSE_PLACE;
 
-    // Row indices one row ahead of the one being issued, and their successors.
-    reg [4:0]  advance_block;
-    reg [3:0]  advance_row;
-    reg [8:0]  advance_address;
-    reg [8:0]  advance_row_base;
-    reg [10:0] advance_block_place;
-    reg [10:0] advance_after_place;
-    reg [8:0]  advance_block_address;
-    reg [4:0]  from_block;
-    reg [3:0]  from_row;
-    reg [8:0]  from_address;
-    reg [8:0]  from_row_base;
-    reg [10:0] from_block_place;
-    reg [10:0] from_after_place;
-    reg [8:0]  from_block_address;
+    // Row after the next one, registered from the next row. Rows are at
+    // least FORWARD_GAP cycles apart, so it is settled before it is taken.
+    reg [4:0]  after_block;
+    reg [3:0]  after_row;
+    reg [8:0]  after_address;
+    reg [8:0]  after_row_base;
+    reg [10:0] after_block_place;
+    reg [10:0] after_after_place;
+    reg [8:0]  after_block_address;
+    reg [10:0] inverse_first_back;
+    reg [8:0]  block_end_address;
 
-    always @(*) begin
-        if (state == PASS) begin
-            from_block = backward ? 5'd21 : 5'd0;
-            from_row = backward ? codes[3:0] - 4'd1 : 4'd0;
-            from_address = backward ? symbol_end : 9'd0;
-            from_row_base = backward ? base_last : 9'd0;
-            from_block_place = backward ? frozen_place : 11'd0;
-            from_after_place = frozen_place;
-            from_block_address = backward ? symbol_end - {4'd0, codes} + 9'd1 : 9'd0;
-        end else begin
-            from_block = next_block;
-            from_row = next_row;
-            from_address = next_address;
-            from_row_base = next_row_base;
-            from_block_place = next_block_place;
-            from_after_place = next_after_place;
-            from_block_address = next_block_address;
-        end
-        advance_block = from_block;
-        advance_row = from_row;
-        advance_row_base = from_row_base;
-        advance_block_place = from_block_place;
-        advance_after_place = from_after_place;
-        advance_block_address = from_block_address;
+    always @(posedge clk) begin
+        after_block <= next_block;
+        after_row <= next_row;
+        after_row_base <= next_row_base;
+        after_block_place <= next_block_place;
+        after_after_place <= next_after_place;
+        after_block_address <= next_block_address;
         if (!backward) begin
-            advance_address = from_address + 9'd1;
-            if ({1'b0, from_row} + 5'd1 < codes) begin
-                advance_row = from_row + 4'd1;
-                advance_row_base = from_row_base + {4'd0, codes} + {5'd0, from_row} + 9'd1;
+            after_address <= next_address + 9'd1;
+            if ({1'b0, next_row} + 5'd1 < codes) begin
+                after_row <= next_row + 4'd1;
+                after_row_base <= next_row_base + {4'd0, codes} + {5'd0, next_row} + 9'd1;
             end else begin
-                advance_row = 4'd0;
-                advance_row_base = 9'd0;
-                advance_block = from_block + 5'd1;
-                advance_block_address = from_block_address + {4'd0, codes};
-                if (from_block < {2'd0, frozen_row}) begin
-                    advance_block_place = from_block_place + BLOCK_PLACES;
+                after_row <= 4'd0;
+                after_row_base <= 9'd0;
+                after_block <= next_block + 5'd1;
+                after_block_address <= next_block_address + {4'd0, codes};
+                if (next_block < {2'd0, frozen_row}) begin
+                    after_block_place <= next_block_place + BLOCK_PLACES;
                 end
             end
         end else begin
-            advance_address = from_address - 9'd1;
-            if (from_row != 4'd0) begin
-                advance_row = from_row - 4'd1;
-                advance_row_base = from_row_base - {4'd0, codes} - {5'd0, from_row};
+            after_address <= next_address - 9'd1;
+            if (next_row != 4'd0) begin
+                after_row <= next_row - 4'd1;
+                after_row_base <= next_row_base - {4'd0, codes} - {5'd0, next_row};
             end else begin
-                advance_row = codes[3:0] - 4'd1;
-                advance_row_base = base_last;
-                advance_block = from_block - 5'd1;
-                advance_block_address = from_block_address - {4'd0, codes};
-                advance_after_place = from_block_place;
-                if (from_block <= {2'd0, frozen_row}) begin
-                    advance_block_place = from_block_place - BLOCK_PLACES;
+                after_row <= codes[3:0] - 4'd1;
+                after_row_base <= base_last;
+                after_block <= next_block - 5'd1;
+                after_block_address <= next_block_address - {4'd0, codes};
+                after_after_place <= next_block_place;
+                if (next_block <= {2'd0, frozen_row}) begin
+                    after_block_place <= next_block_place - BLOCK_PLACES;
                 end
             end
         end
+        inverse_first_back <= frozen_place + INVERSE_PLACE + {6'd0, codes} - 11'd1;
+        block_end_address <= symbol_end - {4'd0, codes} + 9'd1;
     end
 
     // Row set-up of the next row, registered ahead of its use.
@@ -406,6 +405,10 @@ module jd_solver #(
         prepared_second_address <= next_level_address;
         prepared_second_count <= next_count_level;
         prepared_inverse_place <= next_block_place + INVERSE_PLACE + {7'd0, next_row};
+        prepared_walk_empty <= (prepared_walk_count == 5'd0);
+        prepared_walk_one <= (prepared_walk_count == 5'd1);
+        prepared_second_empty <= (prepared_second_count == 5'd0);
+        prepared_second_one <= (prepared_second_count == 5'd1);
     end
 
     // SEQUENCER
@@ -415,142 +418,93 @@ module jd_solver #(
         if (since_last != 5'd31) begin
             since_last <= since_last + 5'd1;
         end
-        if (reset) begin
-            state <= IDLE;
-            frozen_row <= 3'd0;
-            pivot <= 1'b0;
-            substituting <= 1'b0;
-            backward <= 1'b0;
-            since_last <= 5'd31;
-            outstanding <= 2'd0;
-        end else begin
-            case (state)
-                IDLE: begin
-                    if (start) begin
+        gap_done <= !row_complete & (since_last >= FORWARD_GAP - 1);
+        case (state)
+            IDLE: begin
+                if (start) begin
+                    state <= ENTRY;
+                    substituting <= 1'b0;
+                    backward <= 1'b0;
+                    since_last <= 5'd31;
+                    codes_group <= codes_quotient[3:0];
+                    codes_lane <= codes_remainder[1:0];
+                    codes_first <= codes_wide - codes_remainder;
+                    symbol_end <= {codes, 4'd0} + {2'd0, codes, 2'd0} + {3'd0, codes, 1'b0} - 9'd1;
+                    block <= 3'd0;
+                    row <= 4'd0;
+                    entry <= codes;
+                    start_entry <= codes;
+                    row_base <= 9'd0;
+                    block_place <= 11'd0;
+                    column <= 4'd0;
+                    column_base <= 9'd0;
+                    entry_place <= {6'd0, codes};
+                    gram_place <= {4'd0, codes};
+                    entry_lane <= codes_remainder[1:0];
+                    entry_group <= codes_quotient[3:0];
+                end
+            end
+
+            ENTRY: begin
+                state <= GROUP;
+                entry_diagonal <= (entry == codes + {1'b0, row});
+                entry_terms <= (entry != start_entry);
+                first_pending <= 1'b1;
+                group_first <= (block == 3'd0) ? codes_first : 6'd0;
+                group <= (block == 3'd0) ? codes_group : 4'd0;
+                group_place <= group_place_next;
+                prime_pending <= (LANES == 4) & (entry != start_entry) & (entry != codes + {1'b0, row}) & group_place_next[0];
+            end
+
+            GROUP: begin
+                if (issue_prime) begin
+                    prime_pending <= 1'b0;
+                end
+                if (issue_group) begin
+                    first_pending <= 1'b0;
+                    group_first <= group_end;
+                    group <= group + 4'd1;
+                    group_place <= group_place + LANE_SPAN + 11'd1;
+                end
+                if (issue_group & group_last) begin
+                    since_last <= 5'd1;
+                    if (!entry_diagonal) begin
                         state <= ENTRY;
-                        substituting <= 1'b0;
-                        backward <= 1'b0;
-                        since_last <= 5'd31;
-                        codes_group <= codes_quotient[3:0];
-                        codes_lane <= codes_remainder[1:0];
-                        codes_first <= codes_wide - codes_remainder;
-                        symbol_end <= {codes, 4'd0} + {2'd0, codes, 2'd0} + {3'd0, codes, 1'b0} - 9'd1;
-                        block <= 3'd0;
-                        row <= 4'd0;
-                        entry <= codes;
-                        start_entry <= codes;
-                        row_base <= 9'd0;
-                        block_place <= 11'd0;
-                        column <= 4'd0;
-                        column_base <= 9'd0;
-                        entry_place <= {6'd0, codes};
-                        gram_place <= {4'd0, codes};
-                        entry_lane <= codes_remainder[1:0];
-                        entry_group <= codes_quotient[3:0];
-                    end
-                end
-
-                ENTRY: begin
-                    state <= GROUP;
-                    entry_diagonal <= (entry == codes + {1'b0, row});
-                    entry_terms <= (entry != start_entry);
-                    first_pending <= 1'b1;
-                    group_first <= (block == 3'd0) ? codes_first : 6'd0;
-                    group <= (block == 3'd0) ? codes_group : 4'd0;
-                    group_place <= group_place_next;
-                    prime_pending <= (LANES == 4) & (entry != start_entry) & (entry != codes + {1'b0, row}) & group_place_next[0];
-                end
-
-                GROUP: begin
-                    if (issue_prime) begin
-                        prime_pending <= 1'b0;
-                    end
-                    if (issue_group) begin
-                        first_pending <= 1'b0;
-                        group_first <= group_end;
-                        group <= group + 4'd1;
-                        group_place <= group_place + LANE_SPAN + 11'd1;
-                    end
-                    if (issue_group & group_last) begin
-                        since_last <= 5'd1;
-                        if (!entry_diagonal) begin
-                            state <= ENTRY;
-                            entry <= entry + 5'd1;
-                            entry_place <= entry_place + 11'd1;
-                            gram_place <= gram_place + 9'd1;
-                            if (entry_lane == LANE_LAST) begin
-                                entry_lane <= 2'd0;
-                                entry_group <= entry_group + 4'd1;
-                            end else begin
-                                entry_lane <= entry_lane + 2'd1;
-                            end
-                            if (entry + 5'd1 == codes) begin
-                                column <= 4'd0;
-                                column_base <= 9'd0;
-                            end else begin
-                                column <= column + 4'd1;
-                                column_base <= column_base + {4'd0, codes} + {5'd0, column} + 9'd1;
-                            end
-                        end else if (!row_is_last) begin
-                            state <= ENTRY;
-                            row <= row + 4'd1;
-                            row_base <= row_base + {4'd0, codes} + {5'd0, row} + 9'd1;
-                            entry <= start_entry;
-                            entry_place <= entry_place + 11'd1 + {6'd0, start_entry};
-                            gram_place <= gram_place + 9'd1 + {4'd0, start_entry};
+                        entry <= entry + 5'd1;
+                        entry_place <= entry_place + 11'd1;
+                        gram_place <= gram_place + 9'd1;
+                        if (entry_lane == LANE_LAST) begin
+                            entry_lane <= 2'd0;
+                            entry_group <= entry_group + 4'd1;
+                        end else begin
+                            entry_lane <= entry_lane + 2'd1;
+                        end
+                        if (entry + 5'd1 == codes) begin
                             column <= 4'd0;
                             column_base <= 9'd0;
-                            entry_lane <= (block == 3'd0) ? codes_lane : 2'd0;
-                            entry_group <= (block == 3'd0) ? codes_group : 4'd0;
                         end else begin
-                            if (block == 3'd0) begin
-                                places_total <= row_base + {4'd0, codes} + {5'd0, row} + 9'd1;
-                                base_last <= row_base;
-                            end
-                            if ((block >= 3'd2) | block_is_last) begin
-                                state <= DRAIN_WAIT;
-                            end else begin
-                                state <= ENTRY;
-                                block <= block + 3'd1;
-                                block_place <= block_place + BLOCK_PLACES;
-                                lower_base <= block_place + {6'd0, codes};
-                                row <= 4'd0;
-                                row_base <= 9'd0;
-                                start_entry <= 5'd0;
-                                entry <= 5'd0;
-                                entry_place <= block_place + BLOCK_PLACES;
-                                gram_place <= 9'd0;
-                                column <= 4'd0;
-                                column_base <= 9'd0;
-                                entry_lane <= 2'd0;
-                                entry_group <= 4'd0;
-                            end
+                            column <= column + 4'd1;
+                            column_base <= column_base + {4'd0, codes} + {5'd0, column} + 9'd1;
                         end
-                    end
-                end
-
-                DRAIN_WAIT: begin
-                    if (since_last >= DRAIN) begin
-                        if (block_is_last) begin
-                            state <= FINISH;
+                    end else if (!row_is_last) begin
+                        state <= ENTRY;
+                        row <= row + 4'd1;
+                        row_base <= row_base + {4'd0, codes} + {5'd0, row} + 9'd1;
+                        entry <= start_entry;
+                        entry_place <= entry_place + 11'd1 + {6'd0, start_entry};
+                        gram_place <= gram_place + 9'd1 + {4'd0, start_entry};
+                        column <= 4'd0;
+                        column_base <= 9'd0;
+                        entry_lane <= (block == 3'd0) ? codes_lane : 2'd0;
+                        entry_group <= (block == 3'd0) ? codes_group : 4'd0;
+                    end else begin
+                        if (block == 3'd0) begin
+                            places_total <= row_base + {4'd0, codes} + {5'd0, row} + 9'd1;
+                            base_last <= row_base;
+                        end
+                        if ((block >= 3'd2) | block_is_last) begin
+                            state <= DRAIN_WAIT;
                         end else begin
-                            state <= COMPARE;
-                            compare_word <= 8'd0;
-                        end
-                    end
-                end
-
-                COMPARE: begin
-                    compare_word <= compare_word + 8'd1;
-                    if (compare_word == compare_words) begin
-                        state <= COMPARE_WAIT;
-                        since_last <= 5'd1;
-                    end
-                end
-
-                COMPARE_WAIT: begin
-                    if (since_last >= SETTLE) begin
-                        if (compare_exceed) begin
                             state <= ENTRY;
                             block <= block + 3'd1;
                             block_place <= block_place + BLOCK_PLACES;
@@ -565,124 +519,208 @@ module jd_solver #(
                             column_base <= 9'd0;
                             entry_lane <= 2'd0;
                             entry_group <= 4'd0;
-                        end else begin
-                            state <= FINISH;
                         end
                     end
                 end
-
-                FINISH: begin
-                    state <= PASS;
-                    fact_done <= 1'b1;
-                    frozen_row <= block;
-                    pivot <= pivot_flag;
-                    frozen_place <= block_place;
-                    substituting <= 1'b1;
-                    backward <= 1'b0;
-                end
-
-                PASS: begin
-                    state <= PREPARE;
-                    since_last <= 5'd31;
-                    row_address <= backward ? symbol_end : 9'd0;
-                    row_next_address <= backward ? symbol_end - 9'd1 : 9'd1;
-                    row_final <= 1'b0;
-                    special_pending <= 1'b1;
-                    special_zero <= 1'b1;
-                    walk_count <= 5'd0;
-                    second_pending <= 1'b0;
-                    first_pending <= 1'b1;
-                    next_block <= advance_block;
-                    next_row <= advance_row;
-                    next_address <= advance_address;
-                    next_row_base <= advance_row_base;
-                    next_block_place <= advance_block_place;
-                    next_after_place <= advance_after_place;
-                    next_block_address <= advance_block_address;
-                end
-
-                PREPARE: begin
-                    state <= ROW;
-                end
-
-                ROW: begin
-                    if (issue_sub) begin
-                        first_pending <= 1'b0;
-                    end
-                    if (issue_special) begin
-                        special_pending <= 1'b0;
-                    end
-                    if (issue_walk) begin
-                        walk_count <= walk_count - 5'd1;
-                        if (backward) begin
-                            walk_place <= walk_place - {5'd0, walk_step};
-                            walk_step <= walk_step - 6'd1;
-                            walk_address <= walk_address - 9'd1;
-                        end else begin
-                            walk_place <= walk_place + 11'd1;
-                            walk_address <= walk_address + 9'd1;
-                        end
-                        if ((walk_count == 5'd1) & second_pending) begin
-                            second_pending <= 1'b0;
-                            walk_place <= second_place;
-                            walk_address <= second_address;
-                            walk_count <= second_count;
-                            walk_step <= {codes, 1'b0} - 6'd1;
-                        end
-                    end
-                    if (row_complete) begin
-                        since_last <= 5'd1;
-                        if (row_final) begin
-                            state <= PASS_END;
-                        end else begin
-                            row_address <= next_address;
-                            row_next_address <= prepared_next_address;
-                            row_final <= prepared_final;
-                            special_pending <= 1'b1;
-                            special_zero <= 1'b0;
-                            first_pending <= 1'b1;
-                            forward_place <= prepared_forward_place;
-                            walk_place <= prepared_walk_place;
-                            walk_address <= prepared_walk_address;
-                            walk_count <= prepared_walk_count;
-                            walk_step <= {codes, 1'b0} - 6'd1;
-                            second_pending <= prepared_second_pending;
-                            second_place <= prepared_second_place;
-                            second_address <= prepared_second_address;
-                            second_count <= prepared_second_count;
-                            next_block <= advance_block;
-                            next_row <= advance_row;
-                            next_address <= advance_address;
-                            next_row_base <= advance_row_base;
-                            next_block_place <= advance_block_place;
-                            next_after_place <= advance_after_place;
-                            next_block_address <= advance_block_address;
-                        end
-                    end
-                end
-
-                PASS_END: begin
-                    if (outstanding == 2'd0) begin
-                        if (!backward) begin
-                            state <= PASS;
-                            backward <= 1'b1;
-                        end else begin
-                            state <= IDLE;
-                            substituting <= 1'b0;
-                            done <= 1'b1;
-                        end
-                    end
-                end
-
-                default: begin
-                    state <= IDLE;
-                end
-            endcase
-            if (row_complete & !symbol_write) begin
-                outstanding <= outstanding + 2'd1;
-            end else if (!row_complete & symbol_write) begin
-                outstanding <= outstanding - 2'd1;
             end
+
+            DRAIN_WAIT: begin
+                if (since_last >= DRAIN) begin
+                    if (block_is_last) begin
+                        state <= FINISH;
+                    end else begin
+                        state <= COMPARE;
+                        compare_word <= 8'd0;
+                    end
+                end
+            end
+
+            COMPARE: begin
+                compare_word <= compare_word + 8'd1;
+                if (compare_word == compare_words) begin
+                    state <= COMPARE_WAIT;
+                    since_last <= 5'd1;
+                end
+            end
+
+            COMPARE_WAIT: begin
+                if (since_last >= SETTLE) begin
+                    if (compare_exceed) begin
+                        state <= ENTRY;
+                        block <= block + 3'd1;
+                        block_place <= block_place + BLOCK_PLACES;
+                        lower_base <= block_place + {6'd0, codes};
+                        row <= 4'd0;
+                        row_base <= 9'd0;
+                        start_entry <= 5'd0;
+                        entry <= 5'd0;
+                        entry_place <= block_place + BLOCK_PLACES;
+                        gram_place <= 9'd0;
+                        column <= 4'd0;
+                        column_base <= 9'd0;
+                        entry_lane <= 2'd0;
+                        entry_group <= 4'd0;
+                    end else begin
+                        state <= FINISH;
+                    end
+                end
+            end
+
+            FINISH: begin
+                state <= PASS;
+                fact_done <= 1'b1;
+                frozen_row <= block;
+                pivot <= pivot_flag;
+                frozen_place <= block_place;
+                substituting <= 1'b1;
+                backward <= 1'b0;
+            end
+
+            PASS: begin
+                state <= PASS_WAIT;
+                since_last <= 5'd31;
+                row_address <= backward ? symbol_end : 9'd0;
+                row_next_address <= backward ? symbol_end - 9'd1 : 9'd1;
+                row_final <= 1'b0;
+                special_pending <= 1'b1;
+                special_zero <= 1'b1;
+                walk_count <= 5'd0;
+                walk_empty <= 1'b1;
+                walk_one <= 1'b0;
+                second_pending <= 1'b0;
+                first_pending <= 1'b1;
+                next_block <= backward ? 5'd21 : 5'd0;
+                next_row <= backward ? codes[3:0] - 4'd1 : 4'd0;
+                next_address <= backward ? symbol_end : 9'd0;
+                next_row_base <= backward ? base_last : 9'd0;
+                next_block_place <= backward ? frozen_place : 11'd0;
+                next_after_place <= frozen_place;
+                next_block_address <= backward ? block_end_address : 9'd0;
+            end
+
+            PASS_WAIT: begin
+                state <= PASS_LOAD;
+            end
+
+            PASS_LOAD: begin
+                state <= PREPARE;
+                next_block <= after_block;
+                next_row <= after_row;
+                next_address <= after_address;
+                next_row_base <= after_row_base;
+                next_block_place <= after_block_place;
+                next_after_place <= after_after_place;
+                next_block_address <= after_block_address;
+            end
+
+            PREPARE: begin
+                state <= PREPARE_WAIT;
+            end
+
+            PREPARE_WAIT: begin
+                state <= ROW;
+            end
+
+            ROW: begin
+                if (issue_sub) begin
+                    first_pending <= 1'b0;
+                end
+                if (issue_special) begin
+                    special_pending <= 1'b0;
+                end
+                if (issue_walk) begin
+                    walk_count <= walk_count - 5'd1;
+                    walk_empty <= walk_one;
+                    walk_one <= (walk_count == 5'd2);
+                    if (backward) begin
+                        walk_place <= walk_place - {5'd0, walk_step};
+                        walk_step <= walk_step - 6'd1;
+                        walk_address <= walk_address - 9'd1;
+                    end else begin
+                        walk_place <= walk_place + 11'd1;
+                        walk_address <= walk_address + 9'd1;
+                    end
+                    if ((walk_count == 5'd1) & second_pending) begin
+                        second_pending <= 1'b0;
+                        walk_place <= second_place;
+                        walk_address <= second_address;
+                        walk_count <= second_count;
+                        walk_empty <= second_empty;
+                        walk_one <= second_one;
+                        walk_step <= {codes, 1'b0} - 6'd1;
+                    end
+                end
+                if (row_complete) begin
+                    since_last <= 5'd1;
+                    if (row_final) begin
+                        state <= PASS_END;
+                    end else begin
+                        row_address <= next_address;
+                        row_next_address <= prepared_next_address;
+                        row_final <= prepared_final;
+                        special_pending <= 1'b1;
+                        special_zero <= 1'b0;
+                        first_pending <= 1'b1;
+                        forward_place <= prepared_forward_place;
+                        walk_place <= prepared_walk_place;
+                        walk_address <= prepared_walk_address;
+                        walk_count <= prepared_walk_count;
+                        walk_empty <= prepared_walk_empty;
+                        walk_one <= prepared_walk_one;
+                        walk_step <= {codes, 1'b0} - 6'd1;
+                        second_pending <= prepared_second_pending;
+                        second_place <= prepared_second_place;
+                        second_address <= prepared_second_address;
+                        second_count <= prepared_second_count;
+                        second_empty <= prepared_second_empty;
+                        second_one <= prepared_second_one;
+                        next_block <= after_block;
+                        next_row <= after_row;
+                        next_address <= after_address;
+                        next_row_base <= after_row_base;
+                        next_block_place <= after_block_place;
+                        next_after_place <= after_after_place;
+                        next_block_address <= after_block_address;
+                    end
+                end
+            end
+
+            PASS_END: begin
+                if (outstanding == 2'd0) begin
+                    if (!backward) begin
+                        state <= PASS;
+                        backward <= 1'b1;
+                    end else begin
+                        state <= IDLE;
+                        substituting <= 1'b0;
+                        done <= 1'b1;
+                    end
+                end
+            end
+
+            default: begin
+                state <= IDLE;
+            end
+        endcase
+
+        if (row_complete & !symbol_write) begin
+            outstanding <= outstanding + 2'd1;
+        end else if (!row_complete & symbol_write) begin
+            outstanding <= outstanding - 2'd1;
+        end
+
+        // Reset acts on the control flops only, so it stays out of the
+        // enables of the index and place registers.
+        if (reset) begin
+            state <= IDLE;
+            fact_done <= 1'b0;
+            done <= 1'b0;
+            frozen_row <= 3'd0;
+            pivot <= 1'b0;
+            substituting <= 1'b0;
+            backward <= 1'b0;
+            since_last <= 5'd31;
+            outstanding <= 2'd0;
         end
     end
 
@@ -790,6 +828,7 @@ module jd_solver #(
         slot_diagonal_0 <= issue_group & entry_diagonal;
         slot_terms_0 <= group_terms;
         slot_group_0 <= group;
+        slot_solve_0 <= substituting;
         if (issue_special) begin
             slot_source_0 <= special_zero ? SOURCE_ZERO : SOURCE_FORWARD;
         end else begin
@@ -831,7 +870,9 @@ module jd_solver #(
         slot_terms_1 <= slot_terms_0;
         slot_terms_2 <= slot_terms_1;
         slot_group_1 <= slot_group_0;
-        slot_group_2 <= slot_group_1;
+        slot_solve_1 <= slot_solve_0;
+        slot_solve_2 <= slot_solve_1;
+        solve_late <= substituting;
         slot_source_1 <= slot_source_0;
         slot_source_2 <= slot_source_1;
         slot_forward_3 <= slot_op_2 & substituting & (slot_source_2 == SOURCE_FORWARD);
@@ -983,7 +1024,7 @@ module jd_solver #(
     reg [31:0] init_1_2;
 
     always @(posedge clk) begin
-        if (substituting) begin
+        if (slot_solve_2) begin
             init_0_1 <= symbol_hold[31:0];
         end else begin
             init_0_1 <= {gram_rdata[63:48], slot_diagonal_2 ? 16'd0 : gram_rdata[47:32]};
@@ -1067,12 +1108,26 @@ module jd_solver #(
             reg [31:0] own_file [0:DEPTH-1];
 
             always @(posedge clk) begin
-                if (fact_round & !round_diagonal & (entry_record_lane == LANE_NUMBER)) begin
+                if (own_write) begin
                     own_file[entry_record_group[INDEX_BITS-1:0]] <= round_value_0;
                 end
             end
 
-            wire [31:0] own_value = ({1'b0, slot_group_2} < DEPTH_LIMIT) ? own_file[slot_group_2[INDEX_BITS-1:0]] : 32'd0;
+            // Read one stage early. An entry written in the same cycle is
+            // taken from the round stage, since the loop allows no gap.
+            wire       own_write = fact_round & !round_diagonal & (entry_record_lane == LANE_NUMBER);
+            wire       own_bypass = own_write & (entry_record_group[INDEX_BITS-1:0] == slot_group_1[INDEX_BITS-1:0]);
+            reg [31:0] own_value;
+
+            always @(posedge clk) begin
+                if ({1'b0, slot_group_1} >= DEPTH_LIMIT) begin
+                    own_value <= 32'd0;
+                end else if (own_bypass) begin
+                    own_value <= round_value_0;
+                end else begin
+                    own_value <= own_file[slot_group_1[INDEX_BITS-1:0]];
+                end
+            end
 
             // Place of this lane's term within the fetched words.
             wire [2:0]  position = {2'd0, slot_shape_2} + LANE_INDEX;
@@ -1096,7 +1151,7 @@ module jd_solver #(
                 wire [31:0] init_value = (lane == 0) ? init_0_2 : init_1_2;
 
                 always @(*) begin
-                    if (substituting) begin
+                    if (slot_solve_2) begin
                         left = 32'd0;
                         right = factor_value;
                         if (slot_source_2 == SOURCE_MEMORY) begin
@@ -1112,8 +1167,8 @@ module jd_solver #(
                     end
                     init_re = init_value[31:16];
                     init_im = init_value[15:0];
-                    init_round = substituting | (lane == 0);
-                    if (!substituting & (lane != 0)) begin
+                    init_round = slot_solve_2 | (lane == 0);
+                    if (!slot_solve_2 & (lane != 0)) begin
                         init_re = 16'd0;
                         init_im = 16'd0;
                     end
@@ -1142,7 +1197,7 @@ module jd_solver #(
                 .clk        (lane_clock),
                 .left       (left),
                 .right      (right),
-                .conjugate  (!substituting | backward),
+                .conjugate  (!slot_solve_2 | backward),
                 .accumulate (slot_op_4 & slot_lanes_4[lane]),
                 .clear      (slot_first_4),
                 .init_re    (init_re),
@@ -1201,8 +1256,8 @@ module jd_solver #(
     endgenerate
 
     // SATURATE
-    wire signed [39:0] source_re_0 = substituting ? lane_sum_re[0] : combined_re;
-    wire signed [39:0] source_im_0 = substituting ? lane_sum_im[0] : combined_im;
+    wire signed [39:0] source_re_0 = solve_late ? lane_sum_re[0] : combined_re;
+    wire signed [39:0] source_im_0 = solve_late ? lane_sum_im[0] : combined_im;
     wire signed [26:0] level_re_0 = source_re_0[39:13];
     wire signed [26:0] level_im_0 = source_im_0[39:13];
     wire signed [26:0] level_re_1 = lane_sum_re[1][39:13];
@@ -1272,7 +1327,7 @@ module jd_solver #(
 
     // SCALE
     wire        [31:0] scale_source_0 = inverse_ready ? {1'b0, diagonal, 16'd0} : level_0;
-    wire        [14:0] scale_inverse_0 = inverse_ready ? inverse : (substituting ? inverse_hold : inverse_column);
+    wire        [14:0] scale_inverse_0 = inverse_ready ? inverse : (solve_late ? inverse_hold : inverse_column);
     wire signed [15:0] scale_factor_0 = {1'b0, scale_inverse_0};
     wire signed [15:0] scale_factor_1 = {1'b0, inverse_hold};
     wire signed [15:0] scale_re_0 = scale_source_0[31:16];
@@ -1284,22 +1339,20 @@ module jd_solver #(
     reg  signed [31:0] scaled_re_1;
     reg  signed [31:0] scaled_im_1;
 
+    // The rounding constant is added in the product tree rather than after
+    // the register.
     always @(posedge clk) begin
-        scaled_re_0 <= scale_re_0 * scale_factor_0;
-        scaled_im_0 <= scale_im_0 * scale_factor_0;
-        scaled_re_1 <= scale_re_1 * scale_factor_1;
-        scaled_im_1 <= scale_im_1 * scale_factor_1;
+        scaled_re_0 <= scale_re_0 * scale_factor_0 + 32'sd2048;
+        scaled_im_0 <= scale_im_0 * scale_factor_0 + 32'sd2048;
+        scaled_re_1 <= scale_re_1 * scale_factor_1 + 32'sd2048;
+        scaled_im_1 <= scale_im_1 * scale_factor_1 + 32'sd2048;
     end
 
     // ROUND
-    wire signed [31:0] rounded_re_0 = scaled_re_0 + 32'sd2048;
-    wire signed [31:0] rounded_im_0 = scaled_im_0 + 32'sd2048;
-    wire signed [31:0] rounded_re_1 = scaled_re_1 + 32'sd2048;
-    wire signed [31:0] rounded_im_1 = scaled_im_1 + 32'sd2048;
-    wire signed [26:0] rounded_level_re_0 = {{7{rounded_re_0[31]}}, rounded_re_0[31:12]};
-    wire signed [26:0] rounded_level_im_0 = {{7{rounded_im_0[31]}}, rounded_im_0[31:12]};
-    wire signed [26:0] rounded_level_re_1 = {{7{rounded_re_1[31]}}, rounded_re_1[31:12]};
-    wire signed [26:0] rounded_level_im_1 = {{7{rounded_im_1[31]}}, rounded_im_1[31:12]};
+    wire signed [26:0] rounded_level_re_0 = {{7{scaled_re_0[31]}}, scaled_re_0[31:12]};
+    wire signed [26:0] rounded_level_im_0 = {{7{scaled_im_0[31]}}, scaled_im_0[31:12]};
+    wire signed [26:0] rounded_level_re_1 = {{7{scaled_re_1[31]}}, scaled_re_1[31:12]};
+    wire signed [26:0] rounded_level_im_1 = {{7{scaled_im_1[31]}}, scaled_im_1[31:12]};
 
     always @(*) begin
         round_value_0 = {saturate(rounded_level_re_0), saturate(rounded_level_im_0)};
@@ -1319,14 +1372,22 @@ module jd_solver #(
             post_diagonal <= {(COMBINE+1){1'b0}};
             inverse_pipe <= 6'd0;
             scale_valid <= 1'b0;
-            round_valid <= 1'b0;
+            scale_symbol <= 1'b0;
+            round_factor <= 1'b0;
+            round_symbol <= 1'b0;
+            row_free <= 1'b0;
             round_diagonal <= 1'b0;
         end else begin
             post_last <= {post_last[COMBINE-1:0], slot_op_4 & slot_last_4};
             post_diagonal <= {post_diagonal[COMBINE-1:0], slot_op_4 & slot_diagonal_4};
             inverse_pipe <= {inverse_pipe[4:0], diagonal_saturate};
             scale_valid <= sub_saturate | fact_saturate;
-            round_valid <= scale_valid | inverse_ready;
+            scale_symbol <= sub_saturate;
+            round_factor <= (scale_valid & !scale_symbol) | inverse_ready;
+            round_symbol <= scale_symbol;
+            // A separate copy for the row issue, which keeps the symbol write
+            // data out of its fanout.
+            row_free <= substituting & !scale_symbol;
             round_diagonal <= inverse_ready;
         end
     end

@@ -1,0 +1,34 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc $::env(JD_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# TIMING AFTER PLACEMENT
+# Ideal clocks, placement parasitics, 5% derates and the clock
+# uncertainty from the constraints. Setup at slow, hold at fast.
+set report $::env(REPORTS_DIR)/3_place_timing.rpt
+utl::redirectFileBegin $report
+puts "MODE $::env(JD_SDC_MODE)"
+puts "\nSETUP, WORST OF BOTH CORNERS"
+report_wns -max
+report_tns -max
+puts "\nHOLD, WORST OF BOTH CORNERS"
+report_wns -min
+report_tns -min
+
+puts "\nWORST SETUP PATHS BY GROUP, SLOW"
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 3
+puts "\nWORST HOLD PATHS, FAST"
+report_checks -path_delay min -scenes fast -group_path_count 1 -digits 3
+
+puts "\nELECTRICAL"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::redirectFileEnd
+puts [exec head -20 $report]
+
+# PLACEMENT PICTURE
+if {[ord::openroad_gui_compiled]} {
+  gui::show "source $::env(FLOW_SCRIPTS)/place_image.tcl" false
+}
