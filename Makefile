@@ -58,3 +58,17 @@ flow-ci: synth floorplan place check-flow check-placed
 clean-flow:
 	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/jd_top/$(FLOW_VARIANT) $(FLOW_WORK)/objects/ihp-sg13g2/jd_top/$(FLOW_VARIANT) \
 	  $(FLOW_REPORTS) $(FLOW_LOGS)
+
+# SIGN-OFF
+SIGNOFF_CONFIG = signoff/jd_top.toml
+TEST_CHECKS = lock,design,bench
+
+.PHONY: test early ci-flow
+
+test:
+	signoff run $(SIGNOFF_CONFIG) --only $(TEST_CHECKS) --out build/signoff/test
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
+
+ci-flow: flow-ci early
