@@ -374,6 +374,12 @@ Collisions and order
      - the read returns the old value
    * - core reset while a slot is output
      - the output stops, ``sym_valid`` falls, no ``sym_last``
+   * - core reset up to three clk_core cycles after a slot's last word
+       moved
+     - the slot's status event may be lost: ``SLOTS`` and ``FROZEN`` then
+       keep their old values
+   * - clk_cfg reset while a status event is in flight
+     - the event is lost; a reset never sets a status bit
 
 Resets
 ------

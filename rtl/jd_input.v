@@ -65,9 +65,10 @@ module jd_input (
     reg  [31:0] skid_head;
     reg  [31:0] skid_tail;
     reg  [1:0]  skid_count;
+    reg         skid_filled;   // copy of skid_count != 0 for the data select
 
-    wire        head_valid = skid_count != 2'd0 || port_taken;
-    wire [31:0] head_data = skid_count != 2'd0 ? skid_head : port_data;
+    wire        head_valid = skid_filled || port_taken;
+    wire [31:0] head_data = skid_filled ? skid_head : port_data;
     wire        consume;
 
     wire        pop = head_valid & consume;
@@ -78,8 +79,10 @@ module jd_input (
     always @(posedge clk) begin
         if (reset) begin
             skid_count <= 2'd0;
+            skid_filled <= 1'b0;
         end else begin
             skid_count <= skid_count_next;
+            skid_filled <= skid_count_next != 2'd0;
         end
     end
 
@@ -206,44 +209,64 @@ module jd_input (
     end
 
     // STORE WRITES
+    // Writes are staged for one cycle, so that the clear of each request
+    // register comes from a flag flop of its own macro rather than from the
+    // reset and the framing decode. Address and data follow the flags, so
+    // they are zero from the second cycle of a reset.
     wire       write_field1 = start_slot || store && section == FIELD1;
     wire       write_field2 = store && section == FIELD2;
-    wire [8:0] write_addr = start_slot ? 9'd0 : position;
+    wire       write_response = store && section == RESPONSE;
+
+    reg [31:0] write_data;
+    reg [8:0]  write_addr;
+    reg [3:0]  write_chip;   // one flag per chip buffer
+    reg        write_gram;
+
+    always @(posedge clk) begin
+        write_data <= head_data;
+        write_addr <= start_slot ? 9'd0 : position;
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            write_chip <= 4'd0;
+            write_gram <= 1'b0;
+        end else begin
+            write_chip[0] <= write_field1 & ~pair;
+            write_chip[1] <= write_field2 & ~pair;
+            write_chip[2] <= write_field1 & pair;
+            write_chip[3] <= write_field2 & pair;
+            write_gram <= write_response;
+        end
+    end
 
     always @(posedge clk) begin
         if (reset) begin
             chip0_men <= 1'b0;
-            chip0_addr <= 9'd0;
-            chip0_wdata <= 32'd0;
             chip1_men <= 1'b0;
-            chip1_addr <= 9'd0;
-            chip1_wdata <= 32'd0;
             chip2_men <= 1'b0;
-            chip2_addr <= 9'd0;
-            chip2_wdata <= 32'd0;
             chip3_men <= 1'b0;
-            chip3_addr <= 9'd0;
-            chip3_wdata <= 32'd0;
             gram_men <= 1'b0;
-            gram_addr <= 9'd0;
-            gram_wdata <= 32'd0;
         end else begin
-            chip0_men <= write_field1 & ~pair;
-            chip0_addr <= write_field1 & ~pair ? write_addr : 9'd0;
-            chip0_wdata <= write_field1 & ~pair ? head_data : 32'd0;
-            chip1_men <= write_field2 & ~pair;
-            chip1_addr <= write_field2 & ~pair ? write_addr : 9'd0;
-            chip1_wdata <= write_field2 & ~pair ? head_data : 32'd0;
-            chip2_men <= write_field1 & pair;
-            chip2_addr <= write_field1 & pair ? write_addr : 9'd0;
-            chip2_wdata <= write_field1 & pair ? head_data : 32'd0;
-            chip3_men <= write_field2 & pair;
-            chip3_addr <= write_field2 & pair ? write_addr : 9'd0;
-            chip3_wdata <= write_field2 & pair ? head_data : 32'd0;
-            gram_men <= store && section == RESPONSE;
-            gram_addr <= store && section == RESPONSE ? position : 9'd0;
-            gram_wdata <= store && section == RESPONSE ? head_data : 32'd0;
+            chip0_men <= write_chip[0];
+            chip1_men <= write_chip[1];
+            chip2_men <= write_chip[2];
+            chip3_men <= write_chip[3];
+            gram_men <= write_gram;
         end
+    end
+
+    always @(posedge clk) begin
+        chip0_addr <= write_chip[0] ? write_addr : 9'd0;
+        chip0_wdata <= write_chip[0] ? write_data : 32'd0;
+        chip1_addr <= write_chip[1] ? write_addr : 9'd0;
+        chip1_wdata <= write_chip[1] ? write_data : 32'd0;
+        chip2_addr <= write_chip[2] ? write_addr : 9'd0;
+        chip2_wdata <= write_chip[2] ? write_data : 32'd0;
+        chip3_addr <= write_chip[3] ? write_addr : 9'd0;
+        chip3_wdata <= write_chip[3] ? write_data : 32'd0;
+        gram_addr <= write_gram ? write_addr : 9'd0;
+        gram_wdata <= write_gram ? write_data : 32'd0;
     end
 
 endmodule

@@ -14,13 +14,15 @@ module jd_output (
     input  wire        sym_ready
 );
 
-    localparam DEPTH = 3'd4;
+    localparam DEPTH = 3'd5;
+    localparam LAST_ENTRY = 3'd4;
 
     // BUFFER
-    reg  [64:0] buffer [0:3];   // {last, word}
-    reg  [1:0]  write_pointer;
-    reg  [1:0]  read_pointer;
+    reg  [64:0] buffer [0:4];   // {last, word}
+    reg  [2:0]  write_pointer;
+    reg  [2:0]  read_pointer;
     reg  [2:0]  count;
+    reg  [2:0]  reserved;       // words requested and not yet sent
 
     // READ PIPELINE
     reg         reading;
@@ -32,13 +34,13 @@ module jd_output (
     reg         data_valid;     // word on sym_rdata
     reg         data_last;
 
+    // sym_ready arrives late in the cycle, so it reaches only the output
+    // register and the counters. Reads are issued against the registered
+    // reservation, which leaves out the word that may move in this cycle.
+    // One more entry than the read latency keeps a word moving every cycle.
     wire        load = ~sym_valid | sym_ready;
     wire        pop = load && count != 3'd0;
-    wire [2:0]  in_flight = {2'd0, sym_men} + {2'd0, macro_valid} + {2'd0, data_valid};
-
-    // Reads are issued only against free buffer entries, counting the word
-    // that leaves in this cycle, so that one word can move every cycle.
-    wire        issue = reading && count - {2'd0, pop} + in_flight < DEPTH;
+    wire        issue = reading && reserved < DEPTH;
     wire        issue_last = next_addr == last_addr;
 
     always @(posedge clk) begin
@@ -84,17 +86,19 @@ module jd_output (
 
     always @(posedge clk) begin
         if (reset) begin
-            write_pointer <= 2'd0;
-            read_pointer <= 2'd0;
+            write_pointer <= 3'd0;
+            read_pointer <= 3'd0;
             count <= 3'd0;
+            reserved <= 3'd0;
         end else begin
             if (data_valid) begin
-                write_pointer <= write_pointer + 2'd1;
+                write_pointer <= write_pointer == LAST_ENTRY ? 3'd0 : write_pointer + 3'd1;
             end
             if (pop) begin
-                read_pointer <= read_pointer + 2'd1;
+                read_pointer <= read_pointer == LAST_ENTRY ? 3'd0 : read_pointer + 3'd1;
             end
             count <= count + {2'd0, data_valid} - {2'd0, pop};
+            reserved <= reserved + {2'd0, issue} - {2'd0, pop};
         end
     end
 

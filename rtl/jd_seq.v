@@ -112,12 +112,15 @@ module jd_seq (
     // CLOCK GATE ENABLES
     // An enable falls on the edge that leaves the phase, which is the unit's
     // last clock edge, so a unit must have cleared its memory requests by
-    // the cycle after its done pulse.
+    // the cycle after its done pulse. The enables drive the gates directly
+    // and are set by the reset, which opens the gates from the second reset
+    // edge to the first edge after release. A unit that is running keeps its
+    // gate open at the first reset edge, and an idle one has nothing to clear.
     always @(posedge clk) begin
         if (reset) begin
-            corr_enable <= 1'b0;
-            solver_enable <= 1'b0;
-            output_enable <= 1'b0;
+            corr_enable <= 1'b1;
+            solver_enable <= 1'b1;
+            output_enable <= 1'b1;
         end else begin
             corr_enable <= begin_slot || phase == CORR && !corr_done;
             solver_enable <= corr_end || phase == SOLVE && !solver_done;

@@ -64,21 +64,21 @@ module jd_top #(
 
     jd_clock_gate u_cg_corr (
         .clk         (clk_core),
-        .enable      (corr_enable | core_reset),
+        .enable      (corr_enable),
         .test_enable (scan_en),
         .gated_clk   (corr_clk)
     );
 
     jd_clock_gate u_cg_solver (
         .clk         (clk_core),
-        .enable      (solver_enable | core_reset),
+        .enable      (solver_enable),
         .test_enable (scan_en),
         .gated_clk   (solver_clk)
     );
 
     jd_clock_gate u_cg_output (
         .clk         (clk_core),
-        .enable      (output_enable | core_reset),
+        .enable      (output_enable),
         .test_enable (scan_en),
         .gated_clk   (output_clk)
     );
