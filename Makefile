@@ -53,7 +53,10 @@ check-flow:
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_$$mode JD_SDC_MODE=$$mode || exit 1; \
 	done
 
-flow-ci: synth floorplan place check-flow check-placed
+check-resets:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_reset_paths.tcl RUN_LOG_NAME_STEM=check_resets JD_SDC_MODE=flow
+
+flow-ci: synth floorplan place check-flow check-placed check-resets
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/jd_top/$(FLOW_VARIANT) $(FLOW_WORK)/objects/ihp-sg13g2/jd_top/$(FLOW_VARIANT) \

@@ -509,8 +509,8 @@ domain's reset on the domain's own clock, two cycles after the port. Every
 flop takes its reset synchronously through its D input, and the flops'
 asynchronous reset pins are tied inactive. Reset assertion and release are
 therefore ordinary timed paths to every port flop and every flop that the
-other domain reads. Clock gates are forced open while their domain is in
-reset.
+other domain reads. The clock-gate enables are flops that reset to 1, so
+every gate is open while its domain is in reset.
 
 .. list-table::
    :header-rows: 1
