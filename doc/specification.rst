@@ -392,26 +392,35 @@ one cycle later (cycle 9).
 .. code-block:: text
 
    reciprocal square root (cycle, stage)
-     0  last term enters the lane accumulators
+     0  last term added to the lane sum
      1  lane sums added, register
-     2  sum >> 13 (rounding bit preloaded), clamp to 1..32767, pivot flag; d register
-     3  normalize: shift, x, table index; y0 = TABLE[index]; register
-     4  p = y0 * y0 >> 15
-     5  q = x * p >> 15; 24576 - q
-     6  y1 = y0 * (24576 - q) >> 14
-     7  inv = shift, round, saturate; register
-     8  inv usable: the diagonal's own scale uses it, the factor-bank write is
-        requested, and the inverse file holds it from cycle 9
+     2  sum >> 13, clamp to 1..32767, pivot flag; d register
+     3  normalize: shift, x, index; y0 = TABLE[index], p = SQUARE[index]; register
+     4  x * p[7:0] and x * p[14:8]; register
+     5  halves added, bits 23..15 give q - 8192; register
+     6  y1 = (y0 << 14) - y0 * (q - 8192), >> 14; register
+     7  inv = shift, round, saturate; register; d loaded into the level register
+     8  inv usable: scale of the diagonal, factor-bank write requested,
+        inverse file holds it from cycle 9
 
    substitution (cycle, stage)
-    -4  last term of row r in the multiplier
-    -3  product added to the lane sum
-    -2  sum >> 13, saturate; register
-    -1  times inv
-     0  z[r] registered (round, saturate), both fields; also the u_sym write data
-     1  z[r] selected as the lane operand, register; u_sym write of z[r] requested
-     2  product of the next row's term on column r
-     3  product added to the lane sum
+    -7  last term of row r: operands registered
+    -6  product halves
+    -5  halves added into the term (conjugate sign applied)
+    -4  term added to the lane sum
+    -3  sum >> 13, saturate; register
+    -2  times inv, product halves
+    -1  halves added with the rounding constant
+     0  z[r] registered (round, saturate), both fields; u_sym write data
+     1  z[r] selected as the lane operand, register; u_sym write requested
+     2  product halves of the next row's term on column r
+     3  term formed
+     4  term added to the lane sum
+
+``SQUARE[k]`` is ``(TABLE[k] * TABLE[k]) >> 15``, so the table gives ``p``
+directly. Because ``q`` always lies between 7,943 and 8,439, the Newton
+step uses ``q - 8192`` from bits 23 to 15 of ``x * p``. Both forms give the
+bits of the formulas in section Reciprocal square root for every ``d``.
 
 The substitution loop is two cycles (registered solution to multiplier
 operand), against the bound of 5, because the term on the fresh solution is
@@ -445,14 +454,14 @@ the RTL in unit benches (correlator and solver) from start to done.
      - 15,257
    * - factorization
      - 1,704 entries, 19,784 MACs, 80 ``rsqrt``, compare passes
-     - 16,023
-     - 13,472
-     - 14,259
+     - 17,670
+     - 15,938
+     - 17,329
    * - substitution
      - 2 passes of 352 rows, 32,064 MACs
-     - 16,780
-     - 16,780
-     - 16,780
+     - 16,812
+     - 16,812
+     - 16,812
    * - output
      - 352 words
      - 352
@@ -460,12 +469,12 @@ the RTL in unit benches (correlator and solver) from start to done.
      - 352
    * - slot
      -
+     - 50,100
      - 48,400
-     - 45,900
-     - 46,600
+     - 49,800
 
 The budget is 81,000 cycles per slot. Factorization is bound by the loop
-from one entry to the next (7 cycles, 8 at ``LANES`` 4), so lanes beyond
+from one entry to the next (9 cycles, 10 at ``LANES`` 4), so lanes beyond
 three do not help, and at four the second combine stage makes it slower.
 Substitution takes one cycle more than its terms for each row, since the
 symbol store's single port also serves the matched-filter read and the

@@ -4,8 +4,8 @@ module jd_lane (
     input  wire        [31:0] left,
     input  wire        [31:0] right,
     input  wire               conjugate,
-    input  wire               accumulate,
     input  wire               clear,
+    input  wire               accumulate,
     input  wire        [15:0] init_re,
     input  wire        [15:0] init_im,
     input  wire               init_round,
@@ -14,51 +14,94 @@ module jd_lane (
 );
 
     // OPERANDS
-    // The conjugate negates the right imaginary part here, so the products
-    // keep fixed signs. The negated part needs 17 bits because of -32768.
-    wire signed [16:0] right_im_wide = {right[15], right[15:0]};
-    wire signed [16:0] right_im_signed = conjugate ? -right_im_wide : right_im_wide;
-
     reg signed [15:0] left_re;
     reg signed [15:0] left_im;
     reg signed [15:0] right_re;
-    reg signed [16:0] right_im;
+    reg signed [15:0] right_im;
+    reg               conjugate_1;
+    reg               clear_1;
 
     always @(posedge clk) begin
         left_re <= left[31:16];
         left_im <= left[15:0];
         right_re <= right[31:16];
-        right_im <= right_im_signed;
+        right_im <= right[15:0];
+        conjugate_1 <= conjugate;
+        clear_1 <= clear;
     end
 
-    // PRODUCTS
-    reg signed [31:0] product_re_re;
-    reg signed [32:0] product_im_im;
-    reg signed [31:0] product_im_re;
-    reg signed [32:0] product_re_im;
+    // PARTIAL PRODUCTS
+    // Every right part is split into a signed upper byte and an unsigned
+    // lower byte, and the two halves of each product are registered.
+    wire signed [8:0] right_re_low = {1'b0, right_re[7:0]};
+    wire signed [7:0] right_re_high = right_re[15:8];
+    wire signed [8:0] right_im_low = {1'b0, right_im[7:0]};
+    wire signed [7:0] right_im_high = right_im[15:8];
+
+    reg signed [24:0] re_re_low;
+    reg signed [23:0] re_re_high;
+    reg signed [24:0] im_im_low;
+    reg signed [23:0] im_im_high;
+    reg signed [24:0] im_re_low;
+    reg signed [23:0] im_re_high;
+    reg signed [24:0] re_im_low;
+    reg signed [23:0] re_im_high;
+    reg               conjugate_2;
+    reg               clear_2;
 
     always @(posedge clk) begin
-        product_re_re <= left_re * right_re;
-        product_im_im <= left_im * right_im;
-        product_im_re <= left_im * right_re;
-        product_re_im <= left_re * right_im;
+        re_re_low <= left_re * right_re_low;
+        re_re_high <= left_re * right_re_high;
+        im_im_low <= left_im * right_im_low;
+        im_im_high <= left_im * right_im_high;
+        im_re_low <= left_im * right_re_low;
+        im_re_high <= left_im * right_re_high;
+        re_im_low <= left_re * right_im_low;
+        re_im_high <= left_re * right_im_high;
+        conjugate_2 <= conjugate_1;
+        clear_2 <= clear_1;
+    end
+
+    // TERMS
+    // The sum runs down from the initial value, so the lane adds minus the
+    // product. The conjugate flips the sign of the two products on the right
+    // imaginary part, which keeps the negation out of the operand stage.
+    wire signed [32:0] re_re_upper = {re_re_high[23], re_re_high, 8'd0};
+    wire signed [32:0] re_re_lower = {{8{re_re_low[24]}}, re_re_low};
+    wire signed [32:0] im_im_upper = {im_im_high[23], im_im_high, 8'd0};
+    wire signed [32:0] im_im_lower = {{8{im_im_low[24]}}, im_im_low};
+    wire signed [32:0] im_re_upper = {im_re_high[23], im_re_high, 8'd0};
+    wire signed [32:0] im_re_lower = {{8{im_re_low[24]}}, im_re_low};
+    wire signed [32:0] re_im_upper = {re_im_high[23], re_im_high, 8'd0};
+    wire signed [32:0] re_im_lower = {{8{re_im_low[24]}}, re_im_low};
+
+    reg signed [32:0] term_re;
+    reg signed [32:0] term_im;
+    reg               clear_3;
+
+    always @(posedge clk) begin
+        if (conjugate_2) begin
+            term_re <= -re_re_upper - re_re_lower - im_im_upper - im_im_lower;
+            term_im <= re_im_upper + re_im_lower - im_re_upper - im_re_lower;
+        end else begin
+            term_re <= im_im_upper + im_im_lower - re_re_upper - re_re_lower;
+            term_im <= -im_re_upper - im_re_lower - re_im_upper - re_im_lower;
+        end
+        clear_3 <= clear_2;
     end
 
     // ACCUMULATE
-    // The sum runs down from the initial value, so the lane adds minus the product.
     wire signed [39:0] init_re_wide = {{11{init_re[15]}}, init_re, init_round, 12'd0};
     wire signed [39:0] init_im_wide = {{11{init_im[15]}}, init_im, init_round, 12'd0};
-    wire signed [39:0] base_re = clear ? init_re_wide : sum_re;
-    wire signed [39:0] base_im = clear ? init_im_wide : sum_im;
-    wire signed [39:0] wide_re_re = {{8{product_re_re[31]}}, product_re_re};
-    wire signed [39:0] wide_im_im = {{7{product_im_im[32]}}, product_im_im};
-    wire signed [39:0] wide_im_re = {{8{product_im_re[31]}}, product_im_re};
-    wire signed [39:0] wide_re_im = {{7{product_re_im[32]}}, product_re_im};
+    wire signed [39:0] base_re = clear_3 ? init_re_wide : sum_re;
+    wire signed [39:0] base_im = clear_3 ? init_im_wide : sum_im;
+    wire signed [39:0] term_re_wide = {{7{term_re[32]}}, term_re};
+    wire signed [39:0] term_im_wide = {{7{term_im[32]}}, term_im};
 
     always @(posedge clk) begin
         if (accumulate) begin
-            sum_re <= base_re - wide_re_re + wide_im_im;
-            sum_im <= base_im - wide_im_re - wide_re_im;
+            sum_re <= base_re + term_re_wide;
+            sum_im <= base_im + term_im_wide;
         end
     end
 

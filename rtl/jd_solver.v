@@ -38,9 +38,9 @@ module jd_solver #(
 
     // TIMING
     // A group decided in cycle D reads in D + 1, forms operands in D + 3,
-    // multiplies in D + 4 and accumulates in D + 5. Its entry is written to the
-    // register file at the end of D + 8 + COMBINE, so the group that needs it
-    // is decided LOOP cycles later.
+    // multiplies in D + 4 and D + 5 and accumulates in D + 6. Its entry is
+    // written to the register file at the end of D + 10 + COMBINE, so the
+    // group that needs it is decided LOOP cycles later.
     // A row starts ROW_GAP cycles after the diagonal before it, so its first
     // scale finds the new inverse in the file and misses the diagonal's own.
     // The term on the previous row's solution is decided FORWARD_GAP cycles
@@ -49,10 +49,10 @@ module jd_solver #(
     localparam [5:0] LANE_STEP = LANES;
     localparam [10:0] LANE_SPAN = LANES - 1;
     localparam [1:0] LANE_LAST = LANES - 1;
-    localparam LOOP = 6 + COMBINE;
+    localparam LOOP = 8 + COMBINE;
     localparam ROW_GAP = 7;
-    localparam DRAIN = 14 + COMBINE;
-    localparam FORWARD_GAP = 6;
+    localparam DRAIN = 16 + COMBINE;
+    localparam FORWARD_GAP = 8;
     localparam SETTLE = 5;
 
     localparam [3:0] IDLE = 4'd0;
@@ -193,26 +193,28 @@ module jd_solver #(
     reg             slot_op_2;
     reg             slot_op_3;
     reg             slot_op_4;
+    reg             slot_op_5;
     reg             slot_first_0;
     reg             slot_first_1;
     reg             slot_first_2;
-    reg             slot_first_3;
-    reg             slot_first_4;
     reg             slot_last_0;
     reg             slot_last_1;
     reg             slot_last_2;
     reg             slot_last_3;
     reg             slot_last_4;
+    reg             slot_last_5;
     reg             slot_diagonal_0;
     reg             slot_diagonal_1;
     reg             slot_diagonal_2;
     reg             slot_diagonal_3;
     reg             slot_diagonal_4;
+    reg             slot_diagonal_5;
     reg [LANES-1:0] slot_lanes_0;
     reg [LANES-1:0] slot_lanes_1;
     reg [LANES-1:0] slot_lanes_2;
     reg [LANES-1:0] slot_lanes_3;
     reg [LANES-1:0] slot_lanes_4;
+    reg [LANES-1:0] slot_lanes_5;
     reg [LANES-1:0] slot_terms_0;
     reg [LANES-1:0] slot_terms_1;
     reg [LANES-1:0] slot_terms_2;
@@ -254,6 +256,9 @@ module jd_solver #(
     reg [5:0]       inverse_pipe;
     reg             scale_valid;
     reg             scale_symbol;
+    reg             merge_valid;      // scale product halves added
+    reg             merge_symbol;
+    reg             merge_diagonal;
     reg             round_factor;
     reg             round_symbol;
     reg             row_free;         // !round_symbol while substituting
@@ -740,7 +745,7 @@ module jd_solver #(
             record_inverse_place <= prepared_inverse_place;
             record_inverse_read <= !row_final;
         end
-        if (slot_op_4 & slot_last_4 & !slot_diagonal_4) begin
+        if (slot_op_5 & slot_last_5 & !slot_diagonal_5) begin
             entry_record_place <= record_place;
             entry_record_inverse_place <= record_inverse_place;
             entry_record_inverse_read <= record_inverse_read;
@@ -749,7 +754,7 @@ module jd_solver #(
             entry_record_bank <= record_bank;
             entry_record_column <= record_column;
         end
-        if (slot_op_4 & slot_last_4 & slot_diagonal_4) begin
+        if (slot_op_5 & slot_last_5 & slot_diagonal_5) begin
             diagonal_record_place <= record_place;
             diagonal_record_inverse_place <= record_inverse_place;
             diagonal_record_bank <= record_bank;
@@ -767,11 +772,13 @@ module jd_solver #(
             slot_op_2 <= 1'b0;
             slot_op_3 <= 1'b0;
             slot_op_4 <= 1'b0;
+            slot_op_5 <= 1'b0;
             slot_lanes_0 <= {LANES{1'b0}};
             slot_lanes_1 <= {LANES{1'b0}};
             slot_lanes_2 <= {LANES{1'b0}};
             slot_lanes_3 <= {LANES{1'b0}};
             slot_lanes_4 <= {LANES{1'b0}};
+            slot_lanes_5 <= {LANES{1'b0}};
             slot_fetch_0 <= 1'b0;
             slot_fetch_1 <= 1'b0;
             slot_fetch_2 <= 1'b0;
@@ -793,6 +800,7 @@ module jd_solver #(
             slot_op_2 <= slot_op_1;
             slot_op_3 <= slot_op_2;
             slot_op_4 <= slot_op_3;
+            slot_op_5 <= slot_op_4;
             if (issue_group) begin
                 slot_lanes_0 <= {LANES{1'b1}};
             end else if (issue_sub) begin
@@ -804,6 +812,7 @@ module jd_solver #(
             slot_lanes_2 <= slot_lanes_1;
             slot_lanes_3 <= slot_lanes_2;
             slot_lanes_4 <= slot_lanes_3;
+            slot_lanes_5 <= slot_lanes_4;
             slot_fetch_0 <= issue_prime | (issue_group & group_fetch);
             slot_fetch_1 <= slot_fetch_0;
             slot_fetch_2 <= slot_fetch_1;
@@ -857,16 +866,16 @@ module jd_solver #(
         end
         slot_first_1 <= slot_first_0;
         slot_first_2 <= slot_first_1;
-        slot_first_3 <= slot_first_2;
-        slot_first_4 <= slot_first_3;
         slot_last_1 <= slot_last_0;
         slot_last_2 <= slot_last_1;
         slot_last_3 <= slot_last_2;
         slot_last_4 <= slot_last_3;
+        slot_last_5 <= slot_last_4;
         slot_diagonal_1 <= slot_diagonal_0;
         slot_diagonal_2 <= slot_diagonal_1;
         slot_diagonal_3 <= slot_diagonal_2;
         slot_diagonal_4 <= slot_diagonal_3;
+        slot_diagonal_5 <= slot_diagonal_4;
         slot_terms_1 <= slot_terms_0;
         slot_terms_2 <= slot_terms_1;
         slot_group_1 <= slot_group_0;
@@ -1017,7 +1026,7 @@ module jd_solver #(
         end
     end
 
-    // Initial values ride two stages behind the operands.
+    // Initial values ride three stages behind the operands.
     reg [31:0] init_0_1;
     reg [31:0] init_1_1;
     reg [31:0] init_0_2;
@@ -1150,6 +1159,23 @@ module jd_solver #(
                 wire [31:0] solution_value = (lane == 0) ? solution[31:0] : solution[63:32];
                 wire [31:0] init_value = (lane == 0) ? init_0_2 : init_1_2;
 
+                // The initial value is selected a stage ahead of the sum, so
+                // the mode flop stays out of the accumulate path.
+                reg [15:0] init_re_3;
+                reg [15:0] init_im_3;
+                reg        init_round_3;
+
+                always @(posedge clk) begin
+                    if (!slot_solve_2 & (lane != 0)) begin
+                        init_re_3 <= 16'd0;
+                        init_im_3 <= 16'd0;
+                    end else begin
+                        init_re_3 <= init_value[31:16];
+                        init_im_3 <= init_value[15:0];
+                    end
+                    init_round_3 <= slot_solve_2 | (lane == 0);
+                end
+
                 always @(*) begin
                     if (slot_solve_2) begin
                         left = 32'd0;
@@ -1165,13 +1191,9 @@ module jd_solver #(
                         left = fact_left;
                         right = fact_right;
                     end
-                    init_re = init_value[31:16];
-                    init_im = init_value[15:0];
-                    init_round = slot_solve_2 | (lane == 0);
-                    if (!slot_solve_2 & (lane != 0)) begin
-                        init_re = 16'd0;
-                        init_im = 16'd0;
-                    end
+                    init_re = init_re_3;
+                    init_im = init_im_3;
+                    init_round = init_round_3;
                 end
             end else begin : g_factor
                 always @(*) begin
@@ -1183,7 +1205,7 @@ module jd_solver #(
                 end
             end
 
-            wire lane_enable = reset | slot_lanes_2[lane] | slot_lanes_3[lane] | slot_lanes_4[lane];
+            wire lane_enable = reset | slot_lanes_2[lane] | slot_lanes_3[lane] | slot_lanes_4[lane] | slot_lanes_5[lane];
             wire lane_clock;
 
             jd_clock_gate u_gate (
@@ -1198,8 +1220,8 @@ module jd_solver #(
                 .left       (left),
                 .right      (right),
                 .conjugate  (!slot_solve_2 | backward),
-                .accumulate (slot_op_4 & slot_lanes_4[lane]),
-                .clear      (slot_first_4),
+                .clear      (slot_first_2),
+                .accumulate (slot_op_5 & slot_lanes_5[lane]),
                 .init_re    (init_re),
                 .init_im    (init_im),
                 .init_round (init_round),
@@ -1282,13 +1304,19 @@ module jd_solver #(
     reg [14:0] diagonal;
     reg [14:0] inverse_column;
 
+    // The diagonal is loaded into the level register a cycle before its
+    // inverse is ready, so the scale takes its operands without a mux.
     always @(posedge clk) begin
         if (sub_saturate | fact_saturate) begin
             level_0 <= {saturate(level_re_0), saturate(level_im_0)};
             level_1 <= {saturate(level_re_1), saturate(level_im_1)};
+        end else if (inverse_pipe[4]) begin
+            level_0 <= {1'b0, diagonal, 16'd0};
         end
         if (fact_saturate) begin
             inverse_column <= inverse_file[{entry_record_bank, entry_record_column}];
+        end else if (sub_saturate) begin
+            inverse_column <= inverse_hold;
         end
         if (diagonal_saturate) begin
             if (level_re_0 < 27'sd1) begin
@@ -1326,26 +1354,56 @@ module jd_solver #(
     end
 
     // SCALE
-    wire        [31:0] scale_source_0 = inverse_ready ? {1'b0, diagonal, 16'd0} : level_0;
-    wire        [14:0] scale_inverse_0 = inverse_ready ? inverse : (solve_late ? inverse_hold : inverse_column);
-    wire signed [15:0] scale_factor_0 = {1'b0, scale_inverse_0};
-    wire signed [15:0] scale_factor_1 = {1'b0, inverse_hold};
-    wire signed [15:0] scale_re_0 = scale_source_0[31:16];
-    wire signed [15:0] scale_im_0 = scale_source_0[15:0];
+    wire        [14:0] scale_inverse_0 = inverse_ready ? inverse : inverse_column;
+    wire signed [15:0] scale_re_0 = level_0[31:16];
+    wire signed [15:0] scale_im_0 = level_0[15:0];
     wire signed [15:0] scale_re_1 = level_1[31:16];
     wire signed [15:0] scale_im_1 = level_1[15:0];
+
+    // Each inverse is split into an upper 7-bit and a lower 8-bit part, and
+    // the two halves of each product are registered.
+    wire signed [8:0] scale_low_0 = {1'b0, scale_inverse_0[7:0]};
+    wire signed [7:0] scale_high_0 = {1'b0, scale_inverse_0[14:8]};
+    wire signed [8:0] scale_low_1 = {1'b0, inverse_hold[7:0]};
+    wire signed [7:0] scale_high_1 = {1'b0, inverse_hold[14:8]};
+    reg  signed [24:0] half_re_low_0;
+    reg  signed [23:0] half_re_high_0;
+    reg  signed [24:0] half_im_low_0;
+    reg  signed [23:0] half_im_high_0;
+    reg  signed [24:0] half_re_low_1;
+    reg  signed [23:0] half_re_high_1;
+    reg  signed [24:0] half_im_low_1;
+    reg  signed [23:0] half_im_high_1;
+
+    always @(posedge clk) begin
+        half_re_low_0 <= scale_re_0 * scale_low_0;
+        half_re_high_0 <= scale_re_0 * scale_high_0;
+        half_im_low_0 <= scale_im_0 * scale_low_0;
+        half_im_high_0 <= scale_im_0 * scale_high_0;
+        half_re_low_1 <= scale_re_1 * scale_low_1;
+        half_re_high_1 <= scale_re_1 * scale_high_1;
+        half_im_low_1 <= scale_im_1 * scale_low_1;
+        half_im_high_1 <= scale_im_1 * scale_high_1;
+    end
+
+    wire signed [31:0] upper_re_0 = {half_re_high_0, 8'd0};
+    wire signed [31:0] lower_re_0 = {{7{half_re_low_0[24]}}, half_re_low_0};
+    wire signed [31:0] upper_im_0 = {half_im_high_0, 8'd0};
+    wire signed [31:0] lower_im_0 = {{7{half_im_low_0[24]}}, half_im_low_0};
+    wire signed [31:0] upper_re_1 = {half_re_high_1, 8'd0};
+    wire signed [31:0] lower_re_1 = {{7{half_re_low_1[24]}}, half_re_low_1};
+    wire signed [31:0] upper_im_1 = {half_im_high_1, 8'd0};
+    wire signed [31:0] lower_im_1 = {{7{half_im_low_1[24]}}, half_im_low_1};
     reg  signed [31:0] scaled_re_0;
     reg  signed [31:0] scaled_im_0;
     reg  signed [31:0] scaled_re_1;
     reg  signed [31:0] scaled_im_1;
 
-    // The rounding constant is added in the product tree rather than after
-    // the register.
     always @(posedge clk) begin
-        scaled_re_0 <= scale_re_0 * scale_factor_0 + 32'sd2048;
-        scaled_im_0 <= scale_im_0 * scale_factor_0 + 32'sd2048;
-        scaled_re_1 <= scale_re_1 * scale_factor_1 + 32'sd2048;
-        scaled_im_1 <= scale_im_1 * scale_factor_1 + 32'sd2048;
+        scaled_re_0 <= upper_re_0 + lower_re_0 + 32'sd2048;
+        scaled_im_0 <= upper_im_0 + lower_im_0 + 32'sd2048;
+        scaled_re_1 <= upper_re_1 + lower_re_1 + 32'sd2048;
+        scaled_im_1 <= upper_im_1 + lower_im_1 + 32'sd2048;
     end
 
     // ROUND
@@ -1373,22 +1431,28 @@ module jd_solver #(
             inverse_pipe <= 6'd0;
             scale_valid <= 1'b0;
             scale_symbol <= 1'b0;
+            merge_valid <= 1'b0;
+            merge_symbol <= 1'b0;
+            merge_diagonal <= 1'b0;
             round_factor <= 1'b0;
             round_symbol <= 1'b0;
             row_free <= 1'b0;
             round_diagonal <= 1'b0;
         end else begin
-            post_last <= {post_last[COMBINE-1:0], slot_op_4 & slot_last_4};
-            post_diagonal <= {post_diagonal[COMBINE-1:0], slot_op_4 & slot_diagonal_4};
+            post_last <= {post_last[COMBINE-1:0], slot_op_5 & slot_last_5};
+            post_diagonal <= {post_diagonal[COMBINE-1:0], slot_op_5 & slot_diagonal_5};
             inverse_pipe <= {inverse_pipe[4:0], diagonal_saturate};
             scale_valid <= sub_saturate | fact_saturate;
             scale_symbol <= sub_saturate;
-            round_factor <= (scale_valid & !scale_symbol) | inverse_ready;
-            round_symbol <= scale_symbol;
+            merge_valid <= scale_valid;
+            merge_symbol <= scale_symbol;
+            merge_diagonal <= inverse_ready;
+            round_factor <= (merge_valid & !merge_symbol) | merge_diagonal;
+            round_symbol <= merge_symbol;
             // A separate copy for the row issue, which keeps the symbol write
             // data out of its fanout.
-            row_free <= substituting & !scale_symbol;
-            round_diagonal <= inverse_ready;
+            row_free <= substituting & !merge_symbol;
+            round_diagonal <= merge_diagonal;
         end
     end
 
@@ -1398,7 +1462,7 @@ module jd_solver #(
     reg [3:0] solution_age;
 
     always @(posedge clk) begin
-        if (!substituting & slot_op_4 & slot_last_4 & slot_diagonal_4) begin
+        if (!substituting & slot_op_5 & slot_last_5 & slot_diagonal_5) begin
             inverse_age <= 4'd1;
         end else if (inverse_age != 4'd15) begin
             inverse_age <= inverse_age + 4'd1;
@@ -1419,6 +1483,9 @@ module jd_solver #(
         end
         if (!reset & scale_valid) begin
             assert (!inverse_ready);
+        end
+        if (!reset & inverse_pipe[4]) begin
+            assert (!(sub_saturate | fact_saturate));
         end
     end
 
