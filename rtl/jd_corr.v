@@ -167,11 +167,14 @@ assign flags[FINAL] = matching && last_symbol && last_code;
 
 reg  [8:0] stage0;         // read request
 reg  [8:0] stage1;
-reg  [8:0] stage2;         // read data, operand select
-reg  [8:0] stage3;         // products
-reg  [8:0] stage4;         // terms
-reg  [8:0] stage5;         // sums
-reg  [8:0] stage6;         // results
+reg  [8:0] stage2;         // read data
+reg  [8:0] stage3;         // registered read data, operand select
+reg  [8:0] stage4;         // operands
+reg  [8:0] stage5;         // part products
+reg  [8:0] stage6;         // terms by weight
+reg  [8:0] stage7;         // terms
+reg  [8:0] stage8;         // lower sums
+reg  [8:0] stage9;         // results
 
 always @(posedge clk) begin
     if (reset) begin
@@ -182,6 +185,9 @@ always @(posedge clk) begin
         stage4 <= 9'd0;
         stage5 <= 9'd0;
         stage6 <= 9'd0;
+        stage7 <= 9'd0;
+        stage8 <= 9'd0;
+        stage9 <= 9'd0;
     end else begin
         stage0 <= reading ? flags : 9'd0;
         stage1 <= stage0;
@@ -190,6 +196,9 @@ always @(posedge clk) begin
         stage4 <= stage3;
         stage5 <= stage4;
         stage6 <= stage5;
+        stage7 <= stage6;
+        stage8 <= stage7;
+        stage9 <= stage8;
     end
 end
 
@@ -198,10 +207,15 @@ end
 wire        write1 = pending1;
 wire        write0 = pending0 && !pending1;
 wire        read_field = matching;
+reg         read_pair;      // copy of pair, stable through a run
 reg  [31:0] result0;
 reg  [31:0] result1;
 reg  [8:0]  result0_place;
 reg  [8:0]  result1_place;
+
+always @(posedge clk) begin
+    read_pair <= pair;
+end
 
 always @(posedge clk) begin
     if (reset) begin
@@ -236,15 +250,28 @@ always @(posedge clk) begin
         else
             gram_wdata <= 64'd0;
         gram_wmask <= write_gram ? 64'hFFFFFFFF_00000000 : 64'd0;
-        chip0_men <= read_field && !pair;
-        chip1_men <= read_field && !pair;
-        chip2_men <= read_field && pair;
-        chip3_men <= read_field && pair;
-        chip0_addr <= read_field && !pair ? chip : 9'd0;
-        chip1_addr <= read_field && !pair ? chip : 9'd0;
-        chip2_addr <= read_field && pair ? chip : 9'd0;
-        chip3_addr <= read_field && pair ? chip : 9'd0;
+        chip0_men <= read_field && !read_pair;
+        chip1_men <= read_field && !read_pair;
+        chip2_men <= read_field && read_pair;
+        chip3_men <= read_field && read_pair;
+        chip0_addr <= read_field && !read_pair ? chip : 9'd0;
+        chip1_addr <= read_field && !read_pair ? chip : 9'd0;
+        chip2_addr <= read_field && read_pair ? chip : 9'd0;
+        chip3_addr <= read_field && read_pair ? chip : 9'd0;
     end
+end
+
+// READ DATA
+// Read data is registered once more, so that the pair select and the
+// operand select do not share a cycle with the lane pre-adders.
+reg  [29:0] stream;
+reg  [23:0] field1;
+reg  [23:0] field2;
+
+always @(posedge clk) begin
+    stream <= {gram_rdata[30:16], gram_rdata[14:0]};
+    field1 <= read_pair ? chip2_rdata[23:0] : chip0_rdata[23:0];
+    field2 <= read_pair ? chip3_rdata[23:0] : chip1_rdata[23:0];
 end
 
 // TAP CACHE
@@ -254,27 +281,24 @@ end
 // does not matter because the next load pass refills it.
 reg  [929:0] cache;
 
-wire [29:0] stream = {gram_rdata[30:16], gram_rdata[14:0]};
 wire [29:0] head = cache[29:0];
 wire [29:0] entry15 = cache[479:450];
 wire [29:0] entry16 = cache[509:480];
 
 always @(posedge clk) begin
-    if (stage2[VALID])
-        cache <= {stage2[LOADING] ? stream : head, cache[929:30]};
+    if (stage3[VALID])
+        cache <= {stage3[LOADING] ? stream : head, cache[929:30]};
 end
 
 // OPERANDS
 // Chips enter at 8 times their value, so both sums round at bit 14.
-wire [23:0] field1 = pair ? chip2_rdata[23:0] : chip0_rdata[23:0];
-wire [23:0] field2 = pair ? chip3_rdata[23:0] : chip1_rdata[23:0];
 wire [29:0] chip1_scaled = {field1[23:12], 3'd0, field1[11:0], 3'd0};
 wire [29:0] chip2_scaled = {field2[23:12], 3'd0, field2[11:0], 3'd0};
 
-wire [29:0] lane0_a = stage2[LOADING] ? stream : head;
-wire [29:0] lane0_b = stage2[MATCHED] ? chip1_scaled : stream;
-wire [29:0] lane1_a = stage2[MATCHED] ? head : stage2[LOW] ? stream : entry15;
-wire [29:0] lane1_b = stage2[MATCHED] ? chip2_scaled : stage2[LOW] ? entry16 : stream;
+wire [29:0] lane0_a = stage3[LOADING] ? stream : head;
+wire [29:0] lane0_b = stage3[MATCHED] ? chip1_scaled : stream;
+wire [29:0] lane1_a = stage3[MATCHED] ? head : stage3[LOW] ? stream : entry15;
+wire [29:0] lane1_b = stage3[MATCHED] ? chip2_scaled : stage3[LOW] ? entry16 : stream;
 
 // LANES
 wire [31:0] lane0_result;
@@ -286,8 +310,8 @@ jd_corr_mac u_lane0 (
     .a_im   (lane0_a[14:0]),
     .b_re   (lane0_b[29:15]),
     .b_im   (lane0_b[14:0]),
-    .enable (stage5[VALID]),
-    .first  (stage5[FIRST0]),
+    .enable (stage3[VALID]),
+    .first  (stage3[FIRST0]),
     .result (lane0_result)
 );
 
@@ -297,28 +321,29 @@ jd_corr_mac u_lane1 (
     .a_im   (lane1_a[14:0]),
     .b_re   (lane1_b[29:15]),
     .b_im   (lane1_b[14:0]),
-    .enable (stage5[VALID]),
-    .first  (stage5[FIRST1]),
+    .enable (stage3[VALID]),
+    .first  (stage3[FIRST1]),
     .result (lane1_result)
 );
 
 // RESULT PLACES
-// A sum takes its place when its first term is added. The read side is
-// then at most five reads further on, always within the same pass, since
-// the shortest pass (symbol 21) has 16 reads.
+// A sum takes its place a cycle after its first term is added, when the
+// previous result has been taken. The read side is then at most eight
+// reads further on, always within the same pass, since the shortest pass
+// (symbol 21) has 16 reads.
 reg  [8:0] lane0_place;
 reg  [8:0] lane1_place;
 
 always @(posedge clk) begin
-    if (stage5[VALID] && stage5[FIRST0])
-        lane0_place <= stage5[MATCHED] ? symbol_place : row_place + code_count;
-    if (stage5[VALID] && stage5[FIRST1])
-        lane1_place <= stage5[LOW] ? column_place : row_place;
+    if (stage8[VALID] && stage8[FIRST0])
+        lane0_place <= stage8[MATCHED] ? symbol_place : row_place + code_count;
+    if (stage8[VALID] && stage8[FIRST1])
+        lane1_place <= stage8[LOW] ? column_place : row_place;
 end
 
 // GRAM RESULTS
-wire gram0 = stage6[VALID] && stage6[LAST0] && !stage6[MATCHED];
-wire gram1 = stage6[VALID] && stage6[LAST1] && !stage6[MATCHED];
+wire gram0 = stage9[VALID] && stage9[LAST0] && !stage9[MATCHED];
+wire gram1 = stage9[VALID] && stage9[LAST1] && !stage9[MATCHED];
 
 always @(posedge clk) begin
     if (gram0) begin
@@ -342,7 +367,7 @@ always @(posedge clk) begin
 end
 
 // MATCHED-FILTER RESULTS
-wire symbol_write = stage6[VALID] && stage6[LAST0] && stage6[MATCHED];
+wire symbol_write = stage9[VALID] && stage9[LAST0] && stage9[MATCHED];
 reg  final_write;
 
 always @(posedge clk) begin
@@ -360,7 +385,7 @@ always @(posedge clk) begin
         sym_addr <= symbol_write ? lane0_place : 9'd0;
         sym_wdata <= symbol_write ? {lane1_result, lane0_result} : 64'd0;
         sym_wmask <= symbol_write ? {64{1'b1}} : 64'd0;
-        final_write <= symbol_write && stage6[FINAL];
+        final_write <= symbol_write && stage9[FINAL];
         done <= final_write;
     end
 end
