@@ -31,6 +31,19 @@ module jd_corr (
     output reg  [63:0] sym_wmask
 );
 
+// LOCAL RESET
+// The reset is registered here in two copies, one for the pass control and
+// one for the stage flags. Counters, places and memory requests take no
+// reset, and a request falls idle with the flags that drive it.
+reg reset_control;
+reg reset_stage;
+
+(* keep *)
+always @(posedge clk) begin
+    reset_control <= reset;
+    reset_stage <= reset;
+end
+
 // PASSES
 // Every code i has a load pass, which streams b_i into the tap cache, then
 // one cross pass for each earlier code j, then 22 matched-filter symbols.
@@ -72,9 +85,7 @@ wire       symbol_end = tap == 5'd30 || last_symbol && tap == 5'd15;
 wire       pass_end = matching ? symbol_end : tap == 5'd30;
 
 always @(posedge clk) begin
-    if (reset) begin
-        phase <= IDLE;
-    end else if (start) begin
+    if (start) begin
         phase <= LOAD;
         code <= 5'd0;
         tap <= 5'd0;
@@ -134,6 +145,9 @@ always @(posedge clk) begin
             endcase
         end
     end
+    if (reset_control) begin
+        phase <= IDLE;
+    end
 end
 
 // TERM FLAGS
@@ -177,7 +191,7 @@ reg  [8:0] stage8;         // lower sums
 reg  [8:0] stage9;         // results
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (reset_stage) begin
         stage0 <= 9'd0;
         stage1 <= 9'd0;
         stage2 <= 9'd0;
@@ -218,47 +232,31 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (reset) begin
-        gram_men <= 1'b0;
-        gram_wen <= 1'b0;
+    gram_men <= write_gram || read_gram;
+    gram_wen <= write_gram;
+    if (write1)
+        gram_addr <= result1_place;
+    else if (write0)
+        gram_addr <= result0_place;
+    else if (read_gram)
+        gram_addr <= response;
+    else
         gram_addr <= 9'd0;
+    if (write1)
+        gram_wdata <= {result1, 32'd0};
+    else if (write0)
+        gram_wdata <= {result0, 32'd0};
+    else
         gram_wdata <= 64'd0;
-        gram_wmask <= 64'd0;
-        chip0_men <= 1'b0;
-        chip0_addr <= 9'd0;
-        chip1_men <= 1'b0;
-        chip1_addr <= 9'd0;
-        chip2_men <= 1'b0;
-        chip2_addr <= 9'd0;
-        chip3_men <= 1'b0;
-        chip3_addr <= 9'd0;
-    end else begin
-        gram_men <= write_gram || read_gram;
-        gram_wen <= write_gram;
-        if (write1)
-            gram_addr <= result1_place;
-        else if (write0)
-            gram_addr <= result0_place;
-        else if (read_gram)
-            gram_addr <= response;
-        else
-            gram_addr <= 9'd0;
-        if (write1)
-            gram_wdata <= {result1, 32'd0};
-        else if (write0)
-            gram_wdata <= {result0, 32'd0};
-        else
-            gram_wdata <= 64'd0;
-        gram_wmask <= write_gram ? 64'hFFFFFFFF_00000000 : 64'd0;
-        chip0_men <= read_field && !read_pair;
-        chip1_men <= read_field && !read_pair;
-        chip2_men <= read_field && read_pair;
-        chip3_men <= read_field && read_pair;
-        chip0_addr <= read_field && !read_pair ? chip : 9'd0;
-        chip1_addr <= read_field && !read_pair ? chip : 9'd0;
-        chip2_addr <= read_field && read_pair ? chip : 9'd0;
-        chip3_addr <= read_field && read_pair ? chip : 9'd0;
-    end
+    gram_wmask <= write_gram ? 64'hFFFFFFFF_00000000 : 64'd0;
+    chip0_men <= read_field && !read_pair;
+    chip1_men <= read_field && !read_pair;
+    chip2_men <= read_field && read_pair;
+    chip3_men <= read_field && read_pair;
+    chip0_addr <= read_field && !read_pair ? chip : 9'd0;
+    chip1_addr <= read_field && !read_pair ? chip : 9'd0;
+    chip2_addr <= read_field && read_pair ? chip : 9'd0;
+    chip3_addr <= read_field && read_pair ? chip : 9'd0;
 end
 
 // READ DATA
@@ -357,7 +355,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (reset_control) begin
         pending0 <= 1'b0;
         pending1 <= 1'b0;
     end else begin
@@ -371,20 +369,15 @@ wire symbol_write = stage9[VALID] && stage9[LAST0] && stage9[MATCHED];
 reg  final_write;
 
 always @(posedge clk) begin
-    if (reset) begin
-        sym_men <= 1'b0;
-        sym_wen <= 1'b0;
-        sym_addr <= 9'd0;
-        sym_wdata <= 64'd0;
-        sym_wmask <= 64'd0;
+    sym_men <= symbol_write;
+    sym_wen <= symbol_write;
+    sym_addr <= symbol_write ? lane0_place : 9'd0;
+    sym_wdata <= symbol_write ? {lane1_result, lane0_result} : 64'd0;
+    sym_wmask <= symbol_write ? {64{1'b1}} : 64'd0;
+    if (reset_control) begin
         final_write <= 1'b0;
         done <= 1'b0;
     end else begin
-        sym_men <= symbol_write;
-        sym_wen <= symbol_write;
-        sym_addr <= symbol_write ? lane0_place : 9'd0;
-        sym_wdata <= symbol_write ? {lane1_result, lane0_result} : 64'd0;
-        sym_wmask <= symbol_write ? {64{1'b1}} : 64'd0;
         final_write <= symbol_write && stage9[FINAL];
         done <= final_write;
     end

@@ -77,7 +77,6 @@ module jd_lane (
 
     reg signed [32:0] term_re;
     reg signed [32:0] term_im;
-    reg               clear_3;
 
     always @(posedge clk) begin
         if (conjugate_2) begin
@@ -87,21 +86,52 @@ module jd_lane (
             term_re <= im_im_upper + im_im_lower - re_re_upper - re_re_lower;
             term_im <= -im_re_upper - im_re_lower - re_im_upper - re_im_lower;
         end
-        clear_3 <= clear_2;
     end
 
     // ACCUMULATE
+    // The clear selects between the two sums after the adders, so each add
+    // runs from flops alone. It is copied once per ten bits of the sums, in
+    // separate registers, because synthesis merges the bits of one register.
+    reg clear_re_0;               // sum_re[9:0]
+    reg clear_re_1;               // sum_re[19:10]
+    reg clear_re_2;               // sum_re[29:20]
+    reg clear_re_3;               // sum_re[39:30]
+    reg clear_im_0;
+    reg clear_im_1;
+    reg clear_im_2;
+    reg clear_im_3;
+
+    (* keep *)
+    always @(posedge clk) begin
+        clear_re_0 <= clear_2;
+        clear_re_1 <= clear_2;
+        clear_re_2 <= clear_2;
+        clear_re_3 <= clear_2;
+        clear_im_0 <= clear_2;
+        clear_im_1 <= clear_2;
+        clear_im_2 <= clear_2;
+        clear_im_3 <= clear_2;
+    end
+
     wire signed [39:0] init_re_wide = {{11{init_re[15]}}, init_re, init_round, 12'd0};
     wire signed [39:0] init_im_wide = {{11{init_im[15]}}, init_im, init_round, 12'd0};
-    wire signed [39:0] base_re = clear_3 ? init_re_wide : sum_re;
-    wire signed [39:0] base_im = clear_3 ? init_im_wide : sum_im;
     wire signed [39:0] term_re_wide = {{7{term_re[32]}}, term_re};
     wire signed [39:0] term_im_wide = {{7{term_im[32]}}, term_im};
+    wire signed [39:0] start_re = init_re_wide + term_re_wide;
+    wire signed [39:0] start_im = init_im_wide + term_im_wide;
+    wire signed [39:0] next_re = sum_re + term_re_wide;
+    wire signed [39:0] next_im = sum_im + term_im_wide;
 
     always @(posedge clk) begin
         if (accumulate) begin
-            sum_re <= base_re + term_re_wide;
-            sum_im <= base_im + term_im_wide;
+            sum_re[9:0] <= clear_re_0 ? start_re[9:0] : next_re[9:0];
+            sum_re[19:10] <= clear_re_1 ? start_re[19:10] : next_re[19:10];
+            sum_re[29:20] <= clear_re_2 ? start_re[29:20] : next_re[29:20];
+            sum_re[39:30] <= clear_re_3 ? start_re[39:30] : next_re[39:30];
+            sum_im[9:0] <= clear_im_0 ? start_im[9:0] : next_im[9:0];
+            sum_im[19:10] <= clear_im_1 ? start_im[19:10] : next_im[19:10];
+            sum_im[29:20] <= clear_im_2 ? start_im[29:20] : next_im[29:20];
+            sum_im[39:30] <= clear_im_3 ? start_im[39:30] : next_im[39:30];
         end
     end
 

@@ -17,6 +17,17 @@ module jd_output (
     localparam DEPTH = 3'd5;
     localparam LAST_ENTRY = 3'd4;
 
+    // LOCAL RESET
+    // The read pipeline and the buffer counters take a registered copy of
+    // the reset. The output register keeps the reset input, so sym_valid
+    // falls without the added cycle.
+    reg reset_local;
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset_local <= reset;
+    end
+
     // BUFFER
     reg  [64:0] buffer [0:4];   // {last, word}
     reg  [2:0]  write_pointer;
@@ -50,11 +61,18 @@ module jd_output (
     end
 
     always @(posedge clk) begin
-        if (reset) begin
-            reading <= 1'b0;
+        if (start) begin
             next_addr <= 9'd0;
-            sym_men <= 1'b0;
-            sym_addr <= 9'd0;
+        end else if (issue) begin
+            next_addr <= next_addr + 9'd1;
+        end
+        sym_men <= issue;
+        sym_addr <= issue ? next_addr : 9'd0;
+    end
+
+    always @(posedge clk) begin
+        if (reset_local) begin
+            reading <= 1'b0;
             request_last <= 1'b0;
             macro_valid <= 1'b0;
             macro_last <= 1'b0;
@@ -63,13 +81,9 @@ module jd_output (
         end else begin
             if (start) begin
                 reading <= 1'b1;
-                next_addr <= 9'd0;
             end else if (issue) begin
                 reading <= ~issue_last;
-                next_addr <= next_addr + 9'd1;
             end
-            sym_men <= issue;
-            sym_addr <= issue ? next_addr : 9'd0;
             request_last <= issue & issue_last;
             macro_valid <= sym_men;
             macro_last <= request_last;
@@ -85,7 +99,7 @@ module jd_output (
     end
 
     always @(posedge clk) begin
-        if (reset) begin
+        if (reset_local) begin
             write_pointer <= 3'd0;
             read_pointer <= 3'd0;
             count <= 3'd0;

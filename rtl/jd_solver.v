@@ -77,12 +77,28 @@ module jd_solver #(
     localparam [10:0] BLOCK_PLACES = 11'd408;
     localparam [10:0] INVERSE_PLACE = 11'd392;
 
+    // LOCAL RESET
+    // The reset is registered here in two copies, one for the sequencer and
+    // one for the pipelines, so the synchronizer drives only a few loads.
+    // Memory requests take no reset and fall idle with the control flops.
+    // Every duplicated flop in the unit is marked keep, because synthesis
+    // would otherwise merge it back into the flop it copies.
+    reg reset_control;
+    reg reset_pipe;
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset_control <= reset;
+        reset_pipe <= reset;
+    end
+
     reg [3:0] state;
     reg       substituting;
     reg       backward;
     reg [4:0] since_last;
 
     // SLOT PARAMETERS
+    reg [4:0]  slot_codes;        // codes, taken at start
     reg [3:0]  codes_group;       // codes / LANES
     reg [1:0]  codes_lane;        // codes % LANES
     reg [5:0]  codes_first;       // LANES * codes_group
@@ -219,7 +235,6 @@ module jd_solver #(
     reg [LANES-1:0] slot_terms_1;
     reg [LANES-1:0] slot_terms_2;
     reg [3:0]       slot_group_0;
-    reg [3:0]       slot_group_1;
     reg             slot_solve_0;
     reg             slot_solve_1;
     reg             slot_solve_2;
@@ -264,9 +279,23 @@ module jd_solver #(
     reg             row_free;         // !round_symbol while substituting
     reg             round_diagonal;
 
-    wire sub_saturate = substituting & post_last[0];
-    wire fact_saturate = !substituting & post_last[COMBINE] & !post_diagonal[COMBINE];
-    wire diagonal_saturate = !substituting & post_last[COMBINE] & post_diagonal[COMBINE];
+    // Copy of substituting for the saturate stage
+    reg saturate_solve;
+
+    (* keep *)
+    always @(posedge clk) begin
+        if (reset_control | ((state == IDLE) & start)) begin
+            saturate_solve <= 1'b0;
+        end else if (state == FINISH) begin
+            saturate_solve <= 1'b1;
+        end else if ((state == PASS_END) & (outstanding == 2'd0) & backward) begin
+            saturate_solve <= 1'b0;
+        end
+    end
+
+    wire sub_saturate = saturate_solve & post_last[0];
+    wire fact_saturate = !saturate_solve & post_last[COMBINE] & !post_diagonal[COMBINE];
+    wire diagonal_saturate = !saturate_solve & post_last[COMBINE] & post_diagonal[COMBINE];
     wire inverse_ready = inverse_pipe[5];
     wire fact_round = round_factor;
     wire symbol_write = round_symbol;
@@ -281,7 +310,7 @@ module jd_solver #(
     wire       issue_prime = (state == GROUP) & prime_pending & !fact_write;
     wire       issue_group = (state == GROUP) & !prime_pending & group_ready & !(group_fetch & fact_write);
     wire       issue_compare = (state == COMPARE);
-    wire       row_is_last = ({1'b0, row} == codes - 5'd1);
+    wire       row_is_last = ({1'b0, row} == slot_codes - 5'd1);
     wire       block_is_last = (block == row_limit - 3'd1);
     wire [7:0] compare_words = places_total[8:1] + {7'd0, places_total[0]};
 
@@ -307,15 +336,21 @@ module jd_solver #(
     wire [8:0]  fetch_even_address = fetch_high_word[9:1];
     wire [8:0]  fetch_odd_address = fetch_high_word[0] ? fetch_high_word[9:1] : fetch_high_word[9:1] - 9'd1;
 
-    wire [10:0] group_place_next = ((block == 3'd0) ? {5'd0, codes_first} : ((entry < codes) ? lower_base : block_place)) + {2'd0, column_base};
+    wire [10:0] group_place_next = ((block == 3'd0) ? {5'd0, codes_first} : ((entry < slot_codes) ? lower_base : block_place)) + {2'd0, column_base};
 
     // SUBSTITUTION DECISIONS
+    // Flags of the pass and row states, registered beside the state so the
+    // row issue and the next row registers need no state decode.
+    reg in_pass;                  // state == PASS
+    reg in_pass_load;             // state == PASS_LOAD
+    reg in_row;                   // state == ROW
+
     wire special_due = special_pending & (special_zero | gap_done);
     // The last walked term reads the solution of the row two back, which may
     // not be written yet, so it waits while two rows are still outstanding.
     wire walk_final = walk_one & !second_pending;
-    wire issue_special = (state == ROW) & special_due & row_free;
-    wire issue_walk = (state == ROW) & !special_due & !walk_empty & row_free & (!walk_final | !outstanding[1]);
+    wire issue_special = in_row & special_due & row_free;
+    wire issue_walk = in_row & !special_due & !walk_empty & row_free & (!walk_final | !outstanding[1]);
     wire row_complete = (issue_special & walk_empty) | (issue_walk & walk_final & !special_pending);
     wire issue_sub = issue_special | issue_walk;
     wire [10:0] next_inverse_first = backward ? inverse_first_back : INVERSE_PLACE;
@@ -341,14 +376,14 @@ module jd_solver #(
         after_block_address <= next_block_address;
         if (!backward) begin
             after_address <= next_address + 9'd1;
-            if ({1'b0, next_row} + 5'd1 < codes) begin
+            if ({1'b0, next_row} + 5'd1 < slot_codes) begin
                 after_row <= next_row + 4'd1;
-                after_row_base <= next_row_base + {4'd0, codes} + {5'd0, next_row} + 9'd1;
+                after_row_base <= next_row_base + {4'd0, slot_codes} + {5'd0, next_row} + 9'd1;
             end else begin
                 after_row <= 4'd0;
                 after_row_base <= 9'd0;
                 after_block <= next_block + 5'd1;
-                after_block_address <= next_block_address + {4'd0, codes};
+                after_block_address <= next_block_address + {4'd0, slot_codes};
                 if (next_block < {2'd0, frozen_row}) begin
                     after_block_place <= next_block_place + BLOCK_PLACES;
                 end
@@ -357,40 +392,40 @@ module jd_solver #(
             after_address <= next_address - 9'd1;
             if (next_row != 4'd0) begin
                 after_row <= next_row - 4'd1;
-                after_row_base <= next_row_base - {4'd0, codes} - {5'd0, next_row};
+                after_row_base <= next_row_base - {4'd0, slot_codes} - {5'd0, next_row};
             end else begin
-                after_row <= codes[3:0] - 4'd1;
+                after_row <= slot_codes[3:0] - 4'd1;
                 after_row_base <= base_last;
                 after_block <= next_block - 5'd1;
-                after_block_address <= next_block_address - {4'd0, codes};
+                after_block_address <= next_block_address - {4'd0, slot_codes};
                 after_after_place <= next_block_place;
                 if (next_block <= {2'd0, frozen_row}) begin
                     after_block_place <= next_block_place - BLOCK_PLACES;
                 end
             end
         end
-        inverse_first_back <= frozen_place + INVERSE_PLACE + {6'd0, codes} - 11'd1;
-        block_end_address <= symbol_end - {4'd0, codes} + 9'd1;
+        inverse_first_back <= frozen_place + INVERSE_PLACE + {6'd0, slot_codes} - 11'd1;
+        block_end_address <= symbol_end - {4'd0, slot_codes} + 9'd1;
     end
 
     // Row set-up of the next row, registered ahead of its use.
     wire        next_has_below = (next_block != 5'd21);
-    wire [4:0]  next_count_below = (next_row == codes[3:0] - 4'd1) ? codes - 5'd1 : codes;
-    wire [4:0]  next_count_level = ({1'b0, next_row} + 5'd2 <= codes - 5'd1) ? codes - 5'd2 - {1'b0, next_row} : 5'd0;
+    wire [4:0]  next_count_below = (next_row == slot_codes[3:0] - 4'd1) ? slot_codes - 5'd1 : slot_codes;
+    wire [4:0]  next_count_level = ({1'b0, next_row} + 5'd2 <= slot_codes - 5'd1) ? slot_codes - 5'd2 - {1'b0, next_row} : 5'd0;
     wire        next_below_first = next_has_below & (next_count_below != 5'd0);
     wire [10:0] next_below_place = next_after_place + {2'd0, base_last} + {7'd0, next_row};
-    wire [8:0]  next_below_address = next_block_address + {4'd0, codes} + {4'd0, codes} - 9'd1;
-    wire [10:0] next_level_place = next_block_place + {2'd0, base_last} + {6'd0, codes} + {7'd0, next_row};
-    wire [8:0]  next_level_address = next_block_address + {4'd0, codes} - 9'd1;
-    wire [5:0]  next_twice = {codes + {1'b0, next_row}, 1'b1};
+    wire [8:0]  next_below_address = next_block_address + {4'd0, slot_codes} + {4'd0, slot_codes} - 9'd1;
+    wire [10:0] next_level_place = next_block_place + {2'd0, base_last} + {6'd0, slot_codes} + {7'd0, next_row};
+    wire [8:0]  next_level_address = next_block_address + {4'd0, slot_codes} - 9'd1;
+    wire [5:0]  next_twice = {slot_codes + {1'b0, next_row}, 1'b1};
 
     always @(posedge clk) begin
         if (!backward) begin
-            prepared_walk_place <= next_block_place + {2'd0, next_row_base} + ((next_block == 5'd0) ? {6'd0, codes} : 11'd0);
-            prepared_walk_address <= (next_block == 5'd0) ? 9'd0 : next_block_address - {4'd0, codes};
-            prepared_walk_count <= ((next_block == 5'd0) ? 5'd0 : codes) + {1'b0, next_row} - 5'd1;
+            prepared_walk_place <= next_block_place + {2'd0, next_row_base} + ((next_block == 5'd0) ? {6'd0, slot_codes} : 11'd0);
+            prepared_walk_address <= (next_block == 5'd0) ? 9'd0 : next_block_address - {4'd0, slot_codes};
+            prepared_walk_count <= ((next_block == 5'd0) ? 5'd0 : slot_codes) + {1'b0, next_row} - 5'd1;
             prepared_second_pending <= 1'b0;
-            prepared_forward_place <= next_block_place + {2'd0, next_row_base} + {6'd0, codes} + {7'd0, next_row} - 11'd1;
+            prepared_forward_place <= next_block_place + {2'd0, next_row_base} + {6'd0, slot_codes} + {7'd0, next_row} - 11'd1;
             prepared_next_address <= next_address + 9'd1;
             prepared_final <= (next_address == symbol_end);
         end else begin
@@ -398,10 +433,10 @@ module jd_solver #(
             prepared_walk_address <= next_below_first ? next_below_address : next_level_address;
             prepared_walk_count <= next_below_first ? next_count_below : next_count_level;
             prepared_second_pending <= next_below_first & (next_count_level != 5'd0);
-            if (next_row != codes[3:0] - 4'd1) begin
+            if (next_row != slot_codes[3:0] - 4'd1) begin
                 prepared_forward_place <= next_block_place + {2'd0, next_row_base} + {5'd0, next_twice};
             end else begin
-                prepared_forward_place <= next_after_place + {6'd0, codes} - 11'd1;
+                prepared_forward_place <= next_after_place + {6'd0, slot_codes} - 11'd1;
             end
             prepared_next_address <= next_address - 9'd1;
             prepared_final <= (next_address == 9'd0);
@@ -429,6 +464,7 @@ module jd_solver #(
                 if (start) begin
                     state <= ENTRY;
                     substituting <= 1'b0;
+                    slot_codes <= codes;
                     backward <= 1'b0;
                     since_last <= 5'd31;
                     codes_group <= codes_quotient[3:0];
@@ -452,13 +488,13 @@ module jd_solver #(
 
             ENTRY: begin
                 state <= GROUP;
-                entry_diagonal <= (entry == codes + {1'b0, row});
+                entry_diagonal <= (entry == slot_codes + {1'b0, row});
                 entry_terms <= (entry != start_entry);
                 first_pending <= 1'b1;
                 group_first <= (block == 3'd0) ? codes_first : 6'd0;
                 group <= (block == 3'd0) ? codes_group : 4'd0;
                 group_place <= group_place_next;
-                prime_pending <= (LANES == 4) & (entry != start_entry) & (entry != codes + {1'b0, row}) & group_place_next[0];
+                prime_pending <= (LANES == 4) & (entry != start_entry) & (entry != slot_codes + {1'b0, row}) & group_place_next[0];
             end
 
             GROUP: begin
@@ -484,17 +520,17 @@ module jd_solver #(
                         end else begin
                             entry_lane <= entry_lane + 2'd1;
                         end
-                        if (entry + 5'd1 == codes) begin
+                        if (entry + 5'd1 == slot_codes) begin
                             column <= 4'd0;
                             column_base <= 9'd0;
                         end else begin
                             column <= column + 4'd1;
-                            column_base <= column_base + {4'd0, codes} + {5'd0, column} + 9'd1;
+                            column_base <= column_base + {4'd0, slot_codes} + {5'd0, column} + 9'd1;
                         end
                     end else if (!row_is_last) begin
                         state <= ENTRY;
                         row <= row + 4'd1;
-                        row_base <= row_base + {4'd0, codes} + {5'd0, row} + 9'd1;
+                        row_base <= row_base + {4'd0, slot_codes} + {5'd0, row} + 9'd1;
                         entry <= start_entry;
                         entry_place <= entry_place + 11'd1 + {6'd0, start_entry};
                         gram_place <= gram_place + 9'd1 + {4'd0, start_entry};
@@ -504,7 +540,7 @@ module jd_solver #(
                         entry_group <= (block == 3'd0) ? codes_group : 4'd0;
                     end else begin
                         if (block == 3'd0) begin
-                            places_total <= row_base + {4'd0, codes} + {5'd0, row} + 9'd1;
+                            places_total <= row_base + {4'd0, slot_codes} + {5'd0, row} + 9'd1;
                             base_last <= row_base;
                         end
                         if ((block >= 3'd2) | block_is_last) begin
@@ -513,7 +549,7 @@ module jd_solver #(
                             state <= ENTRY;
                             block <= block + 3'd1;
                             block_place <= block_place + BLOCK_PLACES;
-                            lower_base <= block_place + {6'd0, codes};
+                            lower_base <= block_place + {6'd0, slot_codes};
                             row <= 4'd0;
                             row_base <= 9'd0;
                             start_entry <= 5'd0;
@@ -554,7 +590,7 @@ module jd_solver #(
                         state <= ENTRY;
                         block <= block + 3'd1;
                         block_place <= block_place + BLOCK_PLACES;
-                        lower_base <= block_place + {6'd0, codes};
+                        lower_base <= block_place + {6'd0, slot_codes};
                         row <= 4'd0;
                         row_base <= 9'd0;
                         start_entry <= 5'd0;
@@ -594,13 +630,6 @@ module jd_solver #(
                 walk_one <= 1'b0;
                 second_pending <= 1'b0;
                 first_pending <= 1'b1;
-                next_block <= backward ? 5'd21 : 5'd0;
-                next_row <= backward ? codes[3:0] - 4'd1 : 4'd0;
-                next_address <= backward ? symbol_end : 9'd0;
-                next_row_base <= backward ? base_last : 9'd0;
-                next_block_place <= backward ? frozen_place : 11'd0;
-                next_after_place <= frozen_place;
-                next_block_address <= backward ? block_end_address : 9'd0;
             end
 
             PASS_WAIT: begin
@@ -609,13 +638,6 @@ module jd_solver #(
 
             PASS_LOAD: begin
                 state <= PREPARE;
-                next_block <= after_block;
-                next_row <= after_row;
-                next_address <= after_address;
-                next_row_base <= after_row_base;
-                next_block_place <= after_block_place;
-                next_after_place <= after_after_place;
-                next_block_address <= after_block_address;
             end
 
             PREPARE: begin
@@ -652,7 +674,7 @@ module jd_solver #(
                         walk_count <= second_count;
                         walk_empty <= second_empty;
                         walk_one <= second_one;
-                        walk_step <= {codes, 1'b0} - 6'd1;
+                        walk_step <= {slot_codes, 1'b0} - 6'd1;
                     end
                 end
                 if (row_complete) begin
@@ -672,20 +694,13 @@ module jd_solver #(
                         walk_count <= prepared_walk_count;
                         walk_empty <= prepared_walk_empty;
                         walk_one <= prepared_walk_one;
-                        walk_step <= {codes, 1'b0} - 6'd1;
+                        walk_step <= {slot_codes, 1'b0} - 6'd1;
                         second_pending <= prepared_second_pending;
                         second_place <= prepared_second_place;
                         second_address <= prepared_second_address;
                         second_count <= prepared_second_count;
                         second_empty <= prepared_second_empty;
                         second_one <= prepared_second_one;
-                        next_block <= after_block;
-                        next_row <= after_row;
-                        next_address <= after_address;
-                        next_row_base <= after_row_base;
-                        next_block_place <= after_block_place;
-                        next_after_place <= after_after_place;
-                        next_block_address <= after_block_address;
                     end
                 end
             end
@@ -716,7 +731,7 @@ module jd_solver #(
 
         // Reset acts on the control flops only, so it stays out of the
         // enables of the index and place registers.
-        if (reset) begin
+        if (reset_control) begin
             state <= IDLE;
             fact_done <= 1'b0;
             done <= 1'b0;
@@ -729,6 +744,44 @@ module jd_solver #(
         end
     end
 
+    // STATE FLAGS
+    always @(posedge clk) begin
+        if (reset_control) begin
+            in_pass <= 1'b0;
+            in_pass_load <= 1'b0;
+            in_row <= 1'b0;
+        end else begin
+            in_pass <= (state == FINISH) | ((state == PASS_END) & (outstanding == 2'd0) & !backward);
+            in_pass_load <= (state == PASS_WAIT);
+            if (state == PREPARE_WAIT) begin
+                in_row <= 1'b1;
+            end else if (row_complete & row_final) begin
+                in_row <= 1'b0;
+            end
+        end
+    end
+
+    // NEXT ROW
+    always @(posedge clk) begin
+        if (in_pass) begin
+            next_block <= backward ? 5'd21 : 5'd0;
+            next_row <= backward ? slot_codes[3:0] - 4'd1 : 4'd0;
+            next_address <= backward ? symbol_end : 9'd0;
+            next_row_base <= backward ? base_last : 9'd0;
+            next_block_place <= backward ? frozen_place : 11'd0;
+            next_after_place <= frozen_place;
+            next_block_address <= backward ? block_end_address : 9'd0;
+        end else if (in_pass_load | (row_complete & !row_final)) begin
+            next_block <= after_block;
+            next_row <= after_row;
+            next_address <= after_address;
+            next_row_base <= after_row_base;
+            next_block_place <= after_block_place;
+            next_after_place <= after_after_place;
+            next_block_address <= after_block_address;
+        end
+    end
+
     // RECORDS
     always @(posedge clk) begin
         if (issue_group & group_last) begin
@@ -737,7 +790,7 @@ module jd_solver #(
             record_inverse_read <= 1'b0;
             record_lane <= entry_lane;
             record_group <= entry_group;
-            record_bank <= entry_diagonal ? block[0] : ((entry < codes) ? !block[0] : block[0]);
+            record_bank <= entry_diagonal ? block[0] : ((entry < slot_codes) ? !block[0] : block[0]);
             record_column <= entry_diagonal ? row : column;
         end
         if (row_complete) begin
@@ -766,7 +819,7 @@ module jd_solver #(
     wire slot_op = issue_group | issue_sub;
 
     always @(posedge clk) begin
-        if (reset) begin
+        if (reset_pipe) begin
             slot_op_0 <= 1'b0;
             slot_op_1 <= 1'b0;
             slot_op_2 <= 1'b0;
@@ -878,7 +931,6 @@ module jd_solver #(
         slot_diagonal_5 <= slot_diagonal_4;
         slot_terms_1 <= slot_terms_0;
         slot_terms_2 <= slot_terms_1;
-        slot_group_1 <= slot_group_0;
         slot_solve_1 <= slot_solve_0;
         slot_solve_2 <= slot_solve_1;
         solve_late <= substituting;
@@ -933,9 +985,7 @@ module jd_solver #(
         sym_addr <= 9'd0;
         sym_wdata <= 64'd0;
         sym_wmask <= 64'd0;
-        if (reset) begin
-            gram_men <= 1'b0;
-        end else if (!substituting) begin
+        if (!substituting) begin
             if (issue_group & first_pending) begin
                 gram_men <= 1'b1;
                 gram_addr <= gram_place;
@@ -1113,7 +1163,10 @@ module jd_solver #(
             localparam [2:0] LANE_INDEX = lane;
             localparam [1:0] LANE_NUMBER = lane;
 
-            // Own row entries lane, lane + LANES and so on.
+            // Own row entries lane, lane + LANES and so on. The file is kept
+            // as plain registers, so that synthesis does not fold the copies
+            // of the read index below into one read port.
+            (* mem2reg *)
             reg [31:0] own_file [0:DEPTH-1];
 
             always @(posedge clk) begin
@@ -1124,17 +1177,41 @@ module jd_solver #(
 
             // Read one stage early. An entry written in the same cycle is
             // taken from the round stage, since the loop allows no gap.
-            wire       own_write = fact_round & !round_diagonal & (entry_record_lane == LANE_NUMBER);
-            wire       own_bypass = own_write & (entry_record_group[INDEX_BITS-1:0] == slot_group_1[INDEX_BITS-1:0]);
-            reg [31:0] own_value;
+            // Every byte of the read has its own copy of the index, and the
+            // range check is registered with it.
+            reg [INDEX_BITS-1:0] own_index_0;
+            reg [INDEX_BITS-1:0] own_index_1;
+            reg [INDEX_BITS-1:0] own_index_2;
+            reg [INDEX_BITS-1:0] own_index_3;
+            reg                  own_zero;
+
+            (* keep *)
+            always @(posedge clk) begin
+                own_index_0 <= slot_group_0[INDEX_BITS-1:0];
+                own_index_1 <= slot_group_0[INDEX_BITS-1:0];
+                own_index_2 <= slot_group_0[INDEX_BITS-1:0];
+                own_index_3 <= slot_group_0[INDEX_BITS-1:0];
+                own_zero <= ({1'b0, slot_group_0} >= DEPTH_LIMIT);
+            end
+
+            wire        own_write = fact_round & !round_diagonal & (entry_record_lane == LANE_NUMBER);
+            wire        own_bypass = own_write & (entry_record_group[INDEX_BITS-1:0] == own_index_0);
+            wire [31:0] own_read_0 = own_file[own_index_0];
+            wire [31:0] own_read_1 = own_file[own_index_1];
+            wire [31:0] own_read_2 = own_file[own_index_2];
+            wire [31:0] own_read_3 = own_file[own_index_3];
+            reg  [31:0] own_value;
 
             always @(posedge clk) begin
-                if ({1'b0, slot_group_1} >= DEPTH_LIMIT) begin
+                if (own_zero) begin
                     own_value <= 32'd0;
                 end else if (own_bypass) begin
                     own_value <= round_value_0;
                 end else begin
-                    own_value <= own_file[slot_group_1[INDEX_BITS-1:0]];
+                    own_value[7:0] <= own_read_0[7:0];
+                    own_value[15:8] <= own_read_1[15:8];
+                    own_value[23:16] <= own_read_2[23:16];
+                    own_value[31:24] <= own_read_3[31:24];
                 end
             end
 
@@ -1165,6 +1242,16 @@ module jd_solver #(
                 reg [15:0] init_im_3;
                 reg        init_round_3;
 
+                // Operand select copies for this lane
+                reg        operand_solve;
+                reg [1:0]  operand_source;
+
+                (* keep *)
+                always @(posedge clk) begin
+                    operand_solve <= slot_solve_1;
+                    operand_source <= slot_source_1;
+                end
+
                 always @(posedge clk) begin
                     if (!slot_solve_2 & (lane != 0)) begin
                         init_re_3 <= 16'd0;
@@ -1177,12 +1264,12 @@ module jd_solver #(
                 end
 
                 always @(*) begin
-                    if (slot_solve_2) begin
+                    if (operand_solve) begin
                         left = 32'd0;
                         right = factor_value;
-                        if (slot_source_2 == SOURCE_MEMORY) begin
+                        if (operand_source == SOURCE_MEMORY) begin
                             left = symbol_value;
-                        end else if (slot_source_2 == SOURCE_FORWARD) begin
+                        end else if (operand_source == SOURCE_FORWARD) begin
                             left = solution_value;
                         end else begin
                             right = 32'd0;
@@ -1205,7 +1292,7 @@ module jd_solver #(
                 end
             end
 
-            wire lane_enable = reset | slot_lanes_2[lane] | slot_lanes_3[lane] | slot_lanes_4[lane] | slot_lanes_5[lane];
+            wire lane_enable = reset_pipe | slot_lanes_2[lane] | slot_lanes_3[lane] | slot_lanes_4[lane] | slot_lanes_5[lane];
             wire lane_clock;
 
             jd_clock_gate u_gate (
@@ -1330,7 +1417,7 @@ module jd_solver #(
     end
 
     always @(posedge clk) begin
-        if (reset) begin
+        if (reset_control) begin
             pivot_flag <= 1'b0;
         end else if (diagonal_saturate & (level_re_0 < 27'sd1)) begin
             pivot_flag <= 1'b1;
@@ -1354,7 +1441,19 @@ module jd_solver #(
     end
 
     // SCALE
-    wire        [14:0] scale_inverse_0 = inverse_ready ? inverse : inverse_column;
+    // The operand select has its own copy of the last inverse stage.
+    reg scale_from_inverse;
+
+    (* keep *)
+    always @(posedge clk) begin
+        if (reset_pipe) begin
+            scale_from_inverse <= 1'b0;
+        end else begin
+            scale_from_inverse <= inverse_pipe[4];
+        end
+    end
+
+    wire        [14:0] scale_inverse_0 = scale_from_inverse ? inverse : inverse_column;
     wire signed [15:0] scale_re_0 = level_0[31:16];
     wire signed [15:0] scale_im_0 = level_0[15:0];
     wire signed [15:0] scale_re_1 = level_1[31:16];
@@ -1425,7 +1524,7 @@ module jd_solver #(
 
     // POST-PROCESSING CONTROL
     always @(posedge clk) begin
-        if (reset) begin
+        if (reset_pipe) begin
             post_last <= {(COMBINE+1){1'b0}};
             post_diagonal <= {(COMBINE+1){1'b0}};
             inverse_pipe <= 6'd0;
@@ -1472,20 +1571,26 @@ module jd_solver #(
         end else if (solution_age != 4'd15) begin
             solution_age <= solution_age + 4'd1;
         end
-        if (!reset & inverse_ready) begin
+        if (!reset_pipe & inverse_ready) begin
             assert (inverse_age <= 4'd9);
         end
-        if (!reset & slot_forward_3) begin
+        if (!reset_pipe & slot_forward_3) begin
             assert (solution_age <= 4'd5);
         end
-        if (!reset & fact_round) begin
+        if (!reset_pipe & fact_round) begin
             assert (!inverse_ready);
         end
-        if (!reset & scale_valid) begin
+        if (!reset_pipe & scale_valid) begin
             assert (!inverse_ready);
         end
-        if (!reset & inverse_pipe[4]) begin
+        if (!reset_pipe & inverse_pipe[4]) begin
             assert (!(sub_saturate | fact_saturate));
+        end
+        if (!reset_control & (state != IDLE)) begin
+            assert (saturate_solve == substituting);
+            assert (in_pass == (state == PASS));
+            assert (in_pass_load == (state == PASS_LOAD));
+            assert (in_row == (state == ROW));
         end
     end
 
