@@ -222,6 +222,7 @@ module jd_tb;
   int slots_high = 0;
   longint slot_events[$];
   int frozen_options[$];                     // -1 allows any value
+  int frozen_before[$];
 
   // register image before the latest write, for a read taken in the same cycle
   longint image_cycle = -1;
@@ -237,7 +238,7 @@ module jd_tb;
     logic [31:0] result[$];
     result.push_back(committed_base);
     foreach (changes[i]) begin
-      if (at <= changes[i].start) continue;
+      if (at < changes[i].start) continue;
       if (changes[i].stop >= 0 && at > changes[i].stop) begin
         result.delete();
         result.push_back(changes[i].value);
@@ -255,9 +256,9 @@ module jd_tb;
     end
   endfunction
 
-  function automatic int open_change(logic [31:0] value);
+  function automatic int open_change(logic [31:0] value, longint start = -1);
     change_t change;
-    change.start = cycle;
+    change.start = start < 0 ? cycle : start;
     change.stop = -1;
     change.value = value;
     changes.push_back(change);
@@ -406,6 +407,8 @@ module jd_tb;
     slots_high++;
     slot_events.push_back(cycle);
     if (slot_events.size() > 16) void'(slot_events.pop_front());
+    frozen_before = frozen_options;
+    if (frozen_before.size() == 0) frozen_before.push_back(0);
     frozen_options.delete();
     frozen_options.push_back(entry.frozen);
     if (!certain) frozen_options.push_back(-1);
@@ -425,7 +428,10 @@ module jd_tb;
       if (cycle - flags[f].last_event <= SETTLE && flags[f].prior != 1 && flags[f].state == 1)
         flags[f].state = 2;
     foreach (slot_events[i])
-      if (cycle - slot_events[i] <= SETTLE && slots_low > 0) slots_low--;
+      if (cycle - slot_events[i] <= SETTLE) begin
+        if (slots_low > 0) slots_low--;
+        foreach (frozen_before[j]) frozen_options.push_back(frozen_before[j]);
+      end
     frozen_options.push_back(0);
   endfunction
 
@@ -712,22 +718,17 @@ module jd_tb;
   end
 
   // AXI4-LITE MASTER
-  // Every task starts at a clk_cfg edge and returns at one.
 
   int bready_delay = 0;
   int rready_delay = 0;
   longint write_taken_cycle = -1;
-  longint write_done_cycle = -1;
   longint read_taken_cycle = -1;
   bit axi_aborted = 0;
 
   function automatic logic [1:0] write_effect(logic [7:0] address, logic [31:0] data);
     take_image();
     case (address[7:2])
-      6'h00: begin
-        if (data[0]) void'(open_change(make_set(staged_codes, staged_rows, staged_threshold)));
-        return 2'b00;
-      end
+      6'h00: return 2'b00;
       6'h01: begin
         if (data[4:0] >= 1 && data[4:0] <= 16) begin
           staged_codes = int'(data[4:0]);
@@ -788,6 +789,11 @@ module jd_tb;
     while (!(address_done && data_done)) begin
       address_go = s_axi_awvalid && s_axi_awready === 1'b1;
       data_go = s_axi_wvalid && s_axi_wready === 1'b1;
+
+      // A mark that moves at the commit's own edge may take either set, so
+      // the window opens before the clk_core side handles that edge.
+      if ((address_done || address_go) && (data_done || data_go) && address[7:2] == 0 && data[0])
+        void'(open_change(make_set(staged_codes, staged_rows, staged_threshold), cycle + (cycle % 2 ? 2 : 1)));
       next_drive_point();
       if (cfg_abort) begin
         s_axi_awvalid = 1'b0;
@@ -837,7 +843,6 @@ module jd_tb;
       end
     end
     s_axi_bready = 1'b0;
-    write_done_cycle = cycle;
     close_changes();
     if (response !== wanted)
       fail($sformatf("write %h to %h answered %b, expected %b", data, address, response, wanted));
@@ -1230,7 +1235,7 @@ module jd_tb;
     wait_idle();
     check_registers(0);
 
-    // two slots in the block and a third mark held at the port
+    // two slots in the block, and a third mark held at the port through the reset
     clear_status();
     program_set(slot_set(14));
     mark = push_slot(14);
@@ -1238,10 +1243,26 @@ module jd_tb;
     program_set(slot_set(12));
     mark = push_slot(12);
     wait_moved(mark + in_count(12));
+    read_check(8'h10, 1);
     program_set(slot_set(4));
     void'(push_slot(4));
     cycles(20);
     core_reset(0.2, 4);
+    wait_idle();
+    check_registers(0);
+
+    // BUSY after a reset that emptied the block
+    clear_status();
+    program_set(slot_set(14));
+    mark = push_slot(14);
+    wait_moved(mark + in_count(14));
+    fe_release_cycle = cycle + 1000000;
+    program_set(slot_set(12));
+    void'(push_slot(12));
+    core_reset(0.5, 4);
+    core_reset_end();
+    status_settled(0);
+    fe_release_cycle = 0;
     wait_idle();
     check_registers(0);
 
@@ -1267,7 +1288,8 @@ module jd_tb;
       end
     join
     fe_release_cycle = 0;
-    status_settled(1);
+    wait_moved(mark + in_count(13));
+    read_check(8'h10, 1);
     wait_idle();
     check_registers(0);
   endtask
@@ -1713,6 +1735,7 @@ module jd_tb;
       flags[f].last_event = -1000;
     end
     load_library();
+    note($sformatf("%s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns));
 
     #(3.3 * period_ns);
     repeat (10) @(posedge clk_core);
