@@ -64,7 +64,7 @@ clean-flow:
 
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/jd_top.toml
-TEST_CHECKS = lock,design,bench
+TEST_CHECKS = lock,design,bench,mutants
 
 .PHONY: test early ci-flow
 

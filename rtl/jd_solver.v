@@ -1385,6 +1385,21 @@ module jd_solver #(
         end
     endfunction
 
+    // A separate narrow clamp keeps synthesis from sharing one comparator
+    // between the level and the rounded result through an input mux.
+    function [15:0] saturate_rounded;
+        input signed [19:0] value;
+        begin
+            if (value > 20'sd32767) begin
+                saturate_rounded = 16'h7fff;
+            end else if (value < -20'sd32768) begin
+                saturate_rounded = 16'h8000;
+            end else begin
+                saturate_rounded = value[15:0];
+            end
+        end
+    endfunction
+
     reg [31:0] level_0;
     reg [31:0] level_1;
     reg [14:0] inverse_file [0:31];
@@ -1506,14 +1521,14 @@ module jd_solver #(
     end
 
     // ROUND
-    wire signed [26:0] rounded_level_re_0 = {{7{scaled_re_0[31]}}, scaled_re_0[31:12]};
-    wire signed [26:0] rounded_level_im_0 = {{7{scaled_im_0[31]}}, scaled_im_0[31:12]};
-    wire signed [26:0] rounded_level_re_1 = {{7{scaled_re_1[31]}}, scaled_re_1[31:12]};
-    wire signed [26:0] rounded_level_im_1 = {{7{scaled_im_1[31]}}, scaled_im_1[31:12]};
+    wire signed [19:0] rounded_level_re_0 = scaled_re_0[31:12];
+    wire signed [19:0] rounded_level_im_0 = scaled_im_0[31:12];
+    wire signed [19:0] rounded_level_re_1 = scaled_re_1[31:12];
+    wire signed [19:0] rounded_level_im_1 = scaled_im_1[31:12];
 
     always @(*) begin
-        round_value_0 = {saturate(rounded_level_re_0), saturate(rounded_level_im_0)};
-        round_value_1 = {saturate(rounded_level_re_1), saturate(rounded_level_im_1)};
+        round_value_0 = {saturate_rounded(rounded_level_re_0), saturate_rounded(rounded_level_im_0)};
+        round_value_1 = {saturate_rounded(rounded_level_re_1), saturate_rounded(rounded_level_im_1)};
     end
 
     always @(posedge clk) begin
