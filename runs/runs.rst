@@ -1,0 +1,55 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 001
+     - 47b30c9
+     - synthesis, LANES 2, 3 and 4
+     -
+     -
+     -
+     -
+     -
+     - 930,188 (LANES 2)
+   * - 002
+     - 315a68e
+     - detailed placement
+     - -8.51
+     - -3,883
+     - -0.68
+     - not routed
+     - not run
+     - 930,188
+   * - 003
+     - 4286e27
+     - detailed placement
+     - -4.62
+     - -1,223
+     - -0.68
+     - not routed
+     - not run
+     - 955,701
+   * - 004
+     - 0dcc67e
+     - detailed placement, CI checks
+     - -3.35
+     - -1,529
+     - -0.68
+     - not routed
+     - not run
+     - 978,758
+
+Slack is at the slow corner (setup) and the fast corner (hold), placed with
+estimated wires and ideal clocks, before timing repair. Area is the
+synthesized cell area without the SRAMs (919,289 um2).
