@@ -568,7 +568,15 @@ Floorplan and margins
 
 The outline is a 1.5:1 rectangle, wider than tall, whose core gives 52%
 utilization of cells and macros at the first synthesis. The figures are
-taken from that synthesis and fixed at RTL freeze. The eight macros stand in
+taken from that synthesis and fixed at RTL freeze.
+
+``LANES`` was set once from the first synthesis to 2, the value nearest the
+hand-off estimate of 32,000 cells (68,171 logic cells at 2, 77,908 at 3 and
+88,517 at 4). At ``LANES`` 2 the cells take 930,188 um2 and the macros
+919,289 um2, so 52% gives a core of 2,315.52 x 1,534.68 um in a die of
+2,335.68 x 1,557.36 um. The count is about twice the estimate because the
+kit has no full-adder cell and the design holds 25 multipliers of 16 bits or
+so, each of about 1,500 two-input gates. The eight macros stand in
 three horizontal strips, 191.34 um tall.
 
 .. list-table::

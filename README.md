@@ -8,7 +8,7 @@ decomposition, solves both fields and streams soft symbols to the
 demodulator. Registers sit behind an AXI4-Lite port. It is one flat level
 on IHP SG13G2 at 120 MHz, with eight SRAM macros of the PDK.
 
-![Placement, run 002](runs/002_first_placement.png)
+![Placement, run 004](runs/004_placement.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -16,25 +16,54 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow through placement
-are in place. The design is not signed off: it has not been routed, and its
-placed setup slack misses the clock by several nanoseconds (run 002), so
-the RTL is being pipelined further before the clock tree and routing.
+The specification, the interface, the review table, the bit-exact reference
+model, the full RTL at full size (eight SRAM macros, `LANES` = 2) and the
+testbench are in place, and the testbench passes all twelve runs. The flow
+runs through placement with the planned floorplan, power grid, tracks,
+padding and scan replacement. The design is not signed off: it has no
+clock tree and is not routed, and its placed setup slack (-3.35 ns before
+repair, run 004) still misses the trial-netlist goal of -0.42 ns. The next
+RTL changes are named in the record of run 004.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Slot throughput (`bench_slot_cycles`) | at most 81,000 cycles | 48,428 | bench `+test=workload`, LANES 2 |
-| Testbench runs passing | 12 of 12 | 11 of 12 (`params` fails) | `make test` |
-| Synthesized logic cells | about 32,000 (estimate) | 68,171 | run 001, LANES 2 |
-| Outline | 1.5:1, 52% at first synthesis | 2,335.68 x 1,557.36 um die, 52.0% | run 001, run 002 |
-| Setup at slow, placed, before repair | no worse than -0.42 ns | -8.51 ns | run 002 |
-| Hold at fast, placed, before repair | 0 | -0.68 ns | run 002 |
+| Slot throughput (`bench_slot_cycles`) | at most 81,000 cycles | 50,104 | `make test`, bench `+test=workload`, commit 08a0cee |
+| Testbench runs | 12 of 12 pass | 12 of 12 | `make test`, commit 08a0cee |
+| Mutants | 85% of 30, 70% of 20 in control | bars met, five survivors | `make test`, commit 08a0cee |
+| Synthesized logic cells | about 32,000 (estimate) | 68,404 (limit 96,000) | run 004 |
+| Outline | 1.5:1, 52% at first synthesis | die 2,335.68 x 1,557.36 um, 52.0% | runs 001, 002 |
+| Setup at slow, placed, before repair | no worse than -0.42 ns | -3.35 ns | run 004 |
+| Hold at fast, placed, before repair | 0 | -0.68 ns | run 004 |
+| Reset assertion timed to port and crossing flops | every such path timed | pass | run 004, `make check-resets` |
 | clk_core insertion delay and skew | 2.7 ns, 0.6 ns | not measured (no clock tree) | |
-| Port budgets (front end, symbols, AXI4-Lite) | 5.4, 3.7, 8.3 ns outside | constrained in the SDC, not yet met | run 002 |
-| Static IR drop | 3% per rail | not measured | |
-| Manufacturability rules (trunks, padding, reserved Metal5) | clean | padding and reserved tracks clean at placement; trunks not built | run 002 |
+| Port budgets (front end, symbols, AXI4-Lite) | 5.4, 3.7, 8.3 ns outside | constrained; judged only after the tree | run 004, `make early` |
+| Static IR drop, DC EM | 3% per rail, LEF limits | not measured | |
+| Padding on cells with five or more signal pins | one site each side | 1,097 cells padded, 0 short | run 002 |
+| Reserved Metal5 tracks | no block shape on them | clean at placement | run 002 |
+| Clock trunks on Metal4 and Metal5 | 0.40 um width, 0.42 um spacing | not built | |
 
-The open items of sign-off stand in [signoff/pending](signoff/pending).
+Known misses and weaknesses:
+
+- The synthesized design is about twice the hand-off estimate of 32,000
+  cells, even at `LANES` = 2 (run 001). The kit has no full-adder cell, so
+  the 25 multipliers of the two units dominate.
+- Five mutants survive (clock-gate test enable stuck at 1, a condition of
+  the solver's `row_final`, a constant in the correlator's reset stage, one
+  bit of `entry_place`, and the `FINISH` case of the pivot flag), within the
+  bars. They want better tests.
+- `python3 model/check_model.py` passes 67 of 71 checks. The four misses are
+  accuracy figures against floating point (the frozen factor at row limit 3
+  gives 21% mean error on slot 18, and the fixed-point error reaches 2.2%
+  against a float solution frozen at the same row), and a one-LSB rise of
+  the reciprocal square root at d = 20480.
+- The locked limits give the functional ports no budget in the shift mode,
+  so the SDC keeps their functional share of the 40 ns period. Those two
+  items stand in `signoff/pending`.
+- CI takes about 30 minutes (synthesis alone 9), over the aim of 20.
+
+The open items of sign-off stand in [signoff/pending](signoff/pending). The
+design is timed flat, since it is one level: sign-off's timing is the flat
+timing.
 
 ## Tools
 
@@ -49,9 +78,10 @@ Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 make test
 ```
 
-runs `signoff run signoff/jd_top.toml --only lock,design,bench`: the locked
-limits, `design.json` against the sources, and the twelve testbench runs on
-the RTL. The model's own checks run with `python3 model/check_model.py`.
+runs `signoff run signoff/jd_top.toml --only lock,design,bench,mutants`:
+the locked limits, `design.json` against the sources, the twelve testbench
+runs on the RTL, and the mutants. CI (`.ci/run`) runs it and then
+`make ci-flow`. The model's own checks run with `python3 model/check_model.py`.
 The slot library in `tests/cases/` is written by
 `python3 model/make_cases.py`.
 
@@ -62,7 +92,7 @@ The slot library in `tests/cases/` is written by
 | `make synth` | Yosys synthesis and the cell count (`scripts/synth_report.tcl`) |
 | `make floorplan place` | floorplan, SRAM strips, pins, tracks, power grid, scan replacement, placement |
 | `make place-report` | slow-corner timing and the placement picture |
-| `make check-placed check-flow` | floorplan, scan and constraint targets on the placed design |
+| `make check-placed check-flow check-resets` | floorplan, scan and constraint targets, and timed reset assertion, on the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci-flow` | all of the above, as CI runs it |
 
