@@ -506,8 +506,10 @@ sample takes either the old set or the new one as a whole. Events from
 clk_core to clk_cfg (slot done, framing error, pivot clamp) are pulses held
 for exactly two clk_core cycles from flops that reset to zero, so exactly one
 clk_cfg edge samples each pulse, and a reset of either domain can lose an
-event but never creates one. Status levels (busy, last frozen row) are read
-directly.
+event but never creates one. ``jd_regs`` takes the frozen row with the
+slot event, so a reset of either domain that loses the event leaves
+``FROZEN`` at its old value, and a clk_cfg reset clears it. The busy level
+is read directly.
 
 Resets
 ~~~~~~

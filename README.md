@@ -56,6 +56,13 @@ Known misses and weaknesses:
   gives 21% mean error on slot 18, and the fixed-point error reaches 2.2%
   against a float solution frozen at the same row), and a one-LSB rise of
   the reciprocal square root at d = 20480.
+- Testbench weaknesses: a status clear in the same cycle as an event can
+  only be swept past the event, not placed on it, from the ports; a slot
+  that takes a set other than its library set (a commit racing its mark) is
+  checked only for its word count and `sym_last`; `reset_min` reaches the
+  window where a clk_cfg reset meets a mark at only some offsets; a missing
+  hunt for a mark after a core reset cannot be seen at the ports, since any
+  mark restarts framing.
 - The locked limits give the functional ports no budget in the shift mode,
   so the SDC keeps their functional share of the 40 ns period. Those two
   items stand in `signoff/pending`.
