@@ -39,7 +39,7 @@ module jd_solver #(
     // TIMING
     // A group decided in cycle D reads in D + 1, forms operands in D + 3,
     // multiplies in D + 4 and D + 5 and accumulates in D + 6. Its entry is
-    // written to the register file at the end of D + 10 + COMBINE, so the
+    // written to the register file at the end of D + 11 + COMBINE, so the
     // group that needs it is decided LOOP cycles later.
     // A row starts ROW_GAP cycles after the diagonal before it, so its first
     // scale finds the new inverse in the file and misses the diagonal's own.
@@ -49,10 +49,10 @@ module jd_solver #(
     localparam [5:0] LANE_STEP = LANES;
     localparam [10:0] LANE_SPAN = LANES - 1;
     localparam [1:0] LANE_LAST = LANES - 1;
-    localparam LOOP = 8 + COMBINE;
+    localparam LOOP = 9 + COMBINE;
     localparam ROW_GAP = 7;
-    localparam DRAIN = 16 + COMBINE;
-    localparam FORWARD_GAP = 8;
+    localparam DRAIN = 17 + COMBINE;
+    localparam FORWARD_GAP = 9;
     localparam SETTLE = 5;
 
     localparam [3:0] IDLE = 4'd0;
@@ -276,8 +276,11 @@ module jd_solver #(
     reg             merge_diagonal;
     reg             round_factor;
     reg             round_symbol;
-    reg             row_free;         // !round_symbol while substituting
     reg             round_diagonal;
+    reg             write_factor;     // result registered
+    reg             write_symbol;
+    reg             write_diagonal;
+    reg             row_free;         // !write_symbol while substituting
 
     // Copy of substituting for the saturate stage
     reg saturate_solve;
@@ -297,8 +300,8 @@ module jd_solver #(
     wire fact_saturate = !saturate_solve & post_last[COMBINE] & !post_diagonal[COMBINE];
     wire diagonal_saturate = !saturate_solve & post_last[COMBINE] & post_diagonal[COMBINE];
     wire inverse_ready = inverse_pipe[5];
-    wire fact_round = round_factor;
-    wire symbol_write = round_symbol;
+    wire fact_round = write_factor;
+    wire symbol_write = write_symbol;
     wire fact_write = fact_round | inverse_ready;
 
     // FACTORIZATION DECISIONS
@@ -946,16 +949,18 @@ module jd_solver #(
     // MEMORY REQUESTS
     // Writes of the post-processing take the factor banks first, and the
     // sequencer holds any fetch in that cycle.
-    wire [10:0] round_place = round_diagonal ? diagonal_record_place : entry_record_place;
+    wire [10:0] round_place = write_diagonal ? diagonal_record_place : entry_record_place;
     wire [10:0] write_place = fact_round ? round_place : diagonal_record_inverse_place;
     reg  [31:0] write_value;
     reg  [31:0] round_value_0;
     reg  [31:0] round_value_1;
+    reg  [31:0] result_0;
+    reg  [31:0] result_1;
     wire [14:0] inverse;
 
     always @(*) begin
         if (fact_round) begin
-            write_value = round_value_0;
+            write_value = result_0;
         end else begin
             write_value = {1'b0, inverse, 16'd0};
         end
@@ -1043,7 +1048,7 @@ module jd_solver #(
                 sym_men <= 1'b1;
                 sym_wen <= 1'b1;
                 sym_addr <= entry_record_place[8:0];
-                sym_wdata <= {round_value_1, round_value_0};
+                sym_wdata <= {result_1, result_0};
                 sym_wmask <= {64{1'b1}};
             end else if (state == PASS) begin
                 sym_men <= 1'b1;
@@ -1169,14 +1174,23 @@ module jd_solver #(
             (* mem2reg *)
             reg [31:0] own_file [0:DEPTH-1];
 
+            // Own copy of the rounded result, which keeps the file off the
+            // memory write data.
+            reg [31:0] own_result;
+
+            (* keep *)
+            always @(posedge clk) begin
+                own_result <= round_value_0;
+            end
+
             always @(posedge clk) begin
                 if (own_write) begin
-                    own_file[entry_record_group[INDEX_BITS-1:0]] <= round_value_0;
+                    own_file[entry_record_group[INDEX_BITS-1:0]] <= own_result;
                 end
             end
 
             // Read one stage early. An entry written in the same cycle is
-            // taken from the round stage, since the loop allows no gap.
+            // taken from the result register, since the loop allows no gap.
             // Every byte of the read has its own copy of the index, and the
             // range check is registered with it.
             reg [INDEX_BITS-1:0] own_index_0;
@@ -1194,7 +1208,7 @@ module jd_solver #(
                 own_zero <= ({1'b0, slot_group_0} >= DEPTH_LIMIT);
             end
 
-            wire        own_write = fact_round & !round_diagonal & (entry_record_lane == LANE_NUMBER);
+            wire        own_write = fact_round & !write_diagonal & (entry_record_lane == LANE_NUMBER);
             wire        own_bypass = own_write & (entry_record_group[INDEX_BITS-1:0] == own_index_0);
             wire [31:0] own_read_0 = own_file[own_index_0];
             wire [31:0] own_read_1 = own_file[own_index_1];
@@ -1206,7 +1220,7 @@ module jd_solver #(
                 if (own_zero) begin
                     own_value <= 32'd0;
                 end else if (own_bypass) begin
-                    own_value <= round_value_0;
+                    own_value <= own_result;
                 end else begin
                     own_value[7:0] <= own_read_0[7:0];
                     own_value[15:8] <= own_read_1[15:8];
@@ -1531,9 +1545,15 @@ module jd_solver #(
         round_value_1 = {saturate_rounded(rounded_level_re_1), saturate_rounded(rounded_level_im_1)};
     end
 
+    // Every write takes the clamped value a cycle later from a register.
+    always @(posedge clk) begin
+        result_0 <= round_value_0;
+        result_1 <= round_value_1;
+    end
+
     always @(posedge clk) begin
         if (symbol_write) begin
-            solution <= {round_value_1, round_value_0};
+            solution <= {result_1, result_0};
         end
     end
 
@@ -1550,8 +1570,11 @@ module jd_solver #(
             merge_diagonal <= 1'b0;
             round_factor <= 1'b0;
             round_symbol <= 1'b0;
-            row_free <= 1'b0;
             round_diagonal <= 1'b0;
+            write_factor <= 1'b0;
+            write_symbol <= 1'b0;
+            write_diagonal <= 1'b0;
+            row_free <= 1'b0;
         end else begin
             post_last <= {post_last[COMBINE-1:0], slot_op_5 & slot_last_5};
             post_diagonal <= {post_diagonal[COMBINE-1:0], slot_op_5 & slot_diagonal_5};
@@ -1563,10 +1586,13 @@ module jd_solver #(
             merge_diagonal <= inverse_ready;
             round_factor <= (merge_valid & !merge_symbol) | merge_diagonal;
             round_symbol <= merge_symbol;
+            round_diagonal <= merge_diagonal;
+            write_factor <= round_factor;
+            write_symbol <= round_symbol;
+            write_diagonal <= round_diagonal;
             // A separate copy for the row issue, which keeps the symbol write
             // data out of its fanout.
-            row_free <= substituting & !merge_symbol;
-            round_diagonal <= merge_diagonal;
+            row_free <= substituting & !round_symbol;
         end
     end
 
