@@ -411,19 +411,20 @@ one cycle later (cycle 9).
     -3  sum >> 13, saturate; register
     -2  times inv, product halves
     -1  halves added with the rounding constant
-     0  z[r] registered (round, saturate), both fields; u_sym write data
-     1  z[r] selected as the lane operand, register; u_sym write requested
-     2  product halves of the next row's term on column r
-     3  term formed
-     4  term added to the lane sum
+     0  z[r] registered (round, saturate), both fields; result register
+     1  u_sym write requested; solution register loaded
+     2  z[r] taken from the solution register as the lane operand
+     3  product halves of the next row's term on column r
+     4  term formed
+     5  term added to the lane sum
 
 ``SQUARE[k]`` is ``(TABLE[k] * TABLE[k]) >> 15``, so the table gives ``p``
 directly. Because ``q`` always lies between 7,943 and 8,439, the Newton
 step uses ``q - 8192`` from bits 23 to 15 of ``x * p``. Both forms give the
 bits of the formulas in section Reciprocal square root for every ``d``.
 
-The substitution loop is two cycles (registered solution to multiplier
-operand), against the bound of 5, because the term on the fresh solution is
+The substitution loop, as the assertion counts it from the cycle in which
+the solution register is loaded, is two cycles, against the bound of 5, because the term on the fresh solution is
 placed at a fixed cycle of the next row rather than issued last. The free
 symbol-store cycle that this leaves reads the matched filter of the row
 after. Assertions in ``jd_solver`` measure both latencies on every use.
@@ -432,7 +433,10 @@ Slot schedule
 -------------
 
 Cycles at 16 codes and row limit 5 with no early convergence, measured on
-the RTL in unit benches (correlator and solver) from start to done.
+the RTL in unit benches (correlator and solver) from start to done. The
+``LANES`` 2 column is the current RTL. The ``LANES`` 3 and 4 columns were
+measured before the clamped result got its own register, which adds about
+1,000 cycles of factorization.
 
 .. list-table::
    :header-rows: 1
@@ -454,12 +458,12 @@ the RTL in unit benches (correlator and solver) from start to done.
      - 15,257
    * - factorization
      - 1,704 entries, 19,784 MACs, 80 ``rsqrt``, compare passes
-     - 17,670
+     - 18,701
      - 15,938
      - 17,329
    * - substitution
      - 2 passes of 352 rows, 32,064 MACs
-     - 16,812
+     - 16,828
      - 16,812
      - 16,812
    * - output
@@ -469,12 +473,12 @@ the RTL in unit benches (correlator and solver) from start to done.
      - 352
    * - slot
      -
-     - 50,100
+     - 51,200
      - 48,400
      - 49,800
 
 The budget is 81,000 cycles per slot. Factorization is bound by the loop
-from one entry to the next (9 cycles, 10 at ``LANES`` 4), so lanes beyond
+from one entry to the next (10 cycles at ``LANES`` 2), so lanes beyond
 three do not help, and at four the second combine stage makes it slower.
 Substitution takes one cycle more than its terms for each row, since the
 symbol store's single port also serves the matched-filter read and the

@@ -27,9 +27,9 @@ RTL changes are named in the record of run 004.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Slot throughput (`bench_slot_cycles`) | at most 81,000 cycles | 50,104 | `make test`, bench `+test=workload`, commit 08a0cee |
-| Testbench runs | 12 of 12 pass | 12 of 12 | `make test`, commit 08a0cee |
-| Mutants | 85% of 30, 70% of 20 in control | bars met, five survivors | `make test`, commit 08a0cee |
+| Slot throughput (`bench_slot_cycles`) | at most 81,000 cycles | 51,151 | `make test`, bench `+test=workload`, commit c987ca4 |
+| Testbench runs | 12 of 12 pass | 12 of 12 | `make test`, commit c987ca4 |
+| Mutants | 85% of 30, 70% of 20 in control | bars met | `make test`, commit c987ca4 |
 | Synthesized logic cells | about 32,000 (estimate) | 68,404 (limit 96,000) | run 004 |
 | Outline | 1.5:1, 52% at first synthesis | die 2,335.68 x 1,557.36 um, 52.0% | runs 001, 002 |
 | Setup at slow, placed, before repair | no worse than -0.42 ns | -3.35 ns | run 004 |
