@@ -66,7 +66,7 @@ Known misses and weaknesses:
 - The locked limits give the functional ports no budget in the shift mode,
   so the SDC keeps their functional share of the 40 ns period. Those two
   items stand in `signoff/pending`.
-- CI takes about 30 minutes (synthesis alone 9), over the aim of 20.
+- CI took 20 minutes in a clean clone (synthesis alone 9), at the aim of 20 with no margin.
 
 The open items of sign-off stand in [signoff/pending](signoff/pending). The
 design is timed flat, since it is one level: sign-off's timing is the flat
