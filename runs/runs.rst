@@ -49,6 +49,15 @@ Runs
      - not routed
      - not run
      - 978,758
+   * - 005
+     - c987ca4
+     - detailed placement, CI checks
+     - -3.58
+     - -321
+     - -0.68
+     - not routed
+     - not run
+     - 985,637
 
 Slack is at the slow corner (setup) and the fast corner (hold), placed with
 estimated wires and ideal clocks, before timing repair. Area is the

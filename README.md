@@ -8,7 +8,7 @@ decomposition, solves both fields and streams soft symbols to the
 demodulator. Registers sit behind an AXI4-Lite port. It is one flat level
 on IHP SG13G2 at 120 MHz, with eight SRAM macros of the PDK.
 
-![Placement, run 004](runs/004_placement.png)
+![Placement, run 005](runs/005_placement.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -21,22 +21,23 @@ model, the full RTL at full size (eight SRAM macros, `LANES` = 2) and the
 testbench are in place, and the testbench passes all twelve runs. The flow
 runs through placement with the planned floorplan, power grid, tracks,
 padding and scan replacement. The design is not signed off: it has no
-clock tree and is not routed, and its placed setup slack (-3.35 ns before
-repair, run 004) still misses the trial-netlist goal of -0.42 ns. The next
-RTL changes are named in the record of run 004.
+clock tree and is not routed, and its placed setup slack (-3.58 ns before
+repair, run 005, on one correlator path; the solver's worst is -1.95 ns)
+still misses the trial-netlist goal of -0.42 ns. The next RTL changes are
+named in the record of run 005.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Slot throughput (`bench_slot_cycles`) | at most 81,000 cycles | 51,151 | `make test`, bench `+test=workload`, commit c987ca4 |
 | Testbench runs | 12 of 12 pass | 12 of 12 | `make test`, commit c987ca4 |
 | Mutants | 85% of 30, 70% of 20 in control | bars met | `make test`, commit c987ca4 |
-| Synthesized logic cells | about 32,000 (estimate) | 68,404 (limit 96,000) | run 004 |
+| Synthesized logic cells | about 32,000 (estimate) | 68,271 (limit 96,000) | run 005 |
 | Outline | 1.5:1, 52% at first synthesis | die 2,335.68 x 1,557.36 um, 52.0% | runs 001, 002 |
-| Setup at slow, placed, before repair | no worse than -0.42 ns | -3.35 ns | run 004 |
-| Hold at fast, placed, before repair | 0 | -0.68 ns | run 004 |
-| Reset assertion timed to port and crossing flops | every such path timed | pass | run 004, `make check-resets` |
+| Setup at slow, placed, before repair | no worse than -0.42 ns | -3.58 ns (TNS -321 ns) | run 005 |
+| Hold at fast, placed, before repair | 0 | -0.68 ns | run 005 |
+| Reset assertion timed to port and crossing flops | every such path timed | pass | run 005, `make check-resets` |
 | clk_core insertion delay and skew | 2.7 ns, 0.6 ns | not measured (no clock tree) | |
-| Port budgets (front end, symbols, AXI4-Lite) | 5.4, 3.7, 8.3 ns outside | constrained; judged only after the tree | run 004, `make early` |
+| Port budgets (front end, symbols, AXI4-Lite) | 5.4, 3.7, 8.3 ns outside | constrained; judged only after the tree | run 005, `make early` |
 | Static IR drop, DC EM | 3% per rail, LEF limits | not measured | |
 | Padding on cells with five or more signal pins | one site each side | 1,097 cells padded, 0 short | run 002 |
 | Reserved Metal5 tracks | no block shape on them | clean at placement | run 002 |
