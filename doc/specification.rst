@@ -348,7 +348,9 @@ which stalls the read by one cycle.
 
 After its Gram passes the correlator streams both fields' chips for each
 symbol ``n`` of code ``i``, lane 0 on field 1 and lane 1 on field 2, and
-writes ``y`` of both fields in one word. Each lane uses three real
+writes ``y`` of both fields in one word. The operands of both lanes are
+selected and registered a cycle before the lanes' pre-adders, with a copy
+of the select flags for each lane. Each lane uses three real
 multipliers for its complex product. The sums start from the rounding
 constant, and chips enter scaled by 8, so both outputs round at bit 14.
 These forms are exact and give the bits of the formulas above.
@@ -453,9 +455,9 @@ measured before the clamped result got its own register, which adds about
      - overlapped
    * - correlator
      - 8,056 Gram and 21,344 matched-filter MACs
-     - 15,257
-     - 15,257
-     - 15,257
+     - 15,258
+     - 15,258
+     - 15,258
    * - factorization
      - 1,704 entries, 19,784 MACs, 80 ``rsqrt``, compare passes
      - 18,701

@@ -183,12 +183,13 @@ reg  [8:0] stage0;         // read request
 reg  [8:0] stage1;
 reg  [8:0] stage2;         // read data
 reg  [8:0] stage3;         // registered read data, operand select
-reg  [8:0] stage4;         // operands
-reg  [8:0] stage5;         // part products
-reg  [8:0] stage6;         // terms by weight
-reg  [8:0] stage7;         // terms
-reg  [8:0] stage8;         // lower sums
-reg  [8:0] stage9;         // results
+reg  [8:0] stage4;         // selected operands
+reg  [8:0] stage5;         // pre-adders
+reg  [8:0] stage6;         // part products
+reg  [8:0] stage7;         // terms by weight
+reg  [8:0] stage8;         // terms
+reg  [8:0] stage9;         // lower sums
+reg  [8:0] stage10;        // results
 
 always @(posedge clk) begin
     if (reset_stage) begin
@@ -202,6 +203,7 @@ always @(posedge clk) begin
         stage7 <= 9'd0;
         stage8 <= 9'd0;
         stage9 <= 9'd0;
+        stage10 <= 9'd0;
     end else begin
         stage0 <= reading ? flags : 9'd0;
         stage1 <= stage0;
@@ -213,6 +215,7 @@ always @(posedge clk) begin
         stage7 <= stage6;
         stage8 <= stage7;
         stage9 <= stage8;
+        stage10 <= stage9;
     end
 end
 
@@ -293,10 +296,28 @@ end
 wire [29:0] chip1_scaled = {field1[23:12], 3'd0, field1[11:0], 3'd0};
 wire [29:0] chip2_scaled = {field2[23:12], 3'd0, field2[11:0], 3'd0};
 
-wire [29:0] lane0_a = stage3[LOADING] ? stream : head;
-wire [29:0] lane0_b = stage3[MATCHED] ? chip1_scaled : stream;
-wire [29:0] lane1_a = stage3[MATCHED] ? head : stage3[LOW] ? stream : entry15;
-wire [29:0] lane1_b = stage3[MATCHED] ? chip2_scaled : stage3[LOW] ? entry16 : stream;
+// The selected operands are registered, with a copy of the select flags
+// for each lane, so that the select's fanout and the lanes' pre-adders
+// do not share a cycle.
+(* keep *) reg [2:0] select0;    // MATCHED, LOADING, LOW for lane 0
+(* keep *) reg [2:0] select1;    // the same for lane 1
+
+always @(posedge clk) begin
+    select0 <= {stage2[MATCHED], stage2[LOADING], stage2[LOW]};
+    select1 <= {stage2[MATCHED], stage2[LOADING], stage2[LOW]};
+end
+
+reg  [29:0] lane0_a;
+reg  [29:0] lane0_b;
+reg  [29:0] lane1_a;
+reg  [29:0] lane1_b;
+
+always @(posedge clk) begin
+    lane0_a <= select0[1] ? stream : head;
+    lane0_b <= select0[2] ? chip1_scaled : stream;
+    lane1_a <= select1[2] ? head : select1[0] ? stream : entry15;
+    lane1_b <= select1[2] ? chip2_scaled : select1[0] ? entry16 : stream;
+end
 
 // LANES
 wire [31:0] lane0_result;
@@ -308,8 +329,8 @@ jd_corr_mac u_lane0 (
     .a_im   (lane0_a[14:0]),
     .b_re   (lane0_b[29:15]),
     .b_im   (lane0_b[14:0]),
-    .enable (stage3[VALID]),
-    .first  (stage3[FIRST0]),
+    .enable (stage4[VALID]),
+    .first  (stage4[FIRST0]),
     .result (lane0_result)
 );
 
@@ -319,29 +340,29 @@ jd_corr_mac u_lane1 (
     .a_im   (lane1_a[14:0]),
     .b_re   (lane1_b[29:15]),
     .b_im   (lane1_b[14:0]),
-    .enable (stage3[VALID]),
-    .first  (stage3[FIRST1]),
+    .enable (stage4[VALID]),
+    .first  (stage4[FIRST1]),
     .result (lane1_result)
 );
 
 // RESULT PLACES
 // A sum takes its place a cycle after its first term is added, when the
-// previous result has been taken. The read side is then at most eight
+// previous result has been taken. The read side is then at most nine
 // reads further on, always within the same pass, since the shortest pass
 // (symbol 21) has 16 reads.
 reg  [8:0] lane0_place;
 reg  [8:0] lane1_place;
 
 always @(posedge clk) begin
-    if (stage8[VALID] && stage8[FIRST0])
-        lane0_place <= stage8[MATCHED] ? symbol_place : row_place + code_count;
-    if (stage8[VALID] && stage8[FIRST1])
-        lane1_place <= stage8[LOW] ? column_place : row_place;
+    if (stage9[VALID] && stage9[FIRST0])
+        lane0_place <= stage9[MATCHED] ? symbol_place : row_place + code_count;
+    if (stage9[VALID] && stage9[FIRST1])
+        lane1_place <= stage9[LOW] ? column_place : row_place;
 end
 
 // GRAM RESULTS
-wire gram0 = stage9[VALID] && stage9[LAST0] && !stage9[MATCHED];
-wire gram1 = stage9[VALID] && stage9[LAST1] && !stage9[MATCHED];
+wire gram0 = stage10[VALID] && stage10[LAST0] && !stage10[MATCHED];
+wire gram1 = stage10[VALID] && stage10[LAST1] && !stage10[MATCHED];
 
 always @(posedge clk) begin
     if (gram0) begin
@@ -365,7 +386,7 @@ always @(posedge clk) begin
 end
 
 // MATCHED-FILTER RESULTS
-wire symbol_write = stage9[VALID] && stage9[LAST0] && stage9[MATCHED];
+wire symbol_write = stage10[VALID] && stage10[LAST0] && stage10[MATCHED];
 reg  final_write;
 
 always @(posedge clk) begin
@@ -378,7 +399,7 @@ always @(posedge clk) begin
         final_write <= 1'b0;
         done <= 1'b0;
     end else begin
-        final_write <= symbol_write && stage9[FINAL];
+        final_write <= symbol_write && stage10[FINAL];
         done <= final_write;
     end
 end

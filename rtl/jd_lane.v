@@ -14,18 +14,29 @@ module jd_lane (
 );
 
     // OPERANDS
-    reg signed [15:0] left_re;
-    reg signed [15:0] left_im;
-    reg signed [15:0] right_re;
-    reg signed [15:0] right_im;
+    // Each operand is registered twice, one copy for each pair of products
+    // that reads it, which halves the fanout into the partial products.
+    reg signed [15:0] left_re;       // re_re products
+    reg signed [15:0] left_re_copy;  // re_im products
+    reg signed [15:0] left_im;       // im_im products
+    reg signed [15:0] left_im_copy;  // im_re products
+    reg signed [15:0] right_re;      // re_re products
+    reg signed [15:0] right_re_copy; // im_re products
+    reg signed [15:0] right_im;      // im_im products
+    reg signed [15:0] right_im_copy; // re_im products
     reg               conjugate_1;
     reg               clear_1;
 
+    (* keep *)
     always @(posedge clk) begin
         left_re <= left[31:16];
+        left_re_copy <= left[31:16];
         left_im <= left[15:0];
+        left_im_copy <= left[15:0];
         right_re <= right[31:16];
+        right_re_copy <= right[31:16];
         right_im <= right[15:0];
+        right_im_copy <= right[15:0];
         conjugate_1 <= conjugate;
         clear_1 <= clear;
     end
@@ -37,6 +48,10 @@ module jd_lane (
     wire signed [7:0] right_re_high = right_re[15:8];
     wire signed [8:0] right_im_low = {1'b0, right_im[7:0]};
     wire signed [7:0] right_im_high = right_im[15:8];
+    wire signed [8:0] right_re_copy_low = {1'b0, right_re_copy[7:0]};
+    wire signed [7:0] right_re_copy_high = right_re_copy[15:8];
+    wire signed [8:0] right_im_copy_low = {1'b0, right_im_copy[7:0]};
+    wire signed [7:0] right_im_copy_high = right_im_copy[15:8];
 
     reg signed [24:0] re_re_low;
     reg signed [23:0] re_re_high;
@@ -54,10 +69,10 @@ module jd_lane (
         re_re_high <= left_re * right_re_high;
         im_im_low <= left_im * right_im_low;
         im_im_high <= left_im * right_im_high;
-        im_re_low <= left_im * right_re_low;
-        im_re_high <= left_im * right_re_high;
-        re_im_low <= left_re * right_im_low;
-        re_im_high <= left_re * right_im_high;
+        im_re_low <= left_im_copy * right_re_copy_low;
+        im_re_high <= left_im_copy * right_re_copy_high;
+        re_im_low <= left_re_copy * right_im_copy_low;
+        re_im_high <= left_re_copy * right_im_copy_high;
         conjugate_2 <= conjugate_1;
         clear_2 <= clear_1;
     end
