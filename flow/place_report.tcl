@@ -32,3 +32,23 @@ puts [exec head -20 $report]
 if {[ord::openroad_gui_compiled]} {
   gui::show "source $::env(FLOW_SCRIPTS)/place_image.tcl" false
 }
+
+# TIMING AFTER REPAIR
+# The same placement after setup repair of the worst path only, in memory.
+# Its worst slack is what the RTL is judged by before the tree; its total
+# negative slack is not the flow's, since the other endpoints stay as placed.
+source $::env(FLOW_SCRIPTS)/padding.tcl
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin 0 -repair_tns 0
+set report $::env(REPORTS_DIR)/3_place_repaired_timing.rpt
+utl::redirectFileBegin $report
+puts "MODE $::env(JD_SDC_MODE)"
+puts "\nSETUP AFTER REPAIR, WORST OF BOTH CORNERS"
+report_wns -max
+report_tns -max
+puts "\nWORST SETUP PATHS BY GROUP, SLOW"
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 3
+puts "\nAREA"
+report_design_area
+utl::redirectFileEnd
+puts [exec head -8 $report]

@@ -58,7 +58,18 @@ Runs
      - not routed
      - not run
      - 985,637
+   * - 006
+     - 6801df9
+     - detailed placement, CI checks
+     - -2.53 (-0.06 repaired)
+     - -246
+     - -0.68
+     - not routed
+     - not run
+     - 996,169
 
-Slack is at the slow corner (setup) and the fast corner (hold), placed with
-estimated wires and ideal clocks, before timing repair. Area is the
-synthesized cell area without the SRAMs (919,289 um2).
+Up to run 006, slack is at the slow corner (setup) and the fast corner
+(hold), placed with estimated wires and ideal clocks, before timing repair.
+The repaired figure of run 006 has the worst path repaired in memory
+(``make place-report``). Area is the synthesized cell area without the
+SRAMs (919,289 um2).
