@@ -569,7 +569,11 @@ are stitched in the flow.
 
 Clock gates (``jd_clock_gate``) are placed on each unit that idles for long
 stretches: the correlator, the solver lanes, the rest of the solver and the
-output. Their enables come from flops of the sequencer.
+output. The unit enables come from flops of the sequencer. Every gate takes
+the ungated clock, so the gating level is a single one. A solver lane's gate
+is enabled by the solver's unit enable and the lane's own enable together,
+which clocks the lane exactly as a gate behind the solver's gate would,
+with one gate fewer in the clock path.
 
 Floorplan and margins
 ---------------------

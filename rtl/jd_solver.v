@@ -3,6 +3,8 @@ module jd_solver #(
     parameter LANES = 3
 ) (
     input  wire        clk,
+    input  wire        ungated_clk,
+    input  wire        unit_enable,  // enable of the gate that gives clk
     input  wire        reset,
     input  wire        scan_en,
     input  wire        start,
@@ -1309,9 +1311,11 @@ module jd_solver #(
             wire lane_enable = reset_pipe | slot_lanes_2[lane] | slot_lanes_3[lane] | slot_lanes_4[lane] | slot_lanes_5[lane];
             wire lane_clock;
 
+            // The lane gate takes the ungated clock and both enables, so
+            // that no gate stands behind another on the clock tree.
             jd_clock_gate u_gate (
-                .clk         (clk),
-                .enable      (lane_enable),
+                .clk         (ungated_clk),
+                .enable      (unit_enable & lane_enable),
                 .test_enable (scan_en),
                 .gated_clk   (lane_clock)
             );

@@ -262,6 +262,8 @@ module jd_top #(
         .LANES (LANES)
     ) u_solver (
         .clk         (solver_clk),
+        .ungated_clk (clk_core),
+        .unit_enable (solver_enable),
         .reset       (core_reset),
         .scan_en     (scan_en),
         .start       (solver_start),
