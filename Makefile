@@ -18,7 +18,8 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/jd_top/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/jd_top/$(FLOW_VARIANT)
 OPENROAD_RUN = openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: synth synth-report constraints-fresh floorplan place place-report check-placed check-flow flow-ci clean-flow
+.PHONY: synth synth-report constraints-fresh floorplan place place-report check-placed check-flow flow-ci clean-flow \
+	cts route finish flow-full
 
 synth:
 	$(ORFS) synth
@@ -56,7 +57,33 @@ check-flow:
 check-resets:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_reset_paths.tcl RUN_LOG_NAME_STEM=check_resets JD_SDC_MODE=flow
 
+# Gate-level simulations in Icarus. Either netlist can be named on the
+# command line, for example a netlist written from a placed database.
+SIM_WORK = $(FLOW_WORK)/objects/ihp-sg13g2/jd_top/$(FLOW_VARIANT)
+SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
+FOUR_STATE_NETLIST ?= $(firstword $(wildcard $(FLOW_RESULTS)/1_synth.v) $(FLOW_RESULTS)/1_2_yosys.v)
+
+.PHONY: scan-sim four-state
+
+scan-sim:
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) $(SCAN_CHAINS) --work $(SIM_WORK)/scan_shift
+
+four-state:
+	python3 scripts/four_state.py $(FOUR_STATE_NETLIST) --work $(SIM_WORK)/four_state
+
 flow-ci: synth floorplan place check-flow check-placed check-resets
+
+cts: constraints-fresh
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
+
+flow-full: synth floorplan place cts route finish
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/jd_top/$(FLOW_VARIANT) $(FLOW_WORK)/objects/ihp-sg13g2/jd_top/$(FLOW_VARIANT) \
@@ -75,3 +102,75 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
 
 ci-flow: flow-ci early
+
+# The whole level from a clean flow folder to GDS, then sign-off in both
+# modes and the project's own checks. Every check runs, and the target fails
+# if any of them does. SIGNOFF OPEN exits 0, with its misses listed in
+# signoff/pending.
+SIGNOFF_OUT = build/signoff/jd_top
+
+.PHONY: signoff
+
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) flow-full
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) four-state FOUR_STATE_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	exit $$status
+
+# OWN CHECKS
+# The project's own checks on the final database, for what sign-off does
+# not measure. Each prints its figures and exits non-zero on any miss.
+FINAL_STAGE ?= 6_final
+CLOCK_STAGES ?= 4_cts $(FINAL_STAGE)
+CLOCK_CORNERS ?= slow fast typ
+# SRAM clock advance in ns, as listed among sign-off's timing offsets (0.4 at most).
+SRAM_CLOCK_ADVANCE ?= 0.0
+IR_FOLDER ?= build/signoff/jd_top/ir
+TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+FINAL_DEF ?= $(FLOW_RESULTS)/$(FINAL_STAGE).def
+FINAL_GDS ?= $(FLOW_RESULTS)/$(FINAL_STAGE).gds
+PYTHON_EXE ?= python3
+
+.PHONY: check-clock-tree check-outline check-rules check-em check-top-metal own-checks
+
+# One session per corner and database. A SPEF beside the database is read.
+# Without one, a routed database is extracted and a placed one estimated.
+check-clock-tree:
+	status=0; \
+	for stage in $(CLOCK_STAGES); do \
+	  spef=$(FLOW_RESULTS)/$$stage.spef; [ -f $$spef ] || spef=; \
+	  for corner in $(CLOCK_CORNERS); do \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree_$${stage}_$$corner \
+	      CLOCK_DATABASE=$$stage CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef JD_SDC_MODE=func \
+	      SRAM_CLOCK_ADVANCE=$(SRAM_CLOCK_ADVANCE) || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+check-outline:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_outline.tcl RUN_LOG_NAME_STEM=check_outline \
+	  CHECK_DATABASE=$(FINAL_STAGE) SPECIFICATION=$(CURDIR)/doc/specification.rst
+
+check-rules:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_rules.tcl RUN_LOG_NAME_STEM=check_rules \
+	  CHECK_DATABASE=$(FINAL_STAGE)
+
+# The current files are written by sign-off's ir check (--only ir).
+check-em:
+	python3 scripts/check_em.py --lef $(TECH_LEF) --def $(FINAL_DEF) \
+	  $(IR_FOLDER)/VDD.current.csv $(IR_FOLDER)/VSS.current.csv
+
+check-top-metal:
+	$(PYTHON_EXE) scripts/check_top_metal.py $(FINAL_GDS)
+
+# Every check runs, even after one has failed.
+own-checks:
+	status=0; \
+	for check in check-outline check-rules check-clock-tree check-em check-top-metal; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status

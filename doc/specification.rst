@@ -579,17 +579,24 @@ Floorplan and margins
 ---------------------
 
 The outline is a 1.5:1 rectangle, wider than tall, whose core gives 52%
-utilization of cells and macros at the first synthesis. The figures are
-taken from that synthesis and fixed at RTL freeze.
+utilization of cells and macros. It was sized from the first synthesis
+and fixed again at RTL freeze from the freeze synthesis.
 
 ``LANES`` was set once from the first synthesis to 2, the value nearest the
 hand-off estimate of 32,000 cells (68,171 logic cells at 2, 77,908 at 3 and
-88,517 at 4). At ``LANES`` 2 the cells take 930,188 um2 and the macros
-919,289 um2, so 52% gives a core of 2,315.52 x 1,534.68 um in a die of
-2,335.68 x 1,557.36 um. The count is about twice the estimate because the
-kit has no full-adder cell and the design holds 25 multipliers of 16 bits or
-so, each of about 1,500 two-input gates. The eight macros stand in
-three horizontal strips, 191.34 um tall.
+88,517 at 4). The count is about twice the estimate because the kit has no
+full-adder cell and the design holds 25 multipliers of 16 bits or so, each
+of about 1,500 two-input gates.
+
+The RTL is frozen at commit 6b2e6d9, with ``LANES`` 2. Its synthesis has
+68,781 logic cells (8,664 flops) once the buffers that ABC adds are
+removed. At freeze the cells take 995,282 um2 and the macros 919,289 um2,
+so 52% gives a core of 2,355.84 x 1,561.14 um in a die of 2,376.00 x
+1,583.82 um (core from 10.08, 11.34 to 2,365.92, 1,572.48 um). From the
+freeze on, an RTL change needs a reason from a report, a review or a
+failing test.
+
+The eight macros stand in three horizontal strips, 191.34 um tall.
 
 .. list-table::
    :header-rows: 1

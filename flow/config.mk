@@ -39,11 +39,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-# Die 1.5:1. The core holds cells and macros at 52% of the first synthesis
-# (LANES = 2: 930,188 um2 of cells, 919,289 um2 of SRAM), as computed by
-# scripts/synth_report.tcl.
-export DIE_AREA ?= 0 0 2335.68 1557.36
-export CORE_AREA ?= 10.08 11.34 2325.60 1546.02
+# Die 1.5:1, fixed at RTL freeze. The core holds cells and macros at 52% of
+# the freeze synthesis (LANES = 2: 995,282 um2 of cells, 919,289 um2 of
+# SRAM), as computed by scripts/synth_report.tcl.
+export DIE_AREA ?= 0 0 2376.00 1583.82
+export CORE_AREA ?= 10.08 11.34 2365.92 1572.48
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
@@ -65,13 +65,13 @@ export IO_PLACER_V = Metal2
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/padding.tcl
+# Chains are stitched by location before the pins are placed, so that the
+# pin placer sees the chain ends.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding.tcl
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 
 # Port buffers and repair buffers join the supplies after each step.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
@@ -83,7 +83,27 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# CLOCK TREE
+# The trunks are built by flow/clock_trunks.tcl, which also sets CTS_ARGS.
+# Timing is repaired in flow/post_cts.tcl, after the constraints have been
+# read again with the tree in place.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100
+
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+# Repair on global-route parasitics is slow at this size, so the last
+# fixes are made on the routed database instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+
+# FINISHING
+# Fill only, no decap cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 

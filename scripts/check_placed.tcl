@@ -241,6 +241,88 @@ foreach inst [$block getInsts] {
 check [expr {$scan > 0 && $plain == 0}] "flip-flops: $scan scan, $plain plain"
 check [expr {$loose == 0}] "scan enable and scan input connected on every scan flop ($loose loose)"
 
+# CHAINS
+# Each chain is walked back from scan_out[i] through the scan inputs to
+# scan_in[i]. Buffers on the way are stepped over. Every flop must lie on
+# exactly one chain, and a chain keeps to one clock port.
+proc chain_driver {net} {
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [list port $net]
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      return [list flop $inst]
+    }
+    set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+    if {$cell eq "" || ![get_property [lindex $cell 0] is_buffer]} {
+      return [list other $inst]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list other NULL]
+}
+
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set chained 0
+set chain_faults {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  lassign [chain_driver $out_net] kind item
+  set length 0
+  set clocks {}
+  while {$kind eq "flop" && $length <= $scan} {
+    incr length
+    lappend clocks [clock_source $item]
+    lassign [chain_driver [[$item findITerm SCD] getNet]] kind item
+  }
+  set clocks [lsort -unique $clocks]
+  set head ""
+  if {$kind eq "port"} {
+    foreach bterm [$item getBTerms] {
+      set head [$bterm getName]
+    }
+  }
+  if {$head ne "scan_in\[$chain\]" || [llength $clocks] != 1 || $clocks eq ""} {
+    lappend chain_faults "chain $chain: $length flops from '$head' on '$clocks'"
+  }
+  incr chained $length
+}
+check [expr {![llength $chain_faults] && $chained == $scan}] \
+  "8 chains from scan_in to scan_out, one clock each, $chained of $scan flops [lrange $chain_faults 0 3]"
+
 # ROUTING LAYERS
 check [expr {$::env(MIN_ROUTING_LAYER) in {Metal1 Metal2} && $::env(MAX_ROUTING_LAYER) eq "Metal5"}] \
   "signal routing $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"

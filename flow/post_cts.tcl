@@ -1,0 +1,121 @@
+# CONSTRAINTS WITH THE TREE
+# Port budgets count from the mean clock arrival at the registers, which
+# exists only now, so the constraints are read again before any repair.
+set ::clock_tree_built 1
+read_sdc $::env(JD_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/padding.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM CLOCK PINS
+# The macros' clock pins allow 0.38 ns of slew at the slow corner, which
+# the tree's shared leaf buffers miss over the strip lengths. Each pin gets
+# a buffer of its own just outside the macro's pin edge.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin_box [[$inst findITerm A_CLK] getBBox]
+  set macro_box [$inst getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+    set y [expr {[$macro_box yMin] / double($dbu) - 6.0}]
+  } else {
+    set y [expr {[$macro_box yMax] / double($dbu) + 6.0}]
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$inst getName]/A_CLK] \
+    -location [list $x $y] -buffer_name [$inst getName]_clock
+}
+detailed_placement
+estimate_parasitics -placement
+
+# TREE BALANCE
+# The tree builder balances each gate's tree on its own. The roots are the
+# gates' outputs and the taps' outputs of both clocks, and a tree whose
+# mean register arrival lies more than 0.1 ns before the latest tree's
+# gets a buffer at its root in each round, or a delay cell while it is more
+# than 0.9 ns early, since paths between all of them are timed.
+proc tree_registers {net} {
+  set registers {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match sg13g2_buf_* [$master getName]]} {
+        # The tree builder's dummy loads are buffers with a free output.
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {![$master isBlock] && [$master getName] ne "sg13g2_slgcp_1"} {
+        lappend registers [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $registers
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set roots {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_slgcp_1"} {
+    lappend roots [$inst findITerm GCLK]
+  } elseif {[$inst getName] in {clk_core_tap clk_cfg_tap}} {
+    lappend roots [$inst findITerm X]
+  }
+}
+
+for {set round 0} {$round < 12} {incr round} {
+  set latest 0.0
+  set means {}
+  foreach root $roots {
+    set mean [mean_arrival [tree_registers [$root getNet]]]
+    lappend means $mean
+    set latest [expr {max($latest, $mean)}]
+  }
+  set added 0
+  foreach root $roots mean $means {
+    set name [[$root getInst] getName]
+    utl::info FLW 960 [format "Tree of %s: mean register arrival %.3f ns, latest %.3f ns." $name $mean $latest]
+    if {$latest - $mean > 0.1} {
+      set cell [expr {$latest - $mean > 0.9 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_8"}]
+      insert_buffer -buffer_cell $cell -net [[$root getNet] getName] -buffer_name ${name}_delay_$round
+      incr added
+    }
+  }
+  if {!$added} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+global_connect
+
+# REPAIR
+estimate_parasitics -placement
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+
+report_clock_latency -scenes slow
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,2 @@
+source $::env(FLOW_SCRIPTS)/padding.tcl
+source $::env(FLOW_SCRIPTS)/clock_trunks.tcl

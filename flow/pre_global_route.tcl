@@ -1,0 +1,41 @@
+source $::env(FLOW_SCRIPTS)/padding.tcl
+
+# TRUNK RULE
+# Every net from a clock port through to the clock gates and the tap
+# buffers runs on Metal4 and Metal5 at 0.40 um width and 0.42 um spacing.
+# The walk follows buffers from the port and stops at gates and taps.
+create_ndr -name clock_trunk -width {Metal4 0.40 Metal5 0.40} -spacing {Metal4 0.42 Metal5 0.42}
+set block [ord::get_db_block]
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_nets {}
+foreach port {clk_core clk_cfg} {
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend trunk_nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$master eq "sg13g2_slgcp_1" || [$inst getName] eq "${port}_tap"} {
+        continue
+      }
+      if {![string match sg13g2_buf_* $master]} {
+        utl::error FLW 950 "Clock trunk [$net getName] drives [$inst getName] ($master)."
+      }
+      lappend pending [[$inst findITerm X] getNet]
+    }
+  }
+}
+foreach net $trunk_nets {
+  $net setNonDefaultRule $trunk_rule
+  $net setSigType CLOCK
+}
+utl::info FLW 951 "Clock trunk rule on [llength $trunk_nets] nets."
+
+# Nets that drive only buffers and gates count as clock nets above the
+# leaves, and the router keeps those on these layers.
+set_routing_layers -clock Metal4-Metal5

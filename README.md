@@ -77,7 +77,7 @@ timing.
 
 The project needs the installed `signoff` command (the sign-off of the
 project: only its `SIGNOFF PASS` signs the block off), OpenROAD-flow-scripts
-in `$FLOW_HOME` with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout,
+in `$FLOW_HOME` with OpenROAD and Yosys, Verilator, Icarus Verilog 13, KLayout,
 Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Test
@@ -103,6 +103,10 @@ The slot library in `tests/cases/` is written by
 | `make check-placed check-flow check-resets` | floorplan, scan and constraint targets, and timed reset assertion, on the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci-flow` | all of the above, as CI runs it |
+| `make scan-sim` | shift through every scan chain of the final netlist in Icarus (`SCAN_NETLIST=` names another) |
+| `make four-state` | control outputs known after reset, on the synthesized netlist in Icarus (`FOUR_STATE_NETLIST=` names another) |
+| `make own-checks` | on the final database: clock arrival at each corner, outline, clock trunks, padding and reserved Metal5 tracks, DC current density of the grid, no TopMetal2 in the GDS (one target each, `make check-clock-tree` and so on) |
 
-Build output goes to `build/`, which should be a link to a folder outside
-the checkout.
+The scan chains and both simulations are described in
+[doc/scan.rst](doc/scan.rst). Build output goes to `build/`, which should
+be a link to a folder outside the checkout.
