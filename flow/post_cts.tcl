@@ -32,6 +32,38 @@ foreach inst [$block getInsts] {
 detailed_placement
 estimate_parasitics -placement
 
+# CLOCK FANOUT
+# The builder's root buffer of a small tree can drive more than the
+# fanout limit of 8. Its loads are split into groups of eight at most,
+# each behind a buffer of its own, so that every branch keeps one level.
+set wide {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  if {[llength $loads] > 8} {
+    lappend wide $loads
+  }
+}
+set split 0
+foreach loads $wide {
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lrange $loads $first [expr {$first + $size - 1}]]]
+  }
+  incr split
+}
+utl::info FLW 961 "Clock nets split for the fanout limit: $split"
+detailed_placement
+estimate_parasitics -placement
+
 # TREE BALANCE
 # The tree builder balances each gate's tree on its own. The roots are the
 # gates' outputs and the taps' outputs of both clocks, and a tree whose
@@ -50,8 +82,9 @@ proc tree_registers {net} {
       }
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if {[string match sg13g2_buf_* [$master getName]]} {
-        # The tree builder's dummy loads are buffers with a free output.
+      if {[$inst findITerm X] ne "NULL"} {
+        # Buffers and delay cells are stepped through. The tree builder's
+        # dummy loads are buffers with a free output.
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL"} {
           lappend pending $output
