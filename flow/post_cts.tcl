@@ -56,7 +56,9 @@ foreach loads $wide {
   set groups [expr {([llength $loads] + 7) / 8}]
   set size [expr {([llength $loads] + $groups - 1) / $groups}]
   for {set first 0} {$first < [llength $loads]} {incr first $size} {
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lrange $loads $first [expr {$first + $size - 1}]]]
+    # The name is given, since insert_buffer crashes while making one here.
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lrange $loads $first [expr {$first + $size - 1}]]] \
+      -buffer_name clock_split_${split}_$first -net_name clock_split_${split}_$first
   }
   incr split
 }
