@@ -91,7 +91,7 @@ clean-flow:
 
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/jd_top.toml
-TEST_CHECKS = lock,design,bench,mutants
+TEST_CHECKS = lock,design,bench,mutants,coverage
 
 .PHONY: test early ci-flow
 

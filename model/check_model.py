@@ -213,6 +213,21 @@ def check_library(cases):
               entry[4:8] == [codes, row_limit, result.threshold, (int(result.pivot) << 8) | result.frozen]
               and entry[1] == 704 + 31 * codes and entry[3] == 22 * codes)
 
+        # Saturated and near-singular slots test limits, not accuracy.
+        if rule in make_cases.STRESS_RULES:
+            print(f"{slot:4d} {codes:3d} {result.frozen:2d}  {rule} slot, accuracy not judged, "
+                  f"{result.stats.saturations} saturations, {jd.bits_needed(result.stats.peak)} accumulator bits")
+            widths.append(jd.bits_needed(result.stats.peak))
+            check(f"slot {slot}: pivot flag 0", not result.pivot)
+            if rule == "clipped":
+                check(f"slot {slot}: matched filter, forward levels and solutions of both fields pass both 16-bit limits",
+                      make_cases.clipped(result))
+            if rule == "weak":
+                check(f"slot {slot}: Gram diagonals in rsqrt normalizations {make_cases.WEAK_SHIFTS}",
+                      make_cases.weak_shifts(result) == make_cases.WEAK_SHIFTS,
+                      f"got {make_cases.weak_shifts(result)}")
+            continue
+
         live = [k for k in range(codes) if any(taps[k][t] != (0, 0) for t in range(jd.TAPS))]
         errors = {"model": 0, "float": 0, "disagree": 0}
         relative, fixed, truncation = [], [], []

@@ -33,8 +33,20 @@ LIBRARY = [
     (7, 4, "zero", None),
     (16, 3, "zero", None),
     (10, 5, "zero", None),
+    (4, 3, "clipped", None),
+    (4, 3, "weak", None),
 ]
 LARGE_THRESHOLD = 0xC000
+
+# Symbols of a clipped slot are 32 times the unit, so its chips sit at the
+# 12-bit limits and the matched filter and both solutions saturate.
+CLIPPED_AMPLITUDE = 32
+
+# Gram diagonals of a weak slot's codes, in LSB of Q2.13. Each lies in its
+# own normalization range of rsqrt below 512 (shifts 3, 4, 5 and 6).
+WEAK_DIAGONALS = (400, 90, 20, 4)
+WEAK_SHIFTS = [3, 4, 5, 6]
+STRESS_RULES = ("clipped", "weak")
 
 
 # STIMULUS
@@ -46,7 +58,7 @@ def walsh(length):
     return rows
 
 
-def responses(rng, codes, dead_code=None):
+def responses(rng, codes, dead_code=None, diagonals=None):
     """Combined responses: scrambled OVSF code convolved with one channel."""
     # A handset sees every code of the cell through the same channel, so the
     # codes share one impulse response and differ by code and by power.
@@ -58,6 +70,8 @@ def responses(rng, codes, dead_code=None):
     result = []
     for k in range(codes):
         energy = 2.0 ** (26 + 2 * rng.random())
+        if diagonals is not None:
+            energy = diagonals[k] * 2.0 ** 14
         if k == dead_code:
             result.append([(0, 0)] * jd.TAPS)
             continue
@@ -87,12 +101,12 @@ def chips(rng, taps, symbols):
     return field
 
 
-def make_slot(slot, codes, dead_code=None, attempt=0):
+def make_slot(slot, codes, dead_code=None, attempt=0, diagonals=None, amplitude=1):
     rng = random.Random(SEED + 1000 * attempt + slot)
     taps = None
     while taps is None:
-        taps = responses(rng, codes, dead_code)
-    data = [[[(rng.choice((1, -1)), rng.choice((1, -1))) for _ in range(jd.SYMBOLS)]
+        taps = responses(rng, codes, dead_code, diagonals)
+    data = [[[(amplitude * rng.choice((1, -1)), amplitude * rng.choice((1, -1))) for _ in range(jd.SYMBOLS)]
              for _ in range(codes)] for _ in range(2)]
     fields = [chips(rng, taps, symbols) for symbols in data]
     words = [jd.chip_word(re, im) for field in fields for re, im in field]
@@ -121,16 +135,73 @@ def pick_threshold(rule, diffs):
     if rule == "below":
         lowest = min(diffs)
         return lowest - 1 if lowest > 1 else None
-    if rule == "dead":
+    if rule in ("dead", "clipped", "weak"):
         return 0
     raise ValueError(rule)
+
+
+# STRESS SLOTS
+
+def both_limits(values):
+    parts = {part for value in values for part in value}
+    return -32768 in parts and 32767 in parts
+
+
+def forward_levels(result, f):
+    """Forward levels round(acc, 13) of field f before their clamp."""
+    codes, frozen = result.codes, result.frozen
+    y, z = result.y[f], result.z[f]
+    levels = []
+    for n in range(jd.SYMBOLS):
+        rows = result.factor[min(n, frozen)]
+        first = codes if n == 0 else 0
+        for i in range(codes):
+            acc = complex(*y[n * codes + i]) * 2 ** 13
+            for e in range(first, codes + i):
+                v = z[(n - 1) * codes + e] if e < codes else z[n * codes + e - codes]
+                acc -= complex(*rows[i][e]) * complex(*v)
+            levels.append((jd.rnd(int(acc.real), 13), jd.rnd(int(acc.imag), 13)))
+    return levels
+
+
+def clipped(result):
+    """Matched filter, forward levels and solutions reach both 16-bit limits."""
+    for f in range(2):
+        levels = [part for level in forward_levels(result, f) for part in level]
+        if not (min(levels) < -32768 and max(levels) > 32767):
+            return False
+        if not (both_limits(result.y[f]) and both_limits(result.z[f] + result.x[f])):
+            return False
+    return True
+
+
+def normalization(d):
+    shift = 0
+    while (d << (2 * shift)) < 8192:
+        shift += 1
+    return shift
+
+
+def weak_shifts(result):
+    codes = result.codes
+    return sorted(normalization(result.gram[i][codes + i][0]) for i in range(codes))
+
+
+def meets_stress(rule, result):
+    if rule == "clipped":
+        return clipped(result)
+    if rule == "weak":
+        return weak_shifts(result) == WEAK_SHIFTS
+    return True
 
 
 def build_slot(slot):
     codes, row_limit, rule, wanted = LIBRARY[slot]
     dead_code = 2 if rule == "dead" else None
+    diagonals = WEAK_DIAGONALS[:codes] if rule == "weak" else None
+    amplitude = CLIPPED_AMPLITUDE if rule == "clipped" else 1
     for attempt in range(20):
-        words, taps, data, fields = make_slot(slot, codes, dead_code, attempt)
+        words, taps, data, fields = make_slot(slot, codes, dead_code, attempt, diagonals, amplitude)
         threshold = pick_threshold(rule, differences(words, codes, row_limit))
         if threshold is None:
             continue
@@ -138,6 +209,8 @@ def build_slot(slot):
         if wanted is not None and result.frozen != wanted:
             continue
         if result.pivot != (rule == "dead"):
+            continue
+        if not meets_stress(rule, result):
             continue
         result.attempt = attempt
         return words, result, taps, data, fields

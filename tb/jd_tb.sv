@@ -647,7 +647,7 @@ module jd_tb;
     ready_history = {ready_history[6:0], sym_ready};
 
     // ports held in reset
-    if (!rst_core_n && core_low_edges >= 4 || rst_core_n && core_high_edges <= 3 && core_last_low >= 4) begin
+    if (!rst_core_n && core_low_edges >= 4 || rst_core_n && core_high_edges <= 3 && core_last_low >= 4 && !scan_mode) begin
       if (fe_ready !== 1'b0) fail("fe_ready not low while clk_core is in reset");
       if (sym_valid !== 1'b0) fail("sym_valid not low while clk_core is in reset");
     end
@@ -1147,7 +1147,7 @@ module jd_tb;
 
   task automatic test_codes();
     int list[$];
-    list = '{4, 5, 6, 8, 9, 17};
+    list = '{4, 5, 6, 8, 9, 17, 20};
     run_slots(list);
     check_registers(0);
   endtask
@@ -1185,6 +1185,50 @@ module jd_tb;
     run_slots(list);
     sym_percent = 100;
     check_registers(0);
+
+    fe_gap_percent = 0;
+    response_sweep();
+    check_registers(0);
+  endtask
+
+  // Slot 12's responses are held back and then offered at each edge around
+  // the end of slot 14's factorization, which returns the Gram store to the
+  // input. The first trial finds that edge from the stall it causes.
+  task automatic response_sweep();
+    longint mark, anchor, responses, resume;
+    longint moves[$];
+    resume = -1;
+    for (int trial = 0; trial <= 9; trial++) begin
+      wait_idle();
+      program_set(slot_set(14));
+      mark = push_slot(14);
+      wait_moved(mark + 1);
+      anchor = last_move_cycle;
+      program_set(slot_set(12));
+      responses = push_slot(12, 0, 703) + 704;
+      wait_moved(responses);
+      if (trial > 0) fe_release_cycle = anchor + resume - 9 + trial;
+      void'(push_slot(12, 704));
+
+      // stall measure
+      if (trial == 0) begin
+        moves.delete();
+        while (moves.size() < 4) begin
+          @(posedge clk_core);
+          if (words_moved > responses + moves.size()) moves.push_back(last_move_cycle);
+          if (cycle - anchor > 100000) break;
+        end
+        for (int j = 1; j < moves.size() && resume < 0; j++)
+          if (moves[j] - moves[j - 1] > 1) resume = moves[j] - anchor;
+        if (resume < 0) begin
+          fail("bench: slot 12's responses never waited for the Gram store");
+          break;
+        end
+        note($sformatf("responses resume %0d cycles after slot 14's mark", resume));
+      end
+      wait_idle();
+      fe_release_cycle = 0;
+    end
   endtask
 
   task automatic test_core_reset();
@@ -1292,6 +1336,39 @@ module jd_tb;
     read_check(8'h10, 1);
     wait_idle();
     check_registers(0);
+
+    scan_reset();
+    program_set(slot_set(13));
+    void'(push_slot(13));
+    wait_idle();
+    check_registers(0);
+  endtask
+
+  // With scan_mode high the synchronizer is bypassed, so the reset reaches
+  // the port flops at the first clk_core edge after rst_core_n falls. The
+  // bypass is held for four edges after the release, until the synchronizer
+  // has cleared.
+  task automatic scan_reset();
+    int waited = 0;
+    @(posedge clk_core);
+    #(0.25 * period_ns);
+    scan_mode = 1'b1;
+    while (fe_ready !== 1'b1 && waited < 16) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (fe_ready !== 1'b1) fail("fe_ready low with the block idle");
+    #(0.3 * period_ns);
+    rst_core_n = 1'b0;
+    @(posedge clk_core);
+    #(0.1 * period_ns);
+    if (fe_ready !== 1'b0) fail("fe_ready high after the first clk_core edge of a reset in scan mode");
+    cycles(4);
+    #(0.4 * period_ns);
+    rst_core_n = 1'b1;
+    cycles(4);
+    #(0.25 * period_ns);
+    scan_mode = 1'b0;
   endtask
 
   // FRAME_ERROR, PIVOT and SLOTS events, n of each, then a reset of one domain
@@ -1717,6 +1794,11 @@ module jd_tb;
     run_one(13);
     read_status(status, 0);
     if (status[3] !== pivot_of(13)) fail($sformatf("PIVOT after slot 13 is %b", status[3]));
+
+    // diagonals down to 4 LSB, above the clamp
+    run_one(21);
+    read_status(status, 0);
+    if (status[3] !== pivot_of(21)) fail($sformatf("PIVOT after slot 21 is %b", status[3]));
     check_registers(0);
   endtask
 

@@ -30,8 +30,9 @@ clock tree in CI and is not routed.
 | Slot throughput (`bench_slot_cycles`) | at most 81,000 cycles | 51,152 | `make test`, bench `+test=workload`, commit 6801df9 |
 | Testbench runs | 12 of 12 pass | 12 of 12 | `make test`, commit 6801df9 |
 | Mutants | 85% of 30, 70% of 20 in control | bars met | `make test`, commit c987ca4 |
-| Synthesized logic cells | about 32,000 (estimate) | 68,584 (limit 96,000) | run 006 |
-| Outline | 1.5:1, 52% at first synthesis | die 2,335.68 x 1,557.36 um, 52.0% | runs 001, 002 |
+| Line and branch coverage of the RTL | 90% each | 99.9%, 99.9% (99.5%, 99.1% before exclusions) | `signoff run signoff/jd_top.toml --only coverage`, RTL at 6b2e6d9 |
+| Synthesized logic cells | about 32,000 (estimate) | 68,781 (limit 96,000) | RTL freeze, commit 6b2e6d9 |
+| Outline | 1.5:1, 52% at RTL freeze | die 2,376.00 x 1,583.82 um, 52.1% | RTL freeze, commit 6b2e6d9 |
 | Setup at slow, placed, worst path repaired | no worse than -0.42 ns | -0.06 ns | run 006 |
 | Setup at slow, placed, before repair | | -2.53 ns (TNS -246 ns) | run 006 |
 | Hold at fast, placed, before repair | 0 | -0.68 ns | run 006 |
@@ -51,12 +52,18 @@ Known misses and weaknesses:
 - Five mutants survive (clock-gate test enable stuck at 1, a condition of
   the solver's `row_final`, a constant in the correlator's reset stage, one
   bit of `entry_place`, and the `FINISH` case of the pivot flag), within the
-  bars. They want better tests.
-- `python3 model/check_model.py` passes 67 of 71 checks. The four misses are
-  accuracy figures against floating point (the frozen factor at row limit 3
-  gives 21% mean error on slot 18, and the fixed-point error reaches 2.2%
-  against a float solution frozen at the same row), and a one-LSB rise of
-  the reciprocal square root at d = 20480.
+  bars, and the same five survive the coverage tests. Two of them cannot be
+  seen at the ports. The test enable only keeps idle units clocked, and the
+  pivot output then follows `pivot_flag` outside `FINISH` as well, which
+  holds the same value when the sequencer samples it at the solver's done.
+- `python3 model/check_model.py` passes 73 of 77 checks. The two stress
+  slots of the library (20 and 21) are checked for the limits they reach
+  and left out of the accuracy figures. The four misses are the hand case
+  of one code (x within 1% of the float solution: a relative error of 7.2
+  on one symbol), two accuracy figures against floating point (the frozen
+  factor at row limit 3 gives 21% mean error on slot 18, and the
+  fixed-point error reaches 2.2% against a float solution frozen at the
+  same row), and a one-LSB rise of the reciprocal square root at d = 20480.
 - Testbench weaknesses: a status clear in the same cycle as an event can
   only be swept past the event, not placed on it, from the ports; a slot
   that takes a set other than its library set (a commit racing its mark) is
@@ -64,6 +71,16 @@ Known misses and weaknesses:
   window where a clk_cfg reset meets a mark at only some offsets; a missing
   hunt for a mark after a core reset cannot be seen at the ports, since any
   mark restarts framing.
+- Coverage leaves one branch of the input's skid buffer open
+  (`rtl/jd_input.v` line 107, a push while two words are held). A full
+  buffer means that `fe_ready` was low in the cycle before, so no word can
+  arrive, but the exclusion cannot be written, because the line's text
+  matches the reachable push of line 97 as well. Five lines of `jd_solver`
+  are excluded with their reasons in `signoff/jd_top.toml`.
+- The `backpressure` runs find the cycle at which slot 14's factorization
+  returns the Gram store from the stall it causes, and then sweep slot 12's
+  responses across it. If a change of the solver removes that stall, the
+  run fails with a bench message instead of sweeping.
 - The locked limits give the functional ports no budget in the shift mode,
   so the SDC keeps their functional share of the 40 ns period. Those two
   items stand in `signoff/pending`.
@@ -86,9 +103,10 @@ Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 make test
 ```
 
-runs `signoff run signoff/jd_top.toml --only lock,design,bench,mutants`:
+runs `signoff run signoff/jd_top.toml --only lock,design,bench,mutants,coverage`:
 the locked limits, `design.json` against the sources, the twelve testbench
-runs on the RTL, and the mutants. CI (`.ci/run`) runs it and then
+runs on the RTL, the mutants and line and branch coverage (in CI from RTL
+freeze on). CI (`.ci/run`) runs it and then
 `make ci-flow`. The model's own checks run with `python3 model/check_model.py`.
 The slot library in `tests/cases/` is written by
 `python3 model/make_cases.py`.
