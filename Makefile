@@ -109,11 +109,14 @@ ci-flow: flow-ci early
 # signoff/pending.
 SIGNOFF_OUT = build/signoff/jd_top
 
-.PHONY: signoff
+.PHONY: signoff signoff-checks
 
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) flow-full
+	$(MAKE) signoff-checks
+
+signoff-checks:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; \

@@ -101,6 +101,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
 # Repair on global-route parasitics is slow at this size, so the last
 # fixes are made on the routed database instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 
 # FINISHING

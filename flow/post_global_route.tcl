@@ -1,0 +1,15 @@
+# REPAIR ON GLOBAL ROUTES
+# Nets between the west region and the SRAM strips run much longer once
+# routed around the macros than their placement estimate, so slew and
+# capacitance are repaired again on global-route parasitics.
+estimate_parasitics -global_routing
+source $::env(FLOW_SCRIPTS)/padding.tcl
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+global_connect
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout
+report_worst_slack -max
+report_worst_slack -min
