@@ -95,7 +95,7 @@ detailed_placement
 # The stock script reads CTS_ARGS after this hook, and the fanout limit of
 # 8 holds on the clock tree too, so every option is repeated here.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -distance_between_buffers 200 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 400 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
   -apply_ndr none -repair_clock_nets -clk_nets [join $tree_nets " "]]
 utl::info FLW 943 "Clock trees built on: $tree_nets"

@@ -99,6 +99,26 @@ proc tree_registers {net} {
   return $registers
 }
 
+proc tree_loads {net} {
+  set loads {}
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst findITerm X] ne "NULL"} {
+        set next [[$inst findITerm X] getNet]
+      } else {
+        lappend loads [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    set net $next
+  }
+  return $loads
+}
+
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -108,14 +128,25 @@ proc mean_arrival {pins} {
 }
 
 set roots {}
+set macro_roots {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq "sg13g2_slgcp_1"} {
     lappend roots [$inst findITerm GCLK]
   } elseif {[$inst getName] in {clk_core_tap clk_cfg_tap}} {
     lappend roots [$inst findITerm X]
+  } elseif {[[$inst getMaster] isBlock]} {
+    foreach iterm [[[$inst findITerm A_CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend macro_roots $iterm
+      }
+    }
   }
 }
+
+# The SRAMs are brought to 0.3 ns before the latest tree, inside the
+# planned clock advance of at most 0.4 ns.
+set macro_advance 0.3
 
 for {set round 0} {$round < 12} {incr round} {
   set latest 0.0
@@ -132,6 +163,16 @@ for {set round 0} {$round < 12} {incr round} {
     if {$latest - $mean > 0.1} {
       set cell [expr {$latest - $mean > 0.9 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_8"}]
       insert_buffer -buffer_cell $cell -net [[$root getNet] getName] -buffer_name ${name}_delay_$round
+      incr added
+    }
+  }
+  foreach root $macro_roots {
+    set name [[$root getInst] getName]
+    set pin [lindex [tree_loads [$root getNet]] 0]
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    utl::info FLW 962 [format "SRAM clock %s: arrival %.3f ns, latest tree %.3f ns." $pin $arrival $latest]
+    if {$latest - $macro_advance - $arrival > 0.1} {
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [[$root getNet] getName] -buffer_name ${name}_delay_$round
       incr added
     }
   }
