@@ -85,6 +85,21 @@ finish:
 
 flow-full: synth floorplan place cts route finish
 
+# ECO on the routed database of FLOW_VARIANT, written as variant ECO_VARIANT,
+# from whose filled database the stock final report and GDS steps go on.
+ECO_VARIANT ?= eco
+
+.PHONY: eco
+
+eco:
+	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/jd_top/$(ECO_VARIANT)
+	mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/jd_top/$(ECO_VARIANT) \
+	  $(FLOW_WORK)/logs/ihp-sg13g2/jd_top/$(ECO_VARIANT) $(FLOW_WORK)/reports/ihp-sg13g2/jd_top/$(ECO_VARIANT)
+	cp $(wildcard $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/scan_chains.txt) $(FLOW_WORK)/results/ihp-sg13g2/jd_top/$(ECO_VARIANT)/
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE=$(FLOW_RESULTS)
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
 clean-flow:
 	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/jd_top/$(FLOW_VARIANT) $(FLOW_WORK)/objects/ihp-sg13g2/jd_top/$(FLOW_VARIANT) \
 	  $(FLOW_REPORTS) $(FLOW_LOGS)

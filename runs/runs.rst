@@ -67,9 +67,19 @@ Runs
      - not routed
      - not run
      - 996,169
+   * - 007
+     - 6801df9
+     - GDS, sign-off of timing and layout
+     - -5.06 (routed, extracted)
+     - -162
+     - -3.02 (slow)
+     - 0
+     - 0
+     - 1,300,700 (routed)
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.
 The repaired figure of run 006 has the worst path repaired in memory
-(``make place-report``). Area is the synthesized cell area without the
+(``make place-report``). From run 007 on, slack is sign-off's on the routed
+and extracted database, and the DRC column counts the router's violations. Area is the synthesized cell area without the
 SRAMs (919,289 um2).
