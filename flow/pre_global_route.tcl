@@ -39,3 +39,9 @@ utl::info FLW 951 "Clock trunk rule on [llength $trunk_nets] nets."
 # Nets that drive only buffers and gates count as clock nets above the
 # leaves, and the router keeps those on these layers.
 set_routing_layers -clock Metal4-Metal5
+
+# CAPACITY
+# The release placement overflowed Metal4 by 243 and Metal3 by 44 of 377
+# edges while Metal2 stood at 53% of its derated capacity, so Metal2 gives
+# up less of its tracks here than in the placer's estimate.
+set_global_routing_layer_adjustment Metal2 0.55
