@@ -47,6 +47,17 @@ set east_high [expr {[microns [$sym yMin] $dbu] - $clearance}]
 set south_low [expr {[microns [$fact0 xMax] $dbu] + $clearance}]
 set south_high [expr {[microns [$fact1 xMin] $dbu] - $clearance}]
 
+# CLOCK PORTS
+# The clock ports sit on Metal4 in the middle of the south gap, 40 um
+# apart, so that their trunks start on a trunk layer.
+set track [expr {0.48}]
+set middle [expr {round(($south_low + $south_high) / 2.0 / $track) * $track}]
+foreach port {clk_core clk_cfg} offset {-20.16 20.16} {
+  place_pin -pin_name $port -layer Metal4 -location [list [expr {$middle + $offset}] 0.5] \
+    -pin_size {0.40 1.00} -force_to_die_boundary
+  set south [lsearch -all -inline -not -exact $south $port]
+}
+
 set_io_pin_constraint -pin_names $west -region left:$west_low-$west_high
 set_io_pin_constraint -pin_names $east -region right:$east_low-$east_high
 set_io_pin_constraint -pin_names $south -region bottom:$south_low-$south_high
