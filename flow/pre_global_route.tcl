@@ -43,5 +43,9 @@ set_routing_layers -clock Metal4-Metal5
 # CAPACITY
 # The release placement overflowed Metal4 by 243 and Metal3 by 44 of 377
 # edges while Metal2 stood at 53% of its derated capacity, so Metal2 gives
-# up less of its tracks here than in the placer's estimate.
+# up less of its tracks here than in the placer's estimate. With that, 105
+# edges were left, most of them at the 60 um channel between u_gram and
+# u_sym, so Metal3 and Metal5 give up less too.
 set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal5 0.10
