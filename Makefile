@@ -145,8 +145,8 @@ signoff-checks:
 FINAL_STAGE ?= 6_final
 CLOCK_STAGES ?= 4_cts $(FINAL_STAGE)
 CLOCK_CORNERS ?= slow fast typ
-# SRAM clock advance in ns, as listed among sign-off's timing offsets (0.4 at most).
-SRAM_CLOCK_ADVANCE ?= 0.0
+# SRAM clock advance in ns, as flow/post_cts.tcl plans it (0.4 at most).
+SRAM_CLOCK_ADVANCE ?= 0.3
 IR_FOLDER ?= build/signoff/jd_top/ir
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 FINAL_DEF ?= $(FLOW_RESULTS)/$(FINAL_STAGE).def
