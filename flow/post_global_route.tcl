@@ -7,7 +7,7 @@ source $::env(FLOW_SCRIPTS)/padding.tcl
 repair_design_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion
+global_route -end_incremental
 global_connect
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout
