@@ -30,14 +30,22 @@ foreach port {clk_core clk_cfg} {
     }
   }
 }
+# The router keeps clock nets that drive only buffers and gates on the
+# clock layers. Only the trunks keep the clock type, since the trees' upper
+# levels held to Metal4 and Metal5 overflowed at the edges of the middle
+# strip, where Metal4 is blocked.
+set other_clocks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && $net ni $trunk_nets} {
+    $net setSigType SIGNAL
+    incr other_clocks
+  }
+}
 foreach net $trunk_nets {
   $net setNonDefaultRule $trunk_rule
   $net setSigType CLOCK
 }
-utl::info FLW 951 "Clock trunk rule on [llength $trunk_nets] nets."
-
-# Nets that drive only buffers and gates count as clock nets above the
-# leaves, and the router keeps those on these layers.
+utl::info FLW 951 "Clock trunk rule on [llength $trunk_nets] nets, $other_clocks tree nets routed as signals."
 set_routing_layers -clock Metal4-Metal5
 
 # CAPACITY
