@@ -630,3 +630,23 @@ Main budgets:
 * AXI4-Lite: 8.3 ns of the 16.667 ns clk_cfg period outside.
 * Port budgets count from the mean clock arrival at the registers, so port
   registers sit within 300 ps of that mean.
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock port drives a root buffer (``sg13g2_buf_16``) placed at the
+port. Its net, the trunk, feeds the CLK pins of every clock gate and one tap
+buffer near the ungated registers, and nothing else, so no register hangs
+on a trunk net. Both trunks are routed on Metal4 and Metal5 at 0.40 um
+width and 0.42 um spacing. clk_cfg has no clock gate, so its trunk ends at
+its tap. The tree builder then builds one tree under each gate and under
+each tap, with clusters of at most 8 sinks and buffers every 400 um.
+
+The trees are built one at a time, so the flow balances them afterwards.
+It measures the mean arrival of each tree's registers at the slow corner
+and delays every tree that lies more than 0.1 ns before the latest one at
+its root, clk_cfg included, because paths between the two clocks are
+timed. Each SRAM clock pin has a buffer of its own at the macro's pin edge,
+to meet the pin's 0.38 ns slew limit, and is brought to 0.3 ns before the
+latest tree. This is the planned clock advance of the macros (at most
+0.4 ns), and it is left out of the register skew.

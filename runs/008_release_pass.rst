@@ -1,0 +1,106 @@
+Run 008: first complete pass of the frozen RTL
+==============================================
+
+Run 008 is the first pass of the frozen RTL (commit 6b2e6d9) from a clean
+flow folder, in a clean clone of the repository (``make signoff``, flow
+variant ``base``). It was started at commit cf40d8f and resumed from the
+clock-tree and global-route steps as the commits below changed them. The
+stages before them did not change, so the last commit used, 4611181,
+rebuilds the same database.
+
+Synthesis and placement
+-----------------------
+
+Synthesis gave 68,781 logic cells (8,664 flops, 995,282 um2), and the die
+of the freeze, 2,376.00 x 1,583.82 um. The scan chains were stitched after
+the first global placement::
+
+   [INFO FLW-0979] Scan chain 0 on clk_core: 1224 flops, scan_in[0] to scan_out[0].
+   ...
+   [INFO FLW-0979] Scan chain 6 on clk_core: 1224 flops, scan_in[6] to scan_out[6].
+   [INFO FLW-0979] Scan chain 7 on clk_cfg: 102 flops, scan_in[7] to scan_out[7].
+
+Clock trees
+-----------
+
+The first tree of the run (commit 383a55b, buffers every 200 um) was
+replaced before routing. With those settings the trees'
+mean register arrivals reached 2.64 ns in trial variant ``p7b``, and the
+SRAM clocks came about 1 ns early. Commit 94a6efa set the builder's buffers
+every 400 um and brought the SRAM clocks to 0.3 ns before the latest tree.
+In run 008 the trees were then 2 to 6 buffers deep, and the balance step
+met at a latest mean of 2.205 ns::
+
+   [INFO FLW-0962] SRAM clock u_chip0.u_macro/A_CLK: arrival 1.952 ns, latest tree 2.205 ns.
+   [INFO FLW-0962] SRAM clock u_sym.u_macro/A_CLK: arrival 1.815 ns, latest tree 2.205 ns.
+
+Repair after the tree, on placement parasitics at both corners, inserted
+96 buffers, resized 127 cells and added 794 hold buffers. It left setup at
+-0.14 ns on four endpoints (``u_corr.u_lane0.low_sum_im``) and hold at
+0.05 ns.
+
+Global routing
+--------------
+
+Global routing took four attempts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Overflowing edges
+     - Outcome
+   * - 94a6efa
+     - stock adjustments (Metal2 0.65, Metal3 0.50, Metal4 and Metal5 0.15)
+     - 377 (Metal4 243)
+     - stopped (GRT-0116)
+   * - 2d6ed64
+     - Metal2 0.55, overflow allowed in the main route
+     - 105 (Metal5 67)
+     - stopped in the stock incremental route after power recovery
+   * - 26e1a96
+     - Metal3 0.45 and Metal5 0.10 as well, 100 rounds
+     - 412 (Metal4 339)
+     - stopped in the same place
+   * - 4611181
+     - Metal2 0.55 alone, every incremental route allows overflow, only the trunks held to the clock layers
+     - 105
+     - passed to the detailed router
+
+Most overflowing edges lie along the edges of the middle strip, where
+Metal4 is blocked by the macros, and at the 60 um channel between
+``u_gram`` and ``u_sym``.
+
+Project checks so far
+---------------------
+
+On the placed database, ``make check-placed`` passed every item, the new
+walk of the chains included (8 chains, 8,664 of 8,664 flops). On the
+synthesized netlist, ``make four-state`` passed (11 control outputs known
+in all 64 cycles after reset). After the tree, with placement parasitics,
+``make check-clock-tree CLOCK_STAGES=4_cts`` passed at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk_core flops, min / mean / max (ns)
+     - Skew (ns)
+     - SRAMs, min / max (ns)
+     - clk_core mean less clk_cfg mean (ns)
+   * - slow
+     - 1.807 / 2.059 / 2.217
+     - 0.410
+     - 1.729 / 1.859
+     - +0.015
+   * - fast
+     - 0.916 / 1.091 / 1.254
+     - 0.339
+     - 0.936 / 1.129
+     - +0.204
+   * - typical
+     - 1.266 / 1.452 / 1.591
+     - 0.324
+     - 1.228 / 1.404
+     - +0.158

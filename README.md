@@ -8,7 +8,7 @@ decomposition, solves both fields and streams soft symbols to the
 demodulator. Registers sit behind an AXI4-Lite port. It is one flat level
 on IHP SG13G2 at 120 MHz, with eight SRAM macros of the PDK.
 
-![Placement, run 006](runs/006_placement.png)
+![Routed layout, run 007](runs/007_routing.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -18,12 +18,16 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 The specification, the interface, the review table, the bit-exact reference
 model, the full RTL at full size (eight SRAM macros, `LANES` = 2) and the
-testbench are in place, and the testbench passes all twelve runs. The flow
-runs through placement with the planned floorplan, power grid, tracks,
-padding and scan replacement. Placed and with its worst path repaired, the
-design has -0.06 ns of setup slack at the slow corner (run 006), inside the
-trial-netlist goal of -0.42 ns. The design is not signed off: it has no
-clock tree in CI and is not routed.
+testbench are in place. The testbench passes all twelve runs with 99.9% of
+lines and branches covered. The RTL is frozen at commit 6b2e6d9, and the
+outline was fixed from its synthesis. The flow goes from RTL to GDS with
+the planned floorplan, power grid, reserved tracks, padding, eight scan
+chains stitched by location, clock trunks on Metal4 and Metal5, balanced
+clock trees and timing repair at both corners. Run 008, the first complete
+pass from a clean flow folder, is recorded in
+[runs/008_release_pass.rst](runs/008_release_pass.rst). The design is not
+signed off: every miss of that pass stands in
+[signoff/pending](signoff/pending) with its figure.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -34,17 +38,34 @@ clock tree in CI and is not routed.
 | Synthesized logic cells | about 32,000 (estimate) | 68,781 (limit 96,000) | RTL freeze, commit 6b2e6d9 |
 | Outline | 1.5:1, 52% at RTL freeze | die 2,376.00 x 1,583.82 um, 52.1% | RTL freeze, commit 6b2e6d9 |
 | Setup at slow, placed, worst path repaired | no worse than -0.42 ns | -0.06 ns | run 006 |
-| Setup at slow, placed, before repair | | -2.53 ns (TNS -246 ns) | run 006 |
-| Hold at fast, placed, before repair | 0 | -0.68 ns | run 006 |
+| Setup and hold after the clock tree (placement parasitics) | 0, 0 | -0.14 ns (four endpoints), +0.05 ns | run 008 |
+| Setup and hold, routed and extracted | 0, 0 | not reached in run 008; run 007 (older RTL) read -5.06 ns and -3.02 ns | runs 007, 008 |
 | Reset assertion timed to port and crossing flops | every such path timed | pass | run 006, `make check-resets` |
-| clk_core insertion delay and skew | 2.7 ns, 0.6 ns | not measured (no clock tree) | |
-| Port budgets (front end, symbols, AXI4-Lite) | 5.4, 3.7, 8.3 ns outside | constrained; judged only after the tree | run 006, `make early` |
-| Static IR drop, DC EM | 3% per rail, LEF limits | not measured | |
-| Padding on cells with five or more signal pins | one site each side | 1,097 cells padded, 0 short | run 002 |
-| Reserved Metal5 tracks | no block shape on them | clean at placement | run 002 |
-| Clock trunks on Metal4 and Metal5 | 0.40 um width, 0.42 um spacing | not built | |
+| clk_core insertion delay and skew over registers | 2.7 ns, 0.6 ns | 2.217 ns, 0.410 ns at slow (after the tree, placement parasitics); pass at fast and typical | run 008, `make check-clock-tree` |
+| clk_core against clk_cfg, mean register arrival | balanced | +0.015 ns at slow, +0.204 ns at fast | run 008 |
+| SRAM clock advance | at most 0.4 ns | 0.20 to 0.33 ns at slow | run 008 |
+| Port budgets (front end, symbols, AXI4-Lite) | 5.4, 3.7, 8.3 ns outside | constrained; judged by sign-off on the routed design only (run 007 failed port skew) | runs 007, 008 |
+| Static IR drop, DC EM | 3% per rail, LEF limits | IR passes sign-off in run 007 (ideal supplies on the TopMetal1 pins); EM not run on a routed database | run 007 |
+| Scan chains | 8, by location, one clock each | 7 x 1,221 to 1,224 on clk_core, 102 on clk_cfg, all walked from scan_out to scan_in | run 008, `make check-placed` |
+| Four-state simulation | no control output unknown after reset | pass, 11 outputs over 64 cycles (synthesized netlist) | run 008, `make four-state` |
+| Padding on cells with five or more signal pins | one site each side | 1,631 cells padded, 0 short, placed | run 008, `make check-placed` |
+| Reserved Metal5 tracks | no block shape on them | clean at placement (203,437 shapes) | run 008, `make check-placed` |
+| Clock trunks on Metal4 and Metal5 | 0.40 um width, 0.42 um spacing | rule applied in global routing; not measured on a routed database | run 008 |
 
 Known misses and weaknesses:
+
+- Run 008 has not yet reached detailed routing, GDS or a sign-off run of
+  the frozen RTL. Global routing leaves 105 overflowing edges at the edges
+  of the middle strip, and with overflow left in, the stock flow's
+  incremental routes after antenna repair run single-threaded for an hour
+  or more. The only routed database (run 007) is of the RTL before freeze,
+  and its sign-off misses are in its record.
+- `make eco` is a first version that has not completed. On run 007 the
+  router first stopped on non-orthogonal pin-access wires at the SRAM
+  edges (DRT-1010); with those nets rerouted too, the incremental global
+  route ran for over an hour and was stopped.
+- Setup after the tree and its repair is -0.14 ns on four correlator
+  endpoints (run 008, placement parasitics).
 
 - The synthesized design is about twice the hand-off estimate of 32,000
   cells, even at `LANES` = 2 (run 001). The kit has no full-adder cell, so
@@ -82,9 +103,13 @@ Known misses and weaknesses:
   responses across it. If a change of the solver removes that stall, the
   run fails with a bench message instead of sweeping.
 - The locked limits give the functional ports no budget in the shift mode,
-  so the SDC keeps their functional share of the 40 ns period. Those two
-  items stand in `signoff/pending`.
-- CI took 20 minutes in a clean clone (synthesis alone 9), at the aim of 20 with no margin.
+  so the SDC keeps their functional share of the 40 ns period, and they
+  give the scan ports a budget in shift only, while the stitched chains
+  put `scan_in` and `scan_out` on timed paths in func, where the SDC keeps
+  a half-period budget. Those sdc items stand in `signoff/pending`.
+- CI took 22 minutes in a clean clone at commit 24d4cb8 (its last step then
+  failed on the scan ports' func budget, now listed as pending), over the
+  aim of 20.
 
 The open items of sign-off stand in [signoff/pending](signoff/pending). The
 design is timed flat, since it is one level: sign-off's timing is the flat
@@ -121,6 +146,9 @@ The slot library in `tests/cases/` is written by
 | `make check-placed check-flow check-resets` | floorplan, scan and constraint targets, and timed reset assertion, on the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci-flow` | all of the above, as CI runs it |
+| `make cts route finish` | clock trunks and trees, tree balance and repair, global routing with repair, detailed routing, fill and GDS |
+| `make eco` | repair on the routed database of `FLOW_VARIANT`, written as variant `eco` |
+| `make signoff` | the level from a clean flow folder to GDS, then `signoff run`, the own checks and both netlist simulations (`make signoff-checks` alone runs the checks) |
 | `make scan-sim` | shift through every scan chain of the final netlist in Icarus (`SCAN_NETLIST=` names another) |
 | `make four-state` | control outputs known after reset, on the synthesized netlist in Icarus (`FOUR_STATE_NETLIST=` names another) |
 | `make own-checks` | on the final database: clock arrival at each corner, outline, clock trunks, padding and reserved Metal5 tracks, DC current density of the grid, no TopMetal2 in the GDS (one target each, `make check-clock-tree` and so on) |
