@@ -59,6 +59,22 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets on SRAM pins and ports also lose their wires. The router reads back
+# their pin access as non-orthogonal wires (DRT-1010) and stops.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set edge [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      incr edge
+    }
+  }
+  if {$edge} {
+    dict set changed [$net getName] $net
+  }
+}
 foreach net [dict values $changed] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
