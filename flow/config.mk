@@ -102,6 +102,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
 # fixes are made on the routed database instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+# Antenna repair after global routing reroutes incrementally, which ran for
+# over an hour with the overflow left in (run 008). Antennas are repaired
+# after detailed routing instead.
+export SKIP_ANTENNA_REPAIR = 1
 # A small overflow is left to the detailed router instead of stopping.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding.tcl
