@@ -104,3 +104,27 @@ in all 64 cycles after reset). After the tree, with placement parasitics,
      - 0.324
      - 1.228 / 1.404
      - +0.158
+
+Global route of commit f586739
+------------------------------
+
+With the antenna repair moved behind detailed routing, global routing
+passed to the repair on global-route parasitics in 12 minutes (105
+overflowing edges, as before). The repair found 202 slew and 132
+capacitance violations, inserted 383 buffers and resized 131 cells in
+15 minutes, and left::
+
+   _227919_/B1                             2.51    7.53   -5.03 (VIOLATED)
+   clkbuf_0_u_solver.g_lane[1].lane_clock/X      8     16     -8 (VIOLATED)
+   _223747_/X                              0.30    0.48   -0.18 (VIOLATED)
+   worst slack max -6.31
+   worst slack min -2.55
+
+These figures are on global-route parasitics. The remaining slew and the
+setup miss point at long nets that the repair could not buffer, as in run
+007, and the fanout miss at a lane tree whose root buffer the split step
+did not reach. Detailed routing had started when this record was written.
+
+Not run in this pass: detailed routing to its end, fill, GDS, sign-off in
+either mode, the own checks on the final database and the scan shift
+simulation on the final netlist.

@@ -65,7 +65,10 @@ Known misses and weaknesses:
   edges (DRT-1010); with those nets rerouted too, the incremental global
   route ran for over an hour and was stopped.
 - Setup after the tree and its repair is -0.14 ns on four correlator
-  endpoints (run 008, placement parasitics).
+  endpoints (run 008, placement parasitics). On global-route parasitics,
+  after the repair there, run 008 reads -6.31 ns of setup and -2.55 ns of
+  hold, with one pin at 7.53 ns of slew and one lane clock buffer driving
+  16 loads.
 
 - The synthesized design is about twice the hand-off estimate of 32,000
   cells, even at `LANES` = 2 (run 001). The kit has no full-adder cell, so
