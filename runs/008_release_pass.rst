@@ -120,10 +120,20 @@ capacitance violations, inserted 383 buffers and resized 131 cells in
    worst slack max -6.31
    worst slack min -2.55
 
-These figures are on global-route parasitics. The remaining slew and the
-setup miss point at long nets that the repair could not buffer, as in run
-007, and the fanout miss at a lane tree whose root buffer the split step
-did not reach. Detailed routing had started when this record was written.
+These figures are on global-route parasitics. The worst setup path runs
+from ``sym_ready`` into ``u_output.sym_data[41]``, and its last net, behind
+a repair buffer, carries 1.22 pF::
+
+   1    1.222    0.221    0.488   10.441 ^ wire17253/X (sg13g2_buf_8)
+   1    0.005    0.978    4.903   15.344 v _227919_/Y (sg13g2_a22oi_1)
+
+A net of that load inside the output unit, which sits at the east end
+below ``u_sym``, means a global route far longer than the placement, most
+likely a detour around the overflowing edges under the middle strip. The
+fanout miss is a lane tree whose root buffer the split step did not reach.
+The next pass has to remove the overflow at its source, in the placement
+density and the channels along the middle strip, rather than leave it to
+the detailed router. Detailed routing had started when this record was written.
 
 Not run in this pass: detailed routing to its end, fill, GDS, sign-off in
 either mode, the own checks on the final database and the scan shift
