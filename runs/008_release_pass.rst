@@ -133,7 +133,11 @@ likely a detour around the overflowing edges under the middle strip. The
 fanout miss is a lane tree whose root buffer the split step did not reach.
 The next pass has to remove the overflow at its source, in the placement
 density and the channels along the middle strip, rather than leave it to
-the detailed router. Detailed routing had started when this record was written.
+the detailed router. Detailed routing was under way when this record was written, converging
+about as run 007 did::
+
+   run 008: 19,270, 4,186, 3,219 violations after iterations 0 to 2
+   run 007: 15,315, 2,736, 2,240, 16 after iterations 0 to 3, 0 at the end
 
 Not run in this pass: detailed routing to its end, fill, GDS, sign-off in
 either mode, the own checks on the final database and the scan shift
