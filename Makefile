@@ -19,7 +19,7 @@ FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/jd_top/$(FLOW_VARIANT)
 OPENROAD_RUN = openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: synth synth-report constraints-fresh floorplan place place-report check-placed check-flow flow-ci clean-flow \
-	cts route finish flow-full
+	cts global-route route finish flow-full
 
 synth:
 	$(ORFS) synth
@@ -79,6 +79,10 @@ cts: constraints-fresh
 
 route:
 	$(ORFS) route
+
+# Global routing alone, to judge a change before detailed routing.
+global-route:
+	$(ORFS) grt
 
 finish:
 	$(ORFS) finish

@@ -57,17 +57,30 @@ foreach index {0 1 2 3} {
 }
 
 # MIDDLE STRIP
-# u_gram, a 60 um channel and u_sym, flush east, pins facing south.
-# The solver band below the middle strip gets 57% of the height left
-# between the strips, the band above it carries the chip-buffer ports.
+# u_gram, a 60 um channel, u_sym and a 100 um channel to the east edge,
+# pins facing south. The solver band below the middle strip gets 57% of the
+# height left between the strips, the band above it carries the chip-buffer
+# ports. In run 008, with u_sym flush east, the only way north and south in
+# the east 1,630 um of the core was the 60 um channel: the output unit
+# straddled u_sym, and its worst path went through that channel twice
+# (1.22 pF on one net). The east channel gives the output unit its own way.
 set free_height [expr {$core_height - 3 * $strip_height}]
 set solver_band [snap [expr {round(0.57 * $free_height)}] $row_height 0]
 set middle_y [expr {[$core yMin] + $strip_height + $solver_band}]
 set channel [expr {round(60.0 * $dbu)}]
-set sym_x [expr {[$core xMax] - $wide_width}]
+set east_channel [expr {round(100.0 * $dbu)}]
+set sym_x [snap [expr {[$core xMax] - $east_channel - $wide_width}] $site [$core xMin]]
 set gram_x [snap [expr {$sym_x - $channel - $wide_width}] $site [$core xMin]]
 place_sram [dict get $srams u_gram] $gram_x $middle_y R0
 place_sram [dict get $srams u_sym] $sym_x $middle_y R0
+
+# Soft placement blockages keep the placer's logic out of both channels,
+# which are left to routing and to repair buffers. Run 008 overflowed at
+# the mouths of the filled 60 um channel.
+foreach {left right} [list [expr {$gram_x + $wide_width}] $sym_x [expr {$sym_x + $wide_width}] [$core xMax]] {
+  set blockage [odb::dbBlockage_create $block $left $middle_y $right [expr {$middle_y + $strip_height}]]
+  $blockage setSoft
+}
 
 # SOUTH STRIP
 # u_fact0, a 300 um gap for the AXI4-Lite, clock and test pins, and

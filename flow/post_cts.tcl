@@ -56,8 +56,20 @@ foreach loads $wide {
   set groups [expr {([llength $loads] + 7) / 8}]
   set size [expr {([llength $loads] + $groups - 1) / $groups}]
   for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    # Each pin is looked up on its own: a Tcl list quotes the escaped
+    # brackets of names such as u_solver.g_lane\[1\] a second time, and
+    # get_pins then matches none of them (run 008 left a lane tree's root
+    # at a fanout of 16 so).
+    set pins {}
+    foreach load [lrange $loads $first [expr {$first + $size - 1}]] {
+      set pin [get_pins $load]
+      if {$pin eq ""} {
+        utl::error FLW 963 "Clock split: pin $load not found."
+      }
+      lappend pins $pin
+    }
     # The name is given, since insert_buffer crashes while making one here.
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lrange $loads $first [expr {$first + $size - 1}]]] \
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
       -buffer_name clock_split_${split}_$first -net_name clock_split_${split}_$first
   }
   incr split
