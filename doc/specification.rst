@@ -607,12 +607,21 @@ The eight macros stand in three horizontal strips, 191.34 um tall.
    * - north, at the north edge
      - ``u_chip0`` to ``u_chip3``
      - south, towards the correlator
-   * - middle, to the east edge
-     - ``u_gram``, channel, ``u_sym``
+   * - middle, to 100 um from the east edge
+     - ``u_gram``, 60 um channel, ``u_sym``, 100 um channel
      - south, towards the solver
    * - south, at the south edge
      - ``u_fact0``, gap for the south pins, ``u_fact1``
      - north, towards the solver
+
+The plan put ``u_sym`` flush with the east edge. In run 008 that left the
+60 um channel as the only way between the solver band and the band above
+the middle strip in the east 1,630 um of the core: global routing
+overflowed at the channel's mouths, and the output unit, which the placer
+spread on both sides of ``u_sym``, had its worst path cross the channel
+twice. The middle strip therefore ends 100 um short of the east edge, and
+soft placement blockages keep the placer's cells out of both channels,
+which serve routing and repair buffers.
 
 Main budgets:
 

@@ -102,7 +102,21 @@ check [expr {[near [um [$box(u_chip0) xMin]] [um [$core xMin]] $slack] &&
 set channel [um [expr {[$box(u_sym) xMin] - [$box(u_gram) xMax]}]]
 check [expr {$orient(u_gram) eq "R0" && $orient(u_sym) eq "R0"}] "middle strip pins facing south"
 check [near $channel 60.0 1.0] [format "channel u_gram to u_sym %.2f um (60)" $channel]
-check [near [um [$box(u_sym) xMax]] [um [$core xMax]] $slack] "u_sym flush east"
+set east_channel [um [expr {[$core xMax] - [$box(u_sym) xMax]}]]
+check [near $east_channel 100.0 1.0] [format "channel u_sym to the east core edge %.2f um (100)" $east_channel]
+# Each channel lies under a soft placement blockage of the strip's height.
+foreach {name left right} [list "u_gram to u_sym" [$box(u_gram) xMax] [$box(u_sym) xMin] \
+    "u_sym to the east edge" [$box(u_sym) xMax] [$core xMax]] {
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$blockage isSoft] && [$area xMin] <= $left && [$area xMax] >= $right &&
+        [$area yMin] <= [$box(u_sym) yMin] && [$area yMax] >= [$box(u_sym) yMax]} {
+      set covered 1
+    }
+  }
+  check $covered "soft placement blockage over the channel $name"
+}
 set gram_start [um [expr {[$box(u_gram) xMin] - [$core xMin]}]]
 check [expr {$gram_start >= 300.0}] [format "west region %.1f um wide at the middle strip (300 at least)" $gram_start]
 check [expr {[$box(u_gram) yMin] > [$box(u_fact0) yMax] && [$box(u_gram) yMax] < [$box(u_chip0) yMin]}] \
