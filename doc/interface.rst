@@ -408,7 +408,10 @@ Both reset ports are asynchronous to the clocks. Each is synchronized in
 its own domain by two flops, so the domain's logic is in reset from the
 second rising edge of its clock after the port falls to the second rising
 edge after it rises. The port outputs take their reset values by the third
-edge after the port falls. ``fe_ready`` can rise from the third clk_core edge after
+edge after the port falls. From power-up, when every register may hold any
+value, the clock gates' enable flops take the reset at the third edge, so
+``fe_ready`` and ``sym_valid`` take it by the fourth clk_core edge of the
+first reset. ``fe_ready`` can rise from the third clk_core edge after
 ``rst_core_n`` rises, and the AXI4-Lite ready outputs from the third
 clk_cfg edge after ``rst_cfg_n`` rises. A transfer offered in the first
 cycle after a reset ends is held by its sender until taken.

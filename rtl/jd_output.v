@@ -38,7 +38,12 @@ module jd_output (
     // READ PIPELINE
     reg         reading;
     reg  [8:0]  next_addr;
-    reg  [8:0]  last_addr;
+    // The last address, 22 codes - 1, is odd, so only its upper bits are
+    // stored: 11 codes - 1. A stored bit 0 would be constant after the first
+    // slot, and synthesis removes such a register, which leaves the netlist
+    // unequal to the RTL from an arbitrary start.
+    reg  [8:1]  last_addr_high;
+    wire [8:0]  last_addr = {last_addr_high, 1'b1};
     reg         request_last;
     reg         macro_valid;    // word on the macro pins
     reg         macro_last;
@@ -56,7 +61,7 @@ module jd_output (
 
     always @(posedge clk) begin
         if (start) begin
-            last_addr <= {codes, 4'd0} + {2'd0, codes, 2'd0} + {3'd0, codes, 1'b0} - 9'd1;
+            last_addr_high <= {codes, 3'd0} + {2'd0, codes, 1'b0} + {3'd0, codes} - 8'd1;
         end
     end
 

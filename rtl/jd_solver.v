@@ -104,7 +104,10 @@ module jd_solver #(
     reg [3:0]  codes_group;       // codes / LANES
     reg [1:0]  codes_lane;        // codes % LANES
     reg [5:0]  codes_first;       // LANES * codes_group
-    reg [8:0]  symbol_end;        // 22 codes - 1
+    // 22 codes - 1 is odd, so only its upper bits are stored (11 codes - 1);
+    // a stored bit 0 would be a register that synthesis removes as constant.
+    reg [8:1]  symbol_end_high;
+    wire [8:0] symbol_end = {symbol_end_high, 1'b1};
     reg [8:0]  places_total;      // base(codes)
     reg [8:0]  base_last;         // base(codes - 1)
     reg [10:0] frozen_place;      // 408 F
@@ -475,7 +478,7 @@ module jd_solver #(
                     codes_group <= codes_quotient[3:0];
                     codes_lane <= codes_remainder[1:0];
                     codes_first <= codes_wide - codes_remainder;
-                    symbol_end <= {codes, 4'd0} + {2'd0, codes, 2'd0} + {3'd0, codes, 1'b0} - 9'd1;
+                    symbol_end_high <= {codes, 3'd0} + {2'd0, codes, 1'b0} + {3'd0, codes} - 8'd1;
                     block <= 3'd0;
                     row <= 4'd0;
                     entry <= codes;

@@ -599,6 +599,11 @@ module jd_tb;
   // CLK_CORE SIDE
 
   bit monitor_on = 0;
+  // From power-up every register holds an arbitrary value, the clock gates'
+  // enable flops included. Those take the reset at the third edge, so a
+  // register behind a closed gate takes it at the fourth, and the outputs
+  // are judged from the fifth edge of the first reset on (interface, Reset).
+  bit core_power_up = 1;
 
   always @(posedge clk_core) begin
     bit moved;
@@ -611,8 +616,9 @@ module jd_tb;
       if (core_high_edges == 0) core_last_low = core_low_edges;
       core_low_edges = 0;
       if (core_high_edges < 1000) core_high_edges++;
+      core_power_up = 0;
     end
-    if (core_low_edges == 3) monitor_on = 1;
+    if (core_low_edges == (core_power_up ? 5 : 3)) monitor_on = 1;
 
     // input
     if (fe_valid && fe_ready === 1'b1 && fe_offered) begin
@@ -647,7 +653,8 @@ module jd_tb;
     ready_history = {ready_history[6:0], sym_ready};
 
     // ports held in reset
-    if (!rst_core_n && core_low_edges >= 4 || rst_core_n && core_high_edges <= 3 && core_last_low >= 4 && !scan_mode) begin
+    if (!rst_core_n && core_low_edges >= (core_power_up ? 5 : 4) ||
+        rst_core_n && core_high_edges <= 3 && core_last_low >= 4 && !scan_mode) begin
       if (fe_ready !== 1'b0) fail("fe_ready not low while clk_core is in reset");
       if (sym_valid !== 1'b0) fail("sym_valid not low while clk_core is in reset");
     end
