@@ -89,6 +89,16 @@ finish:
 
 flow-full: synth floorplan place cts route finish
 
+# Pictures of a run for runs/: the flow's final routing and congestion
+# pictures, scaled with ImageMagick to 1,000 pixels wide and 64 colours.
+RUN ?= 000
+
+.PHONY: pictures
+
+pictures:
+	convert $(FLOW_REPORTS)/final_routing.webp.png -resize 1000x -colors 64 PNG8:runs/$(RUN)_routing.png
+	convert $(FLOW_REPORTS)/final_congestion.webp.png -resize 1000x -colors 64 PNG8:runs/$(RUN)_congestion.png
+
 # ECO on the routed database of FLOW_VARIANT, written as variant ECO_VARIANT,
 # from whose filled database the stock final report and GDS steps go on.
 ECO_VARIANT ?= eco
