@@ -596,6 +596,23 @@ so 52% gives a core of 2,355.84 x 1,561.14 um in a die of 2,376.00 x
 freeze on, an RTL change needs a reason from a report, a review or a
 failing test.
 
+Changes after freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+     - Synthesis after it
+   * - 7fba2bf
+     - ``last_addr`` (output unit) and ``symbol_end`` (solver) store bits
+       8:1 only; bit 0 of 22 codes - 1 is always 1
+     - sign-off's rtl check on run 008: synthesis removed the constant
+       bit 0 registers, so 24 registers' next states differed from the RTL
+       from an arbitrary start
+     - 68,708 logic cells, 8,664 flops, 994,906 um2; the outline is kept
+
 The eight macros stand in three horizontal strips, 191.34 um tall.
 
 .. list-table::
