@@ -102,6 +102,9 @@ pictures:
 # ECO on the routed database of FLOW_VARIANT, written as variant ECO_VARIANT,
 # from whose filled database the stock final report and GDS steps go on.
 ECO_VARIANT ?= eco
+# Sign-off's parasitics folder of the same database, for the repair
+# (empty: the ECO extracts the database itself).
+ECO_SPEF ?=
 
 .PHONY: eco
 
@@ -111,7 +114,7 @@ eco:
 	  $(FLOW_WORK)/logs/ihp-sg13g2/jd_top/$(ECO_VARIANT) $(FLOW_WORK)/reports/ihp-sg13g2/jd_top/$(ECO_VARIANT)
 	cp $(wildcard $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/scan_chains.txt) $(FLOW_WORK)/results/ihp-sg13g2/jd_top/$(ECO_VARIANT)/
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE=$(FLOW_RESULTS)
+	  ECO_SOURCE=$(FLOW_RESULTS) ECO_SPEF=$(ECO_SPEF)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 clean-flow:
@@ -136,6 +139,9 @@ ci-flow: flow-ci early
 # modes and the project's own checks. Every check runs, and the target fails
 # if any of them does. SIGNOFF OPEN exits 0, with its misses listed in
 # signoff/pending.
+# The sign-off run records its figures in runs/signoff.csv (--record), which
+# is committed with the run's record, so that the next run's record check
+# compares against it.
 SIGNOFF_OUT = build/signoff/jd_top
 
 .PHONY: signoff signoff-checks
@@ -147,7 +153,7 @@ signoff:
 
 signoff-checks:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) --record || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) four-state FOUR_STATE_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \

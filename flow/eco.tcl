@@ -20,11 +20,30 @@ proc extracted {} {
   read_spef $::env(RESULTS_DIR)/eco.spef
 }
 
-extracted
-puts "ECO BEFORE"
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout
+proc report_state {title} {
+  puts "ECO $title"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
+
+# The repair reads sign-off's parasitics of the database, one SPEF for each
+# corner, when ECO_SPEF names their folder: sign-off scales the kit's
+# nominal extraction rules by corner, which the flow's own extraction does
+# not. Without it, the database is extracted here.
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+  foreach corner $::env(CORNERS) {
+    set files [glob -nocomplain $::env(ECO_SPEF)/${corner}_*.spef]
+    if {[llength $files] != 1} {
+      utl::error FLW 971 "ECO: no single $corner SPEF in $::env(ECO_SPEF)."
+    }
+    read_spef -corner $corner [lindex $files 0]
+  }
+} else {
+  extracted
+}
+report_state BEFORE
 
 # CELLS BEFORE
 set before {}
@@ -33,25 +52,43 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# Repair buffers and resized cells are placed in the room that the fill
+# cells leave. Every cell that the repair did not touch is locked while the
+# new ones are legalized, so that only their nets need new wires.
 remove_fillers
 global_route -start_incremental
 source $::env(FLOW_SCRIPTS)/padding.tcl
 repair_design -verbose
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_connect
 
 # CHANGED NETS
 # Every net on a new, resized or moved cell loses its wires, so that the
 # router routes it again from its new guides.
 set changed {}
+set cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] &&
       [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
+  incr cells
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -80,20 +117,26 @@ foreach net [dict values $changed] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 970 "ECO: [dict size $changed] nets to route again."
+utl::info FLW 970 "ECO: $cells new, resized or moved cells; [dict size $changed] nets to route again."
 
-global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1 \
-  -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+global_route -end_incremental -allow_congestion
+set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
+detailed_route {*}$route_args
+
+# ANTENNAS
+# Rerouted nets can break the antenna rule again: repair and route until
+# the check is clean, three rounds at most.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
 
 extracted
-puts "ECO AFTER"
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout
+report_state AFTER
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -133,12 +133,80 @@ likely a detour around the overflowing edges under the middle strip. The
 fanout miss is a lane tree whose root buffer the split step did not reach.
 The next pass has to remove the overflow at its source, in the placement
 density and the channels along the middle strip, rather than leave it to
-the detailed router. Detailed routing was under way when this record was written, converging
-about as run 007 did::
+the detailed router.
 
-   run 008: 19,270, 4,186, 3,219 violations after iterations 0 to 2
-   run 007: 15,315, 2,736, 2,240, 16 after iterations 0 to 3, 0 at the end
+Detailed routing and GDS
+------------------------
 
-Not run in this pass: detailed routing to its end, fill, GDS, sign-off in
-either mode, the own checks on the final database and the scan shift
-simulation on the final netlist.
+Detailed routing was stopped with the session after iteration 2 and
+started again from the saved global route, in the same clone at commit
+f586739 (``make route finish``, then ``make signoff-checks``). It reached 0
+violations in 26 minutes on 8 threads. Antenna repair after it found 216
+and then 19 violations, added 313 and 34 diodes, and each round's detailed
+route ended at 0 violations. Fill, the final report and the GDS followed.
+
+.. image:: 008_routing.png
+   :width: 600
+
+The congestion picture of the final report shows the crowded column at the
+west end of the middle strip (x about 700 to 850 um) and the filled
+channel between ``u_gram`` and ``u_sym``:
+
+.. image:: 008_congestion.png
+   :width: 600
+
+Sign-off
+--------
+
+``make signoff-checks`` ran ``signoff run signoff/jd_top.toml`` (every
+check, both modes, three corners) on the routed database. Its groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - design, size, placement, antenna, bench, coverage, grid, equiv, macros, parasitics, corners, exceptions, constrained, mutants, power, routing, ir, lvs
+     - pass
+   * - structure
+     - fail: two constant response bits and 24 unread AXI4-Lite inputs not
+       listed (the interface ignores or never sets them); listed since, and
+       passing on this netlist
+   * - crossings
+     - fail: 43 unlisted in func, 41 of them clk_cfg to clk_core paths of
+       the synchronous clocks and the two reset synchronizers; the clocks
+       are declared related since, and the check passes on this netlist
+   * - gatesim
+     - fail: every run from the third random start, at the third and
+       fourth clk_core edges of the power-up reset (an output judged before
+       a closed clock gate had let the reset through); with the bench
+       corrected, 24 of 24 pass on this run's netlists
+   * - rtl
+     - fail: 24 registers' next states differ from the RTL, all through
+       ``u_output.last_addr[0]`` and ``u_solver.symbol_end[0]``, constant
+       bits that synthesis removed; mended in the RTL at 7fba2bf
+   * - electrical
+     - fail at slow: 38 pins over the slew limit (worst 5.64 ns at
+       ``_227919_/B1``, the output unit's detour net), 34 over capacitance
+       (worst 518.6 fF), and the lane tree root at a fanout of 16
+   * - slack
+     - fail: setup -5.374 ns at slow (``sym_ready`` to
+       ``u_output.sym_data[41]``, 333 endpoints, -314.6 ns), -2.374 ns at
+       typical, -0.536 ns at fast; output setup -2.326 ns on
+       ``sym_data[1]``; hold -3.297 ns at slow (a scan path into
+       ``u_input.port_data[16]``, 284 endpoints), -2.357 ns at fast
+       (492 endpoints, -404.9 ns)
+   * - clocks
+     - fail: port skew 3.448 ns at slow (``u_input.port_data[18]`` clocked
+       at 5.385 ns against a mean of 1.937 ns, behind a leaf buffer with
+       5.45 ns of slew), register clock slew 265 ps at typical on 23 pins
+   * - sdc
+     - open: the four port-budget items of signoff/pending
+   * - drc
+     - see below
+
+Every large miss in slack, slew and skew sits on nets that the overflowing
+global route sent round the middle strip: the output unit's net through the
+60 um channel, and leaf clock nets of the input unit. Commit 29e468b leaves
+a 100 um channel east of ``u_sym`` and keeps the placer out of both
+channels; run 009 is the pass with that floorplan.
