@@ -123,7 +123,8 @@ timing.
 The project needs the installed `signoff` command (the sign-off of the
 project: only its `SIGNOFF PASS` signs the block off), OpenROAD-flow-scripts
 in `$FLOW_HOME` with OpenROAD and Yosys, Verilator, Icarus Verilog 13, KLayout,
-Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
+Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`. `make pictures` also needs
+ImageMagick (`convert`).
 
 ## Test
 
@@ -150,7 +151,9 @@ The slot library in `tests/cases/` is written by
 | `make early` | `signoff run --early` on the placed database |
 | `make ci-flow` | all of the above, as CI runs it |
 | `make cts route finish` | clock trunks and trees, tree balance and repair, global routing with repair, detailed routing, fill and GDS |
-| `make eco` | repair on the routed database of `FLOW_VARIANT`, written as variant `eco` |
+| `make global-route` | global routing with its repair alone, to judge a change before detailed routing |
+| `make eco` | repair on the routed database of `FLOW_VARIANT` (on sign-off's parasitics with `ECO_SPEF=` its folder), the whole level routed again, written as variant `ECO_VARIANT` (default `eco`) |
+| `make pictures RUN=NNN` | the final report's routing and congestion pictures, scaled, as `runs/NNN_*.png` |
 | `make signoff` | the level from a clean flow folder to GDS, then `signoff run`, the own checks and both netlist simulations (`make signoff-checks` alone runs the checks) |
 | `make scan-sim` | shift through every scan chain of the final netlist in Icarus (`SCAN_NETLIST=` names another) |
 | `make four-state` | control outputs known after reset, on the synthesized netlist in Icarus (`FOUR_STATE_NETLIST=` names another) |
