@@ -55,6 +55,12 @@ foreach inst [$block getInsts] {
 # Repair buffers and resized cells are placed in the room that the fill
 # cells leave. Every cell that the repair did not touch is locked while the
 # new ones are legalized, so that only their nets need new wires.
+# The flow's routing layers and capacity adjustments, with the trunks held
+# to the clock layers (flow/fastroute.tcl, flow/pre_global_route.tcl); the
+# trunks' rule and clock type are kept in the database.
+source $::env(FASTROUTE_TCL)
+set_routing_layers -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2 0.55
 remove_fillers
 global_route -start_incremental
 source $::env(FLOW_SCRIPTS)/padding.tcl
@@ -77,10 +83,7 @@ foreach inst $locked {
 }
 global_connect
 
-# CHANGED NETS
-# Every net on a new, resized or moved cell loses its wires, so that the
-# router routes it again from its new guides.
-set changed {}
+# CHANGED CELLS
 set cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -89,35 +92,27 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
-    }
-  }
 }
-# Nets on SRAM pins and ports also lose their wires. The router reads back
-# their pin access as non-orthogonal wires (DRT-1010) and stops.
+
+# WIRES
+# Every signal net loses its wires, and the router routes the whole level
+# again from the new guides. With only the changed nets' wires removed, the
+# router read the kept pin access at the SRAM edges as non-orthogonal wires
+# (DRT-1010) and stopped; with the nets on SRAM pins and ports removed as
+# well (2,180 nets), its first iteration stood at 318,871 violations at 60%
+# (run 009). That attempt also routed without the flow's routing layers
+# and adjustments, which are now set first; which of the two caused the
+# violations was not isolated. A whole detailed route takes about 30
+# minutes on 8 threads.
+set nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  set edge [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      incr edge
-    }
-  }
-  if {$edge} {
-    dict set changed [$net getName] $net
-  }
+  odb::dbWire_destroy [$net getWire]
+  incr nets
 }
-foreach net [dict values $changed] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 970 "ECO: $cells new, resized or moved cells; [dict size $changed] nets to route again."
+utl::info FLW 970 "ECO: $cells new, resized or moved cells; $nets nets to route again."
 
 global_route -end_incremental -allow_congestion
 set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]

@@ -203,10 +203,40 @@ check, both modes, three corners) on the routed database. Its groups:
    * - sdc
      - open: the four port-budget items of signoff/pending
    * - drc
-     - see below
+     - pass, in 7,267 s (density was not checked)
 
 Every large miss in slack, slew and skew sits on nets that the overflowing
 global route sent round the middle strip: the output unit's net through the
 60 um channel, and leaf clock nets of the input unit. Commit 29e468b leaves
 a 100 um channel east of ``u_sym`` and keeps the placer out of both
 channels; run 009 is the pass with that floorplan.
+
+The verdict was SIGNOFF FAIL: 20 groups passed, and gatesim, rtl,
+structure, crossings, slack, clocks, electrical and record failed (record:
+runs/signoff.csv had no row yet).
+
+Own checks and simulations
+--------------------------
+
+The project's checks that followed on the final database:
+
+* ``make check-outline``: pass (aspect 1.5002, outline as configured,
+  standard cells at 47.55% of the core outside the macros).
+* ``make check-rules``: fail on two items. 13 pin-access pieces of the
+  clock trunks lie outside Metal4 and Metal5 (the longest 27.5 um of
+  Metal2 on ``net16178``), and four padded cells have a neighbour closer
+  than one site, each time an antenna diode (``ANTENNA_198`` beside
+  ``_249337_``) that the repair after detailed routing placed with no
+  padding. Trunk width, trunk spacing, the reserved Metal5 lines and the
+  padding list pass.
+* ``make check-clock-tree``: pass after the tree at every corner; fail on
+  the final database, with insertion 4.961 ns and skew 3.571 ns at slow,
+  from the input unit's detoured leaf nets.
+* ``make check-em``: pass (worst 0.42 mA/um on Metal1 against 1 mA/um,
+  0.062 mA per Via1 cut against 0.4 mA).
+* ``make check-top-metal``: pass (no TopMetal2 shape).
+* ``make scan-sim``: pass, 8 chains and 8,664 flops shifted on the final
+  netlist (382 s).
+* ``make four-state``: pass on the final netlist, 11 control outputs known
+  in all 64 cycles after reset.
+

@@ -76,6 +76,33 @@ Runs
      - 0
      - 0
      - 1,300,700 (routed)
+   * - 008
+     - f586739
+     - GDS, sign-off in both modes (SIGNOFF FAIL)
+     - -5.374
+     - -314.6
+     - -3.297 (slow)
+     - 105
+     - 0
+     - 1,311,801 (routed)
+   * - 009
+     - 29e468b
+     - GDS, sign-off in both modes
+     - -1.136
+     - -18.06
+     - -0.295 (slow)
+     - 0
+     - 0
+     - 1,304,341 (routed)
+   * - 010
+     - 27051b7
+     - GDS, sign-off in both modes (groups listed in its record)
+     - -1.174
+     - -20.35
+     - -0.225 (slow)
+     - 0
+     - 0
+     - 1,302,851 (routed)
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.

@@ -8,7 +8,7 @@ decomposition, solves both fields and streams soft symbols to the
 demodulator. Registers sit behind an AXI4-Lite port. It is one flat level
 on IHP SG13G2 at 120 MHz, with eight SRAM macros of the PDK.
 
-![Routed layout, run 007](runs/007_routing.png)
+![Routed layout, run 010](runs/010_routing.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -19,57 +19,64 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst).
 The specification, the interface, the review table, the bit-exact reference
 model, the full RTL at full size (eight SRAM macros, `LANES` = 2) and the
 testbench are in place. The testbench passes all twelve runs with 99.9% of
-lines and branches covered. The RTL is frozen at commit 6b2e6d9, and the
-outline was fixed from its synthesis. The flow goes from RTL to GDS with
-the planned floorplan, power grid, reserved tracks, padding, eight scan
-chains stitched by location, clock trunks on Metal4 and Metal5, balanced
-clock trees and timing repair at both corners. Run 008, the first complete
-pass from a clean flow folder, is recorded in
-[runs/008_release_pass.rst](runs/008_release_pass.rst). The design is not
-signed off: every miss of that pass stands in
+lines and branches covered. The RTL was frozen at commit 6b2e6d9; one change
+after freeze (7fba2bf, from sign-off's rtl check) is listed with its reason
+in the specification, and the outline was kept. The flow goes from RTL to
+GDS with the floorplan (middle strip 100 um short of the east edge), power
+grid, reserved tracks, padding, eight scan chains stitched by location,
+clock trunks on Metal4 and Metal5, balanced clock trees and timing repair
+at both corners. Three complete passes from a clean clone ran `make
+signoff`: run 008 (frozen RTL, flush-east middle strip), run 009 (the east
+channel) and run 010 (the RTL after its change), recorded in
+[runs/](runs/runs.rst). The design is not signed off: every miss stands in
 [signoff/pending](signoff/pending) with its figure.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Slot throughput (`bench_slot_cycles`) | at most 81,000 cycles | 51,152 | `make test`, bench `+test=workload`, commit 6801df9 |
-| Testbench runs | 12 of 12 pass | 12 of 12 | `make test`, commit 6801df9 |
-| Mutants | 85% of 30, 70% of 20 in control | bars met | `make test`, commit c987ca4 |
-| Line and branch coverage of the RTL | 90% each | 99.9%, 99.9% (99.5%, 99.1% before exclusions) | `signoff run signoff/jd_top.toml --only coverage`, RTL at 6b2e6d9 |
-| Synthesized logic cells | about 32,000 (estimate) | 68,781 (limit 96,000) | RTL freeze, commit 6b2e6d9 |
+| Slot throughput (`bench_slot_cycles`) | at most 81,000 cycles | 51,152 | `make test`, commit 7fba2bf |
+| Testbench runs | 12 of 12 pass | 12 of 12 (RTL); 24 of 24 gate-level runs on run 008's netlists | `make test` at 7fba2bf; `signoff --only gatesim` |
+| Mutants | 85% of 30, 70% of 20 in control | bars met | `make test`, commit 7fba2bf |
+| Line and branch coverage of the RTL | 90% each | 99.9%, 99.9% (99.5%, 99.1% before exclusions) | run 010 |
+| Synthesized logic cells | about 32,000 (estimate) | 68,708 (limit 96,000) | run 010, RTL of 7fba2bf |
 | Outline | 1.5:1, 52% at RTL freeze | die 2,376.00 x 1,583.82 um, 52.1% | RTL freeze, commit 6b2e6d9 |
-| Setup at slow, placed, worst path repaired | no worse than -0.42 ns | -0.06 ns | run 006 |
-| Setup and hold after the clock tree (placement parasitics) | 0, 0 | -0.14 ns (four endpoints), +0.05 ns | run 008 |
-| Setup and hold, routed and extracted | 0, 0 | not reached in run 008; run 007 (older RTL) read -5.06 ns and -3.02 ns | runs 007, 008 |
-| Reset assertion timed to port and crossing flops | every such path timed | pass | run 006, `make check-resets` |
-| clk_core insertion delay and skew over registers | 2.7 ns, 0.6 ns | 2.217 ns, 0.410 ns at slow (after the tree, placement parasitics); pass at fast and typical | run 008, `make check-clock-tree` |
+| Setup, routed and extracted, slow | 0 | -1.174 ns (85 endpoints, -20.35 ns); met at typical and fast | run 010 |
+| Hold, routed and extracted | 0 | -0.225 ns at slow, -0.091 ns at fast (SRAM data inputs) | run 010 |
+| Slew and capacitance | Liberty limits | 21 pins over slew, 26 over capacitance at slow | run 010 |
+| Port budgets (front end, symbols, AXI4-Lite) | 5.4, 3.7, 8.3 ns outside | port skew and output setup met; port-budget items of the shift mode and of the scan ports in func open | run 010 |
+| clk_core insertion delay and skew over registers | 2.7 ns, 0.6 ns | 2.217 ns, 0.410 ns at slow after the tree; on run 008's final database 4.961 ns, 3.571 ns (detoured leaf nets) | run 008, `make check-clock-tree` |
 | clk_core against clk_cfg, mean register arrival | balanced | +0.015 ns at slow, +0.204 ns at fast | run 008 |
-| SRAM clock advance | at most 0.4 ns | 0.20 to 0.33 ns at slow | run 008 |
-| Port budgets (front end, symbols, AXI4-Lite) | 5.4, 3.7, 8.3 ns outside | constrained; judged by sign-off on the routed design only (run 007 failed port skew) | runs 007, 008 |
-| Static IR drop, DC EM | 3% per rail, LEF limits | IR passes sign-off in run 007 (ideal supplies on the TopMetal1 pins); EM not run on a routed database | run 007 |
-| Scan chains | 8, by location, one clock each | 7 x 1,221 to 1,224 on clk_core, 102 on clk_cfg, all walked from scan_out to scan_in | run 008, `make check-placed` |
-| Four-state simulation | no control output unknown after reset | pass, 11 outputs over 64 cycles (synthesized netlist) | run 008, `make four-state` |
-| Padding on cells with five or more signal pins | one site each side | 1,631 cells padded, 0 short, placed | run 008, `make check-placed` |
-| Reserved Metal5 tracks | no block shape on them | clean at placement (203,437 shapes) | run 008, `make check-placed` |
-| Clock trunks on Metal4 and Metal5 | 0.40 um width, 0.42 um spacing | rule applied in global routing; not measured on a routed database | run 008 |
+| SRAM clock advance | at most 0.4 ns | 0.300 ns | run 008, `make check-clock-tree` |
+| Static IR drop, DC EM | 3% per rail, LEF limits | IR passes sign-off (ideal supplies on the TopMetal1 pins); EM pass, worst 0.42 of 1 mA/um | run 008, `make check-em` |
+| DRC, LVS, antennas | clean | pass, pass, pass | run 008 |
+| Scan chains | 8, by location, one clock each | 7 x 1,222 to 1,224 on clk_core, 102 on clk_cfg; all 8,664 flops shifted on the final netlist | runs 008 (`make scan-sim`), 009 |
+| Four-state simulation | no control output unknown after reset | pass, 11 outputs over 64 cycles, final netlist | run 008, `make four-state` |
+| Padding on cells with five or more signal pins | one site each side | 1,631 cells padded; 4 sides short on the final database, each an antenna diode | run 008, `make check-rules` |
+| Reserved Metal5 tracks | no block shape on them | clean on the final database (232,860 shapes) | run 008, `make check-rules` |
+| Clock trunks on Metal4 and Metal5 | 0.40 um width, 0.42 um spacing | width and spacing met; 13 pin-access pieces on lower layers | run 008, `make check-rules` |
+| No TopMetal2 in the block | none | none | run 008, `make check-top-metal` |
 
 Known misses and weaknesses:
 
-- Run 008 has not yet reached detailed routing, GDS or a sign-off run of
-  the frozen RTL. Global routing leaves 105 overflowing edges at the edges
-  of the middle strip, and with overflow left in, the stock flow's
-  incremental routes after antenna repair run single-threaded for an hour
-  or more. The only routed database (run 007) is of the RTL before freeze,
-  and its sign-off misses are in its record.
-- `make eco` is a first version that has not completed. On run 007 the
-  router first stopped on non-orthogonal pin-access wires at the SRAM
-  edges (DRT-1010); with those nets rerouted too, the incremental global
-  route ran for over an hour and was stopped.
-- Setup after the tree and its repair is -0.14 ns on four correlator
-  endpoints (run 008, placement parasitics). On global-route parasitics,
-  after the repair there, run 008 reads -6.31 ns of setup and -2.55 ns of
-  hold, with one pin at 7.53 ns of slew and one lane clock buffer driving
-  16 loads.
-
+- Timing is not closed: run 010 misses setup by 1.174 ns at slow on 85
+  endpoints, the worst from the core reset synchronizer's output, and hold
+  by up to 0.225 ns at SRAM data inputs; 21 pins miss the slew and 26 the
+  capacitance limit. `make eco` (repair on sign-off's parasitics, then the
+  whole level routed again) is the closing step; its first complete run
+  is in [runs/011_eco.rst](runs/011_eco.rst).
+- Run 010's sign-off run had not finished its drc, lvs, gatesim, rtl,
+  power and ir groups when the records were written; run 008's passed drc,
+  lvs, power and ir with the same flow steps after placement.
+- The own rule check fails on the final database of run 008 on two items:
+  13 pin-access pieces of the clock trunks below Metal4, and four padded
+  cells with an antenna diode closer than one site (the diodes come from
+  the antenna repair after detailed routing, which holds no padding).
+- The clock check on run 008's final database reads 4.961 ns of insertion
+  and 3.571 ns of skew at slow, from leaf nets detoured round the
+  overflowing middle strip; runs 009 and 010 have no overflow, and their
+  own checks are in their records where they ran.
+- Sign-off's record check wants `runs/signoff.csv`, which a full sign-off
+  run writes with `--record` (`make signoff-checks` passes it since
+  2d673f9); until one has finished, the record group fails.
 - The synthesized design is about twice the hand-off estimate of 32,000
   cells, even at `LANES` = 2 (run 001). The kit has no full-adder cell, so
   the 25 multipliers of the two units dominate.
