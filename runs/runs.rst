@@ -103,6 +103,15 @@ Runs
      - 0
      - 0
      - 1,302,851 (routed)
+   * - 011
+     - 2ecaff7
+     - ECO on run 009: repair, detailed routing stopped in iteration 2
+     - +0.050 (in memory)
+     -
+     - +0.049 (in memory)
+     - 0
+     - 3,917 (iteration 1)
+     - not finished
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.

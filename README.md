@@ -61,8 +61,10 @@ Known misses and weaknesses:
   endpoints, the worst from the core reset synchronizer's output, and hold
   by up to 0.225 ns at SRAM data inputs; 21 pins miss the slew and 26 the
   capacitance limit. `make eco` (repair on sign-off's parasitics, then the
-  whole level routed again) is the closing step; its first complete run
-  is in [runs/011_eco.rst](runs/011_eco.rst).
+  whole level routed again) is the closing step. Its first run, on run
+  009's database, repaired to 0.05 ns of setup and 0.049 ns of hold in
+  memory and was stopped in detailed routing, so it has no sign-off figure
+  yet ([runs/011_eco.rst](runs/011_eco.rst)).
 - Run 010's sign-off run had not finished its drc, lvs, gatesim, rtl,
   power and ir groups when the records were written; run 008's passed drc,
   lvs, power and ir with the same flow steps after placement.
