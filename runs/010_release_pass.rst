@@ -38,8 +38,8 @@ Groups finished when this record was written:
 
    * - Group
      - Result
-   * - design, size, structure, placement, antenna, bench, crossings, grid, equiv, macros, coverage, parasitics, corners, mutants, constrained, exceptions
-     - pass
+   * - design, size, structure, placement, antenna, bench, crossings, grid, equiv, macros, coverage, parasitics, corners, mutants, constrained, exceptions, gatesim, routing, power, ir, rtl, lvs
+     - pass (gatesim 24 of 24 runs on both netlists, from three random starts and all ones; rtl 7 of 7 with the RTL change)
    * - electrical
      - fail: 21 pins over slew at slow (worst 3.192 ns, ``u_corr.sym_wdata[36]``
        D), 26 over capacitance (worst 401.9 fF on ``u_sym.rdata[20]``, and
@@ -59,3 +59,8 @@ synchronizer's output, and ends at ``u_seq.solver_enable``: the
 synchronized reset reaches every clk_core register's data input, and its
 net's buffering, not logic depth, sets the path. The hold misses are the
 SRAM data inputs' hold time of about 0.94 ns at slow.
+
+Not finished when this record was written: the drc group (run 008's took
+two hours and passed), and with it the run's verdict and its
+runs/signoff.csv.
+

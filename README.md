@@ -34,7 +34,7 @@ channel) and run 010 (the RTL after its change), recorded in
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Slot throughput (`bench_slot_cycles`) | at most 81,000 cycles | 51,152 | `make test`, commit 7fba2bf |
-| Testbench runs | 12 of 12 pass | 12 of 12 (RTL); 24 of 24 gate-level runs on run 008's netlists | `make test` at 7fba2bf; `signoff --only gatesim` |
+| Testbench runs | 12 of 12 pass | 12 of 12 (RTL); 24 of 24 gate-level runs on both netlists | `make test` at 7fba2bf; run 010 |
 | Mutants | 85% of 30, 70% of 20 in control | bars met | `make test`, commit 7fba2bf |
 | Line and branch coverage of the RTL | 90% each | 99.9%, 99.9% (99.5%, 99.1% before exclusions) | run 010 |
 | Synthesized logic cells | about 32,000 (estimate) | 68,708 (limit 96,000) | run 010, RTL of 7fba2bf |
@@ -47,7 +47,8 @@ channel) and run 010 (the RTL after its change), recorded in
 | clk_core against clk_cfg, mean register arrival | balanced | +0.015 ns at slow, +0.204 ns at fast | run 008 |
 | SRAM clock advance | at most 0.4 ns | 0.300 ns | run 008, `make check-clock-tree` |
 | Static IR drop, DC EM | 3% per rail, LEF limits | IR passes sign-off (ideal supplies on the TopMetal1 pins); EM pass, worst 0.42 of 1 mA/um | run 008, `make check-em` |
-| DRC, LVS, antennas | clean | pass, pass, pass | run 008 |
+| DRC, LVS, antennas | clean | DRC pass (run 008); LVS and antennas pass | runs 008, 010 |
+| RTL against the final netlist | equal | rtl and equiv pass | run 010 |
 | Scan chains | 8, by location, one clock each | 7 x 1,222 to 1,224 on clk_core, 102 on clk_cfg; all 8,664 flops shifted on the final netlist | runs 008 (`make scan-sim`), 009 |
 | Four-state simulation | no control output unknown after reset | pass, 11 outputs over 64 cycles, final netlist | run 008, `make four-state` |
 | Padding on cells with five or more signal pins | one site each side | 1,631 cells padded; 4 sides short on the final database, each an antenna diode | run 008, `make check-rules` |
@@ -65,9 +66,10 @@ Known misses and weaknesses:
   009's database, repaired to 0.05 ns of setup and 0.049 ns of hold in
   memory and was stopped in detailed routing, so it has no sign-off figure
   yet ([runs/011_eco.rst](runs/011_eco.rst)).
-- Run 010's sign-off run had not finished its drc, lvs, gatesim, rtl,
-  power and ir groups when the records were written; run 008's passed drc,
-  lvs, power and ir with the same flow steps after placement.
+- Run 010's sign-off run had not finished its drc group when the records
+  were written, so it has no verdict; every other group has a result in
+  its record. Run 008's drc passed with the same flow steps after
+  placement.
 - The own rule check fails on the final database of run 008 on two items:
   13 pin-access pieces of the clock trunks below Metal4, and four padded
   cells with an antenna diode closer than one site (the diodes come from
