@@ -64,3 +64,42 @@ Not finished when this record was written: the drc group (run 008's took
 two hours and passed), and with it the run's verdict and its
 runs/signoff.csv.
 
+Own checks and simulations
+--------------------------
+
+Since the sign-off run was still in drc, the project's checks ran beside
+it in the same clone (``make own-checks``, ``make scan-sim``,
+``make four-state`` on 6_final.v), as ``make signoff-checks`` would run
+them after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - outline
+     - pass: aspect 1.5002, outline as configured, standard cells at 47.23%
+       of the core outside the macros
+   * - rules
+     - fail on one item: 2 pin-access pieces of the clock trunks on Metal3
+       (the longest 5.0 um, on clk_cfg); trunk width 0.40 um and spacing
+       (nearest 0.475 um), padding on 1,645 cells (0 sides short), and
+       222,125 Metal5 shapes clear of the reserved lines pass
+   * - clock tree, after the tree (placement parasitics)
+     - pass: insertion and skew 2.347 / 0.353 ns at slow, 1.345 / 0.271 ns at
+       fast, 1.710 / 0.298 ns at typical
+   * - clock tree, final database (extracted)
+     - pass: 1.935 / 0.384 ns at slow, 0.988 / 0.261 ns at fast, 1.323 /
+       0.291 ns at typical; SRAMs advanced 0.300 ns
+   * - DC current density
+     - pass: worst 0.125 mA/um on Metal1 (1 mA/um), 0.011 mA per Via1 cut
+       (0.4 mA)
+   * - TopMetal2
+     - pass: no shape
+   * - scan shift
+     - pass: 8 chains (7 x 1,222 to 1,224 on clk_core, 102 on clk_cfg),
+       8,664 flops, on the final netlist
+   * - four-state
+     - pass: 11 control outputs known in all 64 cycles after reset, final
+       netlist
+

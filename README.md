@@ -43,18 +43,19 @@ channel) and run 010 (the RTL after its change), recorded in
 | Hold, routed and extracted | 0 | -0.225 ns at slow, -0.091 ns at fast (SRAM data inputs) | run 010 |
 | Slew and capacitance | Liberty limits | 21 pins over slew, 26 over capacitance at slow | run 010 |
 | Port budgets (front end, symbols, AXI4-Lite) | 5.4, 3.7, 8.3 ns outside | port skew and output setup met; port-budget items of the shift mode and of the scan ports in func open | run 010 |
-| clk_core insertion delay and skew over registers | 2.7 ns, 0.6 ns | 2.217 ns, 0.410 ns at slow after the tree; on run 008's final database 4.961 ns, 3.571 ns (detoured leaf nets) | run 008, `make check-clock-tree` |
+| clk_core insertion delay and skew over registers | 2.7 ns, 0.6 ns | final database: 1.935 ns, 0.384 ns at slow; 0.988 ns, 0.261 ns at fast; pass at typical (run 008's, with detoured leaf nets, read 4.961 ns and 3.571 ns) | run 010, `make check-clock-tree` |
 | clk_core against clk_cfg, mean register arrival | balanced | +0.015 ns at slow, +0.204 ns at fast | run 008 |
 | SRAM clock advance | at most 0.4 ns | 0.300 ns | run 008, `make check-clock-tree` |
-| Static IR drop, DC EM | 3% per rail, LEF limits | IR passes sign-off (ideal supplies on the TopMetal1 pins); EM pass, worst 0.42 of 1 mA/um | run 008, `make check-em` |
+| Static IR drop, DC EM | 3% per rail, LEF limits | IR passes sign-off (ideal supplies on the TopMetal1 pins); EM pass, worst 0.125 of 1 mA/um on Metal1 | run 010, `make check-em` |
 | DRC, LVS, antennas | clean | DRC pass (run 008); LVS and antennas pass | runs 008, 010 |
 | RTL against the final netlist | equal | rtl and equiv pass | run 010 |
-| Scan chains | 8, by location, one clock each | 7 x 1,222 to 1,224 on clk_core, 102 on clk_cfg; all 8,664 flops shifted on the final netlist | runs 008 (`make scan-sim`), 009 |
-| Four-state simulation | no control output unknown after reset | pass, 11 outputs over 64 cycles, final netlist | run 008, `make four-state` |
-| Padding on cells with five or more signal pins | one site each side | 1,631 cells padded; 4 sides short on the final database, each an antenna diode | run 008, `make check-rules` |
-| Reserved Metal5 tracks | no block shape on them | clean on the final database (232,860 shapes) | run 008, `make check-rules` |
-| Clock trunks on Metal4 and Metal5 | 0.40 um width, 0.42 um spacing | width and spacing met; 13 pin-access pieces on lower layers | run 008, `make check-rules` |
-| No TopMetal2 in the block | none | none | run 008, `make check-top-metal` |
+| Scan chains | 8, by location, one clock each | 7 x 1,222 to 1,224 on clk_core, 102 on clk_cfg; all 8,664 flops shifted on the final netlist | run 010, `make scan-sim` |
+| Four-state simulation | no control output unknown after reset | pass, 11 outputs over 64 cycles, final netlist | run 010, `make four-state` |
+| Padding on cells with five or more signal pins | one site each side | 1,645 cells padded, 0 sides short on the final database (run 008: 4, each an antenna diode) | run 010, `make check-rules` |
+| Reserved Metal5 tracks | no block shape on them | clean on the final database (222,125 shapes) | run 010, `make check-rules` |
+| Clock trunks on Metal4 and Metal5 | 0.40 um width, 0.42 um spacing | width and spacing met; 2 pin-access pieces on Metal3 (longest 5.0 um) | run 010, `make check-rules` |
+| No TopMetal2 in the block | none | none | run 010, `make check-top-metal` |
+| Outline and utilization | as configured | pass; standard cells at 47.2% of the core outside the macros | run 010, `make check-outline` |
 
 Known misses and weaknesses:
 
@@ -70,14 +71,11 @@ Known misses and weaknesses:
   were written, so it has no verdict; every other group has a result in
   its record. Run 008's drc passed with the same flow steps after
   placement.
-- The own rule check fails on the final database of run 008 on two items:
-  13 pin-access pieces of the clock trunks below Metal4, and four padded
-  cells with an antenna diode closer than one site (the diodes come from
-  the antenna repair after detailed routing, which holds no padding).
-- The clock check on run 008's final database reads 4.961 ns of insertion
-  and 3.571 ns of skew at slow, from leaf nets detoured round the
-  overflowing middle strip; runs 009 and 010 have no overflow, and their
-  own checks are in their records where they ran.
+- The own rule check fails on run 010's final database on one item: two
+  pin-access pieces of the clock trunks lie on Metal3 (the longest 5.0 um,
+  on clk_cfg). On run 008 it also found four padded cells with an antenna
+  diode closer than one site; run 010 has none, but the antenna repair
+  after detailed routing holds no padding, so it can recur.
 - Sign-off's record check wants `runs/signoff.csv`, which a full sign-off
   run writes with `--record` (`make signoff-checks` passes it since
   2d673f9); until one has finished, the record group fails.
