@@ -95,3 +95,11 @@ the net's buffering after detailed routing is the first suspect. The worst hold 
 ``A_DIN[57]`` from ``u_corr.gram_wdata[57]``, against the SRAM's hold time
 of about 0.94 ns at slow. The capacitance misses are the symbol store's read
 registers ``u_sym.rdata`` (409.8 fF at slow) and three SRAM data outputs.
+
+The drc group passed in 7,376 s (density not checked), as did lvs, power,
+ir, antenna and routing. The verdict was SIGNOFF FAIL: 20 groups passed;
+gatesim, rtl, structure and crossings failed as in run 008 (mended by the
+later commits, and passing in run 010), slack, clocks and electrical
+failed as above, and record failed since runs/signoff.csv had no row; the
+sdc items were open as listed.
+

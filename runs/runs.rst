@@ -87,7 +87,7 @@ Runs
      - 1,311,801 (routed)
    * - 009
      - 29e468b
-     - GDS, sign-off in both modes
+     - GDS, sign-off in both modes (SIGNOFF FAIL)
      - -1.136
      - -18.06
      - -0.295 (slow)

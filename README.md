@@ -47,7 +47,7 @@ channel) and run 010 (the RTL after its change), recorded in
 | clk_core against clk_cfg, mean register arrival | balanced | +0.015 ns at slow, +0.204 ns at fast | run 008 |
 | SRAM clock advance | at most 0.4 ns | 0.300 ns | run 008, `make check-clock-tree` |
 | Static IR drop, DC EM | 3% per rail, LEF limits | IR passes sign-off (ideal supplies on the TopMetal1 pins); EM pass, worst 0.125 of 1 mA/um on Metal1 | run 010, `make check-em` |
-| DRC, LVS, antennas | clean | DRC pass (run 008); LVS and antennas pass | runs 008, 010 |
+| DRC, LVS, antennas | clean | DRC pass (runs 008, 009); LVS and antennas pass | runs 009, 010 |
 | RTL against the final netlist | equal | rtl and equiv pass | run 010 |
 | Scan chains | 8, by location, one clock each | 7 x 1,222 to 1,224 on clk_core, 102 on clk_cfg; all 8,664 flops shifted on the final netlist | run 010, `make scan-sim` |
 | Four-state simulation | no control output unknown after reset | pass, 11 outputs over 64 cycles, final netlist | run 010, `make four-state` |
@@ -69,8 +69,8 @@ Known misses and weaknesses:
   yet ([runs/011_eco.rst](runs/011_eco.rst)).
 - Run 010's sign-off run had not finished its drc group when the records
   were written, so it has no verdict; every other group has a result in
-  its record. Run 008's drc passed with the same flow steps after
-  placement.
+  its record. Run 009's drc passed with the same floorplan and flow
+  steps.
 - The own rule check fails on run 010's final database on one item: two
   pin-access pieces of the clock trunks lie on Metal3 (the longest 5.0 um,
   on clk_cfg). On run 008 it also found four padded cells with an antenna
