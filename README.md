@@ -25,10 +25,10 @@ in the specification, and the outline was kept. The flow goes from RTL to
 GDS with the floorplan (middle strip 100 um short of the east edge), power
 grid, reserved tracks, padding, eight scan chains stitched by location,
 clock trunks on Metal4 and Metal5, balanced clock trees and timing repair
-at both corners. Three complete passes from a clean clone ran `make
-signoff`: run 008 (frozen RTL, flush-east middle strip), run 009 (the east
-channel) and run 010 (the RTL after its change), recorded in
-[runs/](runs/runs.rst). The design is not signed off: every miss stands in
+at both corners. Three passes from a clean clone ran `make signoff`:
+run 008 (frozen RTL, flush-east middle strip) and run 009 (the east
+channel) to a sign-off verdict, and run 010 (the RTL after its change) to
+every sign-off group but drc, recorded in [runs/](runs/runs.rst). The design is not signed off: every miss stands in
 [signoff/pending](signoff/pending) with its figure.
 
 | Target | Required | Measured | Run |
@@ -36,7 +36,7 @@ channel) and run 010 (the RTL after its change), recorded in
 | Slot throughput (`bench_slot_cycles`) | at most 81,000 cycles | 51,152 | `make test`, commit 7fba2bf |
 | Testbench runs | 12 of 12 pass | 12 of 12 (RTL); 24 of 24 gate-level runs on both netlists | `make test` at 7fba2bf; run 010 |
 | Mutants | 85% of 30, 70% of 20 in control | bars met | `make test`, commit 7fba2bf |
-| Line and branch coverage of the RTL | 90% each | 99.9%, 99.9% (99.5%, 99.1% before exclusions) | run 010 |
+| Line and branch coverage of the RTL | 90% each | 99.9%, 99.9% (99.5%, 99.1% before exclusions, at 6b2e6d9) | `make test` at 7fba2bf; passes in run 010 |
 | Synthesized logic cells | about 32,000 (estimate) | 68,708 (limit 96,000) | run 010, RTL of 7fba2bf |
 | Outline | 1.5:1, 52% at RTL freeze | die 2,376.00 x 1,583.82 um, 52.1% | RTL freeze, commit 6b2e6d9 |
 | Setup, routed and extracted, slow | 0 | -1.174 ns (85 endpoints, -20.35 ns); met at typical and fast | run 010 |
