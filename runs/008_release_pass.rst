@@ -138,7 +138,7 @@ the detailed router.
 Detailed routing and GDS
 ------------------------
 
-Detailed routing was stopped with the session after iteration 2 and
+Detailed routing was stopped after iteration 2 and
 started again from the saved global route, in the same clone at commit
 f586739 (``make route finish``, then ``make signoff-checks``). It reached 0
 violations in 26 minutes on 8 threads. Antenna repair after it found 216

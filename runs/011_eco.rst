@@ -5,7 +5,7 @@ Run 011 is ``make eco`` on run 009's final database, copied into a flow
 variant of its own (``r9``), written as variant ``r9eco``, on 4 threads
 beside two sign-off runs. It did not reach GDS: it was stopped in the third
 iteration of its detailed route so that the sign-off runs could finish
-before the session's end. What it shows is the repair and the router's
+in the time left. What it shows is the repair and the router's
 start.
 
 First attempt: changed nets only
