@@ -119,9 +119,9 @@ Known misses and weaknesses:
   give the scan ports a budget in shift only, while the stitched chains
   put `scan_in` and `scan_out` on timed paths in func, where the SDC keeps
   a half-period budget. Those sdc items stand in `signoff/pending`.
-- CI took 22 minutes in a clean clone at commit 24d4cb8 (its last step then
-  failed on the scan ports' func budget, now listed as pending), over the
-  aim of 20.
+- CI (`.ci/run`) passed in a clean clone at commit 2ecaff7 in 31 minutes
+  with two sign-off runs beside it, and in 21.5 minutes on a quiet machine
+  at 4611181: over the aim of 20.
 
 The open items of sign-off stand in [signoff/pending](signoff/pending). The
 design is timed flat, since it is one level: sign-off's timing is the flat
