@@ -110,14 +110,11 @@ set_output_delay {*}$outside -max $axi_delay $axi_outputs
 set_output_delay {*}$outside -min 0.0 $axi_outputs
 
 # TEST PORTS
-# Chain 7 runs on clk_cfg, chains 0 to 6 on clk_core. In func and flow the
-# scan ports keep a half-period budget, since the tester drives them only in
-# shift.
-if {$mode eq "shift"} {
-  set scan_delay 20.0
-} else {
-  set scan_delay [expr {0.50 * $core_period}]
-}
+# Chain 7 runs on clk_cfg, chains 0 to 6 on clk_core. Each scan port has
+# half the period of its chain's clock in every mode: 20 ns in shift,
+# 4.17 ns (clk_core) and 8.33 ns (clk_cfg) in func.
+set scan_delay [expr {0.50 * $core_period}]
+set scan_cfg_delay [expr {0.50 * $cfg_period}]
 set outside [at_mean_arrival clk_core]
 set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
@@ -133,7 +130,7 @@ if {$mode ne "shift"} {
 }
 
 set outside [at_mean_arrival clk_cfg]
-set_input_delay {*}$outside -max $scan_delay [get_ports {scan_in[7]}]
+set_input_delay {*}$outside -max $scan_cfg_delay [get_ports {scan_in[7]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$outside -max $scan_delay [get_ports {scan_out[7]}]
+set_output_delay {*}$outside -max $scan_cfg_delay [get_ports {scan_out[7]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[7]}]

@@ -14,6 +14,12 @@ synth = "build/flow/results/ihp-sg13g2/jd_top/$variant/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/jd_top/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/jd_top/$variant/6_final.gds"
 
+# DRC runs the kit's main rules without its extra ones, as the release bars
+# run them for a block of over 10,000 cells; with the extra rules drc took
+# two hours of a sign-off run (runs 008 and 009).
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
