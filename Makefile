@@ -112,7 +112,8 @@ eco:
 	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/jd_top/$(ECO_VARIANT)
 	mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/jd_top/$(ECO_VARIANT) \
 	  $(FLOW_WORK)/logs/ihp-sg13g2/jd_top/$(ECO_VARIANT) $(FLOW_WORK)/reports/ihp-sg13g2/jd_top/$(ECO_VARIANT)
-	cp $(wildcard $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/scan_chains.txt) $(FLOW_WORK)/results/ihp-sg13g2/jd_top/$(ECO_VARIANT)/
+	cp $(wildcard $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v scan_chains.txt 4_cts.odb 4_cts.sdc)) \
+	  $(FLOW_WORK)/results/ihp-sg13g2/jd_top/$(ECO_VARIANT)/
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE=$(FLOW_RESULTS) ECO_SPEF=$(ECO_SPEF)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
@@ -135,8 +136,9 @@ early:
 
 ci-flow: flow-ci early
 
-# The whole level from a clean flow folder to GDS, then sign-off in both
-# modes and the project's own checks. Every check runs, and the target fails
+# The whole level from a clean flow folder to GDS, the ECO on the routed
+# database, then sign-off of the ECO's database in both modes and the
+# project's own checks on the same database. Every check runs, and the target fails
 # if any of them does. SIGNOFF OPEN exits 0, with its misses listed in
 # signoff/pending.
 # The sign-off run records its figures in runs/signoff.csv (--record), which
@@ -146,14 +148,20 @@ SIGNOFF_OUT = build/signoff/jd_top
 
 .PHONY: signoff signoff-checks
 
+# RELEASE=1 runs sign-off with --release.
+RELEASE ?=
+SIGNOFF_ARGS = --record -D variant=$(FLOW_VARIANT) $(if $(RELEASE),--release)
+
 signoff:
 	$(MAKE) clean-flow
+	$(MAKE) clean-flow FLOW_VARIANT=$(ECO_VARIANT)
 	$(MAKE) flow-full
-	$(MAKE) signoff-checks
+	$(MAKE) eco
+	$(MAKE) signoff-checks FLOW_VARIANT=$(ECO_VARIANT)
 
 signoff-checks:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) four-state FOUR_STATE_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \

@@ -36,10 +36,24 @@ proc clock_trunk {block port buffer_master gate_master core row_height} {
   $port_net setSigType CLOCK
   [$root findITerm A] connect $port_net
   [$root findITerm X] connect $trunk
+  # The root's input pin lies under the port's Metal4 track, so that the
+  # router reaches it by a straight via stack. Centred on the port, the
+  # root took a 5 um Metal3 jog (run 010).
   set pin [$bterm getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$buffer_master getWidth] / 2}]
-  $root setLocation $x [expr {[$core yMin] + $row_height}]
-  $root setPlacementStatus PLACED
+  set input_box [[$buffer_master findMTerm A] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - ([$input_box xMin] + [$input_box xMax]) / 2}]
+  set y [expr {[$core yMin] + $row_height}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == $y && [$row_box xMin] <= $x && [$row_box xMax] > $x} {
+      set site [[$row getSite] getWidth]
+      set x [expr {[$row_box xMin] + round(double($x - [$row_box xMin]) / $site) * $site}]
+      $root setOrient [$row getOrient]
+    }
+  }
+  $root setLocation $x $y
+  $root setPlacementStatus FIRM
+
 
   # TAP AT THE SINKS
   set tap [odb::dbInst_create $block $buffer_master "${port}_tap"]

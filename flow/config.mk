@@ -64,14 +64,14 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/sram_registers.tcl
 # Chains are stitched by location before the pins are placed, so that the
 # pin placer sees the chain ends.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
-export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/stage.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/stage.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/stage.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/stage.tcl
 
 # Port buffers and repair buffers join the supplies after each step.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
@@ -108,7 +108,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 # A small overflow is left to the detailed router instead of stopping.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/stage.tcl
 
 # FINISHING
 # Fill only, no decap cells.

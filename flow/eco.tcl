@@ -1,23 +1,30 @@
-# ECO ON THE ROUTED DATABASE
-# Reads the flow's final database, repairs slew, capacitance, setup and
-# hold on extracted parasitics, reroutes only the nets whose pins changed,
-# and writes the result as the filled database of the ECO variant, from
-# which the stock final report and GDS steps continue.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(JD_SDC_FILE)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/corner_rc.tcl
 set block [ord::get_db_block]
 
 define_process_corner -ext_model_index 0 X
 
+# EXTRACTION AS AT SIGN-OFF
+# The kit's nominal rules with the LEF's via resistances, and capacitance
+# scaled by 1.12 at slow and 0.88 at fast through the SPEF's unit, as
+# sign-off does (flow/corner_rc.tcl).
 proc extracted {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/eco.spef
-  read_spef $::env(RESULTS_DIR)/eco.spef
+  set source [open $::env(RESULTS_DIR)/eco.spef]
+  set text [read $source]
+  close $source
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set target [open $::env(RESULTS_DIR)/eco_$corner.spef w]
+    puts -nonewline $target [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $target
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
+  }
 }
 
 proc report_state {title} {
@@ -48,81 +55,88 @@ report_state BEFORE
 # CELLS BEFORE
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# The repair's new and resized cells are legalized with the padding, and so
+# are the antenna diodes. Locked neighbours left four of run 008's diodes
+# without a place, so nothing is locked: the legalizer moves only cells
+# that are not legal, and every cell that moved is found below.
+proc legalize_changed {} {
+  source $::env(FLOW_SCRIPTS)/padding.tcl
+  detailed_placement
+  global_connect
+}
+
+# Each net on a cell that is new, resized or moved loses its wires, and so
+# does every new net. The rest keep theirs, and the router fits the new
+# wires round them.
+proc unroute_changed {} {
+  set nets {}
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::before $name] &&
+        [dict get $::before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    incr cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 970 "ECO: $cells new, resized or moved cells, [dict size $nets] nets on them, $destroyed wires removed."
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
 }
 
 # REPAIR
 # Repair buffers and resized cells are placed in the room that the fill
-# cells leave. Every cell that the repair did not touch is locked while the
-# new ones are legalized, so that only their nets need new wires.
-# The flow's routing layers and capacity adjustments, with the trunks held
-# to the clock layers (flow/fastroute.tcl, flow/pre_global_route.tcl); the
-# trunks' rule and clock type are kept in the database.
+# cells leave. The flow's routing layers and capacity adjustments hold,
+# with the trunks on the clock layers (flow/fastroute.tcl,
+# flow/pre_global_route.tcl); the trunks' rule and clock type are kept in
+# the database.
 source $::env(FASTROUTE_TCL)
 set_routing_layers -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.55
 remove_fillers
 global_route -start_incremental
 source $::env(FLOW_SCRIPTS)/padding.tcl
+source $::env(FLOW_SCRIPTS)/trunk_hold.tcl
+hold_trunks 1
 repair_design -verbose
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
-
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-
-# CHANGED CELLS
-set cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  incr cells
-}
-
-# WIRES
-# Every signal net loses its wires, and the router routes the whole level
-# again from the new guides. With only the changed nets' wires removed, the
-# router read the kept pin access at the SRAM edges as non-orthogonal wires
-# (DRT-1010) and stopped; with the nets on SRAM pins and ports removed as
-# well (2,180 nets), its first iteration stood at 318,871 violations at 60%
-# (run 009). That attempt also routed without the flow's routing layers
-# and adjustments, which are now set first; which of the two caused the
-# violations was not isolated. A whole detailed route takes about 30
-# minutes on 8 threads.
-set nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  odb::dbWire_destroy [$net getWire]
-  incr nets
-}
-utl::info FLW 970 "ECO: $cells new, resized or moved cells; $nets nets to route again."
-
+hold_trunks 0
+legalize_changed
+unroute_changed
 global_route -end_incremental -allow_congestion
+
+# ROUTING
 set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
 detailed_route {*}$route_args
 
 # ANTENNAS
 # Rerouted nets can break the antenna rule again: repair and route until
-# the check is clean, three rounds at most.
+# the check is clean, three rounds at most. The diodes are legalized like
+# the repair's cells, so that they keep out of the padding.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  global_route -start_incremental
   repair_antennas
+  legalize_changed
+  unroute_changed
+  global_route -end_incremental -allow_congestion
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

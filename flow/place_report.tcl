@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(JD_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/corner_rc.tcl
 estimate_parasitics -placement
 
 # TIMING AFTER PLACEMENT

@@ -4,7 +4,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(JD_SDC_FILE)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/corner_rc.tcl
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/padding.tcl
 set block [ord::get_db_block]
@@ -197,10 +197,13 @@ for {set round 0} {$round < 12} {incr round} {
 global_connect
 
 # REPAIR
+source $::env(FLOW_SCRIPTS)/trunk_hold.tcl
+hold_trunks 1
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
 detailed_placement
+hold_trunks 0
 check_placement -verbose
 global_connect
 

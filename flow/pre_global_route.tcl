@@ -1,4 +1,4 @@
-source $::env(FLOW_SCRIPTS)/padding.tcl
+source $::env(FLOW_SCRIPTS)/stage.tcl
 
 # TRUNK RULE
 # Every net from a clock port through to the clock gates and the tap

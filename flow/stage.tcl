@@ -1,0 +1,2 @@
+source $::env(FLOW_SCRIPTS)/corner_rc.tcl
+source $::env(FLOW_SCRIPTS)/padding.tcl
