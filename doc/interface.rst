@@ -374,8 +374,9 @@ Collisions and order
      - the read returns the old value
    * - core reset while a slot is output
      - the output stops, ``sym_valid`` falls, no ``sym_last``
-   * - core reset up to three clk_core cycles after a slot's last word
-       moved
+   * - ``rst_core_n`` falls after clk_core edge ``m - 4`` and before edge
+       ``m - 1``, where edge ``m`` is the one at which a slot's last word
+       moves
      - the slot's status event may be lost: ``SLOTS`` and ``FROZEN`` then
        keep their old values
    * - clk_cfg reset while a status event is in flight
@@ -405,16 +406,49 @@ Resets
      - both of the above
 
 Both reset ports are asynchronous to the clocks. Each is synchronized in
-its own domain by two flops, so the domain's logic is in reset from the
-second rising edge of its clock after the port falls to the second rising
-edge after it rises. The port outputs take their reset values by the third
-edge after the port falls. From power-up, when every register may hold any
-value, the clock gates' enable flops take the reset at the third edge, so
-``fe_ready`` and ``sym_valid`` take it by the fourth clk_core edge of the
-first reset. ``fe_ready`` can rise from the third clk_core edge after
-``rst_core_n`` rises, and the AXI4-Lite ready outputs from the third
-clk_cfg edge after ``rst_cfg_n`` rises. A transfer offered in the first
-cycle after a reset ends is held by its sender until taken.
+its own domain by two flops and then registered once or twice more on its
+way to the logic. Edges below are rising edges of the domain's own clock,
+counted from the first edge that samples the port's new level (edge 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``rst_core_n``, clk_core edges
+     - ``rst_cfg_n``, clk_cfg edges
+   * - input, sequencer and output units, or registers, take the reset
+     - 4 after the fall to 3 after the rise
+     - 4 after the fall to 3 after the rise
+   * - correlator and solver take the reset
+     - 5 after the fall to 4 after the rise
+     -
+   * - port outputs take their reset values
+     - 4 after the fall
+     - 4 after the fall
+   * - ``fe_ready`` and ``sym_valid`` low, ``BUSY`` reads 0; AXI4-Lite
+       ready and valid outputs low
+     - from 4 after the fall
+     - from 4 after the fall
+   * - ``fe_ready`` rises; AXI4-Lite ready outputs can rise
+     - 4 after the rise
+     - 4 after the rise
+   * - first edge at which a word or transfer can move
+     - 5 after the rise
+     - 5 after the rise
+
+A unit in reset loads its reset values at every edge of its range. An idle
+output unit already holds ``sym_valid`` low, so the port is low from edge 4
+whether the unit was running or not. From power-up, when every flop may
+hold any value, the clock gates' enable flops take the reset at edge 4, so
+``sym_valid`` takes it by edge 5 of the first reset and ``fe_ready`` by
+edge 4. Every clk_core flop then holds its reset value from edge 5 of the
+first core reset, and every clk_cfg flop from edge 4 of the first clk_cfg
+reset. A transfer offered in the first cycle after a reset ends is held by
+its sender until taken.
+
+With ``scan_mode`` high the synchronizers pass the ports straight through,
+so every edge number above is two lower: ``fe_ready`` is low from edge 2
+after ``rst_core_n`` falls and rises at edge 2 after it rises.
 
 Scan
 ----

@@ -522,12 +522,95 @@ Resets
 
 Each domain has its own reset port, active low, which reaches only that
 domain's ``jd_reset_sync``. The synchronizer asserts and releases the
-domain's reset on the domain's own clock, two cycles after the port. Every
-flop takes its reset synchronously through its D input, and the flops'
-asynchronous reset pins are tied inactive. Reset assertion and release are
-therefore ordinary timed paths to every port flop and every flop that the
-other domain reads. The clock-gate enables are flops that reset to 1, so
-every gate is open while its domain is in reset.
+domain's reset on the domain's own clock, two cycles after the port. The
+synchronized reset is then registered once for each unit, and in the
+correlator and the solver once more for each group of flops, so that no
+reset net has to cross the die within one cycle. Each distribution flop is
+placed among the flops that it serves and drives at most a few hundred of
+them. Every flop takes its reset synchronously through its D input, and the
+flops' asynchronous reset pins are tied inactive. Reset assertion and
+release are therefore ordinary timed paths to every port flop and every
+flop that the other domain reads. The clock-gate enables are flops that
+reset to 1, so every gate is open while the flops behind it take the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Flops
+     - Clock
+     - Serves
+   * - synchronizer
+     - ``u_rst_core.stage2``
+     - clk_core
+     - the clk_core unit stage
+   * - synchronizer
+     - ``u_rst_cfg.stage2``
+     - clk_cfg
+     - the clk_cfg unit stage
+   * - unit
+     - ``input_reset``, ``seq_reset``, ``gate_reset``, ``event_reset``,
+       ``output_reset``
+     - clk_core
+     - ``jd_input``; ``jd_seq`` without the clock-gate enables and event
+       pulses; the clock-gate enables; the three ``jd_event_pulse``
+       instances; ``jd_output``
+   * - unit
+     - ``corr_reset``, ``solver_reset``
+     - clk_core
+     - the group stage of ``jd_corr`` and ``jd_solver``
+   * - unit
+     - ``regs_reset``, ``status_reset``
+     - clk_cfg
+     - ``jd_regs`` without the status flops; the status flops
+   * - group
+     - ``u_corr.reset_control``, ``u_corr.reset_stage``
+     - clk_core, ungated
+     - pass control and stage flags of ``jd_corr``
+   * - group
+     - ``u_solver.reset_control``, ``u_solver.reset_pipe``
+     - clk_core, ungated
+     - control and pipeline flags of ``jd_solver``
+
+The unit-stage flops stand in ``jd_top`` and the group-stage flops in
+their units. All of them run on the ungated clock, so their timing does not
+depend on a clock gate, and they are marked keep, because synthesis would
+otherwise merge flops of equal input into one.
+
+Edges below are rising edges of the domain's own clock, counted from the
+first edge that samples the port's new level (edge 1). The stages and the
+flops that they serve act as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Asserted or in reset at edges
+     - First edge out of reset
+   * - synchronizer output
+     - 2 after the fall to 1 after the rise
+     - 2 after the rise
+   * - unit stage
+     - 3 after the fall to 2 after the rise
+     - 3 after the rise
+   * - group stage
+     - 4 after the fall to 3 after the rise
+     - 4 after the rise
+   * - ``jd_input``, ``jd_seq``, ``jd_output``, ``jd_regs``, clock-gate
+       enables, event pulses
+     - 4 after the fall to 3 after the rise
+     - 4 after the rise
+   * - ``jd_corr``, ``jd_solver``
+     - 5 after the fall to 4 after the rise
+     - 5 after the rise
+
+A flop in reset loads its reset value at each of these edges. The
+sequencer sets the clock-gate enables at edges 4 after the fall to 3 after
+the rise, so every gate passes edges 5 after the fall to 4 after the rise,
+which are exactly the reset edges of the correlator and the solver. The output unit takes its reset with the sequencer. Its gate is
+open at edge 4 if the unit is running, and an idle output unit has nothing
+to clear. Units therefore leave reset one cycle apart, which is harmless
+because no unit starts work before the input has received a whole slot.
 
 .. list-table::
    :header-rows: 1
@@ -550,11 +633,25 @@ every gate is open while its domain is in reset.
      - 4 clk_cfg cycles
      - both of the above
 
-The minimum length covers the synchronizer (two cycles) and one cycle for
-the flops to take the reset. No port accepts a transfer while the logic
-behind it is in reset: ``fe_ready`` is low from the first clk_core edge at
-which the synchronized reset is asserted until two cycles after it is
-released, and the AXI4-Lite ready outputs are low while clk_cfg is in reset.
+A port pulse of four cycles keeps the synchronizer's output asserted for at
+least three cycles, and each later stage passes that length on. Every flop
+therefore takes the reset at three edges or more, and the output unit's
+flops at two or more even if their gate opens only with the sequencer's
+reset.
+
+No port accepts a transfer while the logic behind it is in reset.
+``fe_ready`` and ``sym_valid`` are low from clk_core edge 4 after
+``rst_core_n`` falls, and ``fe_ready`` rises at edge 4 after it rises. The
+AXI4-Lite ready and valid outputs are low from clk_cfg edge 4 after
+``rst_cfg_n`` falls, and the ready outputs can rise from clk_cfg edge 4
+after it rises. From power-up, when every flop may hold any value, the
+clock-gate enables take the reset at edge 4, so the flops behind a closed
+gate (``sym_valid`` among them) take it at edge 5. Every flop then holds its
+reset value from edge 5 of the first reset.
+
+With ``scan_mode`` high the synchronizers pass the port straight through,
+so every stage and every flop above acts two edges earlier: the unit stage
+is asserted at edge 1 after the fall, and ``fe_ready`` is low from edge 2.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,7 @@
 // Correlator: Gram entries and matched-filter outputs of one slot.
 module jd_corr (
     input  wire        clk,
+    input  wire        ungated_clk,
     input  wire        reset,
     input  wire        start,
     input  wire [4:0]  codes,
@@ -32,15 +33,22 @@ module jd_corr (
 );
 
 // LOCAL RESET
-// The reset is registered here in two copies, one for the pass control and
-// one for the stage flags. Counters, places and memory requests take no
-// reset, and a request falls idle with the flags that drive it.
+// The unit's reset is registered again here in two copies, one for the pass
+// control and one for the stage flags. Counters, places and memory requests
+// take no reset, and a request falls idle with the flags that drive it.
+// Both copies run on the ungated clock, so they follow the reset whether or
+// not the gate is open, and the sequencer's enable opens the gate for every
+// edge on which they are set.
 reg reset_control;
 reg reset_stage;
 
 (* keep *)
-always @(posedge clk) begin
+always @(posedge ungated_clk) begin
     reset_control <= reset;
+end
+
+(* keep *)
+always @(posedge ungated_clk) begin
     reset_stage <= reset;
 end
 

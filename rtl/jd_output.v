@@ -17,17 +17,6 @@ module jd_output (
     localparam DEPTH = 3'd5;
     localparam LAST_ENTRY = 3'd4;
 
-    // LOCAL RESET
-    // The read pipeline and the buffer counters take a registered copy of
-    // the reset. The output register keeps the reset input, so sym_valid
-    // falls without the added cycle.
-    reg reset_local;
-
-    (* keep *)
-    always @(posedge clk) begin
-        reset_local <= reset;
-    end
-
     // BUFFER
     reg  [64:0] buffer [0:4];   // {last, word}
     reg  [2:0]  write_pointer;
@@ -76,7 +65,7 @@ module jd_output (
     end
 
     always @(posedge clk) begin
-        if (reset_local) begin
+        if (reset) begin
             reading <= 1'b0;
             request_last <= 1'b0;
             macro_valid <= 1'b0;
@@ -104,7 +93,7 @@ module jd_output (
     end
 
     always @(posedge clk) begin
-        if (reset_local) begin
+        if (reset) begin
             write_pointer <= 3'd0;
             read_pointer <= 3'd0;
             count <= 3'd0;

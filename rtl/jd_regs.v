@@ -2,6 +2,7 @@
 module jd_regs (
     input  wire        clk,
     input  wire        reset,
+    input  wire        status_reset,
     input  wire        s_axi_awvalid,
     output reg         s_axi_awready,
     input  wire [7:0]  s_axi_awaddr,
@@ -124,7 +125,7 @@ module jd_regs (
     // Core events are held for two clk_core cycles, which exactly one clk_cfg
     // edge samples, so they are taken as levels here. A set wins over a clear.
     always @(posedge clk) begin
-        if (reset) begin
+        if (status_reset) begin
             frame_error <= 1'b0;
             illegal <= 1'b0;
             pivot <= 1'b0;

@@ -2,6 +2,8 @@
 module jd_seq (
     input  wire        clk,
     input  wire        reset,
+    input  wire        gate_reset,
+    input  wire        event_reset,
     input  wire        slot_open,
     input  wire        frame_error,
     input  wire        slot_done,
@@ -113,11 +115,15 @@ module jd_seq (
     // An enable falls on the edge that leaves the phase, which is the unit's
     // last clock edge, so a unit must have cleared its memory requests by
     // the cycle after its done pulse. The enables drive the gates directly
-    // and are set by the reset, which opens the gates from the second reset
-    // edge to the first edge after release. A unit that is running keeps its
-    // gate open at the first reset edge, and an idle one has nothing to clear.
+    // and are set by the reset, so every gate passes the edges from the one
+    // after the sequencer's first reset edge to the one after its last. That
+    // covers every reset edge of the correlator and the solver, whose reset
+    // comes a stage later. The output unit takes its reset with the
+    // sequencer, and if it is running its gate is still open at the first
+    // edge. An idle unit has nothing to clear. The enables have a reset flop
+    // of their own, which is timed exactly as the sequencer's.
     always @(posedge clk) begin
-        if (reset) begin
+        if (gate_reset) begin
             corr_enable <= 1'b1;
             solver_enable <= 1'b1;
             output_enable <= 1'b1;
@@ -170,21 +176,21 @@ module jd_seq (
     // STATUS EVENTS
     jd_event_pulse u_event_slot (
         .clk     (clk),
-        .reset   (reset),
+        .reset   (event_reset),
         .trigger (output_end),
         .pulse   (event_slot)
     );
 
     jd_event_pulse u_event_frame_error (
         .clk     (clk),
-        .reset   (reset),
+        .reset   (event_reset),
         .trigger (frame_error),
         .pulse   (event_frame_error)
     );
 
     jd_event_pulse u_event_pivot (
         .clk     (clk),
-        .reset   (reset),
+        .reset   (event_reset),
         .trigger (solver_end & solver_pivot),
         .pulse   (event_pivot)
     );

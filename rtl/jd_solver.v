@@ -80,17 +80,22 @@ module jd_solver #(
     localparam [10:0] INVERSE_PLACE = 11'd392;
 
     // LOCAL RESET
-    // The reset is registered here in two copies, one for the sequencer and
-    // one for the pipelines, so the synchronizer drives only a few loads.
-    // Memory requests take no reset and fall idle with the control flops.
-    // Every duplicated flop in the unit is marked keep, because synthesis
-    // would otherwise merge it back into the flop it copies.
+    // The unit's reset is registered again here in two copies, one for the
+    // sequencer and one for the pipelines. Memory requests take no reset and
+    // fall idle with the control flops. Every duplicated flop in the unit is
+    // marked keep, because synthesis would otherwise merge it back into the
+    // flop it copies. Both copies run on the ungated clock, so they follow
+    // the reset whether or not the gate is open.
     reg reset_control;
     reg reset_pipe;
 
     (* keep *)
-    always @(posedge clk) begin
+    always @(posedge ungated_clk) begin
         reset_control <= reset;
+    end
+
+    (* keep *)
+    always @(posedge ungated_clk) begin
         reset_pipe <= reset;
     end
 

@@ -54,6 +54,67 @@ module jd_top #(
         .reset      (cfg_reset)
     );
 
+    // RESET DISTRIBUTION
+    // Each unit takes the synchronized reset from a flop of its own, which
+    // the placer puts among the unit's flops, so that no reset net spans the
+    // die within one cycle. The copies are marked keep because synthesis
+    // would otherwise merge them into one flop. All of them run on the
+    // ungated clocks, so their timing does not depend on a gate.
+    reg input_reset;
+    reg seq_reset;
+    reg gate_reset;
+    reg event_reset;
+    reg output_reset;
+    reg corr_reset;
+    reg solver_reset;
+    reg regs_reset;
+    reg status_reset;
+
+    (* keep *)
+    always @(posedge clk_core) begin
+        input_reset <= core_reset;
+    end
+
+    (* keep *)
+    always @(posedge clk_core) begin
+        seq_reset <= core_reset;
+    end
+
+    (* keep *)
+    always @(posedge clk_core) begin
+        gate_reset <= core_reset;
+    end
+
+    (* keep *)
+    always @(posedge clk_core) begin
+        event_reset <= core_reset;
+    end
+
+    (* keep *)
+    always @(posedge clk_core) begin
+        output_reset <= core_reset;
+    end
+
+    (* keep *)
+    always @(posedge clk_core) begin
+        corr_reset <= core_reset;
+    end
+
+    (* keep *)
+    always @(posedge clk_core) begin
+        solver_reset <= core_reset;
+    end
+
+    (* keep *)
+    always @(posedge clk_cfg) begin
+        regs_reset <= cfg_reset;
+    end
+
+    (* keep *)
+    always @(posedge clk_cfg) begin
+        status_reset <= cfg_reset;
+    end
+
     // CLOCK GATES
     wire corr_enable;
     wire solver_enable;
@@ -193,7 +254,7 @@ module jd_top #(
     // UNITS
     jd_input u_input (
         .clk              (clk_core),
-        .reset            (core_reset),
+        .reset            (input_reset),
         .fe_data          (fe_data),
         .fe_valid         (fe_valid),
         .fe_ready         (fe_ready),
@@ -228,7 +289,8 @@ module jd_top #(
 
     jd_corr u_corr (
         .clk         (corr_clk),
-        .reset       (core_reset),
+        .ungated_clk (clk_core),
+        .reset       (corr_reset),
         .start       (corr_start),
         .codes       (codes),
         .pair        (corr_pair),
@@ -264,7 +326,7 @@ module jd_top #(
         .clk         (solver_clk),
         .ungated_clk (clk_core),
         .unit_enable (solver_enable),
-        .reset       (core_reset),
+        .reset       (solver_reset),
         .scan_en     (scan_en),
         .start       (solver_start),
         .codes       (codes),
@@ -299,7 +361,7 @@ module jd_top #(
 
     jd_output u_output (
         .clk       (output_clk),
-        .reset     (core_reset),
+        .reset     (output_reset),
         .start     (output_start),
         .codes     (codes),
         .done      (output_done),
@@ -314,7 +376,9 @@ module jd_top #(
 
     jd_seq u_seq (
         .clk               (clk_core),
-        .reset             (core_reset),
+        .reset             (seq_reset),
+        .gate_reset        (gate_reset),
+        .event_reset       (event_reset),
         .slot_open         (slot_open),
         .frame_error       (frame_error),
         .slot_done         (slot_done),
@@ -349,7 +413,8 @@ module jd_top #(
 
     jd_regs u_regs (
         .clk               (clk_cfg),
-        .reset             (cfg_reset),
+        .reset             (regs_reset),
+        .status_reset      (status_reset),
         .s_axi_awvalid     (s_axi_awvalid),
         .s_axi_awready     (s_axi_awready),
         .s_axi_awaddr      (s_axi_awaddr),
