@@ -87,6 +87,8 @@ foreach macro [$block getInsts] {
   for {set index 0} {$index < $dealt} {incr index} {
     set row [lindex $rows $index]
     set origin [[$row getBBox] xMin]
+    set left [expr {max($origin, [$box xMin])}]
+    set right [expr {min([[$row getBBox] xMax], [$box xMax])}]
     set hand {}
     for {set entry $index} {$entry < [llength $queue]} {incr entry $dealt} {
       lappend hand [lindex $queue $entry]
@@ -101,7 +103,9 @@ foreach macro [$block getInsts] {
       lappend places $x
       set cursor [expr {$x + $width + $site_width}]
     }
-    set limit [expr {$origin + (($right - $origin) / $site_width) * $site_width}]
+    # One free site after each register and at the row's end, since repair
+    # may upsize a register by a site.
+    set limit [expr {$origin + (($right - $origin) / $site_width - 1) * $site_width}]
     for {set entry [expr {[llength $hand] - 1}]} {$entry >= 0} {incr entry -1} {
       set inst [lindex $hand $entry 0]
       set x [expr {min([lindex $places $entry], $limit - [[$inst getMaster] getWidth])}]
