@@ -165,7 +165,15 @@ signoff-checks:
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) four-state FOUR_STATE_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	$(MAKE) area-report || status=1; \
 	exit $$status
+
+# Cell area from the synthesized netlist to the final database, by class.
+.PHONY: area-report
+
+area-report:
+	python3 scripts/area_report.py $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/$(FINAL_STAGE).def \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
 # OWN CHECKS
 # The project's own checks on the final database, for what sign-off does
