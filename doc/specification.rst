@@ -773,3 +773,66 @@ timed. Each SRAM clock pin has a buffer of its own at the macro's pin edge,
 to meet the pin's 0.38 ns slew limit, and is brought to 0.3 ns before the
 latest tree. This is the planned clock advance of the macros (at most
 0.4 ns), and it is left out of the register skew.
+
+The trunks are exact only if nothing is added to them. Repair leaves the
+trunks and the clock ports' nets alone (they are marked do-not-touch while
+it runs), and each root buffer stands with its input pin under its port's
+Metal4 track. A trunk may leave Metal4 and Metal5 only for pin access,
+which is the via stack down to a pin and a stub of at most 2.0 um within
+2.0 um of a pin of the net (about four Metal2 pitches, the step that the
+router takes to clear a neighbour's pin). In run 010 a root centred on its
+port took a 5.0 um Metal3 jog to its input, and a repair buffer on the
+clk_core trunk in the 60 um channel left a 2.7 um Metal3 piece beside
+``u_gram``.
+
+SRAM registers
+~~~~~~~~~~~~~~
+
+The read budget above holds only with the capture register beside the
+macro's pins, and the hold budget only with the delay cells there too.
+Before global placement the flow fixes every wrapper's read-data register
+and every register that drives a macro input directly in the rows facing
+the macro's pin edge, in pin order, with a free site after each for a later
+upsize. They are released before the clock tree, so that the tree and the
+repairs can resize them. On the floorplan of run 010 these are 57 registers
+at each ``u_chip`` macro, 140 at each factor macro, 128 at ``u_gram`` and 64
+at ``u_sym`` (whose write data pass through logic first). In run 010, left
+to the placer, the SRAM outputs carried up to 68.6 fF against their 64 fF
+limit and ``u_sym.rdata[20]`` drove 401.9 fF.
+
+Parasitics and repair
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off extracts with the kit's nominal rules, takes 20 ohm a cut on Via1
+to Via4 from the technology LEF, and scales capacitance by 1.12 at the slow
+corner and 0.88 at the fast one. The platform's wire figures are nominal
+with 2 ohm vias. On run 009's database the flow's extraction read -0.51 ns
+of setup where sign-off read -1.136 ns, so every repair aimed short. The
+flow therefore uses sign-off's models at each corner rather than a repair
+margin: the platform's per-layer figures with the LEF's via resistance and
+the corner's capacitance scale, in every stage that estimates parasitics.
+The ECO extracts the same way, and on run 010's database it read -1.17 ns
+of setup and -0.23 ns of hold, as sign-off did (-1.174 and -0.225 ns).
+
+ECO
+~~~
+
+The last violations are repaired on the routed database by ``make eco``,
+which ``make signoff`` runs after the flow and whose database sign-off
+reads. It extracts the routed database as sign-off does, repairs slew,
+capacitance, setup (0.05 ns margin) and hold (0.05 ns margin) there, and
+legalizes with the padding. Only the nets on new, resized or moved cells
+lose their wires. The router routes them round the rest, and rerouted nets
+get antenna repair, whose diodes are legalized the same way. A legalization
+with every untouched cell locked left four of run 008's diodes without a
+place, so nothing is locked, and every cell that the legalizer moves has
+its nets routed again.
+
+Cell area
+~~~~~~~~~
+
+``make area-report`` breaks the growth from the synthesized netlist to the
+final database down by class. In run 010 it was +30.9% (994,979 to
+1,302,850 um2): scan replacement 12.6%, tie cells on the flops' reset pins
+7.0%, repair buffers 5.3%, the clock tree 4.5%, hold cells 1.2% (714 cells
+against the estimate of about 1,700 above) and antenna diodes 0.2%.
