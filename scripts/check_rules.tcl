@@ -242,6 +242,8 @@ set longest_stub_at ""
 set wrong_width 0
 set widths {}
 set trunk_length 0
+set layer_lengths {}
+set pieces {}
 array set trunk_tiles {}
 set trunk_shapes {}
 dict for {name net} $trunks {
@@ -272,6 +274,7 @@ dict for {name net} $trunks {
       if {$kind eq "segment"} {
         dict incr widths [format %.3f [um $width]]
         incr trunk_length [expr {max($x2 - $x1, $y2 - $y1) - $width}]
+        dict incr layer_lengths [$layer getName] [expr {max($x2 - $x1, $y2 - $y1) - $width}]
         if {$width != $trunk_width} {
           incr wrong_width
         }
@@ -291,6 +294,7 @@ dict for {name net} $trunks {
       set reach [expr {$reach eq "" ? $gap : min($reach, $gap)}]
     }
     incr stubs
+    set outside_before $off_layer
     if {$length > $longest_stub} {
       set longest_stub $length
       set longest_stub_at "$name [$layer getName] [box_text [list $x1 $y1 $x2 $y2]]"
@@ -302,12 +306,19 @@ dict for {name net} $trunks {
         set off_layer_worst "$name [$layer getName] [box_text [list $x1 $y1 $x2 $y2]]"
       }
     }
+    lappend pieces [list $name [$layer getName] $length $reach [expr {$off_layer > $outside_before}] [box_text [list $x1 $y1 $x2 $y2]]]
   }
 }
 check [expr {![llength $unrouted]}] "every trunk net routed ([llength $unrouted] not: [lrange $unrouted 0 4])"
 set width_text [join [lmap {width count} $widths { expr {"$count at $width um"} }] ", "]
 puts [format "info  trunks: %d nets, %.1f um of Metal4 and Metal5 segments (%s)" \
   [dict size $trunks] [um $trunk_length] $width_text]
+puts "info  trunk layers: [join [lmap {name length} $layer_lengths { format "%.1f um on %s" [um $length] $name }] ", "]"
+foreach piece $pieces {
+  lassign $piece name layer length reach outside where
+  puts [format "info  trunk piece off Metal4 and Metal5: %s %s %.3f um long, %s from a pin, %s %s" $name $layer [um $length] \
+    [expr {$reach eq "" ? "no pin" : "[format %.3f [um $reach]] um"}] [expr {$outside ? "not pin access" : "pin access"}] $where]
+}
 check [expr {$off_layer == 0}] [format "trunk wires on Metal4 and Metal5 only, %d pin-access stubs of at most %.2f um (%d outside, longest %.3f um %s, first outside %s)" \
   $stubs [um $stub_limit] $off_layer [um $longest_stub] $longest_stub_at $off_layer_worst]
 check [expr {$wrong_width == 0 && [dict size $widths] > 0}] \
@@ -520,6 +531,7 @@ foreach inst [$block getInsts] {
   dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $kind [$inst getName]]
 }
 set padded_count 0
+set sides_checked 0
 set crowded 0
 set tightest ""
 dict for {y cells} $rows {
@@ -538,6 +550,7 @@ dict for {y cells} $rows {
           continue
         }
         set gap [expr {$step < 0 ? $x1 - $nx2 : $nx1 - $x2}]
+        incr sides_checked
         if {$gap < $site} {
           incr crowded
         }
@@ -549,6 +562,7 @@ dict for {y cells} $rows {
     }
   }
 }
+puts "info  padding sides checked: $sides_checked of [expr {2 * $padded_count}], the others end a row"
 set tightest_text [expr {$tightest eq "" ? "no neighbour" : [format "%.2f um, %s" [um [lindex $tightest 0]] [lindex $tightest 1]]}]
 check [expr {$padded_count > 0 && $crowded == 0}] \
   [format "padding: %d padded cells, %d sides with less than %.2f um free, tightest %s" \
