@@ -212,3 +212,68 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# HAND-OFF
+# Views of the final database for the chip in build/handoff. The parasitics
+# are sign-off's, so sign-off must have run on the same database first.
+HANDOFF_VARIANT ?= $(FLOW_VARIANT)
+HANDOFF_STAGE ?= $(FINAL_STAGE)
+HANDOFF_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/jd_top/$(HANDOFF_VARIANT)
+HANDOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+HANDOFF_CORNERS = slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
+HANDOFF_OUT = $(CURDIR)/build/handoff
+HANDOFF_RUN = $(ORFS) FLOW_VARIANT=$(HANDOFF_VARIANT) run HANDOFF_STAGE=$(HANDOFF_STAGE)
+
+.PHONY: handoff handoff-copies handoff-abstract handoff-timing handoff-rules
+
+# Every step runs, even after one has failed.
+handoff:
+	rm -rf $(HANDOFF_OUT)
+	mkdir -p $(HANDOFF_OUT)
+	status=0; \
+	for step in handoff-copies handoff-abstract handoff-timing handoff-rules; do \
+	  $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	exit $$status
+
+handoff-copies:
+	cp $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).gds $(HANDOFF_OUT)/jd_top.gds
+	cp $(HANDOFF_RESULTS)/scan_chains.txt $(HANDOFF_OUT)/jd_top_scan_chains.txt
+	for corner in $(HANDOFF_CORNERS); do \
+	  spef=$(HANDOFF_PARASITICS)/$$corner.spef; \
+	  if [ ! $$spef -nt $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).odb ]; then \
+	    echo "HANDOFF FAIL: $$spef is missing or older than the database"; exit 1; \
+	  fi; \
+	  cp $$spef $(HANDOFF_OUT)/jd_top_$$corner.spef || exit 1; \
+	done
+
+handoff-abstract:
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_abstract.tcl RUN_LOG_NAME_STEM=handoff_abstract \
+	  HANDOFF_FOLDER=$(HANDOFF_OUT)
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_abstract.tcl RUN_LOG_NAME_STEM=check_abstract \
+	  CHECK_DATABASE=$(HANDOFF_STAGE) ABSTRACT_LEF=$(HANDOFF_OUT)/jd_top.lef > $(HANDOFF_OUT)/abstract.log 2>&1; \
+	  status=$$?; grep -E '^(info|pass|FAIL|CHECK|Error)' $(HANDOFF_OUT)/abstract.log > $(HANDOFF_OUT)/abstract.rpt; \
+	  cat $(HANDOFF_OUT)/abstract.rpt; exit $$status
+
+# Liberty of the func mode at each corner, one session each, and the SDC
+# of each mode as sign-off reads it at the slow corner.
+handoff-timing:
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_timing.tcl RUN_LOG_NAME_STEM=handoff_liberty_$$corner \
+	    HANDOFF_VIEW=liberty HANDOFF_MODE=func HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_OUT)/jd_top_$$corner.spef \
+	    HANDOFF_OUTPUT=$(HANDOFF_OUT)/jd_top_$$corner.lib || exit 1; \
+	done
+	for mode in func shift; do \
+	  $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_timing.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
+	    HANDOFF_VIEW=sdc HANDOFF_MODE=$$mode HANDOFF_CORNER=slow_1p08V_125C HANDOFF_SPEF=$(HANDOFF_OUT)/jd_top_slow_1p08V_125C.spef \
+	    HANDOFF_OUTPUT=$(HANDOFF_OUT)/jd_top_$$mode.sdc || exit 1; \
+	done
+
+# The report keeps the figures of a failing check, and its status is passed on.
+handoff-rules:
+	$(MAKE) --no-print-directory check-rules FLOW_VARIANT=$(HANDOFF_VARIANT) FINAL_STAGE=$(HANDOFF_STAGE) \
+	  > $(HANDOFF_OUT)/rules.log 2>&1; \
+	  status=$$?; grep -E '^(info|pass|FAIL|CHECK|Error)' $(HANDOFF_OUT)/rules.log > $(HANDOFF_OUT)/rules.rpt; \
+	  cat $(HANDOFF_OUT)/rules.rpt; \
+	  grep -qE '^CHECK (PASS|FAIL)' $(HANDOFF_OUT)/rules.rpt || { echo "HANDOFF FAIL: check-rules did not finish"; exit 1; }; \
+	  exit $$status
