@@ -13,6 +13,7 @@ on IHP SG13G2 at 120 MHz, with eight SRAM macros of the PDK.
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
 review of the plan in [doc/design_review.rst](doc/design_review.rst).
+The views for the chip (`make handoff`) and how to integrate the block are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
