@@ -138,7 +138,8 @@ ci-flow: flow-ci early
 
 # The whole level from a clean flow folder to GDS, the ECO on the routed
 # database, then sign-off of the ECO's database in both modes and the
-# project's own checks on the same database. Every check runs, and the target fails
+# project's own checks and the hand-off views of the same database. Every
+# check runs, and the target fails
 # if any of them does. SIGNOFF OPEN exits 0, with its misses listed in
 # signoff/pending.
 # The sign-off run records its figures in runs/signoff.csv (--record), which
@@ -157,7 +158,10 @@ signoff:
 	$(MAKE) clean-flow FLOW_VARIANT=$(ECO_VARIANT)
 	$(MAKE) flow-full
 	$(MAKE) eco
-	$(MAKE) signoff-checks FLOW_VARIANT=$(ECO_VARIANT)
+	status=0; \
+	$(MAKE) signoff-checks FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	$(MAKE) handoff FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	exit $$status
 
 signoff-checks:
 	status=0; \

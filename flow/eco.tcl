@@ -68,12 +68,61 @@ proc legalize_changed {} {
   global_connect
 }
 
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# A path that steps in x and y at once. The repair leaves one where it
+# merges two nets' wires, and the router stops on it (DRT-1010).
+proc skewed {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last ""
+  while {1} {
+    set op [$decoder next]
+    switch -- $op {
+      0 {
+        set last ""
+      }
+      1 - 2 - 3 {
+        set last [lrange [$wire getCoord [$decoder getJunctionValue]] 0 1]
+      }
+      4 - 5 {
+        set point [lrange [expr {$op == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+        if {$last ne "" && [lindex $last 0] != [lindex $point 0] && [lindex $last 1] != [lindex $point 1]} {
+          return 1
+        }
+        set last $point
+      }
+      12 {
+        return 0
+      }
+    }
+  }
+}
+
 # Each net on a cell that is new, resized or moved loses its wires, and so
-# does every new net. The rest keep theirs, and the router fits the new
-# wires round them.
+# does every net whose pins changed and every new net. The rest keep theirs,
+# and the router fits the new wires round them.
 proc unroute_changed {} {
   set nets {}
   set cells 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $::connections $name] || [dict get $::connections $name] ne [net_pins $net]} {
+      dict set nets $name $net
+    }
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $::before $name] &&
@@ -88,6 +137,13 @@ proc unroute_changed {} {
       }
     }
   }
+  set skewed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL" && ![dict exists $nets [$net getName]] && [skewed [$net getWire]]} {
+      dict set nets [$net getName] $net
+      incr skewed
+    }
+  }
   set destroyed 0
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
@@ -95,10 +151,19 @@ proc unroute_changed {} {
       incr destroyed
     }
   }
-  utl::info FLW 970 "ECO: $cells new, resized or moved cells, [dict size $nets] nets on them, $destroyed wires removed."
+  utl::info FLW 970 "ECO: $cells new, resized or moved cells, [dict size $nets] nets changed or on them ($skewed more with a skewed path), $destroyed wires removed."
   foreach inst [[ord::get_db_block] getInsts] {
     dict set ::before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
+  foreach net [[ord::get_db_block] getNets] {
+    dict set ::connections [$net getName] [net_pins $net]
+  }
+}
+
+# NETS BEFORE
+set connections {}
+foreach net [$block getNets] {
+  dict set connections [$net getName] [net_pins $net]
 }
 
 # REPAIR
