@@ -79,35 +79,6 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# A path that steps in x and y at once. The repair leaves one where it
-# merges two nets' wires, and the router stops on it (DRT-1010).
-proc skewed {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set last ""
-  while {1} {
-    set op [$decoder next]
-    switch -- $op {
-      0 {
-        set last ""
-      }
-      1 - 2 - 3 {
-        set last [lrange [$wire getCoord [$decoder getJunctionValue]] 0 1]
-      }
-      4 - 5 {
-        set point [lrange [expr {$op == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
-        if {$last ne "" && [lindex $last 0] != [lindex $point 0] && [lindex $last 1] != [lindex $point 1]} {
-          return 1
-        }
-        set last $point
-      }
-      12 {
-        return 0
-      }
-    }
-  }
-}
-
 # Each net on a cell that is new, resized or moved loses its wires, and so
 # does every net whose pins changed and every new net. The rest keep theirs,
 # and the router fits the new wires round them.
@@ -137,13 +108,6 @@ proc unroute_changed {} {
       }
     }
   }
-  set skewed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL" && ![dict exists $nets [$net getName]] && [skewed [$net getWire]]} {
-      dict set nets [$net getName] $net
-      incr skewed
-    }
-  }
   set destroyed 0
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
@@ -151,7 +115,7 @@ proc unroute_changed {} {
       incr destroyed
     }
   }
-  utl::info FLW 970 "ECO: $cells new, resized or moved cells, [dict size $nets] nets changed or on them ($skewed more with a skewed path), $destroyed wires removed."
+  utl::info FLW 970 "ECO: $cells new, resized or moved cells, [dict size $nets] nets changed or on them, $destroyed wires removed."
   foreach inst [[ord::get_db_block] getInsts] {
     dict set ::before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
@@ -189,8 +153,35 @@ unroute_changed
 global_route -end_incremental -allow_congestion
 
 # ROUTING
-set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
-detailed_route {*}$route_args
+# The router cannot read back some of its own wires that end in an
+# extension at an off-grid SRAM or port pin (DRT-1010, 30 nets of run 010's
+# database). It names them all before it stops, so those nets lose their
+# wires and the route starts again.
+proc route {} {
+  set arguments [list -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set nets {}
+    foreach {line name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $text] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set nets $name 1
+      }
+    }
+    if {![dict size $nets]} {
+      error $message
+    }
+    utl::warn FLW 972 "ECO: the router could not read [dict size $nets] nets' wires. They are routed again."
+  }
+  utl::error FLW 973 "ECO: detailed routing failed three times."
+}
+route
 
 # ANTENNAS
 # Rerouted nets can break the antenna rule again: repair and route until
@@ -202,7 +193,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   legalize_changed
   unroute_changed
   global_route -end_incremental -allow_congestion
-  detailed_route {*}$route_args
+  route
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
