@@ -46,9 +46,13 @@ The stitching works as follows:
   resets are asserted, so that ``scan_out`` is known after a reset in func
   mode. The flops are found by STA's constant propagation, with the outputs
   of both second synchronizer stages held at 1 and ``scan_mode`` at 0 by the
-  flow's constraints. Only 110 flops qualify, most of them in the
-  registers, the sequencer and the input unit, so each chain takes the one
-  nearest its last flop and the lengths shift by a flop or two.
+  flow's constraints. Since the reset is registered for each unit
+  (specification, section Resets), only the unit-stage reset flops qualify,
+  seven on ``clk_core`` and two on ``clk_cfg``, as STA found on the
+  synthesis of commit d361e81. Each chain takes the one nearest its last
+  flop among those left, so every ``clk_core`` chain ends on one of the
+  seven and none is spare. A chain's ``scan_out`` then joins the net of
+  that reset flop, and the lengths shift by a flop or two.
 * The end is never a synchronizer's first stage (a flop whose ``D`` comes
   from ``rst_core_n`` or ``rst_cfg_n`` through buffers and inverters only),
   and never a flop whose output is already a port. The event pulse flops of

@@ -286,8 +286,8 @@ Units
    * - Module
      - Function
    * - ``jd_top``
-     - ports, unit instances, memory request OR, reset synchronizers,
-       clock gates
+     - ports, unit instances, memory request OR, reset synchronizers and
+       unit-stage reset flops, clock gates
    * - ``jd_input``
      - registered port capture, skid buffer, framing by mark and count,
        parameter capture, chip and response writes
@@ -709,6 +709,16 @@ Changes after freeze:
        bit 0 registers, so 24 registers' next states differed from the RTL
        from an arbitrary start
      - 68,708 logic cells, 8,664 flops, 994,906 um2; the outline is kept
+   * - d361e81
+     - registered reset distribution: a reset flop for each unit in
+       ``jd_top`` and a group stage in ``jd_corr`` and ``jd_solver`` (section
+       Resets); units take the reset one or two cycles later
+     - sign-off timing of the last full pass (run 010): setup -1.174 ns at
+       the slow corner from the core reset synchronizer to
+       ``u_seq.solver_enable``, with 85 failing endpoints, because the
+       reset's single net spanned the die within one cycle
+     - 68,767 logic cells, 8,672 flops, 997,880 um2; the outline is kept
+       (52.1% of the core)
 
 The eight macros stand in three horizontal strips, 191.34 um tall.
 

@@ -59,6 +59,30 @@ set core_area_box [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 set utilization [expr {($logic_area + $macro_area) / ($core_width * $core_height)}]
 
+# RESET DISTRIBUTION
+# Each stage must survive synthesis as its own flop. A flop is served by the
+# stage that reaches its D input through logic alone.
+set distribution {
+  u_rst_core.stage2 u_rst_cfg.stage2
+  input_reset seq_reset gate_reset event_reset output_reset corr_reset solver_reset regs_reset status_reset
+  u_corr.reset_control u_corr.reset_stage u_solver.reset_control u_solver.reset_pipe
+}
+set served {}
+foreach name $distribution {
+  set cells [get_cells -quiet "$name\$*"]
+  if {[llength $cells] != 1} {
+    puts stderr "synth_report: [llength $cells] flops for the reset stage $name, expected 1"
+    exit 1
+  }
+  set count 0
+  foreach pin [get_fanout -from [get_pins -of_objects $cells -filter "name == Q"] -endpoints_only] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      incr count
+    }
+  }
+  lappend served $name $count
+}
+
 set report [open $::env(FLOW_REPORTS)/synth_cells.txt w]
 puts $report [format "%-28s %s" "LANES" $::env(LANES)]
 puts $report [format "%-28s %d" "logic cells" $logic]
@@ -71,4 +95,8 @@ puts $report [format "%-28s %.2f x %.2f" "core um" $core_width $core_height]
 puts $report [format "%-28s %.3f" "utilization" $utilization]
 puts $report [format "%-28s %s" "DIE_AREA" $die_area]
 puts $report [format "%-28s %s" "CORE_AREA" $core_area_box]
+puts $report [format "%-28s %d" "reset distribution flops" [expr {[llength $served] / 2 - 2}]]
+foreach {name count} $served {
+  puts $report [format "  %-26s %d flops" $name $count]
+}
 close $report
