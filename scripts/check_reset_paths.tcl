@@ -42,42 +42,82 @@ check [expr {$flops > 0 && $live == 0}] "RESET_B tied high on every flop ($flops
 
 # TIMED RESET ASSERTION
 # The synchronized reset must reach the port flops and the flops that the
-# other domain reads as a timed data path.
-proc reset_reaches {sync_cells target_pins} {
-  if {![llength $target_pins]} {
+# other domain reads as timed data paths. It passes through a unit-stage
+# flop, so each hop from one stage to the next must be a timed path.
+proc reset_reaches {from_cells target_pins} {
+  if {![llength $from_cells] || ![llength $target_pins]} {
     return ""
   }
-  set paths [find_timing_paths -from [get_pins -of_objects $sync_cells -filter "name == CLK"] -to $target_pins -path_delay max]
+  set paths [find_timing_paths -from [get_pins -of_objects $from_cells -filter "name == CLK"] -to $target_pins -path_delay max]
   if {![llength $paths]} {
     return ""
   }
   return [get_property [lindex $paths 0] slack]
 }
 
-# The placer may clone the second stage to share its fanout.
-set core_sync [get_cells {u_rst_core.stage2*}]
-set cfg_sync [get_cells {u_rst_cfg.stage2*}]
+proc data_pins {cells} {
+  if {![llength $cells]} {
+    return {}
+  }
+  return [get_pins -of_objects $cells -filter "direction == input && name == D"]
+}
+
+# The placer may clone a stage to share its fanout.
+set core_sync [get_cells -quiet {u_rst_core.stage2*}]
+set cfg_sync [get_cells -quiet {u_rst_cfg.stage2*}]
 check [expr {[llength $core_sync] >= 1 && [llength $cfg_sync] >= 1}] "second synchronizer stage found in each domain"
 
-foreach {sync port} {
-  u_rst_core fe_ready
-  u_rst_core sym_valid
-  u_rst_cfg s_axi_awready
-  u_rst_cfg s_axi_bvalid
-  u_rst_cfg s_axi_rvalid
+# The synchronizers drive the unit stage and nothing else.
+set unit_stage {
+  u_rst_core {input_reset seq_reset gate_reset event_reset output_reset corr_reset solver_reset}
+  u_rst_cfg {regs_reset status_reset}
+}
+foreach {sync units} $unit_stage {
+  set sync_cells [get_cells -quiet "$sync.stage2*"]
+  set expected {}
+  foreach unit $units {
+    set cells [get_cells -quiet "$unit*"]
+    set slack [reset_reaches $sync_cells [data_pins $cells]]
+    check [expr {[llength $cells] >= 1 && $slack ne "" && $slack < 1e20}] "reset from $sync reaches $unit as a timed path (slack $slack)"
+    foreach cell $cells {
+      lappend expected [get_full_name $cell]
+    }
+  }
+  # Scan inputs of the chain are left out, since they are no reset load.
+  set loads {}
+  if {[llength $sync_cells]} {
+    foreach pin [get_fanout -from [get_pins -of_objects $sync_cells -filter "name == Q"] -endpoints_only] {
+      if {[get_property $pin lib_pin_name] eq "D"} {
+        lappend loads [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+  }
+  set others {}
+  foreach load $loads {
+    if {$load ni $expected} {
+      lappend others $load
+    }
+  }
+  check [expr {[llength $loads] >= 1 && ![llength $others]}] "$sync drives only its unit stage ([llength $loads] flops, others: [lrange $others 0 4])"
+}
+
+# Each target with the unit-stage flop that serves it
+foreach {sync unit port} {
+  u_rst_core input_reset fe_ready
+  u_rst_core output_reset sym_valid
+  u_rst_cfg regs_reset s_axi_awready
+  u_rst_cfg regs_reset s_axi_bvalid
+  u_rst_cfg regs_reset s_axi_rvalid
 } {
-  set sync_cell [get_cells "$sync.stage2*"]
   set flop [get_fanin -to [get_ports $port] -startpoints_only -only_cells]
-  set data [get_pins -of_objects $flop -filter "direction == input && name == D"]
-  set slack [reset_reaches $sync_cell $data]
-  check [expr {$slack ne "" && $slack < 1e20}] "reset from $sync reaches the flop of $port as a timed path (slack $slack)"
+  set slack [reset_reaches [get_cells -quiet "$unit*"] [data_pins $flop]]
+  check [expr {[llength $flop] >= 1 && $slack ne "" && $slack < 1e20}] "reset from $sync through $unit reaches the flop of $port as a timed path (slack $slack)"
 }
 
 foreach name {u_seq.u_event_slot.pulse u_seq.u_event_frame_error.pulse u_seq.u_event_pivot.pulse} {
-  set flop [get_cells "$name*"]
-  set data [get_pins -of_objects $flop -filter "direction == input && name == D"]
-  set slack [reset_reaches $core_sync $data]
-  check [expr {[llength $flop] >= 1 && $slack ne "" && $slack < 1e20}] "reset reaches $name, read by clk_cfg, as a timed path (slack $slack)"
+  set flop [get_cells -quiet "$name*"]
+  set slack [reset_reaches [get_cells -quiet "event_reset*"] [data_pins $flop]]
+  check [expr {[llength $flop] >= 1 && $slack ne "" && $slack < 1e20}] "reset from u_rst_core through event_reset reaches $name, read by clk_cfg, as a timed path (slack $slack)"
 }
 
 if {$failures} {
