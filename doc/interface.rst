@@ -416,19 +416,18 @@ counted from the first edge that samples the port's new level (edge 1).
    * - Event
      - ``rst_core_n``, clk_core edges
      - ``rst_cfg_n``, clk_cfg edges
-   * - input, sequencer and output units, or registers, take the reset
+   * - input, sequencer and output units (clk_core) and registers
+       (clk_cfg) take the reset
      - 4 after the fall to 3 after the rise
      - 4 after the fall to 3 after the rise
    * - correlator and solver take the reset
      - 5 after the fall to 4 after the rise
      -
-   * - port outputs take their reset values
+   * - port outputs take their reset values: ``fe_ready``, ``sym_valid``
+       and ``sym_last`` low, ``BUSY`` reads 0; AXI4-Lite ready and valid
+       outputs low
      - 4 after the fall
      - 4 after the fall
-   * - ``fe_ready`` and ``sym_valid`` low, ``BUSY`` reads 0; AXI4-Lite
-       ready and valid outputs low
-     - from 4 after the fall
-     - from 4 after the fall
    * - ``fe_ready`` rises; AXI4-Lite ready outputs can rise
      - 4 after the rise
      - 4 after the rise

@@ -526,12 +526,12 @@ domain's reset on the domain's own clock, two cycles after the port. The
 synchronized reset is then registered once for each unit, and in the
 correlator and the solver once more for each group of flops, so that no
 reset net has to cross the die within one cycle. Each distribution flop is
-placed among the flops that it serves and drives at most a few hundred of
-them. Every flop takes its reset synchronously through its D input, and the
-flops' asynchronous reset pins are tied inactive. Reset assertion and
-release are therefore ordinary timed paths to every port flop and every
-flop that the other domain reads. The clock-gate enables are flops that
-reset to 1, so every gate is open while the flops behind it take the reset.
+placed among the flops that it serves. Every flop takes its reset
+synchronously through its D input, and the flops' asynchronous reset pins
+are tied inactive. Reset assertion and release are therefore ordinary timed
+paths to every port flop and every flop that the other domain reads. The
+clock-gate enables are flops that reset to 1, so every gate is open while
+the flops behind it take the reset.
 
 .. list-table::
    :header-rows: 1
@@ -604,13 +604,14 @@ flops that they serve act as follows.
      - 5 after the fall to 4 after the rise
      - 5 after the rise
 
-A flop in reset loads its reset value at each of these edges. The
-sequencer sets the clock-gate enables at edges 4 after the fall to 3 after
-the rise, so every gate passes edges 5 after the fall to 4 after the rise,
-which are exactly the reset edges of the correlator and the solver. The output unit takes its reset with the sequencer. Its gate is
-open at edge 4 if the unit is running, and an idle output unit has nothing
-to clear. Units therefore leave reset one cycle apart, which is harmless
-because no unit starts work before the input has received a whole slot.
+A flop in reset loads its reset value at each of these edges. The sequencer
+sets the clock-gate enables at edges 4 after the fall to 3 after the rise,
+so every gate passes edges 5 after the fall to 4 after the rise, which are
+exactly the reset edges of the correlator and the solver. The output unit
+takes its reset with the sequencer. Its gate is open at edge 4 if the unit
+is running, and an idle output unit has nothing to clear. Units therefore
+leave reset one cycle apart, which is harmless because no unit starts work
+before the input has received a whole slot.
 
 .. list-table::
    :header-rows: 1
@@ -646,8 +647,9 @@ AXI4-Lite ready and valid outputs are low from clk_cfg edge 4 after
 ``rst_cfg_n`` falls, and the ready outputs can rise from clk_cfg edge 4
 after it rises. From power-up, when every flop may hold any value, the
 clock-gate enables take the reset at edge 4, so the flops behind a closed
-gate (``sym_valid`` among them) take it at edge 5. Every flop then holds its
-reset value from edge 5 of the first reset.
+gate (``sym_valid`` among them) take it at edge 5. Every clk_core flop
+then holds its reset value from edge 5 of the first reset, and every
+clk_cfg flop from clk_cfg edge 4.
 
 With ``scan_mode`` high the synchronizers pass the port straight through,
 so every stage and every flop above acts two edges earlier: the unit stage

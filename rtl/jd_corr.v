@@ -37,8 +37,8 @@ module jd_corr (
 // control and one for the stage flags. Counters, places and memory requests
 // take no reset, and a request falls idle with the flags that drive it.
 // Both copies run on the ungated clock, so they follow the reset whether or
-// not the gate is open, and the sequencer's enable opens the gate for every
-// edge on which they are set.
+// not the gate is open, and the sequencer's enable opens the gate at every
+// edge at which the unit takes the reset.
 reg reset_control;
 reg reset_stage;
 
