@@ -5,7 +5,11 @@ The plan of the joint detection block was reviewed before design work by
 working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the boundaries and corners, the clock and
 power plans, and the design's own hazards. A second reading of the plan and
-the requirements added R14 to R16. Each finding below held for the plan and
+the requirements added R14 to R16. The registered reset distribution, a
+change after RTL freeze, was reviewed the same way against the changed
+specification, by working the edges of a reset alone and together, at the
+minimum length, in mid-transfer, across the one-cycle stagger between unit
+and group stages, at power-up and in scan mode. It added R17 to R22. Each finding below held for the plan and
 was fixed in it. The last column names the testbench run (``+test=NAME``)
 or the run and check that covers the finding. Runs and checks marked
 "open" are not built yet.
@@ -147,7 +151,8 @@ and minor where only throughput or routing resources are lost.
      - serious
      - Every flop takes its reset synchronously through D, and the
        asynchronous reset pins are tied inactive, so assertion is timed
-       like any other path. Clock gates are open during reset.
+       like any other path. Clock gates pass every edge at which the flops
+       behind them take the reset (Resets, in the specification).
      - sign-off timing of the reset paths (open); ``reset_min``
    * - R16
      - A clk_core event sent as a toggle: after an odd number of events, a
@@ -158,6 +163,67 @@ and minor where only throughput or routing resources are lost.
      - Events are pulses held for exactly two clk_core cycles, from flops
        that reset to zero. A reset can lose an event but never creates one.
      - ``cfg_reset`` (odd and even event counts before each reset)
+   * - R17
+     - The testbench still judges the ports from the reset edges before the
+       distribution: against the changed RTL ``core_reset``, ``cfg_reset``
+       and ``reset_min`` fail ("fe_ready not low while clk_core is in
+       reset", a stray symbol word, the scan-mode ``fe_ready`` check).
+     - moderate
+     - The testbench's reset model takes every edge from the changed
+       Resets tables, written from the documents and not from the RTL.
+     - ``core_reset``, ``cfg_reset``, ``reset_min``
+   * - R18
+     - ``fe_ready`` and the AXI4-Lite readies are still high in the cycle
+       before edge 4 after the fall, so a marked word or a write moves at
+       edge 4, where the logic behind the port takes the reset. The mark is
+       lost, the rest of its slot is dropped, and the write gets no
+       response. Neither Resets table gave the last edge of a transfer.
+     - moderate
+     - A reset drops what is in flight. The tables state the last edge at
+       which a word or transfer can move (4 after the fall) and that it is
+       dropped.
+     - ``core_reset``, ``cfg_reset`` (words and writes offered around the
+       fall)
+   * - R19
+     - After power-up only ``rst_core_n`` is pulsed while the clk_cfg
+       registers hold arbitrary values (ACTIVE codes 0 or 17 to 31, row
+       limit 0). The next slot captures that set and keeps it through a
+       later clk_cfg reset, an overrun with no SLVERR and no status bit.
+       Released first, ``rst_cfg_n`` lets arbitrary core event flops set
+       status bits.
+     - serious
+     - After power-up both resets are held low together for at least
+       4 clk_cfg cycles before either is released. A reset of one domain
+       alone is defined only after that (interface, Resets).
+     - ``reset_min`` (both resets from a random start); four-state
+       simulation
+   * - R20
+     - The power-up statement said every clk_core flop holds its reset value
+       from edge 5, but memory requests have no reset and go idle at edge 6.
+       The one-user check on the macros, gated by the synchronizer output,
+       would check requests made from arbitrary state at edge 6 after a
+       three-edge pulse from power-up.
+     - minor
+     - The documents give edge 6 for the requests, and the check waits for
+       the correlator's and solver's unit stage as well.
+     - ``reset_min``
+   * - R21
+     - No stated outcome for a slot whose set is captured near clk_cfg edge
+       4 after ``rst_cfg_n`` falls, when the committed set takes its reset
+       values.
+     - minor
+     - Collisions and order, in the interface: a capture at that edge or
+       before takes the old set, a later one the reset set, always whole.
+     - ``params`` (open: marks at each clk_core cycle around that edge are
+       not yet offered)
+   * - R22
+     - Wording: the synchronizer still reaches unit-stage flops at both
+       edges of the die, the table left out that ``reset_pipe`` opens the
+       solver's lane gates, and R15 said that the gates are open during
+       reset, which no longer holds for the output gate.
+     - minor
+     - The Resets section and R15 are reworded.
+     - sign-off setup timing from the synchronizer to the unit stage
 
 The review found these sound: the work counts (8,056 Gram and 34,496
 substitution MACs), the memory capacities (496 response and 392 Gram words

@@ -381,6 +381,10 @@ Collisions and order
        keep their old values
    * - clk_cfg reset while a status event is in flight
      - the event is lost; a reset never sets a status bit
+   * - a slot's set is captured near clk_cfg edge 4 after ``rst_cfg_n``
+       falls, where the committed set takes its reset values
+     - a capture at that edge or before takes the old set, a later one the
+       reset set; the set is always taken whole
 
 Resets
 ------
@@ -431,19 +435,32 @@ counted from the first edge that samples the port's new level (edge 1).
    * - ``fe_ready`` rises; AXI4-Lite ready outputs can rise
      - 4 after the rise
      - 4 after the rise
+   * - last edge at which a word or transfer can move; it is dropped
+     - 4 after the fall
+     - 4 after the fall
    * - first edge at which a word or transfer can move
      - 5 after the rise
      - 5 after the rise
 
 A unit in reset loads its reset values at every edge of its range. An idle
 output unit already holds ``sym_valid`` low, so the port is low from edge 4
-whether the unit was running or not. From power-up, when every flop may
-hold any value, the clock gates' enable flops take the reset at edge 4, so
-``sym_valid`` takes it by edge 5 of the first reset and ``fe_ready`` by
-edge 4. Every clk_core flop then holds its reset value from edge 5 of the
-first core reset, and every clk_cfg flop from edge 4 of the first clk_cfg
-reset. A transfer offered in the first cycle after a reset ends is held by
-its sender until taken.
+whether the unit was running or not. ``fe_ready`` and the AXI4-Lite ready
+outputs are still high in the cycle before edge 4, so a word or transfer
+can move at that edge. It is dropped with everything else in flight, and
+an AXI4-Lite write taken there gets no response.
+
+After power-up both reset ports must be held low together for at least
+4 clk_cfg cycles, counted from the first edges of both clocks, before
+either is released. A reset of one domain alone is defined only after that
+first common reset. Alone, a core reset would leave the registers' arbitrary
+set to the next slot, and a clk_cfg reset would let arbitrary core events
+set status bits. From power-up, when every flop may hold any value, the
+clock gates' enable flops take the reset at edge 4, so ``sym_valid`` takes
+it by edge 5 of the first reset and ``fe_ready`` by edge 4. Every clk_core
+flop that has a reset value holds it from edge 5 of the first reset, and
+the memory requests, which have none, are idle from edge 6. Every clk_cfg
+flop holds its reset value from clk_cfg edge 4. A transfer offered in the
+first cycle after a reset ends is held by its sender until taken.
 
 With ``scan_mode`` high the synchronizers pass the ports straight through,
 so every edge number above is two lower: ``fe_ready`` is low from edge 2

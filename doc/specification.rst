@@ -524,8 +524,10 @@ Each domain has its own reset port, active low, which reaches only that
 domain's ``jd_reset_sync``. The synchronizer asserts and releases the
 domain's reset on the domain's own clock, two cycles after the port. The
 synchronized reset is then registered once for each unit, and in the
-correlator and the solver once more for each group of flops, so that no
-reset net has to cross the die within one cycle. Each distribution flop is
+correlator and the solver once more for each group of flops, so that each
+reset flop drives at most about a hundred flops and no single reset net
+serves the whole die. The synchronizer itself still reaches the unit-stage
+flops wherever their units lie. Each distribution flop is
 placed among the flops that it serves. Every flop takes its reset
 synchronously through its D input, and the flops' asynchronous reset pins
 are tied inactive. Reset assertion and release are therefore ordinary timed
@@ -570,7 +572,8 @@ the flops behind it take the reset.
    * - group
      - ``u_solver.reset_control``, ``u_solver.reset_pipe``
      - clk_core, ungated
-     - control and pipeline flags of ``jd_solver``
+     - control and pipeline flags of ``jd_solver``; ``reset_pipe`` also
+       opens the solver's lane gates
 
 The unit-stage flops stand in ``jd_top`` and the group-stage flops in
 their units. All of them run on the ungated clock, so their timing does not
@@ -640,16 +643,26 @@ therefore takes the reset at three edges or more, and the output unit's
 flops at two or more even if their gate opens only with the sequencer's
 reset.
 
-No port accepts a transfer while the logic behind it is in reset.
-``fe_ready`` and ``sym_valid`` are low from clk_core edge 4 after
+A word or transfer that moves at the first edge at which the logic behind
+its port takes the reset (edge 4 after the fall) is dropped with the rest
+of what is in flight, and after that edge no port accepts one until the
+reset ends. ``fe_ready`` and ``sym_valid`` are low from clk_core edge 4 after
 ``rst_core_n`` falls, and ``fe_ready`` rises at edge 4 after it rises. The
 AXI4-Lite ready and valid outputs are low from clk_cfg edge 4 after
 ``rst_cfg_n`` falls, and the ready outputs can rise from clk_cfg edge 4
 after it rises. From power-up, when every flop may hold any value, the
 clock-gate enables take the reset at edge 4, so the flops behind a closed
 gate (``sym_valid`` among them) take it at edge 5. Every clk_core flop
-then holds its reset value from edge 5 of the first reset, and every
-clk_cfg flop from clk_cfg edge 4.
+that has a reset value then holds it from edge 5 of the first reset, and
+the memory requests, which have none, are idle from edge 6. Every clk_cfg
+flop holds its reset value from clk_cfg edge 4. The one-user check on the
+macros in ``jd_top`` waits for the unit stage of the correlator and the
+solver, since their requests come from arbitrary state until then.
+
+After power-up both reset ports must be held low together for at least
+4 clk_cfg cycles before either is released (interface, Resets). A core
+reset alone would hand the registers' arbitrary set to the next slot, and a
+clk_cfg reset alone would let arbitrary core events set status bits.
 
 With ``scan_mode`` high the synchronizers pass the port straight through,
 so every stage and every flop above acts two edges earlier: the unit stage

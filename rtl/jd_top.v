@@ -528,8 +528,11 @@ module jd_top #(
     );
 
     // ONE USER PER MACRO
+    // The correlator's and solver's requests come from arbitrary state until
+    // the cycle after their group stage takes the reset, so the check waits
+    // for the unit stage as well.
     always @(posedge clk_core) begin
-        if (!core_reset) begin
+        if (!core_reset && !corr_reset && !solver_reset) begin
             assert (!(input_chip0_men && corr_chip0_men));
             assert (!(input_chip1_men && corr_chip1_men));
             assert (!(input_chip2_men && corr_chip2_men));
