@@ -182,8 +182,8 @@ and minor where only throughput or routing resources are lost.
      - A reset drops what is in flight. The tables state the last edge at
        which a word or transfer can move (4 after the fall) and that it is
        dropped.
-     - ``core_reset``, ``cfg_reset`` (words and writes offered around the
-       fall)
+     - ``core_reset``, ``cfg_reset`` (open: words and writes offered at
+       each edge around the fall)
    * - R19
      - After power-up only ``rst_core_n`` is pulsed while the clk_cfg
        registers hold arbitrary values (ACTIVE codes 0 or 17 to 31, row
@@ -195,8 +195,8 @@ and minor where only throughput or routing resources are lost.
      - After power-up both resets are held low together for at least
        4 clk_cfg cycles before either is released. A reset of one domain
        alone is defined only after that (interface, Resets).
-     - ``reset_min`` (both resets from a random start); four-state
-       simulation
+     - four-state simulation; ``reset_min`` (open: both resets from a
+       random start)
    * - R20
      - The power-up statement said every clk_core flop holds its reset value
        from edge 5, but memory requests have no reset and go idle at edge 6.
