@@ -206,7 +206,7 @@ and minor where only throughput or routing resources are lost.
      - minor
      - The documents give edge 6 for the requests, and the check waits for
        the correlator's and solver's unit stage as well.
-     - ``reset_min``
+     - ``reset_min`` (open: a three-edge pulse from a random start)
    * - R21
      - No stated outcome for a slot whose set is captured near clk_cfg edge
        4 after ``rst_cfg_n`` falls, when the committed set takes its reset
