@@ -79,12 +79,38 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# A wire that ends in an extension (a point with its own extension value).
+# The router writes one at an off-grid SRAM or port pin, and cannot read
+# some of them back from a stored database (DRT-1010). It names only part of
+# them in each attempt: 30, then 29, then 21 nets of run 010's database, all
+# of them among the 1,982 nets with such a wire.
+proc extended {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    switch -- [$decoder next] {
+      5 { return 1 }
+      12 { return 0 }
+    }
+  }
+}
+
 # Each net on a cell that is new, resized or moved loses its wires, and so
 # does every net whose pins changed and every new net. The rest keep theirs,
-# and the router fits the new wires round them.
-proc unroute_changed {} {
+# and the router fits the new wires round them. Before the first route, the
+# nets with an extended wire lose theirs too.
+proc unroute_changed {{first 0}} {
   set nets {}
   set cells 0
+  set extended 0
+  if {$first} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" && [extended [$net getWire]]} {
+        dict set nets [$net getName] $net
+        incr extended
+      }
+    }
+  }
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
     if {[$net getSigType] in {POWER GROUND}} {
@@ -115,7 +141,7 @@ proc unroute_changed {} {
       incr destroyed
     }
   }
-  utl::info FLW 970 "ECO: $cells new, resized or moved cells, [dict size $nets] nets changed or on them, $destroyed wires removed."
+  utl::info FLW 970 "ECO: $cells new, resized or moved cells, [dict size $nets] nets changed, on them or extended ($extended), $destroyed wires removed."
   foreach inst [[ord::get_db_block] getInsts] {
     dict set ::before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
@@ -149,17 +175,15 @@ repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 hold_trunks 0
 legalize_changed
-unroute_changed
+unroute_changed 1
 global_route -end_incremental -allow_congestion
 
 # ROUTING
-# The router cannot read back some of its own wires that end in an
-# extension at an off-grid SRAM or port pin (DRT-1010, 30 nets of run 010's
-# database). It names them all before it stops, so those nets lose their
-# wires and the route starts again.
+# Should the router still find a wire that it cannot read (DRT-1010), the
+# nets that it names lose their wires and the route starts again.
 proc route {} {
   set arguments [list -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
-  for {set attempt 0} {$attempt < 3} {incr attempt} {
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$arguments} message]
     set text [utl::teeStringEnd]
@@ -179,7 +203,7 @@ proc route {} {
     }
     utl::warn FLW 972 "ECO: the router could not read [dict size $nets] nets' wires. They are routed again."
   }
-  utl::error FLW 973 "ECO: detailed routing failed three times."
+  utl::error FLW 973 "ECO: detailed routing failed four times."
 }
 route
 
