@@ -188,11 +188,11 @@ module jd_tb;
   bit cfg_abort = 0;                         // the bench's AXI master is in reset
 
   function automatic bit core_quiet();
-    return rst_core_n && !(core_high_edges <= 3 && core_last_low >= 3) && core_seen_reset;
+    return rst_core_n && !(core_high_edges <= 4 && core_last_low >= 4) && core_seen_reset;
   endfunction
 
   function automatic bit cfg_active();
-    return !rst_cfg_n || (cfg_high_edges <= 3 && cfg_last_low >= 1);
+    return !rst_cfg_n || (cfg_high_edges <= 4 && cfg_last_low >= 1);
   endfunction
 
   // PARAMETER AND REGISTER MODEL
@@ -415,7 +415,7 @@ module jd_tb;
     if (entry.pivot) flag_event(PIV, !entry.disturbed);
   endfunction
 
-  // lost events and slots at the clk_core reset's third edge
+  // lost events and slots at the clk_core reset's fourth edge
   function automatic void core_reset_flush();
     foreach (expected[i])
       if (expected[i].pivot) flag_event(PIV, 0);
@@ -427,15 +427,17 @@ module jd_tb;
     for (int f = 0; f < 3; f++)
       if (cycle - flags[f].last_event <= SETTLE && flags[f].prior != 1 && flags[f].state == 1)
         flags[f].state = 2;
+    // A slot whose last word moved at edge 2, 3 or 4 of this reset may lose
+    // its status event (interface, Collisions and order). Earlier ones count.
     foreach (slot_events[i])
-      if (cycle - slot_events[i] <= SETTLE) begin
+      if (cycle - slot_events[i] <= 2) begin
         if (slots_low > 0) slots_low--;
         foreach (frozen_before[j]) frozen_options.push_back(frozen_before[j]);
       end
     frozen_options.push_back(0);
   endfunction
 
-  // clk_cfg reset, at the third clk_cfg edge after the port falls
+  // clk_cfg reset, at the fourth clk_cfg edge after the port falls
   function automatic void cfg_reset_flush();
     int recent;
     close_changes();
@@ -600,9 +602,9 @@ module jd_tb;
 
   bit monitor_on = 0;
   // From power-up every register holds an arbitrary value, the clock gates'
-  // enable flops included. Those take the reset at the third edge, so a
-  // register behind a closed gate takes it at the fourth, and the outputs
-  // are judged from the fifth edge of the first reset on (interface, Reset).
+  // enable flops included. Those take the reset at the fourth edge, so a
+  // register behind a closed gate (sym_valid) takes it at the fifth, and the
+  // outputs are judged from the sixth edge of the first reset on.
   bit core_power_up = 1;
 
   always @(posedge clk_core) begin
@@ -611,14 +613,14 @@ module jd_tb;
     if (!rst_core_n) begin
       core_low_edges++;
       core_high_edges = 0;
-      if (core_low_edges >= 3) core_seen_reset = 1;
+      if (core_low_edges >= 4) core_seen_reset = 1;
     end else begin
       if (core_high_edges == 0) core_last_low = core_low_edges;
       core_low_edges = 0;
       if (core_high_edges < 1000) core_high_edges++;
       core_power_up = 0;
     end
-    if (core_low_edges == (core_power_up ? 5 : 3)) monitor_on = 1;
+    if (core_low_edges == (core_power_up ? 6 : 4)) monitor_on = 1;
 
     // input
     if (fe_valid && fe_ready === 1'b1 && fe_offered) begin
@@ -653,12 +655,19 @@ module jd_tb;
     ready_history = {ready_history[6:0], sym_ready};
 
     // ports held in reset
-    if (!rst_core_n && core_low_edges >= (core_power_up ? 5 : 4) ||
-        rst_core_n && core_high_edges <= 3 && core_last_low >= 4 && !scan_mode) begin
+    // The ports take their reset values at edge 4 after the fall and
+    // fe_ready rises at edge 4 after the rise, so both show here one edge
+    // later. From power-up fe_ready takes the reset by edge 4 and sym_valid
+    // by edge 5.
+    if (!rst_core_n && core_low_edges >= 5 ||
+        rst_core_n && core_high_edges <= 4 && core_last_low >= 4 && !scan_mode)
       if (fe_ready !== 1'b0) fail("fe_ready not low while clk_core is in reset");
+    if (!rst_core_n && core_low_edges >= (core_power_up ? 6 : 5) ||
+        rst_core_n && core_high_edges <= 4 && core_last_low >= 4 && !scan_mode)
       if (sym_valid !== 1'b0) fail("sym_valid not low while clk_core is in reset");
-    end
-    if (!rst_core_n && core_low_edges == 3) core_reset_flush();
+    if (rst_core_n && core_high_edges == 5 && core_last_low >= 4 && fe_ready !== 1'b1)
+      fail("fe_ready not high from the fourth clk_core edge after the reset");
+    if (!rst_core_n && core_low_edges == 4) core_reset_flush();
 
     drive_front_end();
     drive_sym_ready();
@@ -685,8 +694,10 @@ module jd_tb;
       if (cfg_high_edges < 1000) cfg_high_edges++;
     end
 
-    if (!rst_cfg_n && cfg_low_edges == 1) void'(open_change(RESET_SET));
-    if (!rst_cfg_n && cfg_low_edges == 3) begin
+    // The committed set returns to the reset set at edge 4, so a mark moving
+    // at that edge may take either set.
+    if (!rst_cfg_n && cfg_low_edges == 4) begin
+      void'(open_change(RESET_SET));
       cfg_reset_flush();
       cfg_seen_reset = 1;
       cfg_monitor_on = 1;
@@ -696,7 +707,7 @@ module jd_tb;
       r_stalled = 0;
     end
 
-    if (!rst_cfg_n && cfg_low_edges >= 4 || rst_cfg_n && cfg_high_edges <= 3 && cfg_last_low >= 4) begin
+    if (!rst_cfg_n && cfg_low_edges >= 5 || rst_cfg_n && cfg_high_edges <= 4 && cfg_last_low >= 4) begin
       if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
         fail("AXI4-Lite ready or valid output not low while clk_cfg is in reset");
     end else if (cfg_monitor_on && rst_cfg_n) begin
@@ -1085,15 +1096,13 @@ module jd_tb;
     cfg_abort = 0;
   endtask
 
-  // back at the clock edge that ends the reset (its second edge after release)
+  // back at the last clock edge of the reset (its third edge after release)
   task automatic core_reset_end();
-    @(posedge clk_core);
-    @(posedge clk_core);
+    repeat (3) @(posedge clk_core);
   endtask
 
   task automatic cfg_reset_end();
-    @(posedge clk_cfg);
-    @(posedge clk_cfg);
+    repeat (3) @(posedge clk_cfg);
   endtask
 
   // TESTS
@@ -1324,7 +1333,7 @@ module jd_tb;
     mark = push_slot(13);
     cycles(3);
     core_reset(0.5, 4);
-    release_edge = cycle + 2;
+    release_edge = cycle + 3;
     fe_release_cycle = release_edge;
     moved = words_moved;
     fork
@@ -1351,10 +1360,10 @@ module jd_tb;
     check_registers(0);
   endtask
 
-  // With scan_mode high the synchronizer is bypassed, so the reset reaches
-  // the port flops at the first clk_core edge after rst_core_n falls. The
-  // bypass is held for four edges after the release, until the synchronizer
-  // has cleared.
+  // With scan_mode high the synchronizer is bypassed, so every reset edge
+  // comes two clk_core edges earlier and fe_ready falls and rises at the
+  // second edge. The bypass is held for four edges after the release, until
+  // the synchronizer has cleared.
   task automatic scan_reset();
     int waited = 0;
     @(posedge clk_core);
@@ -1365,15 +1374,29 @@ module jd_tb;
       waited++;
     end
     if (fe_ready !== 1'b1) fail("fe_ready low with the block idle");
+
+    // assertion
+    @(posedge clk_core);
     #(0.3 * period_ns);
     rst_core_n = 1'b0;
     @(posedge clk_core);
     #(0.1 * period_ns);
-    if (fe_ready !== 1'b0) fail("fe_ready high after the first clk_core edge of a reset in scan mode");
-    cycles(4);
-    #(0.4 * period_ns);
+    if (fe_ready !== 1'b1) fail("fe_ready low after the first clk_core edge of a reset in scan mode");
+    @(posedge clk_core);
+    #(0.1 * period_ns);
+    if (fe_ready !== 1'b0) fail("fe_ready high after the second clk_core edge of a reset in scan mode");
+
+    // release, after exactly the minimum length
+    cycles(2);
+    #(0.3 * period_ns);
     rst_core_n = 1'b1;
-    cycles(4);
+    @(posedge clk_core);
+    #(0.1 * period_ns);
+    if (fe_ready !== 1'b0) fail("fe_ready high after the first clk_core edge of a release in scan mode");
+    @(posedge clk_core);
+    #(0.1 * period_ns);
+    if (fe_ready !== 1'b1) fail("fe_ready low after the second clk_core edge of a release in scan mode");
+    cycles(2);
     #(0.25 * period_ns);
     scan_mode = 1'b0;
   endtask
@@ -1474,8 +1497,8 @@ module jd_tb;
       real fraction;
       longint base, mark;
       anchor = i / 8;
-      offset = i % 8 - 3;
-      mode = (anchor + offset + 3 + seed) % 3;
+      offset = i % 8 - 4;
+      mode = (anchor + offset + 4 + seed) % 3;
       fraction = pick(0, 1) ? 0.5 : 1.0 - 0.1 / period_ns;
       delay = mode == 2 ? pick(0, 3) : 0;
       first = pool[pick(0, pool.size() - 1)];
