@@ -676,3 +676,67 @@ timed. Each SRAM clock pin has a buffer of its own at the macro's pin edge,
 to meet the pin's 0.38 ns slew limit, and is brought to 0.3 ns before the
 latest tree. This is the planned clock advance of the macros (at most
 0.4 ns), and it is left out of the register skew.
+
+Verification
+------------
+
+The testbench (``jd_tb``) drives the block at its ports only. It compares
+every symbol word with the reference model's slot library and follows the
+framing, register and reset rules of the interface document. Its twelve
+runs are repeated by sign-off's bench, coverage, mutants and gate-level
+checks.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Five of sign-off's mutants survive the twelve runs, within its bars
+(``make test`` on the RTL of 7fba2bf). We read the RTL at each of them and
+ran the twelve runs of each mutant with the bench's ``+trace`` plusarg,
+which prints every change of the outputs: no output differs from the
+unmutated RTL in any clk_core cycle. The same trace of a caught mutant (a
+bit of the output unit's last address) differs from the 323rd change on. None of the
+five can be seen at the ports in operation (``scan_mode`` and ``scan_en``
+low), so they are left as survivors and not answered by a bench run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why the ports do not show it
+     - What would show it
+   * - test enable of the correlator's clock gate stuck at 1
+     - The gate stays open. While its enable is low the correlator waits in
+       its idle state with its memory requests low, so the extra clock
+       edges change no register that an output depends on. With
+       ``scan_en`` high every gate is open in both designs.
+     - Power analysis of a workload (the correlator's clock tree toggles
+       while it idles), or a scan capture pattern with ``scan_en`` low and
+       the gate's enable low. Scan shift cannot, since it opens every gate.
+   * - ``row_final`` stuck at 0 in the load of ``forward_place`` (solver)
+     - ``forward_place`` also takes a new value after the last row of a
+       pass. The first row of each pass takes a zero term and reads no
+       factor through it, and every later row loads ``forward_place``
+       before reading.
+     - An assertion in the solver that ``forward_place`` holds after the
+       last row, or an equivalence proof given more time than the mutants
+       check allows.
+   * - bit 1 of the reset value of the correlator's ``stage7`` flags
+       inverted
+     - Bit 1 is the matched-filter flag. Every use of the stage flags also
+       needs the valid flag (bit 0), which the reset still clears.
+     - An assertion on the reset value of the stage flags, or an
+       equivalence proof.
+   * - ``entry_place`` bit 7 stuck at 1 where the last row of a block
+       enters ``DRAIN_WAIT`` (solver)
+     - The last entry's writes have taken their places by then.
+       ``entry_place`` is loaded again at the next block's first entry and
+       at the next slot's start, before it is read.
+     - An assertion that ``entry_place`` holds through the compare pass, or
+       an equivalence proof.
+   * - case match of ``FINISH`` inverted in the load of the solver's
+       ``pivot`` output
+     - ``pivot`` then follows ``pivot_flag`` in every state but ``FINISH``.
+       The sequencer samples it only at the solver's done, and
+       ``pivot_flag`` has not changed since ``FINISH``.
+     - An assertion in the solver that ``pivot`` changes only in
+       ``FINISH``, or an equivalence proof.

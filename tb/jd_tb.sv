@@ -1809,6 +1809,25 @@ module jd_tb;
     check_registers(0);
   endtask
 
+  // PORT TRACE
+  // +trace prints every change of the outputs, sampled between clk_core
+  // edges, so that two designs (a mutant and the RTL) can be compared by
+  // their traces.
+
+  bit trace_on = 0;
+  logic [115:0] trace_word;
+  logic [115:0] trace_last = '0;
+
+  initial trace_on = $test$plusargs("trace");
+
+  always @(negedge clk_core)
+    if (trace_on) begin
+      trace_word = {fe_ready, sym_valid, sym_last, sym_data, s_axi_awready, s_axi_wready, s_axi_bvalid,
+                    s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp, s_axi_rdata, scan_out};
+      if (trace_word !== trace_last) $display("trace %0d %h", cycle, trace_word);
+      trace_last = trace_word;
+    end
+
 
   // RUN
 
