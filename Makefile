@@ -19,6 +19,7 @@ FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/jd_top/$(FLOW_VARIANT)
 OPENROAD_RUN = openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: synth synth-report constraints-fresh floorplan place place-report check-placed check-flow flow-ci clean-flow \
+	check-flow-flow check-flow-func check-flow-shift \
 	cts global-route route finish flow-full
 
 synth:
@@ -49,10 +50,10 @@ place-report:
 check-placed:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
 
-check-flow:
-	for mode in flow func shift; do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_$$mode JD_SDC_MODE=$$mode || exit 1; \
-	done
+check-flow: check-flow-flow check-flow-func check-flow-shift
+
+check-flow-flow check-flow-func check-flow-shift: check-flow-%:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_$* JD_SDC_MODE=$*
 
 check-resets:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_reset_paths.tcl RUN_LOG_NAME_STEM=check_resets JD_SDC_MODE=flow
@@ -124,16 +125,35 @@ clean-flow:
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/jd_top.toml
 TEST_CHECKS = lock,design,bench,mutants,coverage
+# Cores of the test and early runs (empty: every core of the machine).
+SIGNOFF_CORES ?=
+SIGNOFF_JOBS = $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 
-.PHONY: test early ci-flow
+.PHONY: test early ci-flow ci-checks
 
 test:
-	signoff run $(SIGNOFF_CONFIG) --only $(TEST_CHECKS) --out build/signoff/test
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only $(TEST_CHECKS) --out build/signoff/test
 
 early:
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --early $(FLOW_RESULTS)/3_place.odb
 
-ci-flow: flow-ci early
+# The flow steps run in order, then the checks of the placed database side
+# by side, each in a session of its own, and all of them even after one has
+# failed.
+# The flow's configuration reads the file list from design.json at every
+# expansion, which costs about 8 s each time the flow's Makefile is read,
+# so CI reads it once and passes it on.
+CI_JOBS ?= 6
+
+ci-flow: export VERILOG_FILES = $(addprefix $(CURDIR)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json))
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) floorplan
+	$(MAKE) place
+	$(MAKE) -j $(CI_JOBS) --keep-going --output-sync=target ci-checks
+
+ci-checks: check-flow check-placed check-resets early
 
 # The whole level from a clean flow folder to GDS, then sign-off in both
 # modes and the project's own checks. Every check runs, and the target fails
