@@ -134,7 +134,18 @@ Known misses and weaknesses:
   a half-period budget. Those sdc items stand in `signoff/pending`.
 - CI (`.ci/run`) passed in a clean clone at commit 2ecaff7 in 31 minutes
   with two sign-off runs beside it, and in 21.5 minutes on a quiet machine
-  at 4611181: over the aim of 20.
+  at 4611181: over the aim of 20. Since d05795e `make test` runs beside
+  `make ci-flow`, the flow reads the file list of `design.json` once
+  instead of at every step (9 s each), and the checks of the placed design
+  run side by side. On a machine loaded by other work, `.ci/run` held to
+  three cores took 18.4 minutes at d05795e. Before the change its steps,
+  timed one by one with at most three threads, took 42.7 minutes in all
+  (commit 69fdcfd lists them). It has not been timed on a quiet machine
+  since.
+- `make ci-flow` fails at e7808e2 and since: its early run finds nothing
+  failing under four rows of `signoff/pending` (the sdc items
+  `input_delay` and `output_delay` of `early/jd_top` in func and shift),
+  and sign-off asks for such rows to be removed. `make test` passes.
 
 The open items of sign-off stand in [signoff/pending](signoff/pending). The
 design is timed flat, since it is one level: sign-off's timing is the flat
@@ -157,8 +168,9 @@ make test
 runs `signoff run signoff/jd_top.toml --only lock,design,bench,mutants,coverage`:
 the locked limits, `design.json` against the sources, the twelve testbench
 runs on the RTL, the mutants and line and branch coverage (in CI from RTL
-freeze on). CI (`.ci/run`) runs it and then
-`make ci-flow`. The model's own checks run with `python3 model/check_model.py`.
+freeze on). CI (`.ci/run`) runs it beside `make ci-flow`, which takes the
+flow to placement and then runs the checks of the placed design side by
+side (`CI_JOBS`, 6 by default). The model's own checks run with `python3 model/check_model.py`.
 The slot library in `tests/cases/` is written by
 `python3 model/make_cases.py`.
 
