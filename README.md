@@ -83,13 +83,26 @@ Known misses and weaknesses:
 - The synthesized design is about twice the hand-off estimate of 32,000
   cells, even at `LANES` = 2 (run 001). The kit has no full-adder cell, so
   the 25 multipliers of the two units dominate.
-- Five mutants survive (clock-gate test enable stuck at 1, a condition of
-  the solver's `row_final`, a constant in the correlator's reset stage, one
-  bit of `entry_place`, and the `FINISH` case of the pivot flag), within the
-  bars, and the same five survive the coverage tests. Two of them cannot be
-  seen at the ports. The test enable only keeps idle units clocked, and the
-  pivot output then follows `pivot_flag` outside `FINISH` as well, which
-  holds the same value when the sequencer samples it at the solver's done.
+- Five mutants survive, within the bars, and the same five survive the
+  coverage tests. None of them can be seen at the ports in operation, so
+  no bench run answers them. With the bench's `+trace` plusarg, the twelve
+  runs of each mutant print the same output trace as the RTL. The reasons,
+  and what would show each one, stand in the specification (Verification):
+  - the correlator's clock-gate test enable stuck at 1 only keeps the idle
+    correlator clocked, which power analysis or a scan capture pattern
+    with the gate's enable low would show;
+  - `row_final` stuck at 0 in the load of `forward_place` changes it after
+    a pass's last row, and the next read follows a new load;
+  - bit 1 of the reset value of the correlator's `stage7` sets the
+    matched-filter flag, which is used only with the cleared valid flag;
+  - `entry_place[7]` set on the way to `DRAIN_WAIT` is loaded again before
+    its next read;
+  - the inverted `FINISH` match lets `pivot` follow `pivot_flag`, which
+    holds the same value when the sequencer samples it at the solver's
+    done.
+
+  The last four need an assertion inside the RTL or an equivalence proof
+  with more time than the mutants check gives it.
 - `python3 model/check_model.py` passes 73 of 77 checks. The two stress
   slots of the library (20 and 21) are checked for the limits they reach
   and left out of the accuracy figures. The four misses are the hand case
@@ -122,7 +135,18 @@ Known misses and weaknesses:
   a half-period budget. Those sdc items stand in `signoff/pending`.
 - CI (`.ci/run`) passed in a clean clone at commit 2ecaff7 in 31 minutes
   with two sign-off runs beside it, and in 21.5 minutes on a quiet machine
-  at 4611181: over the aim of 20.
+  at 4611181: over the aim of 20. Since d05795e `make test` runs beside
+  `make ci-flow`, the flow reads the file list of `design.json` once
+  instead of at every step (9 s each), and the checks of the placed design
+  run side by side. On a machine loaded by other work, `.ci/run` held to
+  three cores took 18.4 minutes at d05795e. Before the change its steps,
+  timed one by one with at most three threads, took 42.7 minutes in all
+  (commit 69fdcfd lists them). It has not been timed on a quiet machine
+  since.
+- `make ci-flow` fails at e7808e2 and since: its early run finds nothing
+  failing under four rows of `signoff/pending` (the sdc items
+  `input_delay` and `output_delay` of `early/jd_top` in func and shift),
+  and sign-off asks for such rows to be removed. `make test` passes.
 
 The open items of sign-off stand in [signoff/pending](signoff/pending). The
 design is timed flat, since it is one level: sign-off's timing is the flat
@@ -145,8 +169,9 @@ make test
 runs `signoff run signoff/jd_top.toml --only lock,design,bench,mutants,coverage`:
 the locked limits, `design.json` against the sources, the twelve testbench
 runs on the RTL, the mutants and line and branch coverage (in CI from RTL
-freeze on). CI (`.ci/run`) runs it and then
-`make ci-flow`. The model's own checks run with `python3 model/check_model.py`.
+freeze on). CI (`.ci/run`) runs it beside `make ci-flow`, which takes the
+flow to placement and then runs the checks of the placed design side by
+side (`CI_JOBS`, 6 by default). The model's own checks run with `python3 model/check_model.py`.
 The slot library in `tests/cases/` is written by
 `python3 model/make_cases.py`.
 
