@@ -83,25 +83,27 @@ Known misses and weaknesses:
 - The synthesized design is about twice the hand-off estimate of 32,000
   cells, even at `LANES` = 2 (run 001). The kit has no full-adder cell, so
   the 25 multipliers of the two units dominate.
-- Five mutants survive, within the bars, and the same five survive the
-  coverage tests. None of them can be seen at the ports in operation, so
-  no bench run answers them. With the bench's `+trace` plusarg, the twelve
-  runs of each mutant print the same output trace as the RTL. The reasons,
-  and what would show each one, stand in the specification (Verification):
+- Four mutants survive, within the bars (93.3% of all and 90.0% of the
+  control mutants caught, `make test` after the reset distribution). None
+  of them can be seen at the ports in operation, so no bench run answers
+  them. With the bench's `+trace` plusarg, the twelve runs of each mutant
+  print the same output trace as the RTL. The reasons, and what would show
+  each one, stand in the specification (Verification):
   - the correlator's clock-gate test enable stuck at 1 only keeps the idle
     correlator clocked, which power analysis or a scan capture pattern
     with the gate's enable low would show;
   - `row_final` stuck at 0 in the load of `forward_place` changes it after
     a pass's last row, and the next read follows a new load;
-  - bit 1 of the reset value of the correlator's `stage7` sets the
-    matched-filter flag, which is used only with the cleared valid flag;
   - `entry_place[7]` set on the way to `DRAIN_WAIT` is loaded again before
     its next read;
   - the inverted `FINISH` match lets `pivot` follow `pivot_flag`, which
     holds the same value when the sequencer samples it at the solver's
     done.
 
-  The last four need an assertion inside the RTL or an equivalence proof
+  A fifth survivor of the RTL of 7fba2bf, bit 1 of the reset value of the
+  correlator's `stage7`, is caught by the reset runs since the
+  distribution.
+  The last three need an assertion inside the RTL or an equivalence proof
   with more time than the mutants check gives it.
 - `python3 model/check_model.py` passes 73 of 77 checks. The two stress
   slots of the library (20 and 21) are checked for the limits they reach
