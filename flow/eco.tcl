@@ -53,9 +53,13 @@ if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
 report_state BEFORE
 
 # CELLS BEFORE
+proc cell_state {inst} {
+  return [list [$inst getId] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 
 # The repair's new and resized cells are legalized with the padding, and so
@@ -79,38 +83,16 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# A wire that ends in an extension (a point with its own extension value).
-# The router writes one at an off-grid SRAM or port pin, and cannot read
-# some of them back from a stored database (DRT-1010). It names only part of
-# them in each attempt: 30, then 29, then 21 nets of run 010's database, all
-# of them among the 1,982 nets with such a wire.
-proc extended {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {1} {
-    switch -- [$decoder next] {
-      5 { return 1 }
-      12 { return 0 }
-    }
-  }
-}
-
 # Each net on a cell that is new, resized or moved loses its wires, and so
-# does every net whose pins changed and every new net. The rest keep theirs,
-# and the router fits the new wires round them. Before the first route, the
-# nets with an extended wire lose theirs too.
-proc unroute_changed {{first 0}} {
+# does every net whose pins changed and every new net. A cell counts as new
+# also when the repair made it again under its old name, as it does with
+# tie cells: the net's wire still names the old cell's pin, and the router
+# cannot read it (DRT-1010 on the tie nets of SRAM pins, run 010's
+# database). The rest keep their wires, and the router fits the new wires
+# round them.
+proc unroute_changed {} {
   set nets {}
   set cells 0
-  set extended 0
-  if {$first} {
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" && [extended [$net getWire]]} {
-        dict set nets [$net getName] $net
-        incr extended
-      }
-    }
-  }
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
     if {[$net getSigType] in {POWER GROUND}} {
@@ -122,8 +104,7 @@ proc unroute_changed {{first 0}} {
   }
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $::before $name] &&
-        [dict get $::before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    if {[dict exists $::before $name] && [dict get $::before $name] eq [cell_state $inst]} {
       continue
     }
     incr cells
@@ -141,9 +122,9 @@ proc unroute_changed {{first 0}} {
       incr destroyed
     }
   }
-  utl::info FLW 970 "ECO: $cells new, resized or moved cells, [dict size $nets] nets changed, on them or extended ($extended), $destroyed wires removed."
+  utl::info FLW 970 "ECO: $cells new, resized or moved cells, [dict size $nets] nets changed or on them, $destroyed wires removed."
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set ::before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set ::before [$inst getName] [cell_state $inst]
   }
   foreach net [[ord::get_db_block] getNets] {
     dict set ::connections [$net getName] [net_pins $net]
@@ -175,7 +156,7 @@ repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 hold_trunks 0
 legalize_changed
-unroute_changed 1
+unroute_changed
 global_route -end_incremental -allow_congestion
 
 # ROUTING
