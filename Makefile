@@ -103,8 +103,9 @@ pictures:
 # ECO on the routed database of FLOW_VARIANT, written as variant ECO_VARIANT,
 # from whose filled database the stock final report and GDS steps go on.
 ECO_VARIANT ?= eco
-# Sign-off's parasitics folder of the same database, for the repair
-# (empty: the ECO extracts the database itself).
+# A folder with one SPEF for each corner of the same database, sign-off's
+# for example, for the repair (empty: flow/eco_extract.tcl extracts the
+# database in a session of its own).
 ECO_SPEF ?=
 
 .PHONY: eco
@@ -115,8 +116,12 @@ eco:
 	  $(FLOW_WORK)/logs/ihp-sg13g2/jd_top/$(ECO_VARIANT) $(FLOW_WORK)/reports/ihp-sg13g2/jd_top/$(ECO_VARIANT)
 	cp $(wildcard $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v scan_chains.txt 4_cts.odb 4_cts.sdc)) \
 	  $(FLOW_WORK)/results/ihp-sg13g2/jd_top/$(ECO_VARIANT)/
+	if [ -z "$(ECO_SPEF)" ]; then \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract \
+	    ECO_SOURCE=$(FLOW_RESULTS) || exit 1; \
+	fi
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE=$(FLOW_RESULTS) ECO_SPEF=$(ECO_SPEF)
+	  ECO_SOURCE=$(FLOW_RESULTS) ECO_SPEF=$(or $(ECO_SPEF),$(FLOW_WORK)/results/ihp-sg13g2/jd_top/$(ECO_VARIANT))
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 clean-flow:

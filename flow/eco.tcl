@@ -35,20 +35,15 @@ proc report_state {title} {
   report_check_types -max_slew -max_capacitance -max_fanout
 }
 
-# The repair reads sign-off's parasitics of the database, one SPEF for each
-# corner, when ECO_SPEF names their folder: sign-off scales the kit's
-# nominal extraction rules by corner, which the flow's own extraction does
-# not. Without it, the database is extracted here.
-if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
-  foreach corner $::env(CORNERS) {
-    set files [glob -nocomplain $::env(ECO_SPEF)/${corner}_*.spef]
-    if {[llength $files] != 1} {
-      utl::error FLW 971 "ECO: no single $corner SPEF in $::env(ECO_SPEF)."
-    }
-    read_spef -corner $corner [lindex $files 0]
+# The repair reads one SPEF for each corner from ECO_SPEF: sign-off's, or
+# flow/eco_extract.tcl's, which extracts the database in a session of its
+# own.
+foreach corner $::env(CORNERS) {
+  set files [glob -nocomplain $::env(ECO_SPEF)/${corner}_*.spef]
+  if {[llength $files] != 1} {
+    utl::error FLW 971 "ECO: no single $corner SPEF in $::env(ECO_SPEF)."
   }
-} else {
-  extracted
+  read_spef -corner $corner [lindex $files 0]
 }
 report_state BEFORE
 
