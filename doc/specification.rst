@@ -844,14 +844,26 @@ ECO
 
 The last violations are repaired on the routed database by ``make eco``,
 which ``make signoff`` runs after the flow and whose database sign-off
-reads. It extracts the routed database as sign-off does, repairs slew,
-capacitance, setup (0.05 ns margin) and hold (0.05 ns margin) there, and
-legalizes with the padding. Only the nets on new, resized or moved cells
-lose their wires. The router routes them round the rest, and rerouted nets
-get antenna repair, whose diodes are legalized the same way. A legalization
-with every untouched cell locked left four of run 008's diodes without a
-place, so nothing is locked, and every cell that the legalizer moves has
-its nets routed again.
+reads. A session of its own extracts the routed database as sign-off does.
+The ECO reads those parasitics, repairs slew, capacitance, setup (0.05 ns
+margin) and hold (0.05 ns margin) there with the trunks held, and legalizes
+with the padding. Only the nets on new, resized or moved cells and the nets
+whose pins changed lose their wires. The router routes them round the rest,
+and rerouted nets get antenna repair, whose diodes are legalized the same
+way. A legalization with every untouched cell locked left four of run 008's
+diodes without a place, so nothing is locked, and every cell that the
+legalizer moves has its nets routed again.
+
+Two traps of the router shaped the script:
+
+* Extraction in the same session reorders the nets' wires, and the router
+  then stops on some of them as non-orthogonal (DRT-1010, 30 to 33 tie and
+  port nets at the SRAM and die edges). A route of run 010's database with
+  no extraction before it read every wire. Should the router still name
+  such nets, they lose their wires and the route starts again.
+* Removing the wires of every net with a point extension at an off-grid
+  pin (1,982 nets) gave 626,641 violations in the first iteration, so only
+  the nets that the repair changed are routed again.
 
 Cell area
 ~~~~~~~~~
