@@ -174,9 +174,10 @@ SIGNOFF_OUT = build/signoff/jd_top
 
 .PHONY: signoff signoff-checks
 
-# RELEASE=1 runs sign-off with --release.
+# RELEASE=1 runs sign-off with --release, which compares its figures with
+# runs/signoff.csv. Any other run writes that record (--record).
 RELEASE ?=
-SIGNOFF_ARGS = --record -D variant=$(FLOW_VARIANT) $(if $(RELEASE),--release)
+SIGNOFF_ARGS = -D variant=$(FLOW_VARIANT) $(if $(RELEASE),--release,--record)
 
 signoff:
 	$(MAKE) clean-flow
