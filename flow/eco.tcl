@@ -78,6 +78,16 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# The router reads a stored wire wrongly where a path starts with a point
+# whose extension is 0, as it writes one at a pin on a die or SRAM edge: it
+# drops the path's next point. A plain route of run 012's final database
+# left clk_core's port net without its Metal4 segment, an open, and after
+# an extraction (which orders the wires) it stopped on such nets as
+# non-orthogonal (DRT-1010). Before the first route every signal net
+# therefore loses its wires and the whole level is routed again from the
+# flow's guides, as the flow routed it. In the antenna rounds the router
+# works in the same session, and only changed nets are routed again.
+#
 # Each net on a cell that is new, resized or moved loses its wires, and so
 # does every net whose pins changed and every new net. A cell counts as new
 # also when the repair made it again under its old name, as it does with
@@ -85,9 +95,16 @@ proc net_pins {net} {
 # cannot read it (DRT-1010 on the tie nets of SRAM pins, run 010's
 # database). The rest keep their wires, and the router fits the new wires
 # round them.
-proc unroute_changed {} {
+proc unroute_changed {{everything 0}} {
   set nets {}
   set cells 0
+  if {$everything} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
     if {[$net getSigType] in {POWER GROUND}} {
@@ -151,7 +168,7 @@ repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 hold_trunks 0
 legalize_changed
-unroute_changed
+unroute_changed 1
 global_route -end_incremental -allow_congestion
 
 # ROUTING
