@@ -8,7 +8,7 @@ decomposition, solves both fields and streams soft symbols to the
 demodulator. Registers sit behind an AXI4-Lite port. It is one flat level
 on IHP SG13G2 at 120 MHz, with eight SRAM macros of the PDK.
 
-![Routed layout, run 010](runs/010_routing.png)
+![Routed layout, run 012 (flow database)](runs/012_routing.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -17,69 +17,73 @@ The views for the chip (`make handoff`) and how to integrate the block are in [d
 
 ## Status
 
+The block is not signed off, and release 1.0 has not been made: the latest
+full pass (run 012) ends in SIGNOFF FAIL, and the release sign-off
+(`make signoff RELEASE=1`, which compares with `runs/signoff.csv`) has not
+run.
+
 The specification, the interface, the review table, the bit-exact reference
 model, the full RTL at full size (eight SRAM macros, `LANES` = 2) and the
-testbench are in place. The testbench passes all twelve runs with 99.9% of
-lines and branches covered. The RTL was frozen at commit 6b2e6d9; one change
-after freeze (7fba2bf, from sign-off's rtl check) is listed with its reason
-in the specification, and the outline was kept. The flow goes from RTL to
-GDS with the floorplan (middle strip 100 um short of the east edge), power
-grid, reserved tracks, padding, eight scan chains stitched by location,
-clock trunks on Metal4 and Metal5, balanced clock trees and timing repair
-at both corners. Three passes from a clean clone ran `make signoff`:
-run 008 (frozen RTL, flush-east middle strip) and run 009 (the east
-channel) to a sign-off verdict, and run 010 (the RTL after its change) to
-every sign-off group but drc, recorded in [runs/](runs/runs.rst). The design is not signed off: every miss stands in
+testbench are in place. The RTL was frozen at commit 6b2e6d9. Two changes
+after freeze are listed with their reasons in the specification: 7fba2bf
+(from sign-off's rtl check) and d361e81, a registered reset distribution
+(from run 010's setup miss on the reset net), which was reviewed by edge
+cases (R17 to R22 of the review table). The flow goes from RTL to GDS with
+the floorplan, power grid, reserved tracks, padding, SRAM registers fixed
+at the macro pins, eight scan chains, clock trunks, balanced trees and
+repair on sign-off's wire models at both corners, and then an ECO on the
+routed database. Run 012 (`make signoff` in a clean clone) is recorded in
+[runs/012_closure.rst](runs/012_closure.rst), and all runs in
+[runs/runs.rst](runs/runs.rst). Every miss stands in
 [signoff/pending](signoff/pending) with its figure.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Slot throughput (`bench_slot_cycles`) | at most 81,000 cycles | 51,152 | `make test`, commit 7fba2bf |
-| Testbench runs | 12 of 12 pass | 12 of 12 (RTL); 24 of 24 gate-level runs on both netlists | `make test` at 7fba2bf; run 010 |
-| Mutants | 85% of 30, 70% of 20 in control | bars met | `make test`, commit 7fba2bf |
-| Line and branch coverage of the RTL | 90% each | 99.9%, 99.9% (99.5%, 99.1% before exclusions, at 6b2e6d9) | `make test` at 7fba2bf; passes in run 010 |
-| Synthesized logic cells | about 32,000 (estimate) | 68,708 (limit 96,000) | run 010, RTL of 7fba2bf |
-| Outline | 1.5:1, 52% at RTL freeze | die 2,376.00 x 1,583.82 um, 52.1% | RTL freeze, commit 6b2e6d9 |
-| Setup, routed and extracted, slow | 0 | -1.174 ns (85 endpoints, -20.35 ns); met at typical and fast | run 010 |
-| Hold, routed and extracted | 0 | -0.225 ns at slow, -0.091 ns at fast (SRAM data inputs) | run 010 |
-| Slew and capacitance | Liberty limits | 21 pins over slew, 26 over capacitance at slow | run 010 |
-| Port budgets (front end, symbols, AXI4-Lite) | 5.4, 3.7, 8.3 ns outside | port skew and output setup met; port-budget items of the shift mode and of the scan ports in func open | run 010 |
-| clk_core insertion delay and skew over registers | 2.7 ns, 0.6 ns | final database: 1.935 ns, 0.384 ns at slow; 0.988 ns, 0.261 ns at fast; pass at typical (run 008's, with detoured leaf nets, read 4.961 ns and 3.571 ns) | run 010, `make check-clock-tree` |
-| clk_core against clk_cfg, mean register arrival | balanced | +0.015 ns at slow, +0.204 ns at fast | run 008 |
-| SRAM clock advance | at most 0.4 ns | 0.300 ns | run 008, `make check-clock-tree` |
-| Static IR drop, DC EM | 3% per rail, LEF limits | IR passes sign-off (ideal supplies on the TopMetal1 pins); EM pass, worst 0.125 of 1 mA/um on Metal1 | run 010, `make check-em` |
-| DRC, LVS, antennas | clean | DRC pass (runs 008, 009); LVS and antennas pass | runs 009, 010 |
-| RTL against the final netlist | equal | rtl and equiv pass | run 010 |
-| Scan chains | 8, by location, one clock each | 7 x 1,222 to 1,224 on clk_core, 102 on clk_cfg; all 8,664 flops shifted on the final netlist | run 010, `make scan-sim` |
-| Four-state simulation | no control output unknown after reset | pass, 11 outputs over 64 cycles, final netlist | run 010, `make four-state` |
-| Padding on cells with five or more signal pins | one site each side | 1,645 cells padded, 0 sides short on the final database (run 008: 4, each an antenna diode) | run 010, `make check-rules` |
-| Reserved Metal5 tracks | no block shape on them | clean on the final database (222,125 shapes) | run 010, `make check-rules` |
-| Clock trunks on Metal4 and Metal5 | 0.40 um width, 0.42 um spacing | width and spacing met; 2 pin-access pieces on Metal3 (longest 5.0 um) | run 010, `make check-rules` |
-| No TopMetal2 in the block | none | none | run 010, `make check-top-metal` |
-| Outline and utilization | as configured | pass; standard cells at 47.2% of the core outside the macros | run 010, `make check-outline` |
+| Slot throughput (`bench_slot_cycles`) | at most 81,000 cycles | 51,152 | run 012 sign-off, commit 8acc17a |
+| Testbench runs | 12 of 12 pass | 12 of 12 (RTL); 24 of 24 gate-level runs on both netlists | run 012 sign-off |
+| Mutants | 85% of all, 70% in control | 93.3%, 90.0% (four survivors, below) | run 012 sign-off |
+| Line and branch coverage of the RTL | 90% each | 99.9%, 99.9% | run 012 sign-off |
+| Synthesized logic cells | about 32,000 (estimate) | 68,767 (limit 96,000) | run 012, RTL of d361e81 |
+| Outline (die area, aspect) | 3,763,100 to 3,763,200 um2, 1.495 to 1.505 | 3,763,156 um2, 1.5002 | run 012 sign-off (goals) |
+| Setup, routed and extracted | 0 | -0.328 ns at slow (6 endpoints, -0.661 ns); met at typical and fast | run 012 sign-off, flow's database |
+| Hold, routed and extracted | 0 | met at slow and typical; -0.008 ns at fast (2 endpoints) | run 012 sign-off, flow's database |
+| Slew and capacitance | Liberty limits | 12 pins over slew, 5 over capacitance at slow; every SRAM output within 64 fF | run 012 sign-off, flow's database |
+| Port budgets (every interface, both modes) | 65%, 45%, 50%, 50% of the period | sdc and port skew pass | run 012 sign-off |
+| Clock pin slew at typical | 150 ps | 195.8 ps at one pin (`u_corr.sym_wdata[35]`), the rest within | run 012 sign-off |
+| clk_core insertion delay and skew over registers | 2.7 ns, 0.6 ns | final database: 1.961 ns, 0.531 ns at slow; 0.954 ns, 0.282 ns at fast; 1.322 ns, 0.373 ns at typical | run 012, `make check-clock-tree` |
+| SRAM clock advance | at most 0.4 ns | 0.300 ns | run 012, `make check-clock-tree` |
+| Static IR drop, DC EM | 3% per rail, LEF limits | IR and power pass sign-off; EM pass, worst 0.153 of 1 mA/um on Metal1 | run 012 sign-off, `make check-em` |
+| DRC (the kit's main rules), LVS, antennas | clean | pass | run 012 sign-off |
+| RTL against the final netlist | equal | rtl and equiv pass | run 012 sign-off |
+| Scan chains | 8, by location, one clock each | all 8,672 flops shifted through the 8 chains of the final netlist | run 012, `make scan-sim` |
+| Four-state simulation | no control output unknown after reset | pass, 11 outputs over 64 cycles, final netlist | run 012, `make four-state` |
+| Padding on cells with five or more signal pins | one site each side | 1,577 cells padded, 3 sides short (antenna diodes of the flow's repair) | run 012, `make check-rules` |
+| Reserved Metal5 tracks | no block shape on them | clean (221,006 shapes) | run 012, `make check-rules` |
+| Clock trunks on Metal4 and Metal5 | 0.40 um width, 0.42 um spacing, other layers for pin access only | width and spacing met; 3 Metal3 pieces beside trunk buffers are not pin access (longest 7.4 um) | run 012, `make check-rules` |
+| No TopMetal2 in the block | none | none | run 012, `make check-top-metal` |
+| Outline and utilization | as configured | pass; standard cells at 47.3% of the core outside the macros | run 012, `make check-outline` |
 
 Known misses and weaknesses:
 
-- Timing is not closed: run 010 misses setup by 1.174 ns at slow on 85
-  endpoints, the worst from the core reset synchronizer's output, and hold
-  by up to 0.225 ns at SRAM data inputs; 21 pins miss the slew and 26 the
-  capacitance limit. `make eco` (repair on sign-off's parasitics, then the
-  whole level routed again) is the closing step. Its first run, on run
-  009's database, repaired to 0.05 ns of setup and 0.049 ns of hold in
-  memory and was stopped in detailed routing, so it has no sign-off figure
-  yet ([runs/011_eco.rst](runs/011_eco.rst)).
-- Run 010's sign-off run had not finished its drc group when the records
-  were written, so it has no verdict; every other group has a result in
-  its record. Run 009's drc passed with the same floorplan and flow
-  steps.
-- The own rule check fails on run 010's final database on one item: two
-  pin-access pieces of the clock trunks lie on Metal3 (the longest 5.0 um,
-  on clk_cfg). On run 008 it also found four padded cells with an antenna
-  diode closer than one site; run 010 has none, but the antenna repair
-  after detailed routing holds no padding, so it can recur.
-- Sign-off's record check wants `runs/signoff.csv`, which a full sign-off
-  run writes with `--record` (`make signoff-checks` passes it since
-  2d673f9); until one has finished, the record group fails.
+- Timing is not closed on the flow's database of run 012: setup misses by
+  0.328 ns at slow on 6 endpoints inside the correlator's lane, hold by
+  0.008 ns at fast on 2 endpoints, 12 pins miss the slew and 5 the
+  capacitance limit (capture registers of `u_chip3` driving the
+  correlator). The ECO repairs these on extracted parasitics. ECO_STATUS
+- The ECO routes the whole level again. Routing only the changed nets
+  failed: the router drops a stored path's point after a zero extension,
+  which it writes at pins on the die and SRAM edges, so a plain route of
+  run 012's final database left the `clk_core` port net open (details in
+  [runs/012_closure.rst](runs/012_closure.rst)).
+- One register clock pin is at 195.8 ps at typical (150 ps), a correlator
+  register that feeds `u_sym` through logic and is left apart from the
+  tree's clusters (run 010 had the same with a `gram_wdata` register).
+  Placing those registers with their SRAM is the next fix.
+- The own rule check fails on run 012's flow database on two items: three
+  Metal3 pieces of the clk_core trunk beside two buffers that the tree
+  builder's clock-net repair put on the trunk (the flow holds the trunks
+  out of its own repairs only after the tree), and three padded sides short
+  by diodes of the flow's antenna repair, which the ECO legalizes.
 - The synthesized design is about twice the hand-off estimate of 32,000
   cells, even at `LANES` = 2 (run 001). The kit has no full-adder cell, so
   the 25 multipliers of the two units dominate.
@@ -130,25 +134,17 @@ Known misses and weaknesses:
   returns the Gram store from the stall it causes, and then sweep slot 12's
   responses across it. If a change of the solver removes that stall, the
   run fails with a bench message instead of sweeping.
-- The locked limits give the functional ports no budget in the shift mode,
-  so the SDC keeps their functional share of the 40 ns period, and they
-  give the scan ports a budget in shift only, while the stitched chains
-  put `scan_in` and `scan_out` on timed paths in func, where the SDC keeps
-  a half-period budget. Those sdc items stand in `signoff/pending`.
 - CI (`.ci/run`) passed in a clean clone at commit 2ecaff7 in 31 minutes
   with two sign-off runs beside it, and in 21.5 minutes on a quiet machine
   at 4611181: over the aim of 20. Since d05795e `make test` runs beside
   `make ci-flow`, the flow reads the file list of `design.json` once
   instead of at every step (9 s each), and the checks of the placed design
   run side by side. On a machine loaded by other work, `.ci/run` held to
-  three cores took 18.4 minutes at d05795e. Before the change its steps,
-  timed one by one with at most three threads, took 42.7 minutes in all
-  (commit 69fdcfd lists them). It has not been timed on a quiet machine
-  since.
-- `make ci-flow` fails at e7808e2 and since: its early run finds nothing
-  failing under four rows of `signoff/pending` (the sdc items
-  `input_delay` and `output_delay` of `early/jd_top` in func and shift),
-  and sign-off asks for such rows to be removed. `make test` passes.
+  three cores took 18.4 minutes at d05795e, and a clean clone held to
+  seven cores took 15.4 minutes at ec3b01e beside an ECO and a sign-off
+  run. Before the change its steps, timed one by one with at most three
+  threads, took 42.7 minutes in all (commit 69fdcfd lists them). It has
+  not been timed on a quiet machine since.
 
 The open items of sign-off stand in [signoff/pending](signoff/pending). The
 design is timed flat, since it is one level: sign-off's timing is the flat
