@@ -273,11 +273,19 @@ bounded at 2.0 ns, and it has no hold check.
      - 4 clk_cfg cycles
      - both of the above
 
-Each domain is in reset from the second rising edge of its clock after the
-pin falls to the second rising edge after it rises. ``fe_ready`` can rise
-from the third clk_core edge after ``rst_core_n`` rises, and the AXI4-Lite
-ready outputs from the third clk_cfg edge after ``rst_cfg_n`` rises. A reset
-of either domain can lose a status event that is under way between the
+After power-up both resets must be held low together for at least
+4 clk_cfg cycles before either is released. A reset of one domain alone is
+defined only after that first common reset.
+
+Counting edge 1 as the first rising edge of the domain's clock that sees
+the pin's new level, the input, sequencer, output and register logic is in
+reset from edge 4 after the pin falls to edge 3 after it rises, and the
+correlator and solver one edge later. The port outputs take their reset
+values at edge 4 after the fall. A word or AXI4-Lite transfer that moves at
+that edge is dropped, and an AXI4-Lite write taken there gets no response.
+``fe_ready`` rises at edge 4 after ``rst_core_n`` rises, and the AXI4-Lite
+ready outputs can rise from edge 4 after ``rst_cfg_n`` rises. A reset of
+either domain can lose a status event that is under way between the
 domains, and never creates one. Every flop takes its reset through its
 data input, so a reset acts only while its domain's clock runs.
 
@@ -357,9 +365,9 @@ has to go through the functional ports.
 Open items
 ----------
 
-The block is not signed off. The misses below are those of run 010, the
-latest full run, and are listed with their figures in the project's
-pending list.
+The block is not signed off. The misses below are those of run 012, the
+latest full run, on the flow's own database, and are listed with their
+figures in the project's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -368,33 +376,29 @@ pending list.
      - Figure
      - Run
    * - setup
-     - -1.174 ns at slow, 85 endpoints, -20.35 ns total, worst from the core
-       reset synchronizer; met at typical and fast
-     - 010
+     - -0.328 ns at slow, 6 endpoints, -0.661 ns total, inside the
+       correlator's lane; met at typical and fast
+     - 012
    * - hold
-     - -0.225 ns at slow, -0.104 ns at typical, -0.091 ns at fast, all at
-       SRAM data inputs
-     - 010
+     - -0.008 ns at fast, 2 endpoints; met at slow and typical
+     - 012
    * - slew and capacitance
-     - 21 pins over slew at slow (worst 3.192 ns), 26 over capacitance
-       (worst 401.9 fF)
-     - 010
+     - 12 pins over slew at slow (worst 2.646 ns against 2.507 ns), 5 over
+       capacitance (worst 324.9 fF against 300 fF)
+     - 012
    * - clock slew
-     - one register clock pin at 210.6 ps at typical (150 ps)
-     - 010
-   * - drc
-     - no verdict, the group had not finished; run 009 passed
-     - 010
+     - one register clock pin at 195.8 ps at typical (150 ps)
+     - 012
    * - clock trunks
-     - 2 pin-access pieces on Metal3, the longest 5.0 um on clk_cfg
-     - 010
-   * - port budgets
-     - the functional ports keep their share in shift, and the scan ports
-       have a budget in func, where the limits give none
-     - 010
+     - 3 Metal3 pieces of the clk_core trunk that are not pin access
+       (longest 7.4 um)
+     - 012
+   * - padding
+     - 3 padded sides short by antenna diodes
+     - 012
    * - repair on the routed database (``make eco``)
-     - stopped in detailed routing, no sign-off figure
-     - 011
+     - ECO_INTEGRATION
+     - 012
 
 On the views themselves:
 
@@ -406,6 +410,7 @@ On the views themselves:
   effective SDC of that run. They differ only in the load unit (pF
   against fF) and, in func, in the ``scan_in[7]`` and ``scan_out[7]``
   budgets, which changed in the constraints after the run.
+* ``make handoff`` has run on run 010's database only, not on run 012's.
 * Two runs of ``write_timing_model`` (slow) and of
   ``write_abstract_lef`` with the netlists on the same database gave
   identical files.

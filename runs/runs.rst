@@ -112,6 +112,25 @@ Runs
      - 0
      - 3,917 (iteration 1)
      - not finished
+   * - 012
+     - addbc34
+     - GDS, sign-off of the flow's database in both modes (SIGNOFF FAIL,
+       25 groups passed, drc and lvs among them)
+     - -0.328
+     - -0.661
+     - -0.008 (fast)
+     - 0
+     - 0
+     - 1,305,787 (routed)
+   * - 012 ECO
+     - 35311b0
+     - ECO_ROW_STAGE
+     - ECO_ROW_WNS
+     - ECO_ROW_TNS
+     - ECO_ROW_HOLD
+     - 0
+     - ECO_ROW_DRC
+     - ECO_ROW_AREA
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.
