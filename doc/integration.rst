@@ -397,7 +397,8 @@ figures in the project's pending list.
      - 3 padded sides short by antenna diodes
      - 012
    * - repair on the routed database (``make eco``)
-     - ECO_INTEGRATION
+     - routes the whole level again; on run 012 its own extraction read
+       -0.46 ns setup and +0.02 ns hold, not signed off
      - 012
 
 On the views themselves:

@@ -847,9 +847,10 @@ which ``make signoff`` runs after the flow and whose database sign-off
 reads. A session of its own extracts the routed database as sign-off does.
 The ECO reads those parasitics, repairs slew, capacitance, setup (0.05 ns
 margin) and hold (0.05 ns margin) there with the trunks held, and legalizes
-with the padding. Only the nets on new, resized or moved cells and the nets
-whose pins changed lose their wires. The router routes them round the rest,
-and rerouted nets get antenna repair, whose diodes are legalized the same
+with the padding. The router then routes the whole level again from the
+flow's guides (the second trap below). Antenna repair follows in the same
+session, where only the nets on new, resized or moved cells and the nets
+whose pins changed lose their wires, and its diodes are legalized the same
 way. A legalization with every untouched cell locked left four of run 008's
 diodes without a place, so nothing is locked, and every cell that the
 legalizer moves has its nets routed again.
@@ -858,12 +859,17 @@ Two traps of the router shaped the script:
 
 * Extraction in the same session reorders the nets' wires, and the router
   then stops on some of them as non-orthogonal (DRT-1010, 30 to 33 tie and
-  port nets at the SRAM and die edges). A route of run 010's database with
-  no extraction before it read every wire. Should the router still name
-  such nets, they lose their wires and the route starts again.
-* Removing the wires of every net with a point extension at an off-grid
-  pin (1,982 nets) gave 626,641 violations in the first iteration, so only
-  the nets that the repair changed are routed again.
+  port nets at the SRAM and die edges), so the ECO's parasitics come from a
+  session of their own. Should the router still name such nets, they lose
+  their wires and the route starts again.
+* Read from a stored database, a path that starts with a point of
+  extension 0 (written at pins on the die and SRAM edges) keeps only that
+  point: a plain route of run 012's final database left ``clk_core``'s
+  port net without its Metal4 segment, an open. Removing the wires of every
+  net with such a point (1,982 nets) gave 626,641 violations in the first
+  iteration. The whole level is therefore routed again, which moves every
+  net's parasitics: on run 012 setup came out at -0.46 ns after the repair,
+  against -0.33 ns before it.
 
 Cell area
 ~~~~~~~~~

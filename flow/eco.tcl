@@ -78,11 +78,11 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# The router reads a stored wire wrongly where a path starts with a point
-# whose extension is 0, as it writes one at a pin on a die or SRAM edge: it
-# drops the path's next point. A plain route of run 012's final database
-# left clk_core's port net without its Metal4 segment, an open, and after
-# an extraction (which orders the wires) it stopped on such nets as
+# Read from a stored database, a path that starts with a point of
+# extension 0, as the router writes one at a pin on a die or SRAM edge,
+# kept only that point: a plain route of run 012's final database left
+# clk_core's port net without its Metal4 segment, an open, and after an
+# extraction (which orders the wires) the router stopped on such nets as
 # non-orthogonal (DRT-1010). Before the first route every signal net
 # therefore loses its wires and the whole level is routed again from the
 # flow's guides, as the flow routed it. In the antenna rounds the router

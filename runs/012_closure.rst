@@ -96,7 +96,14 @@ through logic (``gram_wdata``, ``sym_wdata``), so the pin-edge placement
 does not take them, and the placer leaves a few of them apart from any
 cluster of the tree.
 
-SIGNOFF_RESULTS_PENDING
+Every other group passed: drc (the kit's main rules) and lvs, antenna,
+routing, power, ir, grid, macros, placement, structure, crossings, equiv,
+rtl, gatesim (24 of 24), bench, coverage, mutants, corners, parasitics,
+sdc (every port budget, in both modes), constrained, exceptions and goals
+(die area 3,763,156 um2, aspect 1.5002). The verdict is SIGNOFF FAIL, 25
+groups passed; ``runs/signoff.csv`` holds its 15 figures (commit 8acc17a).
+The worst capture register of an SRAM read has 1.056 ns of setup slack at
+slow (``u_fact1.rdata[62]``).
 
 ECO
 ---
@@ -124,19 +131,76 @@ on the router in four ways, each seen on run 010's or run 012's database:
      - 0 violations, and the same two nets unordered: ``clk_core``'s port
        net had lost its Metal4 segment, an open
 
-The router reads a stored path wrongly where it starts with a point whose
-extension is 0, as it writes one at a pin on the die or SRAM edge, and
-drops the next point. In its own session (the flow's antenna rounds) it
-does not re-read its wires that way. The ECO therefore routes the whole
-level again from the flow's guides, as run 011 did, and only its antenna
-rounds route changed nets alone.
+In the wire that we decoded (``clk_core``'s port net) the stored path
+started with a point of extension 0 at the die edge, as the router writes
+one at pins on the die and SRAM edges, and after the plain route only that
+first point was left. The tie and port nets of the DRT-1010 stops had such
+points too. The flow's own antenna rounds route in the session that routed
+the level, and the flow's database passed lvs. The ECO therefore routes the
+whole level again from the flow's guides, as run 011 did, and only its
+antenna rounds, in the same session, route changed nets alone.
 
-ECO_RESULTS_PENDING
+Routed again from the flow's guides (87,853 wires removed), the ECO's
+database came to 0 router violations in five iterations (16,574, 3,962,
+3,082, 25, 0). Three antenna rounds added 63, 3 and 1 diodes and left one
+net over its ratio. Its own extraction, made as sign-off's, read::
+
+   ECO AFTER
+   worst slack max -0.46
+   worst slack min 0.02
+   tns max -1.34
+
+with one pin over slew (``u_corr.gram_wdata[33]`` D, 2.59 ns) and one over
+capacitance (0.38 pF). The repair fixed hold and most slew and
+capacitance misses, but routing the whole level again moved every net's
+parasitics, and setup came out 0.13 ns worse than before the repair. That
+database was not signed off. The flow's database above stays the best
+routed database of the run, and its figures are the README's.
+
+Next steps, from this run:
+
+* Route the ECO's changed nets only, which needs the router to read a
+  stored wire correctly. A session that rewrites the zero-extension paths
+  before the route, or an ECO in the route step's own session, would keep
+  every untouched wire and its parasitics.
+* Hold the trunks before the tree as well: the tree builder's clock-net
+  repair put two buffers on the clk_core trunk, which left the Metal3
+  pieces.
+* Place the correlator registers that feed an SRAM through logic
+  (``gram_wdata``, ``sym_wdata``) with their macro, for the clock pin at
+  195.8 ps and the slew misses on their D pins.
 
 Own checks on the flow's database
 ---------------------------------
 
-OWN_CHECKS_PENDING
+``make own-checks``, ``make scan-sim`` and ``make four-state`` on the
+flow's database (commit 8acc17a):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - outline
+     - pass: aspect 1.5002, standard cells at 47.34% of the core outside the
+       macros
+   * - rules
+     - fail on two items: 3 Metal3 pieces of the clk_core trunk are not pin
+       access (longest 7.4 um, on ``net16032`` between two trunk buffers
+       that the tree builder put in), and 3 padded sides are short by
+       antenna diodes of the flow's repair; trunk width and spacing, and
+       221,006 Metal5 shapes clear of the reserved lines, pass
+   * - clock tree, final database
+     - pass: insertion and skew 1.961 / 0.531 ns at slow, 0.954 / 0.282 ns
+       at fast, 1.322 / 0.373 ns at typical; SRAMs advanced 0.300 ns
+   * - DC current density
+     - pass: worst 0.153 mA/um on Metal1 (1 mA/um), 0.011 mA per Via1 cut
+   * - TopMetal2
+     - pass: no shape
+   * - scan shift
+     - pass: 8 chains, 8,672 flops, final netlist
+   * - four-state
+     - pass: 11 control outputs known in all 64 cycles after reset
 
 Cell area
 ---------

@@ -124,13 +124,14 @@ Runs
      - 1,305,787 (routed)
    * - 012 ECO
      - 35311b0
-     - ECO_ROW_STAGE
-     - ECO_ROW_WNS
-     - ECO_ROW_TNS
-     - ECO_ROW_HOLD
+     - ECO on run 012's database, whole level routed again; not signed
+       off (the ECO's own extraction, as sign-off's)
+     - -0.46
+     - -1.34
+     - +0.02
      - 0
-     - ECO_ROW_DRC
-     - ECO_ROW_AREA
+     - 0
+     - not reported
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.

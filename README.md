@@ -69,7 +69,10 @@ Known misses and weaknesses:
   0.328 ns at slow on 6 endpoints inside the correlator's lane, hold by
   0.008 ns at fast on 2 endpoints, 12 pins miss the slew and 5 the
   capacitance limit (capture registers of `u_chip3` driving the
-  correlator). The ECO repairs these on extracted parasitics. ECO_STATUS
+  correlator). The ECO repaired hold and most slew and capacitance misses
+  on extracted parasitics, but since it routes the whole level again, every
+  net's parasitics moved, and its own extraction read -0.46 ns of setup
+  afterwards (one antenna net left). Its database was not signed off.
 - The ECO routes the whole level again. Routing only the changed nets
   failed: the router drops a stored path's point after a zero extension,
   which it writes at pins on the die and SRAM edges, so a plain route of
