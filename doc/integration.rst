@@ -411,7 +411,8 @@ On the views themselves:
   effective SDC of that run. They differ only in the load unit (pF
   against fF) and, in func, in the ``scan_in[7]`` and ``scan_out[7]``
   budgets, which changed in the constraints after the run.
-* ``make handoff`` has run on run 010's database only, not on run 012's.
+* ``make handoff`` has run on run 010's database and on run 012's flow
+  database, not on an ECO database.
 * Two runs of ``write_timing_model`` (slow) and of
   ``write_abstract_lef`` with the netlists on the same database gave
   identical files.

@@ -202,6 +202,21 @@ flow's database (commit 8acc17a):
    * - four-state
      - pass: 11 control outputs known in all 64 cycles after reset
 
+Hand-off views
+--------------
+
+``make handoff`` on the flow's database (sign-off's parasitics of the same
+run) wrote the GDS, the LEF abstract, Liberty at the three corners, both
+netlists, three SPEF files and an SDC per mode. The abstract check
+passed::
+
+   pass  943 Metal5 obstructions clear of the 943 reserved lines: 0 closer
+   pass  Metal5 obstruction covers 59.5% of the die, at least 16.6% with 0.700 um open each side of a line
+   CHECK PASS
+
+and the rule report carries the two misses of the rules check above
+(``CHECK FAIL: 2``), so the target ends with an error, as it should.
+
 Cell area
 ---------
 
