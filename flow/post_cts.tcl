@@ -78,6 +78,76 @@ utl::info FLW 961 "Clock nets split for the fanout limit: $split"
 detailed_placement
 estimate_parasitics -placement
 
+# FAR REGISTERS
+# The tree builder hangs a register that lies apart from every cluster on
+# a higher net of the tree, up to 490 um from that net's driver (run 012,
+# 22 registers over 100 um). Its clock pin then sees the whole wire's
+# slope: 195.8 ps at typical on u_corr.sym_wdata[35], 255 um from its
+# driver, against a limit of 150 ps. Each register clock pin more than
+# 100 um from its driver gets a chain of buffers, one for each 120 um, on
+# the line from the driver to the pin, the first nearest the pin.
+set far {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] || [$master getName] eq "sg13g2_slgcp_1"
+        || [[$iterm getMTerm] getName] ni {CLK GATE_N}} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+    if {$distance > 100.0} {
+      lappend far [list $iterm $driver_x $driver_y $x $y $distance]
+    }
+  }
+}
+set far_count 0
+foreach entry $far {
+  lassign $entry iterm driver_x driver_y x y distance
+  set buffers [expr {max(1, int($distance / 120.0))}]
+  set register [[$iterm getInst] getName]
+  set load [get_pins $register/[[$iterm getMTerm] getName]]
+  for {set i 0} {$i < $buffers} {incr i} {
+    set share [expr {double($buffers - $i) / ($buffers + 1)}]
+    set location [list [expr {($driver_x + $share * ($x - $driver_x)) / $dbu}] \
+                       [expr {($driver_y + $share * ($y - $driver_y)) / $dbu}]]
+    set name clock_far_${far_count}_$i
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load -location $location \
+      -buffer_name $name -net_name $name
+    set buffer "NULL"
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set buffer [$candidate getInst]
+      }
+    }
+    if {$buffer eq "NULL"} {
+      utl::error FLW 966 "Clock: no buffer drives $register after insertion."
+    }
+    [$iterm getNet] setSigType CLOCK
+    set iterm [$buffer findITerm A]
+    set load [get_pins [$buffer getName]/A]
+  }
+  utl::info FLW 964 [format "Clock: register %s, %.0f um from its driver, behind %d buffers." \
+    $register $distance $buffers]
+  incr far_count
+}
+utl::info FLW 965 "Clock: registers far from their driver: $far_count"
+detailed_placement
+estimate_parasitics -placement
+
 # TREE BALANCE
 # The tree builder balances each gate's tree on its own. The roots are the
 # gates' outputs and the taps' outputs of both clocks, and a tree whose
