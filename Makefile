@@ -100,30 +100,6 @@ pictures:
 	convert $(FLOW_REPORTS)/final_routing.webp.png -resize 1000x -colors 64 PNG8:runs/$(RUN)_routing.png
 	convert $(FLOW_REPORTS)/final_congestion.webp.png -resize 1000x -colors 64 PNG8:runs/$(RUN)_congestion.png
 
-# ECO on the routed database of FLOW_VARIANT, written as variant ECO_VARIANT,
-# from whose filled database the stock final report and GDS steps go on.
-ECO_VARIANT ?= eco
-# A folder with one SPEF for each corner of the same database, sign-off's
-# for example, for the repair (empty: flow/eco_extract.tcl extracts the
-# database in a session of its own).
-ECO_SPEF ?=
-
-.PHONY: eco
-
-eco:
-	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/jd_top/$(ECO_VARIANT)
-	mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/jd_top/$(ECO_VARIANT) \
-	  $(FLOW_WORK)/logs/ihp-sg13g2/jd_top/$(ECO_VARIANT) $(FLOW_WORK)/reports/ihp-sg13g2/jd_top/$(ECO_VARIANT)
-	cp $(wildcard $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v scan_chains.txt 4_cts.odb 4_cts.sdc)) \
-	  $(FLOW_WORK)/results/ihp-sg13g2/jd_top/$(ECO_VARIANT)/
-	if [ -z "$(ECO_SPEF)" ]; then \
-	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract \
-	    ECO_SOURCE=$(FLOW_RESULTS) || exit 1; \
-	fi
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE=$(FLOW_RESULTS) ECO_SPEF=$(or $(ECO_SPEF),$(FLOW_WORK)/results/ihp-sg13g2/jd_top/$(ECO_VARIANT))
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
-
 clean-flow:
 	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/jd_top/$(FLOW_VARIANT) $(FLOW_WORK)/objects/ihp-sg13g2/jd_top/$(FLOW_VARIANT) \
 	  $(FLOW_REPORTS) $(FLOW_LOGS)
@@ -161,12 +137,11 @@ ci-flow:
 
 ci-checks: check-flow check-placed check-resets early
 
-# The whole level from a clean flow folder to GDS, the ECO on the routed
-# database, then sign-off of the ECO's database in both modes and the
-# project's own checks and the hand-off views of the same database. Every
-# check runs, and the target fails
-# if any of them does. SIGNOFF OPEN exits 0, with its misses listed in
-# signoff/pending.
+# The whole level from a clean flow folder to GDS (the ECO runs inside the
+# route step, flow/route_eco.tcl), then sign-off of the final database in
+# both modes and the project's own checks and the hand-off views of the
+# same database. Every check runs, and the target fails if any of them
+# does. SIGNOFF OPEN exits 0, with its misses listed in signoff/pending.
 # The sign-off run records its figures in runs/signoff.csv (--record), which
 # is committed with the run's record, so that the next run's record check
 # compares against it.
@@ -181,12 +156,10 @@ SIGNOFF_ARGS = -D variant=$(FLOW_VARIANT) $(if $(RELEASE),--release,--record)
 
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) clean-flow FLOW_VARIANT=$(ECO_VARIANT)
 	$(MAKE) flow-full
-	$(MAKE) eco
 	status=0; \
-	$(MAKE) signoff-checks FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
-	$(MAKE) handoff FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 signoff-checks:

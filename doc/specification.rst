@@ -842,34 +842,37 @@ of setup and -0.23 ns of hold, as sign-off did (-1.174 and -0.225 ns).
 ECO
 ~~~
 
-The last violations are repaired on the routed database by ``make eco``,
-which ``make signoff`` runs after the flow and whose database sign-off
-reads. A session of its own extracts the routed database as sign-off does.
-The ECO reads those parasitics, repairs slew, capacitance, setup (0.05 ns
-margin) and hold (0.05 ns margin) there with the trunks held, and legalizes
-with the padding. The router then routes the whole level again from the
-flow's guides (the second trap below). Antenna repair follows in the same
-session, where only the nets on new, resized or moved cells and the nets
-whose pins changed lose their wires, and its diodes are legalized the same
-way. A legalization with every untouched cell locked left four of run 008's
-diodes without a place, so nothing is locked, and every cell that the
-legalizer moves has its nets routed again.
+The last violations are repaired on the routed database in the detailed
+router's own session, after its routing and antenna rounds
+(``flow/route_eco.tcl``, the route step's closing hook), so ``make signoff``
+signs off the database that the ECO wrote. Each round writes the routed
+database, extracts it in a session of its own as sign-off does
+(``flow/eco_extract.tcl``) and reads those parasitics at slow and fast. It
+repairs slew, capacitance, setup (0.05 ns margin) and hold (0.05 ns margin)
+there with the trunks held, and legalizes with the padding; nothing is
+locked, since a legalization with every untouched cell locked left four of
+run 008's diodes without a place. Every net on a new, resized or moved
+cell and every net whose pins changed loses its wires, global routing
+gives them guides incrementally, and the router routes only those nets
+again. Antenna repair follows the same way, three rounds at most. Two
+rounds of repair run at most; a round whose extraction shows no violation
+ends the ECO, and the last extraction's figures stand in the route log.
 
 Two traps of the router shaped the script:
 
-* Extraction in the same session reorders the nets' wires, and the router
-  then stops on some of them as non-orthogonal (DRT-1010, 30 to 33 tie and
-  port nets at the SRAM and die edges), so the ECO's parasitics come from a
-  session of their own. Should the router still name such nets, they lose
-  their wires and the route starts again.
 * Read from a stored database, a path that starts with a point of
   extension 0 (written at pins on the die and SRAM edges) keeps only that
   point: a plain route of run 012's final database left ``clk_core``'s
   port net without its Metal4 segment, an open. Removing the wires of every
   net with such a point (1,982 nets) gave 626,641 violations in the first
-  iteration. The whole level is therefore routed again, which moves every
-  net's parasitics: on run 012 setup came out at -0.46 ns after the repair,
-  against -0.33 ns before it.
+  iteration, and routing the whole level again moved every net's
+  parasitics (run 012: setup -0.46 ns after the repair, against -0.33 ns
+  before it). In its own session the router keeps its design and reads
+  only the nets whose wires were removed, so the ECO runs there.
+* Extraction in the same session reorders the nets' wires, and the router
+  then stops on some of them as non-orthogonal (DRT-1010, 30 to 33 tie and
+  port nets at the SRAM and die edges), so the parasitics come from a
+  session of their own.
 
 Cell area
 ~~~~~~~~~

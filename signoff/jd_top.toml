@@ -7,7 +7,7 @@ design = "design.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
 [vars]
-variant = "base"                   # the flow variant; make signoff signs off the ECO's, -D variant=eco
+variant = "base"                   # the flow variant; the ECO runs inside its route step
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/jd_top/$variant/1_2_yosys.v"

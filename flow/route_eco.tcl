@@ -1,0 +1,178 @@
+# ECO ON THE ROUTED DATABASE
+# POST_DETAIL_ROUTE_TCL: the last violations are repaired in the detailed
+# router's own session, after its routing and antenna rounds. Read from a
+# stored database, the router loses the point after a path's first point of
+# extension 0, which it writes at pins on the die and SRAM edges (run 012:
+# clk_core's port net without its Metal4 segment, an open). In its own
+# session it keeps its design and routes again only the nets whose wires
+# were removed, so the ECO runs here and every other net keeps its wires.
+#
+# Each round extracts the database in a session of its own as sign-off
+# does (flow/eco_extract.tcl; an extraction in this session orders the
+# wires and the router then stops on some of them, DRT-1010), repairs slew,
+# capacitance, setup and hold on those parasitics with the trunks held,
+# legalizes with the padding, removes the wires of every changed net and
+# routes them again, then repairs antennas. A round with nothing to repair
+# ends the ECO. The figures of each round are in the route log under
+# "ECO ROUND".
+source $::env(FLOW_SCRIPTS)/corner_rc.tcl
+source $::env(FLOW_SCRIPTS)/trunk_hold.tcl
+
+set ::eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+set ::eco_setup_margin 0.05
+set ::eco_hold_margin 0.05
+
+proc eco_cell_state {inst} {
+  return [list [$inst getId] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc eco_snapshot {} {
+  set ::eco_cells {}
+  set ::eco_connections {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::eco_cells [$inst getName] [eco_cell_state $inst]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    dict set ::eco_connections [$net getName] [eco_net_pins $net]
+  }
+}
+
+# Each net on a cell that is new, resized or moved loses its wires, and so
+# does every net whose pins changed and every new net. A cell counts as new
+# also when the repair made it again under its old name, as it does with
+# tie cells: the net's wire still names the old cell's pin, and the router
+# cannot read it (DRT-1010 on the tie nets of SRAM pins, run 010).
+proc eco_unroute_changed {} {
+  set nets {}
+  set cells 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $::eco_connections $name] || [dict get $::eco_connections $name] ne [eco_net_pins $net]} {
+      dict set nets $name $net
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::eco_cells $name] && [dict get $::eco_cells $name] eq [eco_cell_state $inst]} {
+      continue
+    }
+    incr cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 970 "ECO: $cells new, resized or moved cells, [dict size $nets] nets changed or on them, $destroyed wires removed."
+  return [dict size $nets]
+}
+
+# New and resized cells and antenna diodes are legalized with the padding.
+# Nothing is locked (locked neighbours left four of run 008's diodes
+# without a place): the legalizer moves only cells that are not legal, and
+# every cell that moved has its nets routed again.
+proc eco_legalize {} {
+  source $::env(FLOW_SCRIPTS)/padding.tcl
+  detailed_placement
+  global_connect
+}
+
+proc eco_route {} {
+  detailed_route {*}$::all_args
+}
+
+# One extraction in a session of its own, read back for both corners.
+proc eco_parasitics {round} {
+  set folder $::env(RESULTS_DIR)/eco_$round
+  file mkdir $folder
+  set database $folder/routed.odb
+  write_db $database
+  set log $::env(LOG_DIR)/5_2_eco_extract_$round.log
+  set ::env(ECO_DB) $database
+  set ::env(ECO_SPEF_DIR) $folder
+  if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+                $::env(FLOW_SCRIPTS)/eco_extract.tcl >& $log} message]} {
+    utl::error FLW 974 "ECO: extraction failed, see $log: $message"
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $folder/${corner}_eco.spef
+  }
+  file delete $database $folder/nominal_eco.spef
+}
+
+proc eco_report {title} {
+  puts "ECO ROUND $title"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+proc eco_clean {} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  utl::info FLW 975 [format "ECO: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations." \
+    $setup $hold $slew $cap]
+  return [expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0}]
+}
+
+source $::env(FASTROUTE_TCL)
+set_routing_layers -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2 0.55
+
+for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
+  eco_parasitics $round
+  eco_report $round
+  if {[eco_clean] || $round > $::eco_rounds} {
+    break
+  }
+  eco_snapshot
+  global_route -start_incremental
+  source $::env(FLOW_SCRIPTS)/padding.tcl
+  hold_trunks 1
+  repair_design -verbose
+  repair_timing -setup -setup_margin $::eco_setup_margin -verbose
+  repair_timing -hold -hold_margin $::eco_hold_margin -verbose
+  hold_trunks 0
+  eco_legalize
+  eco_unroute_changed
+  global_route -end_incremental -allow_congestion
+  eco_route
+
+  # Rerouted nets can break the antenna rule again: repair and route until
+  # the check is clean, three rounds at most, with the diodes legalized
+  # like the repair's cells.
+  for {set antenna 0} {$antenna < 3 && [check_antennas]} {incr antenna} {
+    eco_snapshot
+    global_route -start_incremental
+    repair_antennas
+    eco_legalize
+    eco_unroute_changed
+    global_route -end_incremental -allow_congestion
+    eco_route
+  }
+}

@@ -186,11 +186,10 @@ The slot library in `tests/cases/` is written by
 | `make check-placed check-flow check-resets` | floorplan, scan and constraint targets, and timed reset assertion, on the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci-flow` | all of the above, as CI runs it |
-| `make cts route finish` | clock trunks and trees, tree balance and repair, global routing with repair, detailed routing, fill and GDS |
+| `make cts route finish` | clock trunks and trees, tree balance and repair, global routing with repair, detailed routing with the ECO on extracted parasitics, fill and GDS |
 | `make global-route` | global routing with its repair alone, to judge a change before detailed routing |
-| `make eco` | repair on the routed database of `FLOW_VARIANT`, on parasitics extracted as sign-off does (or sign-off's own, `ECO_SPEF=` their folder), the whole level routed again, written as variant `ECO_VARIANT` (default `eco`) |
 | `make pictures RUN=NNN` | the final report's routing and congestion pictures, scaled, as `runs/NNN_*.png` |
-| `make signoff` | the level from a clean flow folder to GDS, the ECO, then on the ECO's database `signoff run` (`--record`, or `--release` with `RELEASE=1`), the own checks, both netlist simulations, the area report and the hand-off views (`make signoff-checks` alone runs the checks) |
+| `make signoff` | the level from a clean flow folder to GDS (the ECO runs inside the route step), then on the final database `signoff run` (`--record`, or `--release` with `RELEASE=1`), the own checks, both netlist simulations, the area report and the hand-off views (`make signoff-checks` alone runs the checks) |
 | `make area-report` | cell area from the synthesized netlist to the final database, by class |
 | `make handoff` | the chip's views of the final database in `build/handoff`: GDS, LEF abstract (checked against the database), Liberty at three corners, netlists, SPEF, SDC per mode, and the rule report |
 | `make scan-sim` | shift through every scan chain of the final netlist in Icarus (`SCAN_NETLIST=` names another) |
