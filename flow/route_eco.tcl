@@ -131,8 +131,8 @@ proc eco_report {title} {
 }
 
 proc eco_clean {} {
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
+  set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
   utl::info FLW 975 [format "ECO: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations." \
@@ -143,6 +143,18 @@ proc eco_clean {} {
 source $::env(FASTROUTE_TCL)
 set_routing_layers -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.55
+
+# PADDING AFTER THE ROUTER'S ANTENNA ROUNDS
+# The router's own antenna repair places diodes without the padding (three
+# short sides in run 012), so they are legalized before the first round.
+eco_snapshot
+global_route -start_incremental
+eco_legalize
+set moved [eco_unroute_changed]
+global_route -end_incremental -allow_congestion
+if {$moved} {
+  eco_route
+}
 
 for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
   eco_parasitics $round
