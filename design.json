@@ -60,11 +60,11 @@
       "+test=backpressure +seed=2",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=reset_min +seed=3",
+      "+test=reset_min +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=registers",
       "+test=framing",
       "+test=params",
-      "+test=pivot"
+      "+test=power_up +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

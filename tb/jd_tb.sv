@@ -470,6 +470,8 @@ module jd_tb;
   longint fe_release_cycle = 0;              // no word is offered before this edge
   longint last_move_cycle = -1;
   int next_gap = 0;
+  longint probe_number = -1;                 // number of a pushed word whose edge is recorded
+  longint probe_cycle = -1;
 
   function automatic void push_word(logic [31:0] data, int slot, int index, int gap, int parity);
     word_t word;
@@ -627,6 +629,7 @@ module jd_tb;
       fe_offered = 0;
       words_moved++;
       last_move_cycle = cycle;
+      if (words_moved == probe_number + 1) probe_cycle = cycle;
       track_word(fe_current);
       if (fe_gap_percent > 0 && (next_random(fe_random) % 100) < fe_gap_percent)
         fe_wait = 1 + int'(next_random(fe_random) % fe_gap_max);
@@ -694,10 +697,19 @@ module jd_tb;
       if (cfg_high_edges < 1000) cfg_high_edges++;
     end
 
-    // The committed set returns to the reset set at edge 4, so a mark moving
-    // at that edge may take either set.
+    // The committed set returns to the reset set at edge 4. A slot captures
+    // one clk_core cycle after its mark moves, so a mark moving before that
+    // edge takes the old set and one moving at it the reset set. The step is
+    // entered one clk_cfg edge early, because the clk_core side may handle
+    // edge 4 before this block does.
+    if (!rst_cfg_n && cfg_low_edges == 3) begin
+      change_t step;
+      step.start = cycle + 2;
+      step.stop = cycle + 1;
+      step.value = RESET_SET;
+      changes.push_back(step);
+    end
     if (!rst_cfg_n && cfg_low_edges == 4) begin
-      void'(open_change(RESET_SET));
       cfg_reset_flush();
       cfg_seen_reset = 1;
       cfg_monitor_on = 1;
@@ -1353,11 +1365,41 @@ module jd_tb;
     wait_idle();
     check_registers(0);
 
+    mark_sweep();
+
     scan_reset();
     program_set(slot_set(13));
     void'(push_slot(13));
     wait_idle();
     check_registers(0);
+  endtask
+
+  // A mark is offered from each edge around the fall of rst_core_n with the
+  // block idle. Up to edge 4 it moves at once and is dropped with the rest of
+  // its slot. From edge 5 it waits for edge 5 after the rise, and its slot
+  // comes out whole.
+  task automatic mark_sweep();
+    longint fall, wanted;
+    for (int offer = -1; offer <= 8; offer++) begin
+      wait_idle();
+      clear_status();
+      program_set(slot_set(14));
+      @(posedge clk_core);
+      fall = cycle + 4;
+      fe_release_cycle = fall + offer - 2;
+      probe_cycle = -1;
+      probe_number = push_slot(14);
+      fire_reset_at(fall - 1, 0, 0.3);
+      wanted = offer <= 4 ? fall + offer - 1 : fall + 8;
+      wait_moved(probe_number + 1);
+      if (probe_cycle != wanted)
+        fail($sformatf("mark offered from edge %0d after the rst_core_n fall moved at edge %0d, expected %0d",
+                       offer, probe_cycle - fall + 1, wanted - fall + 1));
+      fe_release_cycle = 0;
+      probe_number = -1;
+      wait_idle();
+      check_registers(0);
+    end
   endtask
 
   // With scan_mode high the synchronizer is bypassed, so every reset edge
@@ -1485,11 +1527,87 @@ module jd_tb;
     for (int domain = 0; domain < 2; domain++)
       for (int n = 1; n <= 2; n++)
         event_reset(domain, n);
+
+    write_sweep();
+  endtask
+
+  // A CODES write is offered from each clk_cfg edge around the fall of
+  // rst_cfg_n and held, as by a master outside the reset. Edges are numbered
+  // from the fall. A write taken up to edge 4 is dropped without a response,
+  // none is taken from edge 5 after the fall to edge 4 after the rise, and a
+  // later one completes normally.
+  task automatic write_sweep();
+    longint base;
+    int taken, answered;
+    bit at_edge4 = 0;
+    logic [1:0] response;
+    for (int offer = -1; offer <= 8; offer++) begin
+      wait_idle();
+      cfg_edge();
+      base = cycle + 6;
+      taken = -100;
+      answered = -100;
+      fork
+        fire_reset_at(base, 1, 0.3);
+        begin
+          while (cycle < base + 2 * offer - 2) @(posedge clk_cfg);
+          drive_point();
+          s_axi_awaddr = 8'h04;
+          s_axi_wdata = 32'd7;
+          s_axi_wstrb = 4'hf;
+          s_axi_awvalid = 1'b1;
+          s_axi_wvalid = 1'b1;
+          s_axi_bready = 1'b1;
+          for (int wait_edges = 0; wait_edges < 40 && answered < 0; wait_edges++) begin
+            bit write_go, response_go;
+            write_go = s_axi_awvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
+            response_go = s_axi_bvalid === 1'b1;
+            response = s_axi_bresp;
+            next_drive_point();
+            if (write_go) begin
+              taken = int'(cycle - base) / 2;
+              s_axi_awvalid = 1'b0;
+              s_axi_wvalid = 1'b0;
+            end
+            if (response_go) answered = int'(cycle - base) / 2;
+          end
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+          s_axi_bready = 1'b0;
+        end
+      join
+      cfg_reset_end();
+      note($sformatf("write offered from clk_cfg edge %0d: taken at %0d, answered at %0d", offer, taken, answered));
+
+      if (taken == 4) at_edge4 = 1;
+      if (taken >= 5 && taken <= 8)
+        fail($sformatf("write taken at clk_cfg edge %0d of the reset", taken));
+      else if (taken >= -1 && taken <= 4 && answered >= 5)
+        fail($sformatf("write taken at clk_cfg edge %0d answered at edge %0d", taken, answered));
+      else if (offer >= 5 && taken < 9)
+        fail($sformatf("write offered from clk_cfg edge %0d never taken after the reset", offer));
+      else if (taken >= 9 && (answered < 0 || response !== write_effect(8'h04, 32'd7)))
+        fail($sformatf("write taken after the reset answered %b at edge %0d", response, answered));
+      check_registers(0);
+    end
+    if (!at_edge4) fail("no write was taken at clk_cfg edge 4 after the fall");
+  endtask
+
+  // After the first common reset the block must act as after any reset,
+  // whatever state it started from: reset values, no status bit, and the
+  // first slot on the reset set.
+  task automatic test_power_up();
+    check_registers(0);
+    run_one(0);
+    check_registers(0);
+    run_one(12);
+    check_registers(0);
   endtask
 
   task automatic test_reset_min();
     int pool[$];
     int checks[$];
+    test_power_up();
     pool = '{14, 12, 4, 13, 9, 6};
     checks = '{14, 12, 4};
     for (int i = 0; i < 40; i++) begin
@@ -1810,6 +1928,38 @@ module jd_tb;
       fe_release_cycle = 0;
     end
     check_registers(0);
+
+    capture_sweep();
+  endtask
+
+  // Marks move at each clk_core edge around clk_cfg edge 4 after rst_cfg_n
+  // falls. A mark moving before that edge is captured at it or earlier and
+  // takes the old set (slot 12's), one moving at it or later the reset set
+  // (slot 0's). The library holds each slot's output for its own set only,
+  // so a wrong or mixed set shows as wrong symbols or a dropped slot.
+  task automatic capture_sweep();
+    longint base;
+    int slot;
+    for (int offset = -3; offset <= 2; offset++) begin
+      wait_idle();
+      clear_status();
+      program_set(slot_set(12));
+      cfg_edge();
+      base = cycle + 2;
+      slot = offset < 0 ? 12 : 0;
+      fe_release_cycle = base + 7 + offset;
+      probe_cycle = -1;
+      probe_number = push_slot(slot);
+      fire_reset_at(base, 1, 0.3);
+      cfg_reset_end();
+      wait_idle();
+      if (probe_cycle != base + 8 + offset)
+        fail($sformatf("mark of slot %0d moved %0d clk_core cycles from clk_cfg edge 4, expected %0d",
+                       slot, probe_cycle - base - 8, offset));
+      probe_number = -1;
+      fe_release_cycle = 0;
+      check_registers(0);
+    end
   endtask
 
   task automatic test_pivot();
@@ -1868,6 +2018,20 @@ module jd_tb;
     load_library();
     note($sformatf("%s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns));
 
+    // Runs started with +verilator+rand+reset+2 begin with every flop and
+    // macro word at a random value. There rst_core_n is first pulsed for
+    // three clk_core edges while rst_cfg_n stays low, and only the design's
+    // own assertions judge the cycles that follow. The first common reset
+    // comes after that.
+    if (test_name == "power_up" || test_name == "reset_min") begin
+      repeat (3) @(posedge clk_core);
+      #(0.4 * period_ns);
+      rst_core_n = 1'b1;
+      repeat (24) @(posedge clk_core);
+      #(0.4 * period_ns);
+      rst_core_n = 1'b0;
+    end
+
     #(3.3 * period_ns);
     repeat (10) @(posedge clk_core);
     #(0.4 * period_ns);
@@ -1877,7 +2041,11 @@ module jd_tb;
 
     case (test_name)
       "workload":      test_workload();
-      "codes":         test_codes();
+      "codes": begin
+        test_codes();
+        test_pivot();
+      end
+      "power_up":      test_power_up();
       "converge":      test_converge();
       "backpressure":  test_backpressure();
       "core_reset":    test_core_reset();
