@@ -182,8 +182,12 @@ and minor where only throughput or routing resources are lost.
      - A reset drops what is in flight. The tables state the last edge at
        which a word or transfer can move (4 after the fall) and that it is
        dropped.
-     - ``core_reset``, ``cfg_reset`` (open: words and writes offered at
-       each edge around the fall)
+     - ``core_reset`` (a mark offered from each clk_core edge, 1 before to
+       8 after the fall, moves at that edge up to edge 4 and is dropped,
+       later ones move at edge 5 after the rise); ``cfg_reset`` (a
+       ``CODES`` write offered from each clk_cfg edge, 1 before to 8 after
+       the fall: one is taken at edge 4 with no response, none from edge 5
+       after the fall to edge 4 after the rise)
    * - R19
      - After power-up only ``rst_core_n`` is pulsed while the clk_cfg
        registers hold arbitrary values (ACTIVE codes 0 or 17 to 31, row
@@ -195,8 +199,14 @@ and minor where only throughput or routing resources are lost.
      - After power-up both resets are held low together for at least
        4 clk_cfg cycles before either is released. A reset of one domain
        alone is defined only after that (interface, Resets).
-     - four-state simulation; ``reset_min`` (open: both resets from a
-       random start)
+     - ``reset_min`` and ``power_up``, each from a random start
+       (Verilator's ``+verilator+rand+reset+2`` with ``--x-initial unique``
+       fills every flop and macro word, seeds 3 and 1), then the reset
+       values, a clear ``STATUS`` and a first slot on the reset set. One
+       start each only, and the bench's own variables are filled too.
+       ``power_up`` fails at the first clk_core edge: the RTL's assertions
+       are gated by reset flops that are themselves arbitrary until they
+       take the reset (open: RTL fault, see R20)
    * - R20
      - The power-up statement said every clk_core flop holds its reset value
        from edge 5, but memory requests have no reset and go idle at edge 6.
@@ -206,7 +216,12 @@ and minor where only throughput or routing resources are lost.
      - minor
      - The documents give edge 6 for the requests, and the check waits for
        the correlator's and solver's unit stage as well.
-     - ``reset_min`` (open: a three-edge pulse from a random start)
+     - ``reset_min`` and ``power_up``: ``rst_core_n`` low for three
+       clk_core edges from the random start, judged by the design's
+       assertions alone (open: ``power_up`` fails at edge 1 with
+       ``jd_top.v:536``; the one-user check reads ``corr_reset`` and
+       ``solver_reset`` before they have taken the reset, and in
+       ``jd_solver`` the checks gated by ``reset_pipe`` fail the same way)
    * - R21
      - No stated outcome for a slot whose set is captured near clk_cfg edge
        4 after ``rst_cfg_n`` falls, when the committed set takes its reset
@@ -214,8 +229,9 @@ and minor where only throughput or routing resources are lost.
      - minor
      - Collisions and order, in the interface: a capture at that edge or
        before takes the old set, a later one the reset set, always whole.
-     - ``params`` (open: marks at each clk_core cycle around that edge are
-       not yet offered)
+     - ``params`` (marks moving 3 clk_core cycles before to 2 after that
+       edge: slot 12's set before it, slot 0's reset set from it, each
+       slot compared word for word)
    * - R22
      - Wording: the synchronizer still reaches unit-stage flops at both
        edges of the die, the table left out that ``reset_pipe`` opens the
