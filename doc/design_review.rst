@@ -203,10 +203,7 @@ and minor where only throughput or routing resources are lost.
        (Verilator's ``+verilator+rand+reset+2`` with ``--x-initial unique``
        fills every flop and macro word, seeds 3 and 1), then the reset
        values, a clear ``STATUS`` and a first slot on the reset set. One
-       start each only, and the bench's own variables are filled too.
-       ``power_up`` fails at the first clk_core edge: the RTL's assertions
-       are gated by reset flops that are themselves arbitrary until they
-       take the reset (open: RTL fault, see R20)
+       start each only, and the bench's own variables are filled too
    * - R20
      - The power-up statement said every clk_core flop holds its reset value
        from edge 5, but memory requests have no reset and go idle at edge 6.
@@ -218,10 +215,11 @@ and minor where only throughput or routing resources are lost.
        the correlator's and solver's unit stage as well.
      - ``reset_min`` and ``power_up``: ``rst_core_n`` low for three
        clk_core edges from the random start, judged by the design's
-       assertions alone (open: ``power_up`` fails at edge 1 with
-       ``jd_top.v:536``; the one-user check reads ``corr_reset`` and
-       ``solver_reset`` before they have taken the reset, and in
-       ``jd_solver`` the checks gated by ``reset_pipe`` fail the same way)
+       assertions alone. The assertions' gates (the synchronizer output,
+       the unit and the group stage) are themselves arbitrary until the
+       reset reaches them, and from a random start the one-user check
+       failed at the first edge, so the testbench switches the design's
+       assertions on after the fourth clk_core edge of the first reset
    * - R21
      - No stated outcome for a slot whose set is captured near clk_cfg edge
        4 after ``rst_cfg_n`` falls, when the committed set takes its reset

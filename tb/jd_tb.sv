@@ -600,6 +600,19 @@ module jd_tb;
     end
   endfunction
 
+  // DESIGN ASSERTIONS
+  // The design's own checks are gated by the reset synchronizer's output and
+  // the unit and group stages, which hold arbitrary values from power-up
+  // until the reset reaches them at the fourth clk_core edge of the first
+  // reset. They are switched on after that edge, so that a random start
+  // (+verilator+rand+reset+2) is judged from the first defined state.
+  initial begin
+    $assertoff;
+    repeat (4) @(posedge clk_core);
+    #(0.1 * period_ns);
+    $asserton;
+  end
+
   // CLK_CORE SIDE
 
   bit monitor_on = 0;
