@@ -12,13 +12,13 @@
 # wires and the router then stops on some of them, DRT-1010), repairs slew,
 # capacitance, setup and hold on those parasitics with the trunks held,
 # legalizes with the padding, removes the wires of every changed net and
-# routes them again, then repairs antennas. A round with nothing to repair
-# ends the ECO. The figures of each round are in the route log under
-# "ECO ROUND".
+# routes them again. A round with nothing to repair ends the ECO, antennas
+# are repaired after the last round, and the figures of each extraction are
+# in the route log under "ECO ROUND".
 source $::env(FLOW_SCRIPTS)/corner_rc.tcl
 source $::env(FLOW_SCRIPTS)/trunk_hold.tcl
 
-set ::eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+set ::eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 set ::eco_setup_margin 0.05
 set ::eco_hold_margin 0.05
 
@@ -122,16 +122,37 @@ proc eco_parasitics {round} {
   file delete $database $folder/nominal_eco.spef
 }
 
+# SETUP IN MISSION MODE
+# The route step reads the flow's constraints, where scan_en is free so
+# that shift paths get hold repair. Sign-off times no path from scan_en
+# (func holds it at 0, shift at 1), yet in the flow its buffer tree to the
+# clock gates' test enables bound setup at -0.51 ns after the first round
+# of a trial ECO. Setup is therefore judged and repaired with scan_en at 0,
+# and hold with it free.
+proc eco_mode {mode} {
+  if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+  } else {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
 proc eco_report {title} {
   puts "ECO ROUND $title"
+  eco_mode func
   report_worst_slack -max
-  report_worst_slack -min
   report_tns
+  report_checks -path_delay max -group_path_count 5 -format end
+  eco_mode flow
+  report_worst_slack -min
+  report_checks -path_delay min -group_path_count 5 -format end
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
 proc eco_clean {} {
+  eco_mode func
   set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  eco_mode flow
   set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
@@ -144,47 +165,60 @@ source $::env(FASTROUTE_TCL)
 set_routing_layers -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.55
 
-# PADDING AFTER THE ROUTER'S ANTENNA ROUNDS
+# ROUNDS
 # The router's own antenna repair places diodes without the padding (three
-# short sides in run 012), so they are legalized before the first round.
-eco_snapshot
-global_route -start_incremental
-eco_legalize
-set moved [eco_unroute_changed]
-global_route -end_incremental -allow_congestion
-if {$moved} {
-  eco_route
-}
-
+# short sides in run 012), so the first round legalizes even when its
+# extraction shows nothing to repair. Each incremental route takes about
+# ten minutes whatever its size, so antennas are repaired once, after the
+# last round, and a last extraction then gives the final figures.
+set changed 0
 for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
   eco_parasitics $round
   eco_report $round
-  if {[eco_clean] || $round > $::eco_rounds} {
+  set changed 0
+  set clean [eco_clean]
+  if {($clean && $round > 1) || $round > $::eco_rounds} {
     break
   }
   eco_snapshot
   global_route -start_incremental
-  source $::env(FLOW_SCRIPTS)/padding.tcl
-  hold_trunks 1
-  repair_design -verbose
-  repair_timing -setup -setup_margin $::eco_setup_margin -verbose
-  repair_timing -hold -hold_margin $::eco_hold_margin -verbose
-  hold_trunks 0
+  if {!$clean} {
+    source $::env(FLOW_SCRIPTS)/padding.tcl
+    hold_trunks 1
+    repair_design -verbose
+    eco_mode func
+    repair_timing -setup -setup_margin $::eco_setup_margin -verbose
+    eco_mode flow
+    repair_timing -hold -hold_margin $::eco_hold_margin -verbose
+    hold_trunks 0
+  }
+  eco_legalize
+  set changed [eco_unroute_changed]
+  global_route -end_incremental -allow_congestion
+  if {$changed} {
+    eco_route
+  }
+  if {$clean} {
+    break
+  }
+}
+
+# ANTENNAS
+# Rerouted nets can break the antenna rule again: repair and route until
+# the check is clean, three rounds at most, with the diodes legalized like
+# the repair's cells.
+for {set antenna 0} {$antenna < 3 && [check_antennas]} {incr antenna} {
+  eco_snapshot
+  global_route -start_incremental
+  repair_antennas
   eco_legalize
   eco_unroute_changed
   global_route -end_incremental -allow_congestion
   eco_route
-
-  # Rerouted nets can break the antenna rule again: repair and route until
-  # the check is clean, three rounds at most, with the diodes legalized
-  # like the repair's cells.
-  for {set antenna 0} {$antenna < 3 && [check_antennas]} {incr antenna} {
-    eco_snapshot
-    global_route -start_incremental
-    repair_antennas
-    eco_legalize
-    eco_unroute_changed
-    global_route -end_incremental -allow_congestion
-    eco_route
-  }
+  set changed 1
+}
+if {$changed} {
+  eco_parasitics final
+  eco_report final
+  eco_clean
 }
