@@ -799,6 +799,15 @@ to meet the pin's 0.38 ns slew limit, and is brought to 0.3 ns before the
 latest tree. This is the planned clock advance of the macros (at most
 0.4 ns), and it is left out of the register skew.
 
+The builder hangs a register that lies apart from every cluster on an
+upper net of its tree, up to 490 um from that net's driver (run 012, 22
+registers over 100 um). The whole wire's slope then reaches the register's
+clock pin (195.8 ps at typical on ``u_corr.sym_wdata[35]``, 255 um from its
+driver, against the 150 ps limit). Each register clock pin more than 100 um
+from its driver is therefore given a chain of ``sg13g2_buf_4``, one for each
+120 um, on the line from the driver to the pin, before the trees are
+balanced.
+
 The trunks are exact only if nothing is added to them. Repair leaves the
 trunks and the clock ports' nets alone (they are marked do-not-touch while
 it runs), and each root buffer stands with its input pin under its port's
@@ -809,6 +818,16 @@ router takes to clear a neighbour's pin). In run 010 a root centred on its
 port took a 5.0 um Metal3 jog to its input, and a repair buffer on the
 clk_core trunk in the 60 um channel left a 2.7 um Metal3 piece beside
 ``u_gram``.
+
+The three pieces that run 012 left (5.96 to 7.40 um on Metal3) are not at
+a buffer. Two are at the CLK pins of ``u_cg_corr`` and ``u_cg_output``,
+where the gate's own output net (``corr_clk``) and other nets held the
+Metal4 and Metal5 tracks above the pin, and the third is a 6.9 um jog where
+the tap's first tree net held the trunk's Metal5 track. The router gives
+the trunks no priority over other nets, and Metal5 leaves few places for a
+0.40 um wire between the reserved tracks, so the rule holds only where the
+trunk reaches a free track first. Routing the trunks ahead of every other
+net is the fix that remains.
 
 SRAM registers
 ~~~~~~~~~~~~~~
@@ -849,14 +868,22 @@ signs off the database that the ECO wrote. Each round writes the routed
 database, extracts it in a session of its own as sign-off does
 (``flow/eco_extract.tcl``) and reads those parasitics at slow and fast. It
 repairs slew, capacitance, setup (0.05 ns margin) and hold (0.05 ns margin)
-there with the trunks held, and legalizes with the padding; nothing is
+there with the trunks held. Setup is judged and repaired with ``scan_en``
+at 0, as in the func mode, because the flow's constraints leave ``scan_en``
+free for hold repair of the shift paths, and its buffer tree to the clock
+gates' test enables then binds setup on paths that no sign-off mode times.
+Hold is repaired with ``scan_en`` free. The cells are legalized with the
+padding, and nothing is
 locked, since a legalization with every untouched cell locked left four of
 run 008's diodes without a place. Every net on a new, resized or moved
 cell and every net whose pins changed loses its wires, global routing
 gives them guides incrementally, and the router routes only those nets
-again. Antenna repair follows the same way, three rounds at most. Two
-rounds of repair run at most; a round whose extraction shows no violation
-ends the ECO, and the last extraction's figures stand in the route log.
+again. Three rounds of repair run at most, and a round whose extraction
+shows no violation ends the ECO. Each incremental route takes about ten
+minutes however few nets it routes, since the router finds every pin's
+access again, so antennas are repaired only after the last round (three
+times at most), and a last extraction then gives the final figures, which
+stand in the route log under "ECO ROUND".
 
 Two traps of the router shaped the script:
 
@@ -889,7 +916,8 @@ Verification
 The testbench (``jd_tb``) drives the block at its ports only. It compares
 every symbol word with the reference model's slot library and follows the
 framing, register and reset rules of the interface document. Its twelve
-runs are repeated by sign-off's bench, coverage, mutants and gate-level
+runs (``power_up`` and ``reset_min`` from a random start in every flop and
+memory word) are repeated by sign-off's bench, coverage, mutants and gate-level
 checks.
 
 Surviving mutants
