@@ -112,6 +112,9 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/stage.tcl
 # The ECO repairs the last violations in the router's own session, after
 # its routing and antenna rounds (flow/route_eco.tcl).
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_eco.tcl
+# One antenna round of the router's own: run 013 spent four more rounds of
+# ten minutes each on one violation, and the ECO repairs antennas again.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # FINISHING
 # Fill only, no decap cells.

@@ -7,9 +7,11 @@
 # session it keeps its design and routes again only the nets whose wires
 # were removed, so the ECO runs here and every other net keeps its wires.
 #
-# Each round extracts the database in a session of its own as sign-off
-# does (flow/eco_extract.tcl; an extraction in this session orders the
-# wires and the router then stops on some of them, DRT-1010), repairs slew,
+# Each round writes the routed database (results/eco_N/routed.odb, kept,
+# since the router crashed in run 013's third round), extracts it in a
+# session of its own as sign-off does (flow/eco_extract.tcl; an extraction
+# in this session orders the wires and the router then stops on some of
+# them, DRT-1010), repairs slew,
 # capacitance, setup and hold on those parasitics with the trunks held,
 # legalizes with the padding, removes the wires of every changed net and
 # routes them again. A round with nothing to repair ends the ECO, antennas
@@ -18,7 +20,7 @@
 source $::env(FLOW_SCRIPTS)/corner_rc.tcl
 source $::env(FLOW_SCRIPTS)/trunk_hold.tcl
 
-set ::eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+set ::eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
 set ::eco_setup_margin 0.05
 set ::eco_hold_margin 0.05
 
@@ -116,10 +118,15 @@ proc eco_parasitics {round} {
                 $::env(FLOW_SCRIPTS)/eco_extract.tcl >& $log} message]} {
     utl::error FLW 974 "ECO: extraction failed, see $log: $message"
   }
+  # Changed nets get placement estimates from the repair, and the rest keep
+  # the extracted figures. Without the estimates the repair timed its new
+  # nets as bare pins: run 013's first round read +0.088 ns after its
+  # repair and -1.744 ns once the changed nets were routed.
+  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $folder/${corner}_eco.spef
   }
-  file delete $database $folder/nominal_eco.spef
+  file delete $folder/nominal_eco.spef
 }
 
 # SETUP IN MISSION MODE
