@@ -396,10 +396,11 @@ figures in the project's pending list.
    * - padding
      - 3 padded sides short by antenna diodes
      - 012
-   * - repair on the routed database (``make eco``)
-     - routes the whole level again; on run 012 its own extraction read
-       -0.46 ns setup and +0.02 ns hold, not signed off
-     - 012
+   * - repair on the routed database (in the route step)
+     - runs in the router's session and routes only changed nets; on run
+       013 setup did not converge (-1.032 ns after three rounds, hold
+       closed) and the router crashed, so no database came out
+     - 013
 
 On the views themselves:
 

@@ -132,6 +132,17 @@ Runs
      - 0
      - 0
      - not reported
+   * - 013
+     - 21323cf, c9a1f73 from the route step
+     - route step with the ECO in the router's session; the router crashed
+       in the ECO's third round, no database (figures: that round's
+       extraction, as sign-off's)
+     - -1.032
+     - -6.89
+     - +0.046
+     - 0
+     - 0
+     - not reported
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.

@@ -18,7 +18,8 @@ The views for the chip (`make handoff`) and how to integrate the block are in [d
 ## Status
 
 The block is not signed off, and release 1.0 has not been made: the latest
-full pass (run 012) ends in SIGNOFF FAIL, and the release sign-off
+database through sign-off (run 012) ends in SIGNOFF FAIL, run 013 stopped on a
+router crash inside its ECO, and the release sign-off
 (`make signoff RELEASE=1`, which compares with `runs/signoff.csv`) has not
 run.
 
@@ -32,15 +33,18 @@ cases (R17 to R22 of the review table). The flow goes from RTL to GDS with
 the floorplan, power grid, reserved tracks, padding, SRAM registers fixed
 at the macro pins, eight scan chains, clock trunks, balanced trees and
 repair on sign-off's wire models at both corners, and then an ECO on the
-routed database. Run 012 (`make signoff` in a clean clone) is recorded in
-[runs/012_closure.rst](runs/012_closure.rst), and all runs in
+routed database inside the router's own session. Run 012 (`make signoff`
+in a clean clone) is recorded in
+[runs/012_closure.rst](runs/012_closure.rst), run 013 (the ECO in the
+router's session, stopped by a router crash) in
+[runs/013_eco.rst](runs/013_eco.rst), and all runs in
 [runs/runs.rst](runs/runs.rst). Every miss stands in
 [signoff/pending](signoff/pending) with its figure.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Slot throughput (`bench_slot_cycles`) | at most 81,000 cycles | 51,152 | run 012 sign-off, commit 8acc17a |
-| Testbench runs | 12 of 12 pass | 12 of 12 (RTL); 24 of 24 gate-level runs on both netlists | run 012 sign-off |
+| Testbench runs | 12 of 12 pass | 12 of 12 (RTL, with the reset sweeps and random starts of R18 to R21); 24 of 24 gate-level runs on both netlists with the earlier run list | RTL: `.ci/run` at da68693; gate level: run 012 sign-off |
 | Mutants | 85% of all, 70% in control | 93.3%, 90.0% (four survivors, below) | run 012 sign-off |
 | Line and branch coverage of the RTL | 90% each | 99.9%, 99.9% | run 012 sign-off |
 | Synthesized logic cells | about 32,000 (estimate) | 68,767 (limit 96,000) | run 012, RTL of d361e81 |
@@ -69,24 +73,29 @@ Known misses and weaknesses:
   0.328 ns at slow on 6 endpoints inside the correlator's lane, hold by
   0.008 ns at fast on 2 endpoints, 12 pins miss the slew and 5 the
   capacitance limit (capture registers of `u_chip3` driving the
-  correlator). The ECO repaired hold and most slew and capacitance misses
-  on extracted parasitics, but since it routes the whole level again, every
-  net's parasitics moved, and its own extraction read -0.46 ns of setup
-  afterwards (one antenna net left). Its database was not signed off.
-- The ECO routes the whole level again. Routing only the changed nets
-  failed: the router drops a stored path's point after a zero extension,
-  which it writes at pins on the die and SRAM edges, so a plain route of
-  run 012's final database left the `clk_core` port net open (details in
-  [runs/012_closure.rst](runs/012_closure.rst)).
-- One register clock pin is at 195.8 ps at typical (150 ps), a correlator
-  register that feeds `u_sym` through logic and is left apart from the
-  tree's clusters (run 010 had the same with a `gram_wdata` register).
-  Placing those registers with their SRAM is the next fix.
+  correlator).
+- The ECO now runs in the router's own session and routes only the nets
+  that it changed (run 012's separate ECO routed the whole level again and
+  moved every net's parasitics). Its extraction reads exactly sign-off's
+  figures, and on run 013 it closed hold in two rounds, but setup did not
+  converge (-0.875, -1.744, -1.032 ns), because the repair timed the nets
+  that it changed without parasitics. The router then crashed in the third
+  round (signal 11 in pin access), so run 013 has no database. The repair
+  now gives changed nets placement estimates, keeps each round's database
+  and runs two rounds; this has not yet run through.
+- One register clock pin is at 195.8 ps at typical (150 ps) on run 012.
+  The flow now buffers every register more than 100 um from its tree
+  driver; on global-route parasitics the worst register clock pin fell from
+  307 ps to 93 ps (trial `r13c`), but no routed database with the change
+  has been extracted.
 - The own rule check fails on run 012's flow database on two items: three
-  Metal3 pieces of the clk_core trunk beside two buffers that the tree
-  builder's clock-net repair put on the trunk (the flow holds the trunks
-  out of its own repairs only after the tree), and three padded sides short
-  by diodes of the flow's antenna repair, which the ECO legalizes.
+  Metal3 pieces of the clk_core trunk that are not pin access, and three
+  padded sides short by diodes of the router's antenna repair. The pieces
+  lie at two gates' CLK pins and at one jog, where other nets (a gate's own
+  output net, the first net of a tree) held the Metal4 and Metal5 tracks
+  that the trunk needed; the router gives trunks no priority, and routing
+  them ahead of every other net is the fix that remains. The ECO now
+  legalizes the router's diodes with the padding.
 - The synthesized design is about twice the hand-off estimate of 32,000
   cells, even at `LANES` = 2 (run 001). The kit has no full-adder cell, so
   the 25 multipliers of the two units dominate.
@@ -145,7 +154,8 @@ Known misses and weaknesses:
   run side by side. On a machine loaded by other work, `.ci/run` held to
   three cores took 18.4 minutes at d05795e, and a clean clone held to
   seven cores took 15.4 minutes at ec3b01e beside an ECO and a sign-off
-  run. Before the change its steps, timed one by one with at most three
+  run. With the longer reset runs, a clean clone at da68693 took 16.0
+  minutes at low priority beside a flow run of eight threads. Before the change its steps, timed one by one with at most three
   threads, took 42.7 minutes in all (commit 69fdcfd lists them). It has
   not been timed on a quiet machine since.
 
