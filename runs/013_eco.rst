@@ -146,6 +146,54 @@ Changes after run 013
 * Two rounds of repair, and one antenna round of the router's own before
   the ECO.
 
+Trial r13f: the changed ECO on run 013's global route
+------------------------------------------------------
+
+``r13f`` ran the route step at bfe7c7f from run 013's global-route
+database (a scratch variant, outside ``make signoff``): the same detailed
+route (16,203 to 0 violations), one antenna round of the router's own, and
+the ECO with placement estimates for changed nets. Its rounds::
+
+   ECO: setup -0.868 ns, hold -0.101 ns, 18 slew and 13 capacitance violations.
+   ECO: 420 new, resized or moved cells, 644 nets changed or on them, 546 wires removed.
+   ECO: setup -0.013 ns, hold 0.013 ns, 0 slew and 9 capacitance violations.
+   ECO: 63 new, resized or moved cells, 112 nets changed or on them, 97 wires removed.
+   ECO: setup 0.076 ns, hold 0.045 ns, 0 slew and 8 capacitance violations.
+   ECO: setup 0.022 ns, hold 0.044 ns, 0 slew and 7 capacitance violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extraction
+     - Setup (func)
+     - Hold
+     - Slew / cap pins
+   * - before the ECO
+     - -0.868 ns
+     - -0.101 ns
+     - 18 / 13
+   * - after round 1 (25 buffers, 9 resized, 4 rebuffered, 45 hold cells)
+     - -0.013 ns
+     - +0.013 ns
+     - 0 / 9
+   * - after round 2
+     - +0.076 ns
+     - +0.045 ns
+     - 0 / 8
+   * - after three antenna rounds (27, 3 and 1 violations)
+     - +0.022 ns
+     - +0.044 ns
+     - 0 / 7
+
+With estimates on the changed nets the repair's figures held once routed,
+and setup, hold and slew closed on the ECO's own extraction. The ECO took
+74 minutes, most of it in six incremental routes, each of which finds
+every pin's access again. Seven pins stay over 300 fF: the capture
+registers ``u_sym.rdata[27]``, ``[28]`` and ``[11]`` and
+``u_fact1.rdata[52]`` and ``[58]``, and two gates behind them. The repair
+found them in every round and left them, and the cause is not known yet.
+One antenna net is left after the third antenna round.
+
 Not run
 -------
 

@@ -143,6 +143,16 @@ Runs
      - 0
      - 0
      - not reported
+   * - r13f
+     - bfe7c7f
+     - trial: route step with the changed ECO from run 013's global route,
+       fill and GDS (figures: the ECO's last extraction, as sign-off's)
+     - +0.022
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - not reported
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.
