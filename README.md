@@ -82,7 +82,10 @@ Known misses and weaknesses:
   that it changed without parasitics. The router then crashed in the third
   round (signal 11 in pin access), so run 013 has no database. The repair
   now gives changed nets placement estimates, keeps each round's database
-  and runs two rounds; this has not yet run through.
+  and runs two rounds. On run 013's global route (trial `r13f`, not a
+  `make signoff` run) its last extraction read +0.022 ns setup, +0.044 ns
+  hold and no slew miss, with 7 pins over 300 fF (SRAM capture registers
+  of `u_sym` and `u_fact1`) and one antenna net left.
 - One register clock pin is at 195.8 ps at typical (150 ps) on run 012.
   The flow now buffers every register more than 100 um from its tree
   driver; on global-route parasitics the worst register clock pin fell from
