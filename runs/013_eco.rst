@@ -152,7 +152,13 @@ Trial r13f: the changed ECO on run 013's global route
 ``r13f`` ran the route step at bfe7c7f from run 013's global-route
 database (a scratch variant, outside ``make signoff``): the same detailed
 route (16,203 to 0 violations), one antenna round of the router's own, and
-the ECO with placement estimates for changed nets. Its rounds::
+the ECO with placement estimates for changed nets, then fill, the final
+report and GDS.
+
+.. image:: 013_routing.png
+   :width: 600
+
+Its rounds::
 
    ECO: setup -0.868 ns, hold -0.101 ns, 18 slew and 13 capacitance violations.
    ECO: 420 new, resized or moved cells, 644 nets changed or on them, 546 wires removed.
