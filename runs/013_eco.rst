@@ -200,9 +200,26 @@ registers ``u_sym.rdata[27]``, ``[28]`` and ``[11]`` and
 found them in every round and left them, and the cause is not known yet.
 One antenna net is left after the third antenna round.
 
+Sign-off of ``r13f``'s database, timing groups only (``signoff run
+--only slack,electrical,clocks -D variant=r13f``, no ``--record``)::
+
+   FAIL  electrical   15 of 20 items passed, 166 s
+         fail capacitance/func/slow_1p08V_125C: 7 pins over; worst u_sym.rdata[28]$_DFF_P_/Q 366.2 fF (at most 300)
+   FAIL  slack        29 of 31 items passed, 166 s
+         fail setup/func/slow_1p08V_125C: -0.022931 ns (at least 0), sym_ready to u_output.sym_data[28]$_DFFE_PP_/D; 1 of 18216 endpoints miss
+   FAIL  clocks       16 of 17 items passed, 319 s
+   figures: period_ns=8.333 setup_slack_ns=-0.022931 hold_slack_ns=0.04442
+
+The other failures were the pending rows of run 012 for hold, slew and
+clock slew, under which nothing failed any more. Hold (+0.044 ns), slew and
+the clock pin slew at typical now pass. Setup misses by 0.023 ns on one
+port path (``sym_ready``), which the ECO's own extraction read at
++0.022 ns. ``signoff/pending`` now carries these figures.
+
 Not run
 -------
 
 Sign-off, the own checks and the hand-off views did not run on run 013.
-The typical clock slew, the rule check and the area breakdown after
-routing with the far-register buffers are open.
+On ``r13f`` only the timing groups of sign-off ran. The rule check, the
+clock tree check, the area breakdown and the other sign-off groups are
+open on a database with the changed ECO.

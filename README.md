@@ -85,7 +85,9 @@ Known misses and weaknesses:
   and runs two rounds. On run 013's global route (trial `r13f`, not a
   `make signoff` run) its last extraction read +0.022 ns setup, +0.044 ns
   hold and no slew miss, with 7 pins over 300 fF (SRAM capture registers
-  of `u_sym` and `u_fact1`) and one antenna net left.
+  of `u_sym` and `u_fact1`) and one antenna net left. Sign-off's timing
+  groups on that database: hold +0.044 ns, slew and clock pin slew pass,
+  setup -0.023 ns on one port path (`sym_ready`), 7 pins over capacitance.
 - One register clock pin is at 195.8 ps at typical (150 ps) on run 012.
   The flow now buffers every register more than 100 um from its tree
   driver; on global-route parasitics the worst register clock pin fell from
