@@ -91,8 +91,8 @@ Known misses and weaknesses:
 - One register clock pin is at 195.8 ps at typical (150 ps) on run 012.
   The flow now buffers every register more than 100 um from its tree
   driver; on global-route parasitics the worst register clock pin fell from
-  307 ps to 93 ps (trial `r13c`), but no routed database with the change
-  has been extracted.
+  307 ps to 93 ps (trial `r13c`), and on trial `r13f`'s routed database
+  sign-off's clock slew check passes.
 - The own rule check fails on run 012's flow database on two items: three
   Metal3 pieces of the clk_core trunk that are not pin access, and three
   padded sides short by diodes of the router's antenna repair. The pieces
