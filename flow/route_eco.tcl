@@ -21,8 +21,15 @@ source $::env(FLOW_SCRIPTS)/corner_rc.tcl
 source $::env(FLOW_SCRIPTS)/trunk_hold.tcl
 
 set ::eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
-set ::eco_setup_margin 0.05
+# Setup margin: trial r13f lost 0.054 ns of setup in the antenna rounds
+# after the last repair (+0.076 to +0.022 ns), so the repair aims 0.10 ns
+# above zero. Capacitance margin: the repair buffers a net on its Steiner
+# estimate, which fell short of the routed load (u_sym.rdata[28] Q at
+# 366 fF against a limit of 300 fF after three rounds that each found it),
+# so it buffers to 70% of the limit.
+set ::eco_setup_margin 0.10
 set ::eco_hold_margin 0.05
+set ::eco_cap_margin 30
 
 proc eco_cell_state {inst} {
   return [list [$inst getId] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -127,6 +134,23 @@ proc eco_parasitics {round} {
     read_spef -corner $corner $folder/${corner}_eco.spef
   }
   file delete $folder/nominal_eco.spef
+  eco_port_budgets
+}
+
+# PORT BUDGETS ON EXTRACTED CLOCKS
+# A port's budget counts from the register of mean clock arrival
+# (at_mean_arrival), which the constraints choose when they are read. The
+# route step reads the constraints that the tree step wrote, with the
+# register chosen on placement estimates (u_corr.cache[143] in trial r13f),
+# while sign-off reads them after its extraction (u_solver.fact0_wdata[60]):
+# on the same parasitics the path from sym_ready read +0.02 ns here and
+# -0.02 ns at sign-off. The port delays are therefore removed and the
+# constraints read again once the extracted parasitics are in.
+proc eco_port_budgets {} {
+  unset_input_delay [all_inputs]
+  unset_output_delay [all_outputs]
+  set ::clock_tree_built 1
+  source $::env(JD_SDC_FILE)
 }
 
 # SETUP IN MISSION MODE
@@ -192,7 +216,7 @@ for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
   if {!$clean} {
     source $::env(FLOW_SCRIPTS)/padding.tcl
     hold_trunks 1
-    repair_design -verbose
+    repair_design -cap_margin $::eco_cap_margin -verbose
     eco_mode func
     repair_timing -setup -setup_margin $::eco_setup_margin -verbose
     eco_mode flow
