@@ -866,9 +866,20 @@ router's own session, after its routing and antenna rounds
 (``flow/route_eco.tcl``, the route step's closing hook), so ``make signoff``
 signs off the database that the ECO wrote. Each round writes the routed
 database, extracts it in a session of its own as sign-off does
-(``flow/eco_extract.tcl``) and reads those parasitics at slow and fast. It
-repairs slew, capacitance, setup (0.05 ns margin) and hold (0.05 ns margin)
-there with the trunks held. Setup is judged and repaired with ``scan_en``
+(``flow/eco_extract.tcl``) and reads those parasitics at slow and fast;
+nets that the repair changes get placement estimates until the next
+extraction. The constraints are then read again, because a port's budget
+counts from the register of mean clock arrival, which they choose when they
+are read: the route step reads those that the tree step wrote, chosen on
+placement estimates, and on trial r13f's final database the path from
+``sym_ready`` read +0.02 ns with them and -0.02 ns, as at sign-off, once
+they were read again after the extraction. The round repairs slew,
+capacitance (30% margin), setup (0.10 ns margin) and hold (0.05 ns
+margin) there with the trunks held. The repair buffers a net on its
+Steiner estimate, which fell short of the routed load: on trial r13f,
+``u_sym.rdata[28]`` Q stood at 366 fF (limit 300 fF) after three rounds
+that each found it, hence the capacitance margin. The antenna rounds after
+the last repair cost r13f 0.054 ns of setup, hence the setup margin. Setup is judged and repaired with ``scan_en``
 at 0, as in the func mode, because the flow's constraints leave ``scan_en``
 free for hold repair of the shift paths, and its buffer tree to the clock
 gates' test enables then binds setup on paths that no sign-off mode times.
@@ -878,8 +889,8 @@ locked, since a legalization with every untouched cell locked left four of
 run 008's diodes without a place. Every net on a new, resized or moved
 cell and every net whose pins changed loses its wires, global routing
 gives them guides incrementally, and the router routes only those nets
-again. Three rounds of repair run at most, and a round whose extraction
-shows no violation ends the ECO. Each incremental route takes about ten
+again. Two rounds of repair run (``ECO_ROUNDS``), and a round whose
+extraction shows no violation ends the ECO. Each incremental route takes about ten
 minutes however few nets it routes, since the router finds every pin's
 access again, so antennas are repaired only after the last round (three
 times at most), and a last extraction then gives the final figures, which
