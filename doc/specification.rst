@@ -826,8 +826,27 @@ Metal4 and Metal5 tracks above the pin, and the third is a 6.9 um jog where
 the tap's first tree net held the trunk's Metal5 track. The router gives
 the trunks no priority over other nets, and Metal5 leaves few places for a
 0.40 um wire between the reserved tracks, so the rule holds only where the
-trunk reaches a free track first. Routing the trunks ahead of every other
-net is the fix that remains.
+trunk reaches a free track first. Trial r13f (run 013's global route) left
+two: 4.04 um at the root's output and 9.32 um at ``max_length16034``, a
+buffer that the tree builder's long-wire repair put on the clk_core trunk.
+
+The trunks are therefore routed first (``flow/trunk_route.tcl``, at the end
+of the global route step): every other signal net is marked special, which
+the router leaves alone, their guides are kept aside, the router routes the
+trunks on an empty level, and the marks and guides are then restored. The
+route step starts with the trunks' wires and routes every other net around
+them. On r13f's global route this left one piece: 5.0 um of Metal3 along
+``max_length16034`` (``sg13g2_buf_16``), the same whether the trunk was
+routed alone or among the other nets, so it comes from the buffer and not
+from other nets. That buffer took its trunk from the west while its input
+pin A lies at its east end, so the input wire crossed the cell over the
+output pin, which then left on Metal3. Before global routing, each trunk
+buffer is therefore mirrored in place where needed, so that A faces its
+driver and X the loads of its output, and is made FIRM, since the
+legalizer would turn it back to its row's orientation. With both changes,
+trial tg (run 013's tree database) had no trunk piece outside pin access
+on its global route database (longest stub 1.64 um, on ``clk_cfg`` at its
+root).
 
 SRAM registers
 ~~~~~~~~~~~~~~
@@ -878,7 +897,11 @@ capacitance (30% margin), setup (0.10 ns margin) and hold (0.05 ns
 margin) there with the trunks held. The repair buffers a net on its
 Steiner estimate, which fell short of the routed load: on trial r13f,
 ``u_sym.rdata[28]`` Q stood at 366 fF (limit 300 fF) after three rounds
-that each found it, hence the capacitance margin. The antenna rounds after
+that each found it, hence the capacitance margin. It does not upsize a
+driver either, so each driver that the extraction still shows over its
+limit after that repair takes the next drive strength of its kind: on
+r13f's final database this took all seven (five SRAM capture registers to
+``sg13g2_sdfrbpq_2``, whose limit is 600 fF, and two inverters). The antenna rounds after
 the last repair cost r13f 0.054 ns of setup, hence the setup margin. Setup is judged and repaired with ``scan_en``
 at 0, as in the func mode, because the flow's constraints leave ``scan_en``
 free for hold repair of the shift paths, and its buffer tree to the clock

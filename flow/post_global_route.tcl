@@ -16,3 +16,13 @@ estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout
 report_worst_slack -max
 report_worst_slack -min
+
+# TRUNKS ROUTED FIRST
+# The trunks are routed alone here (flow/trunk_route.tcl), so that the
+# route step starts with their wires and routes every other net around
+# them. This pass skips the router's pin access analysis (-no_pin_access):
+# with it, the router stopped with signal 11 while writing the access
+# points of the nets that it had held back.
+source $::env(FLOW_SCRIPTS)/trunk_route.tcl
+trunk_route [list -no_pin_access -droute_end_iter 64 -verbose 1 \
+  -output_drc $::env(REPORTS_DIR)/5_1_trunks_drc.rpt]

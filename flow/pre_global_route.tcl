@@ -48,6 +48,10 @@ foreach net $trunk_nets {
 utl::info FLW 951 "Clock trunk rule on [llength $trunk_nets] nets, $other_clocks tree nets routed as signals."
 set_routing_layers -clock Metal4-Metal5
 
+# Trunk buffers face their trunk before it is routed (flow/trunk_route.tcl).
+source $::env(FLOW_SCRIPTS)/trunk_route.tcl
+trunk_orient_buffers
+
 # CAPACITY
 # The release placement overflowed Metal4 by 243 and Metal3 by 44 of 377
 # edges while Metal2 stood at 53% of its derated capacity, so Metal2 gives

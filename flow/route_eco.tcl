@@ -153,6 +153,62 @@ proc eco_port_budgets {} {
   source $::env(JD_SDC_FILE)
 }
 
+# DRIVERS OVER THEIR CAPACITANCE LIMIT
+# repair_design buffers a net on its Steiner estimate and does not upsize
+# the driver: in trial r13f two gates and two SRAM capture registers of
+# u_fact1 (sg13g2_sdfrbpq_1, 300 fF) stayed over their limit through every
+# round. Each driver that the extracted parasitics still show over its
+# limit after repair_design takes the next drive strength of its kind
+# (sg13g2_sdfrbpq_2 allows 600 fF), unless that cell is not to be used.
+proc eco_upsize_capacitance_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set resized 0
+  set seen {}
+  foreach line [split $text "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    set pin [lindex [split [string trim $line]] 0]
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    if {$name eq "" || [dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::warn FLW 978 "ECO: capacitance driver $pin not found in the database."
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> kind size]} {
+      continue
+    }
+    set bigger ""
+    foreach step {2 4 8 16} {
+      set candidate ${kind}_$step
+      if {$step > $size && [$db findMaster $candidate] ne "NULL" && $candidate ni $::env(DONT_USE_CELLS)} {
+        set bigger $candidate
+        break
+      }
+    }
+    if {$bigger eq ""} {
+      utl::warn FLW 979 "ECO: $master of $name has no larger drive to take."
+      continue
+    }
+    $inst swapMaster [$db findMaster $bigger]
+    incr resized
+    utl::info FLW 980 "ECO: $name from $master to $bigger for its capacitance limit."
+  }
+  return $resized
+}
+
 # SETUP IN MISSION MODE
 # The route step reads the flow's constraints, where scan_en is free so
 # that shift paths get hold repair. Sign-off times no path from scan_en
@@ -217,6 +273,7 @@ for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
     source $::env(FLOW_SCRIPTS)/padding.tcl
     hold_trunks 1
     repair_design -cap_margin $::eco_cap_margin -verbose
+    eco_upsize_capacitance_drivers
     eco_mode func
     repair_timing -setup -setup_margin $::eco_setup_margin -verbose
     eco_mode flow
