@@ -151,18 +151,12 @@ Known misses and weaknesses:
   returns the Gram store from the stall it causes, and then sweep slot 12's
   responses across it. If a change of the solver removes that stall, the
   run fails with a bench message instead of sweeping.
-- CI (`.ci/run`) passed in a clean clone at commit 2ecaff7 in 31 minutes
-  with two sign-off runs beside it, and in 21.5 minutes on a quiet machine
-  at 4611181: over the aim of 20. Since d05795e `make test` runs beside
-  `make ci-flow`, the flow reads the file list of `design.json` once
-  instead of at every step (9 s each), and the checks of the placed design
-  run side by side. On a machine loaded by other work, `.ci/run` held to
-  three cores took 18.4 minutes at d05795e, and a clean clone held to
-  seven cores took 15.4 minutes at ec3b01e beside an ECO and a sign-off
-  run. With the longer reset runs, a clean clone at da68693 took 16.0
-  minutes at low priority beside a flow run of eight threads. Before the change its steps, timed one by one with at most three
-  threads, took 42.7 minutes in all (commit 69fdcfd lists them). It has
-  not been timed on a quiet machine since.
+- CI (`.ci/run`) runs `make test` beside `make ci-flow`, which reads the
+  file list of `design.json` once and runs the checks of the placed design
+  side by side. On the CI machine it passed in 751 s (12.5 minutes) at
+  ab60547, within the aim of 20 minutes; earlier it took 21.5 minutes on a
+  quiet machine at 4611181 and 31 minutes at 2ecaff7 with two sign-off runs
+  beside it, before `make test` ran beside the flow.
 
 The open items of sign-off stand in [signoff/pending](signoff/pending). The
 design is timed flat, since it is one level: sign-off's timing is the flat
