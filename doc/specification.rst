@@ -912,7 +912,10 @@ locked, since a legalization with every untouched cell locked left four of
 run 008's diodes without a place. Every net on a new, resized or moved
 cell and every net whose pins changed loses its wires, global routing
 gives them guides incrementally, and the router routes only those nets
-again. Two rounds of repair run (``ECO_ROUNDS``), and a round whose
+again. Three rounds of repair run (``ECO_ROUNDS``; run 014's second round
+left one endpoint at -0.087 ns, behind a ``sg13g2_nand3_1`` driving 141 fF
+of routed wire, that its repair had timed at +0.010 ns on placement
+estimates), and a round whose
 extraction shows no violation ends the ECO. Each incremental route takes about ten
 minutes however few nets it routes, since the router finds every pin's
 access again, so antennas are repaired only after the last round (three

@@ -20,7 +20,10 @@
 source $::env(FLOW_SCRIPTS)/corner_rc.tcl
 source $::env(FLOW_SCRIPTS)/trunk_hold.tcl
 
-set ::eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+# Three rounds: run 014's second round left one endpoint at -0.087 ns
+# (u_solver.level_0[10], behind a sg13g2_nand3_1 driving 141 fF of routed
+# wire) that its repair had timed at +0.010 ns on placement estimates.
+set ::eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 # Setup margin: trial r13f lost 0.054 ns of setup in the antenna rounds
 # after the last repair (+0.076 to +0.022 ns), so the repair aims 0.10 ns
 # above zero. Capacitance margin: the repair buffers a net on its Steiner
