@@ -298,10 +298,13 @@ for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
 # Rerouted nets can break the antenna rule again: repair and route until
 # the check is clean, three rounds at most, with the diodes legalized like
 # the repair's cells.
+# The diodes go on every net within 20% of the limit: in run 014 each
+# reroute broke the rule again on a few nets (52, 3, 2, then 1 left, which
+# sign-off read at a ratio of 282 against 200 on u_input.pair).
 for {set antenna 0} {$antenna < 3 && [check_antennas]} {incr antenna} {
   eco_snapshot
   global_route -start_incremental
-  repair_antennas
+  repair_antennas -ratio_margin 20
   eco_legalize
   eco_unroute_changed
   global_route -end_incremental -allow_congestion
