@@ -919,8 +919,11 @@ estimates), and a round whose
 extraction shows no violation ends the ECO. Each incremental route takes about ten
 minutes however few nets it routes, since the router finds every pin's
 access again, so antennas are repaired only after the last round (three
-times at most), and a last extraction then gives the final figures, which
-stand in the route log under "ECO ROUND".
+times at most, with diodes on every net within 20% of the limit, since in
+run 014 each reroute broke the rule again on a few nets and one was left,
+``u_input.pair`` at a ratio of 282 against 200), and a last extraction
+then gives the final figures, which stand in the route log under "ECO
+ROUND".
 
 Two traps of the router shaped the script:
 
