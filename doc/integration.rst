@@ -365,9 +365,11 @@ has to go through the functional ports.
 Open items
 ----------
 
-The block is not signed off. The misses below are those of run 012, the
-latest full run, on the flow's own database, and are listed with their
-figures in the project's pending list.
+The block is not signed off. The misses below are those of run 014, the
+latest full run (``make signoff`` at commit 241ab22), on the ECO's final
+database, and are listed with their figures in the project's pending
+list. Hold, slew, clock pin slew, the port budgets, drc, lvs and IR drop
+pass there.
 
 .. list-table::
    :header-rows: 1
@@ -376,31 +378,24 @@ figures in the project's pending list.
      - Figure
      - Run
    * - setup
-     - -0.328 ns at slow, 6 endpoints, -0.661 ns total, inside the
-       correlator's lane; met at typical and fast
-     - 012
-   * - hold
-     - -0.008 ns at fast, 2 endpoints; met at slow and typical
-     - 012
-   * - slew and capacitance
-     - 12 pins over slew at slow (worst 2.646 ns against 2.507 ns), 5 over
-       capacitance (worst 324.9 fF against 300 fF)
-     - 012
-   * - clock slew
-     - one register clock pin at 195.8 ps at typical (150 ps)
-     - 012
-   * - clock trunks
-     - 3 Metal3 pieces of the clk_core trunk that are not pin access
-       (longest 7.4 um)
-     - 012
-   * - padding
-     - 3 padded sides short by antenna diodes
-     - 012
-   * - repair on the routed database (in the route step)
-     - runs in the router's session and routes only changed nets; on run
-       013 setup did not converge (-1.032 ns after three rounds, hold
-       closed) and the router crashed, so no database came out
-     - 013
+     - -0.037 ns at slow on 1 endpoint (``u_seq.phase[0]`` to
+       ``u_seq.threshold[11]``); met at typical and fast
+     - 014
+   * - capacitance
+     - 5 pins over at slow (worst 347.5 fF against 300 fF), 3 at typical
+     - 014
+   * - antenna
+     - one net, ``u_input.pair`` on Metal2, ratio 282 against 200
+     - 014
+   * - clock skew (own check)
+     - clk_core skew over flops 1.136 ns at slow and 0.732 ns at typical
+       (0.6 ns), from one far register; insertion within 2.7 ns at every
+       corner
+     - 014
+   * - clock trunks (own check)
+     - 2 Metal3 pieces of the clk_core trunk that are not pin access
+       (4.04 um at the root's output, 9.32 um at a trunk buffer)
+     - 014
 
 On the views themselves:
 
@@ -412,8 +407,8 @@ On the views themselves:
   effective SDC of that run. They differ only in the load unit (pF
   against fF) and, in func, in the ``scan_in[7]`` and ``scan_out[7]``
   budgets, which changed in the constraints after the run.
-* ``make handoff`` has run on run 010's database and on run 012's flow
-  database, not on an ECO database.
+* ``make handoff`` has run on run 010's database, on run 012's flow
+  database and on run 014's final (ECO) database.
 * Two runs of ``write_timing_model`` (slow) and of
   ``write_abstract_lef`` with the netlists on the same database gave
   identical files.

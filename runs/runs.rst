@@ -153,6 +153,17 @@ Runs
      - 0
      - 0
      - not reported
+   * - 014
+     - 241ab22
+     - GDS, the ECO and sign-off of its database in both modes (SIGNOFF
+       FAIL: antenna; setup and capacitance open; drc, lvs and 23 other
+       groups passed), ``--record``
+     - -0.037
+     - -0.037
+     - +0.043
+     - 0
+     - 0
+     - 1,305,504 (routed)
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.

@@ -8,7 +8,7 @@ decomposition, solves both fields and streams soft symbols to the
 demodulator. Registers sit behind an AXI4-Lite port. It is one flat level
 on IHP SG13G2 at 120 MHz, with eight SRAM macros of the PDK.
 
-![Routed layout, run 012 (flow database)](runs/012_routing.png)
+![Routed layout, run 014 (the ECO's final database)](runs/014_routing.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -17,9 +17,13 @@ The views for the chip (`make handoff`) and how to integrate the block are in [d
 
 ## Status
 
-The block is not signed off, and release 1.0 has not been made: the latest
-database through sign-off (run 012) ends in SIGNOFF FAIL, run 013 stopped on a
-router crash inside its ECO, and the release sign-off
+The block is not signed off, and release 1.0 has not been made. The latest
+run, run 014 (`make signoff` in a clean clone at 241ab22, the ECO
+included), ends in SIGNOFF FAIL: one net breaks the antenna rule, setup
+misses by 0.037 ns on one endpoint at slow and five pins are over their
+capacitance limit; drc, lvs, hold, slew, clock pin slew, IR drop and the
+other 21 groups pass. Two own checks fail on the same database (trunk
+pieces on Metal3, clock skew at slow and typical). The release sign-off
 (`make signoff RELEASE=1`, which compares with `runs/signoff.csv`) has not
 run.
 
@@ -33,8 +37,8 @@ cases (R17 to R22 of the review table). The flow goes from RTL to GDS with
 the floorplan, power grid, reserved tracks, padding, SRAM registers fixed
 at the macro pins, eight scan chains, clock trunks, balanced trees and
 repair on sign-off's wire models at both corners, and then an ECO on the
-routed database inside the router's own session. Run 012 (`make signoff`
-in a clean clone) is recorded in
+routed database inside the router's own session. Run 014 is recorded in
+[runs/014_closure.rst](runs/014_closure.rst), run 012 in
 [runs/012_closure.rst](runs/012_closure.rst), run 013 (the ECO in the
 router's session, stopped by a router crash) in
 [runs/013_eco.rst](runs/013_eco.rst), and all runs in
@@ -43,64 +47,63 @@ router's session, stopped by a router crash) in
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Slot throughput (`bench_slot_cycles`) | at most 81,000 cycles | 51,152 | run 012 sign-off, commit 8acc17a |
-| Testbench runs | 12 of 12 pass | 12 of 12 (RTL, with the reset sweeps and random starts of R18 to R21); 24 of 24 gate-level runs on both netlists with the earlier run list | RTL: `.ci/run` at da68693; gate level: run 012 sign-off |
-| Mutants | 85% of all, 70% in control | 93.3%, 90.0% (four survivors, below) | run 012 sign-off |
-| Line and branch coverage of the RTL | 90% each | 99.9%, 99.9% | run 012 sign-off |
-| Synthesized logic cells | about 32,000 (estimate) | 68,767 (limit 96,000) | run 012, RTL of d361e81 |
-| Outline (die area, aspect) | 3,763,100 to 3,763,200 um2, 1.495 to 1.505 | 3,763,156 um2, 1.5002 | run 012 sign-off (goals) |
-| Setup, routed and extracted | 0 | -0.328 ns at slow (6 endpoints, -0.661 ns); met at typical and fast | run 012 sign-off, flow's database |
-| Hold, routed and extracted | 0 | met at slow and typical; -0.008 ns at fast (2 endpoints) | run 012 sign-off, flow's database |
-| Slew and capacitance | Liberty limits | 12 pins over slew, 5 over capacitance at slow; every SRAM output within 64 fF | run 012 sign-off, flow's database |
-| Port budgets (every interface, both modes) | 65%, 45%, 50%, 50% of the period | sdc and port skew pass | run 012 sign-off |
-| Clock pin slew at typical | 150 ps | 195.8 ps at one pin (`u_corr.sym_wdata[35]`), the rest within | run 012 sign-off |
-| clk_core insertion delay and skew over registers | 2.7 ns, 0.6 ns | final database: 1.961 ns, 0.531 ns at slow; 0.954 ns, 0.282 ns at fast; 1.322 ns, 0.373 ns at typical | run 012, `make check-clock-tree` |
-| SRAM clock advance | at most 0.4 ns | 0.300 ns | run 012, `make check-clock-tree` |
-| Static IR drop, DC EM | 3% per rail, LEF limits | IR and power pass sign-off; EM pass, worst 0.153 of 1 mA/um on Metal1 | run 012 sign-off, `make check-em` |
-| DRC (the kit's main rules), LVS, antennas | clean | pass | run 012 sign-off |
-| RTL against the final netlist | equal | rtl and equiv pass | run 012 sign-off |
-| Scan chains | 8, by location, one clock each | all 8,672 flops shifted through the 8 chains of the final netlist | run 012, `make scan-sim` |
-| Four-state simulation | no control output unknown after reset | pass, 11 outputs over 64 cycles, final netlist | run 012, `make four-state` |
-| Padding on cells with five or more signal pins | one site each side | 1,577 cells padded, 3 sides short (antenna diodes of the flow's repair) | run 012, `make check-rules` |
-| Reserved Metal5 tracks | no block shape on them | clean (221,006 shapes) | run 012, `make check-rules` |
-| Clock trunks on Metal4 and Metal5 | 0.40 um width, 0.42 um spacing, other layers for pin access only | width and spacing met; 3 Metal3 pieces beside trunk buffers are not pin access (longest 7.4 um) | run 012, `make check-rules` |
-| No TopMetal2 in the block | none | none | run 012, `make check-top-metal` |
-| Outline and utilization | as configured | pass; standard cells at 47.3% of the core outside the macros | run 012, `make check-outline` |
+| Slot throughput (`bench_slot_cycles`) | at most 81,000 cycles | 51,152 | run 014 sign-off, commit 241ab22 |
+| Testbench runs | 12 of 12 pass | 12 of 12 (RTL, with the reset sweeps and random starts of R18 to R21); 24 of 24 gate-level runs on both netlists | run 014 sign-off |
+| Mutants | 85% of all, 70% in control | 93.3%, 90.0% (four survivors, below) | run 014 sign-off |
+| Line and branch coverage of the RTL | 90% each | 99.9%, 99.9% | run 014 sign-off |
+| Synthesized logic cells | about 32,000 (estimate) | 68,754 (limit 96,000) | run 014 sign-off, RTL of d361e81 |
+| Outline (die area, aspect) | 3,763,100 to 3,763,200 um2, 1.495 to 1.505 | 3,763,156 um2, 1.5002 | run 014 sign-off (goals) |
+| Setup, routed and extracted | 0 | -0.037 ns at slow (1 endpoint, `u_seq.phase[0]` to `u_seq.threshold[11]`); met at typical and fast | run 014 sign-off, the ECO's database |
+| Hold, routed and extracted | 0 | +0.043 ns worst, met at every corner | run 014 sign-off |
+| Slew and capacitance | Liberty limits | slew met; 5 pins over capacitance at slow (worst 347.5 fF against 300 fF), 3 at typical | run 014 sign-off |
+| Port budgets (every interface, both modes) | 65%, 45%, 50%, 50% of the period | sdc and port skew pass | run 014 sign-off |
+| Clock pin slew at typical | 150 ps | pass | run 014 sign-off |
+| clk_core insertion delay and skew over registers | 2.7 ns, 0.6 ns | final database: 2.614 ns, 1.136 ns at slow (one far register); 1.202 ns, 0.509 ns at fast; 1.717 ns, 0.732 ns at typical | run 014, `make check-clock-tree` |
+| SRAM clock advance | at most 0.4 ns | 0.300 ns | run 014, `make check-clock-tree` |
+| Static IR drop, DC EM | 3% per rail, LEF limits | IR drop 0.097%; EM pass, worst 0.137 of 1 mA/um on Metal1 | run 014 sign-off, `make check-em` |
+| DRC (the kit's main rules), LVS, antennas | clean | drc and lvs pass; one net over the antenna ratio (282 against 200) | run 014 sign-off |
+| RTL against the final netlist | equal | rtl and equiv pass | run 014 sign-off |
+| Scan chains | 8, by location, one clock each | all 8,672 flops shifted through the 8 chains of the final netlist | run 014, `make scan-sim` |
+| Four-state simulation | no control output unknown after reset | pass, 11 outputs over 64 cycles, final netlist | run 014, `make four-state` |
+| Padding on cells with five or more signal pins | one site each side | 1,656 cells padded, no side short | run 014, `make check-rules` |
+| Reserved Metal5 tracks | no block shape on them | clean (222,164 shapes) | run 014, `make check-rules` |
+| Clock trunks on Metal4 and Metal5 | 0.40 um width, 0.42 um spacing, other layers for pin access only | width and spacing met; 2 Metal3 pieces are not pin access (4.04 um at the root, 9.32 um at a trunk buffer) | run 014, `make check-rules` |
+| No TopMetal2 in the block | none | none | run 014, `make check-top-metal` |
+| Outline and utilization | as configured | pass; standard cells at 47.3% of the core outside the macros | run 014, `make check-outline` |
 
 Known misses and weaknesses:
 
-- Timing is not closed on the flow's database of run 012: setup misses by
-  0.328 ns at slow on 6 endpoints inside the correlator's lane, hold by
-  0.008 ns at fast on 2 endpoints, 12 pins miss the slew and 5 the
-  capacitance limit (capture registers of `u_chip3` driving the
-  correlator).
-- The ECO now runs in the router's own session and routes only the nets
-  that it changed (run 012's separate ECO routed the whole level again and
-  moved every net's parasitics). Its extraction reads exactly sign-off's
-  figures, and on run 013 it closed hold in two rounds, but setup did not
-  converge (-0.875, -1.744, -1.032 ns), because the repair timed the nets
-  that it changed without parasitics. The router then crashed in the third
-  round (signal 11 in pin access), so run 013 has no database. The repair
-  now gives changed nets placement estimates, keeps each round's database
-  and runs two rounds. On run 013's global route (trial `r13f`, not a
-  `make signoff` run) its last extraction read +0.022 ns setup, +0.044 ns
-  hold and no slew miss, with 7 pins over 300 fF (SRAM capture registers
-  of `u_sym` and `u_fact1`) and one antenna net left. Sign-off's timing
-  groups on that database: hold +0.044 ns, slew and clock pin slew pass,
-  setup -0.023 ns on one port path (`sym_ready`), 7 pins over capacitance.
-- One register clock pin is at 195.8 ps at typical (150 ps) on run 012.
-  The flow now buffers every register more than 100 um from its tree
-  driver; on global-route parasitics the worst register clock pin fell from
-  307 ps to 93 ps (trial `r13c`), and on trial `r13f`'s routed database
-  sign-off's clock slew check passes.
-- The own rule check fails on run 012's flow database on two items: three
-  Metal3 pieces of the clk_core trunk that are not pin access, and three
-  padded sides short by diodes of the router's antenna repair. The pieces
-  lie at two gates' CLK pins and at one jog, where other nets (a gate's own
-  output net, the first net of a tree) held the Metal4 and Metal5 tracks
-  that the trunk needed; the router gives trunks no priority, and routing
-  them ahead of every other net is the fix that remains. The ECO now
-  legalizes the router's diodes with the padding.
+- Run 014's final database misses setup by 0.037 ns at slow on one
+  endpoint (`u_seq.phase[0]` to `u_seq.threshold[11]`). The path runs
+  through `sg13g2_buf_1`, `inv_1` and two-input gates that each drive 40 to
+  143 fF; the ECO's last repair left it at +0.160 ns, and its antenna
+  rounds, which reroute the nets that get diodes, took it to -0.037 ns.
+  The ECO's extraction now reads exactly what sign-off reads, port paths
+  included.
+- Five pins stay over their capacitance limit (two inverters and two
+  `u_fact1` capture registers, 323 to 348 fF against 300 fF, and one
+  `u_gram` capture register at 306 fF): `repair_design` buffers on a
+  Steiner estimate that stays under the limit where the routed net is over
+  it, and does not upsize the driver. The ECO now upsizes such drivers
+  (on trial `r13f`'s final database it took all seven then over); no
+  `make signoff` run has used that yet.
+- One net breaks the antenna rule at sign-off (`u_input.pair` on Metal2,
+  ratio 282 against 200), left by the ECO's three antenna rounds (52, 3
+  and 2 nets). The rounds now put diodes on every net within 20% of the
+  limit; not yet run.
+- The clock tree check fails on run 014 at slow (skew 1.136 ns on the
+  final database, 0.624 ns on the tree's) and at typical (0.732 ns), with
+  insertion within 2.7 ns. The latest register, `u_input.gram_addr[2]`,
+  hangs behind three far-register buffers, two of which stand 219 um apart
+  where the legalizer moved one out of an SRAM strip.
+- The own rule check fails on run 014 on the trunks: two Metal3 pieces
+  that are not pin access, 4.04 um at the clk_core root's output and
+  9.32 um at `max_length16034`, a buffer that the tree builder's long-wire
+  repair put on the trunk with its input pin facing away from its driver.
+  The trunks are now routed ahead of every other net, with their buffers
+  mirrored to face the trunk; on trial `tg` (run 013's tree database) the
+  global route database then had no piece outside pin access. No detailed
+  route has used the change yet. Padding and the reserved tracks pass.
 - The synthesized design is about twice the hand-off estimate of 32,000
   cells, even at `LANES` = 2 (run 001). The kit has no full-adder cell, so
   the 25 multipliers of the two units dominate.
