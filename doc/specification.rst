@@ -834,6 +834,12 @@ The trunks are therefore routed first (``flow/trunk_route.tcl``, at the end
 of the global route step): every other signal net is marked special, which
 the router leaves alone, their guides are kept aside, the router routes the
 trunks on an empty level, and the marks and guides are then restored. The
+clock ports' own nets, a via stack from each port to its root buffer, are
+left to the main route: this pass runs without the router's pin access
+analysis (with it, the router stopped with signal 11 while writing the
+access points of the held nets), and in run 015 the port nets that it
+routed named neither pin, so the extraction wrote them without
+connections and the ECO stopped on that SPEF. The
 route step starts with the trunks' wires and routes every other net around
 them. On r13f's global route this left one piece: 5.0 um of Metal3 along
 ``max_length16034`` (``sg13g2_buf_16``), the same whether the trunk was
@@ -846,7 +852,8 @@ driver and X the loads of its output, and is made FIRM, since the
 legalizer would turn it back to its row's orientation. With both changes,
 trial tg (run 013's tree database) had no trunk piece outside pin access
 on its global route database (longest stub 1.64 um, on ``clk_cfg`` at its
-root).
+root), and run 015 had none after detailed routing and the router's
+antenna round.
 
 SRAM registers
 ~~~~~~~~~~~~~~

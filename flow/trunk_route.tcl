@@ -55,8 +55,18 @@ proc trunk_route_nets {} {
   return $nets
 }
 
+# The clock ports' own nets (port to root buffer, a via stack under the
+# port's track) are left to the main route: routed in this pass, without
+# the router's pin access, their wires named neither the port nor the
+# root's input, and the extraction wrote them with no connection, which
+# stopped run 015 (STA-1670 in the ECO's first SPEF).
 proc trunk_route {arguments} {
-  set trunks [trunk_route_nets]
+  set trunks {}
+  dict for {name net} [trunk_route_nets] {
+    if {![llength [$net getBTerms]]} {
+      dict set trunks $name $net
+    }
+  }
   set marked {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {

@@ -165,4 +165,5 @@ that the extraction shows over its capacitance limit after
 runs three repair rounds, and repairs antennas with a 20% ratio margin;
 the trunks are routed first, with their buffers mirrored to face the
 trunk (trial tg: no piece outside pin access on the global route
-database). Run 015 carries them.
+database). Run 015 carried them and stopped in its route step
+(``runs/015_trunks.rst``).

@@ -164,6 +164,18 @@ Runs
      - 0
      - 0
      - 1,305,504 (routed)
+   * - 015
+     - 6ca6e59, fa67184 from the route step's ECO
+     - route step: trunks routed first (no piece off Metal4 and Metal5
+       outside pin access after detailed routing); stopped at the ECO's
+       first extraction, whose SPEF had the clock port nets without
+       connections
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 0
+     - not reported
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.
