@@ -84,8 +84,9 @@ estimate_parasitics -placement
 # 22 registers over 100 um). Its clock pin then sees the whole wire's
 # slope: 195.8 ps at typical on u_corr.sym_wdata[35], 255 um from its
 # driver, against a limit of 150 ps. Each register clock pin more than
-# 100 um from its driver gets a chain of buffers, one for each 120 um, on
-# the line from the driver to the pin, the first nearest the pin.
+# 100 um from its driver moves to a leaf of its own tree within 100 um, or,
+# with no such leaf, gets one buffer halfway along the line from its driver
+# to the pin.
 set far {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -114,10 +115,104 @@ foreach net [$block getNets] {
     }
   }
 }
+# A far register is first moved to the nearest leaf net of its own tree
+# (the same gate or tap above it) that has a free place under the fanout
+# limit of 8 and a driver within 100 um. The chains alone gave run 014 a
+# register three buffers deep behind a 219 um gap that the legalizer left
+# at an SRAM strip (u_input.gram_addr[2], 2.614 ns against a mean of 1.706
+# ns at slow on the final database, 1.136 ns of skew against 0.6). A
+# register with no such leaf near it keeps the chain.
+proc clock_tree_root {net} {
+  set seen {}
+  while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master] || [string match *_tap [$inst getName]]} {
+      return [$net getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return [$net getName]
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK GATE_N}
+        && ![[[$iterm getInst] getMaster] isBlock]} {
+      incr registers
+    }
+  }
+  if {$registers} {
+    lappend leaves [list $net [clock_tree_root $net] [llength [$net getITerms]]]
+  }
+}
+set kept {}
+set moved 0
+foreach entry $far {
+  lassign $entry iterm driver_x driver_y x y distance
+  set root [clock_tree_root [$iterm getNet]]
+  set best ""
+  set best_distance 100.0
+  foreach leaf $leaves {
+    lassign $leaf net leaf_root count
+    if {$leaf_root ne $root || $net eq [$iterm getNet] || $count > 8} {
+      continue
+    }
+    lassign [[$net getFirstOutput] getAvgXY] found leaf_x leaf_y
+    set leaf_distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
+    if {$leaf_distance < $best_distance} {
+      set best $net
+      set best_distance $leaf_distance
+    }
+  }
+  set others 0
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isInputSignal] && $load ne $iterm} {
+      incr others
+    }
+  }
+  if {$best eq "" || !$others} {
+    lappend kept $entry
+    continue
+  }
+  set register [[$iterm getInst] getName]
+  set pin [get_pins $register/[[$iterm getMTerm] getName]]
+  disconnect_pin [get_nets -of_objects $pin] $pin
+  connect_pin [get_nets [$best getName]] $pin
+  set leaves [lmap leaf $leaves {
+    expr {[lindex $leaf 0] eq $best ? [list $best [lindex $leaf 1] [expr {[lindex $leaf 2] + 1}]] : $leaf}
+  }]
+  incr moved
+  utl::info FLW 967 [format "Clock: register %s, %.0f um from its driver, moved to leaf %s %.0f um away." \
+    $register $distance [$best getName] $best_distance]
+}
+utl::info FLW 968 "Clock: far registers moved to a leaf of their tree: $moved"
+# The moved pins leave the estimated parasitics stale (EST-0104 in the
+# buffer insertion below), so they are estimated again.
+estimate_parasitics -placement
+set far $kept
+
 set far_count 0
 foreach entry $far {
   lassign $entry iterm driver_x driver_y x y distance
-  set buffers [expr {max(1, int($distance / 120.0))}]
+  # One buffer: the register then sits one level below the net that it
+  # hung on, about as deep as the leaves. A chain of one buffer for each
+  # 120 um made run 014's u_input.gram_addr[2] three levels deeper.
+  set buffers 1
   set register [[$iterm getInst] getName]
   set load [get_pins $register/[[$iterm getMTerm] getName]]
   for {set i 0} {$i < $buffers} {incr i} {

@@ -23,9 +23,10 @@ included), ends in SIGNOFF FAIL: one net breaks the antenna rule, setup
 misses by 0.037 ns on one endpoint at slow and five pins are over their
 capacitance limit; drc, lvs, hold, slew, clock pin slew, IR drop and the
 other 21 groups pass. Two own checks fail on the same database (trunk
-pieces on Metal3, clock skew at slow and typical). The release sign-off
-(`make signoff RELEASE=1`, which compares with `runs/signoff.csv`) has not
-run.
+pieces on Metal3, clock skew at slow and typical). Run 015, with the trunks routed first and the ECO's
+changes after run 014, stopped in its route step on a SPEF without the
+clock ports' connections. The release sign-off (`make signoff RELEASE=1`,
+which compares with `runs/signoff.csv`) has not run.
 
 The specification, the interface, the review table, the bit-exact reference
 model, the full RTL at full size (eight SRAM macros, `LANES` = 2) and the
@@ -101,9 +102,11 @@ Known misses and weaknesses:
   9.32 um at `max_length16034`, a buffer that the tree builder's long-wire
   repair put on the trunk with its input pin facing away from its driver.
   The trunks are now routed ahead of every other net, with their buffers
-  mirrored to face the trunk; on trial `tg` (run 013's tree database) the
-  global route database then had no piece outside pin access. No detailed
-  route has used the change yet. Padding and the reserved tracks pass.
+  mirrored to face the trunk; run 015 then had no piece outside pin access
+  after detailed routing. Run 015 stopped at the ECO's first extraction,
+  because the trunk pass had also routed the clock ports' own nets without
+  naming their pins (`runs/015_trunks.rst`); the pass now leaves those to
+  the main route. Padding and the reserved tracks pass.
 - The synthesized design is about twice the hand-off estimate of 32,000
   cells, even at `LANES` = 2 (run 001). The kit has no full-adder cell, so
   the 25 multipliers of the two units dominate.
