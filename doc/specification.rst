@@ -925,12 +925,15 @@ of routed wire, that its repair had timed at +0.010 ns on placement
 estimates), and a round whose
 extraction shows no violation ends the ECO. Each incremental route takes about ten
 minutes however few nets it routes, since the router finds every pin's
-access again, so antennas are repaired only after the last round (three
-times at most, with diodes on every net within 20% of the limit, since in
-run 014 each reroute broke the rule again on a few nets and one was left,
-``u_input.pair`` at a ratio of 282 against 200), and a last extraction
-then gives the final figures, which stand in the route log under "ECO
-ROUND".
+access again, so each round also repairs the antennas that its routed
+database shows, in the same route. Run 014 repaired them only after the
+last round: 52 nets were rerouted there, and a path that the last repair
+had left at +0.160 ns ended at -0.037 ns. What the last round's route
+breaks is repaired after it (three times at most). The diodes go on every
+net within 20% of the limit, since in run 014 each reroute broke the rule
+again on a few nets and one was left, ``u_input.pair`` at a ratio of 282
+against 200. A last extraction then gives the final figures, which stand
+in the route log under "ECO ROUND".
 
 Two traps of the router shaped the script:
 

@@ -259,8 +259,12 @@ set_global_routing_layer_adjustment Metal2 0.55
 # The router's own antenna repair places diodes without the padding (three
 # short sides in run 012), so the first round legalizes even when its
 # extraction shows nothing to repair. Each incremental route takes about
-# ten minutes whatever its size, so antennas are repaired once, after the
-# last round, and a last extraction then gives the final figures.
+# ten minutes whatever its size, so each round also repairs the antennas
+# that the routed database shows, in the same route. In run 014 they were
+# repaired only after the last round: 52 nets were rerouted there, and a
+# path that the last repair had left at +0.160 ns ended at -0.037 ns.
+# What the last round's route breaks is repaired after it, and a last
+# extraction then gives the final figures.
 set changed 0
 for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
   eco_parasitics $round
@@ -282,6 +286,9 @@ for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
     eco_mode flow
     repair_timing -hold -hold_margin $::eco_hold_margin -verbose
     hold_trunks 0
+  }
+  if {[check_antennas]} {
+    repair_antennas -ratio_margin 20
   }
   eco_legalize
   set changed [eco_unroute_changed]
