@@ -804,9 +804,23 @@ upper net of its tree, up to 490 um from that net's driver (run 012, 22
 registers over 100 um). The whole wire's slope then reaches the register's
 clock pin (195.8 ps at typical on ``u_corr.sym_wdata[35]``, 255 um from its
 driver, against the 150 ps limit). Each register clock pin more than 100 um
-from its driver is therefore given a chain of ``sg13g2_buf_4``, one for each
-120 um, on the line from the driver to the pin, before the trees are
-balanced.
+from its driver therefore moves, before the trees are balanced, to the
+nearest leaf net of its own tree (below the same gate or tap) whose driver
+lies within 100 um and that has room under the fanout limit of 8; a
+register with no such leaf gets one ``sg13g2_buf_4`` halfway along the line
+from its driver to the pin, which puts it about as deep as the leaves.
+
+Run 014 gave each such register a chain of buffers, one for each 120 um.
+``u_input.gram_addr[2]``, 376 um from its driver at ``u_gram``'s pins, took
+three, and the legalizer moved the middle one out of the SRAM strip that
+the line crosses, 219 um from the last: at slow that register's clock came
+2.614 ns after the edge against a mean of 1.706 ns, and the skew over flops
+was 1.136 ns on the final database (0.624 ns on the tree's), against
+0.6 ns. On run 014's placement with the change (trial tc), 10 of 21 far
+registers moved to a leaf and 11 took one buffer; the tree database then
+read 0.483 ns of skew and 2.339 ns of insertion at slow, 0.392 and 1.691 ns
+at typical and 0.348 and 1.307 ns at fast, and the worst register clock
+pin slew at typical on placement estimates was 75 ps.
 
 The trunks are exact only if nothing is added to them. Repair leaves the
 trunks and the clock ports' nets alone (they are marked do-not-touch while

@@ -96,7 +96,11 @@ Known misses and weaknesses:
   final database, 0.624 ns on the tree's) and at typical (0.732 ns), with
   insertion within 2.7 ns. The latest register, `u_input.gram_addr[2]`,
   hangs behind three far-register buffers, two of which stand 219 um apart
-  where the legalizer moved one out of an SRAM strip.
+  where the legalizer moved one out of an SRAM strip. A far register now
+  moves to a leaf of its own tree within 100 um, or gets a single buffer;
+  on run 014's placement (trial `tc`) the tree database then read 0.483 ns
+  of skew at slow, 0.392 ns at typical and 0.348 ns at fast. No routed
+  database has this change yet.
 - The own rule check fails on run 014 on the trunks: two Metal3 pieces
   that are not pin access, 4.04 um at the clk_core root's output and
   9.32 um at `max_length16034`, a buffer that the tree builder's long-wire
