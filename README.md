@@ -164,7 +164,8 @@ Known misses and weaknesses:
 - CI (`.ci/run`) runs `make test` beside `make ci-flow`, which reads the
   file list of `design.json` once and runs the checks of the placed design
   side by side. On the CI machine it passed in 751 s (12.5 minutes) at
-  ab60547, within the aim of 20 minutes; earlier it took 21.5 minutes on a
+  ab60547, and in a clean clone at 9ea8875 in about 15 minutes beside a
+  flow run of eight threads, within the aim of 20 minutes; earlier it took 21.5 minutes on a
   quiet machine at 4611181 and 31 minutes at 2ecaff7 with two sign-off runs
   beside it, before `make test` ran beside the flow.
 
