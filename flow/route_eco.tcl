@@ -276,6 +276,13 @@ for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
   }
   eco_snapshot
   global_route -start_incremental
+  # Antennas first, on the routed database as it stands: with the repair's
+  # new cells in place and not yet legalized, the antenna repair stopped
+  # the router on a new buffer without an access point (trial tg2,
+  # DRT-0073 on fanout17102/A).
+  if {[check_antennas]} {
+    repair_antennas -ratio_margin 20
+  }
   if {!$clean} {
     source $::env(FLOW_SCRIPTS)/padding.tcl
     hold_trunks 1
@@ -286,9 +293,6 @@ for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
     eco_mode flow
     repair_timing -hold -hold_margin $::eco_hold_margin -verbose
     hold_trunks 0
-  }
-  if {[check_antennas]} {
-    repair_antennas -ratio_margin 20
   }
   eco_legalize
   set changed [eco_unroute_changed]
