@@ -90,8 +90,12 @@ Known misses and weaknesses:
   `make signoff` run has used that yet.
 - One net breaks the antenna rule at sign-off (`u_input.pair` on Metal2,
   ratio 282 against 200), left by the ECO's three antenna rounds (52, 3
-  and 2 nets). The rounds now put diodes on every net within 20% of the
-  limit; not yet run.
+  and 2 nets), whose reroutes also cost the setup path above 0.2 ns. Each
+  ECO round now repairs the antennas of its routed database in its own
+  route, before its timing repair, with diodes on every net within 20% of
+  the limit. A trial with the antenna repair after the timing repair
+  (`tg2`) stopped the router on a new buffer without an access point
+  (DRT-0073), hence that order; no `make signoff` run has used it yet.
 - The clock tree check fails on run 014 at slow (skew 1.136 ns on the
   final database, 0.624 ns on the tree's) and at typical (0.732 ns), with
   insertion within 2.7 ns. The latest register, `u_input.gram_addr[2]`,
