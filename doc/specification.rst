@@ -940,10 +940,12 @@ estimates), and a round whose
 extraction shows no violation ends the ECO. Each incremental route takes about ten
 minutes however few nets it routes, since the router finds every pin's
 access again, so each round also repairs the antennas that its routed
-database shows, in the same route, before its timing repair: in trial tg2,
-with the repair's new cells in place and not yet legalized, the antenna
+database shows, in the same route, once the timing repair's cells are
+legalized. In trial tg2, with those cells not yet legalized, the antenna
 repair stopped the router on a new buffer without an access point
-(DRT-0073). Run 014 repaired them only after the
+(DRT-0073); in trial tg4, with the antennas repaired ahead of the timing
+repair, the diodes left the parasitics that ``repair_design`` reads
+inconsistent (EST-0104), and run 016 stopped on the same error. Run 014 repaired them only after the
 last round: 52 nets were rerouted there, and a path that the last repair
 had left at +0.160 ns ended at -0.037 ns. What the last round's route
 breaks is repaired after it (three times at most). The diodes go on every

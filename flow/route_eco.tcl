@@ -14,9 +14,10 @@
 # them, DRT-1010), repairs slew,
 # capacitance, setup and hold on those parasitics with the trunks held,
 # legalizes with the padding, removes the wires of every changed net and
-# routes them again. A round with nothing to repair ends the ECO, antennas
-# are repaired after the last round, and the figures of each extraction are
-# in the route log under "ECO ROUND".
+# routes them again. Each round repairs the antennas of its routed database
+# once its timing repair is legal, a round with nothing to repair ends the
+# ECO, what the last route breaks is repaired after it, and the figures of
+# each extraction are in the route log under "ECO ROUND".
 source $::env(FLOW_SCRIPTS)/corner_rc.tcl
 source $::env(FLOW_SCRIPTS)/trunk_hold.tcl
 
@@ -276,13 +277,6 @@ for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
   }
   eco_snapshot
   global_route -start_incremental
-  # Antennas first, on the routed database as it stands: with the repair's
-  # new cells in place and not yet legalized, the antenna repair stopped
-  # the router on a new buffer without an access point (trial tg2,
-  # DRT-0073 on fanout17102/A).
-  if {[check_antennas]} {
-    repair_antennas -ratio_margin 20
-  }
   if {!$clean} {
     source $::env(FLOW_SCRIPTS)/padding.tcl
     hold_trunks 1
@@ -295,6 +289,16 @@ for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
     hold_trunks 0
   }
   eco_legalize
+  # Antennas after the timing repair, once its cells are legal. Before the
+  # timing repair, the diodes left the parasitics that the repair reads
+  # inconsistent (trial tg4: EST-0104 in repair_design). With the repair's
+  # new cells not yet legalized, the antenna repair stopped the router on a
+  # new buffer without an access point (trial tg2, DRT-0073 on
+  # fanout17102/A).
+  if {[check_antennas]} {
+    repair_antennas -ratio_margin 20
+    eco_legalize
+  }
   set changed [eco_unroute_changed]
   global_route -end_incremental -allow_congestion
   if {$changed} {

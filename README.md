@@ -92,10 +92,12 @@ Known misses and weaknesses:
   ratio 282 against 200), left by the ECO's three antenna rounds (52, 3
   and 2 nets), whose reroutes also cost the setup path above 0.2 ns. Each
   ECO round now repairs the antennas of its routed database in its own
-  route, before its timing repair, with diodes on every net within 20% of
-  the limit. A trial with the antenna repair after the timing repair
-  (`tg2`) stopped the router on a new buffer without an access point
-  (DRT-0073), hence that order; no `make signoff` run has used it yet.
+  route, once its timing repair's cells are legalized, with diodes on
+  every net within 20% of the limit. Trial `tg2`, with the repair's cells
+  not yet legalized, stopped the router on a new buffer without an access
+  point (DRT-0073); trial `tg4` and run 016, with the antennas repaired
+  ahead of the timing repair, stopped in `repair_design` on inconsistent
+  parasitics (EST-0104).
 - The clock tree check fails on run 014 at slow (skew 1.136 ns on the
   final database, 0.624 ns on the tree's) and at typical (0.732 ns), with
   insertion within 2.7 ns. The latest register, `u_input.gram_addr[2]`,
