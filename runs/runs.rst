@@ -176,6 +176,17 @@ Runs
      - 0
      - 0
      - not reported
+   * - 016
+     - a616469
+     - release run (``make signoff RELEASE=1``); stopped in the ECO's
+       first round on EST-0104 after its antenna repair; sign-off not
+       reached
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 0
+     - not reported
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.
