@@ -63,3 +63,11 @@ What the run showed before it stopped:
 
 The clock figure is ``make check-clock-tree CLOCK_STAGES=4_cts`` on run
 016's tree database, run after the run had stopped.
+
+``make check-rules FINAL_STAGE=eco_1/routed`` on the database that the
+ECO wrote before its first extraction (after the detailed route and the
+router's antenna round) passes all three rules: every trunk wire on
+Metal4 and Metal5 apart from 32 pin-access stubs, none outside (longest
+1.88 um, Metal2 at a trunk buffer of ``net16025``), width and spacing met;
+1,656 padded cells with no side short; 221,805 Metal5 shapes clear of the
+reserved tracks.
