@@ -14,12 +14,15 @@
 # them, DRT-1010), repairs slew,
 # capacitance, setup and hold on those parasitics with the trunks held,
 # legalizes with the padding, removes the wires of every changed net and
-# routes them again. Each round repairs the antennas of its routed database
-# once its timing repair is legal, a round with nothing to repair ends the
-# ECO, what the last route breaks is repaired after it, and the figures of
-# each extraction are in the route log under "ECO ROUND".
+# routes them again. Each round then repairs the antennas of its routed
+# database in an incremental route of its own, a round with nothing to
+# repair ends the ECO, what the last route breaks is repaired after it,
+# every detailed route must leave each signal net with a wire
+# (flow/eco_routed.tcl), and the figures of each extraction are in the
+# route log under "ECO ROUND".
 source $::env(FLOW_SCRIPTS)/corner_rc.tcl
 source $::env(FLOW_SCRIPTS)/trunk_hold.tcl
+source $::env(FLOW_SCRIPTS)/eco_routed.tcl
 
 # Three rounds: run 014's second round left one endpoint at -0.087 ns
 # (u_solver.level_0[10], behind a sg13g2_nand3_1 driving 141 fF of routed
@@ -114,6 +117,20 @@ proc eco_legalize {} {
 
 proc eco_route {} {
   detailed_route {*}$::all_args
+  eco_check_routed
+}
+
+# Antennas in an incremental route of their own, after the round's route:
+# sharing the timing repair's incremental route, the antenna repair left
+# the repair's new nets without wires (run 017).
+proc eco_antenna_round {} {
+  eco_snapshot
+  global_route -start_incremental
+  repair_antennas -ratio_margin 20
+  eco_legalize
+  eco_unroute_changed
+  global_route -end_incremental -allow_congestion
+  eco_route
 }
 
 # One extraction in a session of its own, read back for both corners.
@@ -259,11 +276,14 @@ set_global_routing_layer_adjustment Metal2 0.55
 # ROUNDS
 # The router's own antenna repair places diodes without the padding (three
 # short sides in run 012), so the first round legalizes even when its
-# extraction shows nothing to repair. Each incremental route takes about
-# ten minutes whatever its size, so each round also repairs the antennas
-# that the routed database shows, in the same route. In run 014 they were
-# repaired only after the last round: 52 nets were rerouted there, and a
-# path that the last repair had left at +0.160 ns ended at -0.037 ns.
+# extraction shows nothing to repair. Each round then repairs the antennas
+# that its routed database shows, in an incremental route of its own after
+# the round's route. In run 014 they were repaired only after the last
+# round: 52 nets were rerouted there, and a path that the last repair had
+# left at +0.160 ns ended at -0.037 ns. Ahead of the timing repair, the
+# diodes left the parasitics that the repair reads inconsistent (trial tg4
+# and run 016: EST-0104 in repair_design); in the timing repair's own
+# incremental route they left its new nets without wires (run 017).
 # What the last round's route breaks is repaired after it, and a last
 # extraction then gives the final figures.
 set changed 0
@@ -289,20 +309,14 @@ for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
     hold_trunks 0
   }
   eco_legalize
-  # Antennas after the timing repair, once its cells are legal. Before the
-  # timing repair, the diodes left the parasitics that the repair reads
-  # inconsistent (trial tg4: EST-0104 in repair_design). With the repair's
-  # new cells not yet legalized, the antenna repair stopped the router on a
-  # new buffer without an access point (trial tg2, DRT-0073 on
-  # fanout17102/A).
-  if {[check_antennas]} {
-    repair_antennas -ratio_margin 20
-    eco_legalize
-  }
   set changed [eco_unroute_changed]
   global_route -end_incremental -allow_congestion
   if {$changed} {
     eco_route
+  }
+  if {[check_antennas]} {
+    eco_antenna_round
+    set changed 1
   }
   if {$clean} {
     break
@@ -317,13 +331,7 @@ for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
 # reroute broke the rule again on a few nets (52, 3, 2, then 1 left, which
 # sign-off read at a ratio of 282 against 200 on u_input.pair).
 for {set antenna 0} {$antenna < 3 && [check_antennas]} {incr antenna} {
-  eco_snapshot
-  global_route -start_incremental
-  repair_antennas -ratio_margin 20
-  eco_legalize
-  eco_unroute_changed
-  global_route -end_incremental -allow_congestion
-  eco_route
+  eco_antenna_round
   set changed 1
 }
 if {$changed} {
