@@ -187,6 +187,17 @@ Runs
      - 0
      - 0
      - not reported
+   * - 017
+     - c402fc9
+     - release run (``make signoff RELEASE=1``); the ECO ran its three
+       rounds and antenna rounds, then the route step stopped on 127 nets
+       without wires; sign-off not reached
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 0
+     - not reported
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.
