@@ -939,19 +939,23 @@ of routed wire, that its repair had timed at +0.010 ns on placement
 estimates), and a round whose
 extraction shows no violation ends the ECO. Each incremental route takes about ten
 minutes however few nets it routes, since the router finds every pin's
-access again, so each round also repairs the antennas that its routed
-database shows, in the same route, once the timing repair's cells are
-legalized. In trial tg2, with those cells not yet legalized, the antenna
-repair stopped the router on a new buffer without an access point
-(DRT-0073); in trial tg4, with the antennas repaired ahead of the timing
-repair, the diodes left the parasitics that ``repair_design`` reads
-inconsistent (EST-0104), and run 016 stopped on the same error. Run 014 repaired them only after the
-last round: 52 nets were rerouted there, and a path that the last repair
-had left at +0.160 ns ended at -0.037 ns. What the last round's route
-breaks is repaired after it (three times at most). The diodes go on every
-net within 20% of the limit, since in run 014 each reroute broke the rule
-again on a few nets and one was left, ``u_input.pair`` at a ratio of 282
-against 200. A last extraction then gives the final figures, which stand
+access again. Each round then repairs the antennas that its routed
+database shows, in an incremental route of its own after the round's
+route, as run 014's antenna rounds did. Two other places failed: ahead of
+the timing repair, the diodes left the parasitics that ``repair_design``
+reads inconsistent (EST-0104; trial tg4 and run 016); after the timing
+repair, in its incremental route, the router left 117 of the first
+round's 148 new nets without a wire, the extractions read them as bare
+pins, and the flow stopped after the ECO on an unrouted design (run 017).
+Every detailed route of the ECO now checks that each signal net of two or
+more pins has a wire, and stops with FLW-0984 if one has not. Run 014
+repaired the antennas only after the last round: 52 nets were rerouted
+there, and a path that the last repair had left at +0.160 ns ended at
+-0.037 ns. What the last round's route breaks is repaired after it (three
+times at most). The diodes go on every net within 20% of the limit, since
+in run 014 each reroute broke the rule again on a few nets and one was
+left, ``u_input.pair`` at a ratio of 282 against 200. A last extraction
+then gives the final figures, which stand
 in the route log under "ECO ROUND".
 
 Two traps of the router shaped the script:

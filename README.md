@@ -18,15 +18,23 @@ The views for the chip (`make handoff`) and how to integrate the block are in [d
 ## Status
 
 The block is not signed off, and release 1.0 has not been made. The latest
-run, run 014 (`make signoff` in a clean clone at 241ab22, the ECO
-included), ends in SIGNOFF FAIL: one net breaks the antenna rule, setup
-misses by 0.037 ns on one endpoint at slow and five pins are over their
-capacitance limit; drc, lvs, hold, slew, clock pin slew, IR drop and the
-other 21 groups pass. Two own checks fail on the same database (trunk
-pieces on Metal3, clock skew at slow and typical). Run 015, with the trunks routed first and the ECO's
-changes after run 014, stopped in its route step on a SPEF without the
-clock ports' connections. The release sign-off (`make signoff RELEASE=1`,
-which compares with `runs/signoff.csv`) has not run.
+run that reached sign-off, run 014 (`make signoff` in a clean clone at
+241ab22, the ECO included), ends in SIGNOFF FAIL: one net breaks the
+antenna rule, setup misses by 0.037 ns on one endpoint at slow and five
+pins are over their capacitance limit; drc, lvs, hold, slew, clock pin
+slew, IR drop and the other 21 groups pass. Two own checks fail on the
+same database (trunk pieces on Metal3, clock skew at slow and typical).
+Two release runs (`make signoff RELEASE=1` in clean clones) stopped in
+their route step, in the ECO: run 016 at a616469 on inconsistent
+parasitics after an antenna repair ahead of the timing repair
+([runs/016_release.rst](runs/016_release.rst)), run 017 at c402fc9 on 127
+nets that the ECO's routes had left without a wire
+([runs/017_release.rst](runs/017_release.rst)). Neither reached sign-off.
+Run 016's tree database passes the clock-tree check at every corner (skew
+0.483 ns at slow), and its routed database before the ECO passes all
+three rules. Run 015, with the trunks
+routed first, stopped at the ECO's first extraction on a SPEF without the
+clock ports' connections.
 
 The specification, the interface, the review table, the bit-exact reference
 model, the full RTL at full size (eight SRAM macros, `LANES` = 2) and the
@@ -91,13 +99,14 @@ Known misses and weaknesses:
 - One net breaks the antenna rule at sign-off (`u_input.pair` on Metal2,
   ratio 282 against 200), left by the ECO's three antenna rounds (52, 3
   and 2 nets), whose reroutes also cost the setup path above 0.2 ns. Each
-  ECO round now repairs the antennas of its routed database in its own
-  route, once its timing repair's cells are legalized, with diodes on
-  every net within 20% of the limit. Trial `tg2`, with the repair's cells
-  not yet legalized, stopped the router on a new buffer without an access
-  point (DRT-0073); trial `tg4` and run 016, with the antennas repaired
-  ahead of the timing repair, stopped in `repair_design` on inconsistent
-  parasitics (EST-0104).
+  ECO round now repairs the antennas of its routed database after its
+  route, in an incremental route of their own, with diodes on every net
+  within 20% of the limit. Two earlier places failed: ahead of the timing
+  repair (trial `tg4`, run 016: EST-0104 in `repair_design`), and inside
+  the timing repair's incremental route (run 017: 117 of the first round's
+  148 new nets were left without a wire, and the flow stopped after the
+  ECO on an unrouted design). Every ECO route now stops with FLW-0984 if a
+  signal net has no wire.
 - The clock tree check fails on run 014 at slow (skew 1.136 ns on the
   final database, 0.624 ns on the tree's) and at typical (0.732 ns), with
   insertion within 2.7 ns. The latest register, `u_input.gram_addr[2]`,
@@ -105,8 +114,9 @@ Known misses and weaknesses:
   where the legalizer moved one out of an SRAM strip. A far register now
   moves to a leaf of its own tree within 100 um, or gets a single buffer;
   on run 014's placement (trial `tc`) the tree database then read 0.483 ns
-  of skew at slow, 0.392 ns at typical and 0.348 ns at fast. No routed
-  database has this change yet.
+  of skew at slow, 0.392 ns at typical and 0.348 ns at fast, and run
+  016's tree database the same (10 registers moved, 11 behind one
+  buffer). No final database has this change yet.
 - The own rule check fails on run 014 on the trunks: two Metal3 pieces
   that are not pin access, 4.04 um at the clk_core root's output and
   9.32 um at `max_length16034`, a buffer that the tree builder's long-wire
@@ -116,7 +126,9 @@ Known misses and weaknesses:
   after detailed routing. Run 015 stopped at the ECO's first extraction,
   because the trunk pass had also routed the clock ports' own nets without
   naming their pins (`runs/015_trunks.rst`); the pass now leaves those to
-  the main route. Padding and the reserved tracks pass.
+  the main route, and run 016's routed database before the ECO passes all
+  three rules (32 pin-access stubs, none outside). Padding and the
+  reserved tracks pass on run 014's final database.
 - The synthesized design is about twice the hand-off estimate of 32,000
   cells, even at `LANES` = 2 (run 001). The kit has no full-adder cell, so
   the 25 multipliers of the two units dominate.
