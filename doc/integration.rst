@@ -366,9 +366,10 @@ Open items
 ----------
 
 The block is not signed off. The misses below are those of run 014, the
-latest full run (``make signoff`` at commit 241ab22), on the ECO's final
-database, and are listed with their figures in the project's pending
-list. Hold, slew, clock pin slew, the port budgets, drc, lvs and IR drop
+latest run that reached sign-off (``make signoff`` at commit 241ab22), on
+the ECO's final database, and are listed with their figures in the
+project's pending list. The two later runs (016 and 017, ``make signoff
+RELEASE=1``) stopped in the ECO and gave no final database. Hold, slew, clock pin slew, the port budgets, drc, lvs and IR drop
 pass there.
 
 .. list-table::
