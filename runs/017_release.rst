@@ -71,3 +71,28 @@ behind one buffer, 3 of 4 trunk buffers mirrored, global route at -1.14 /
 -0.04 ns with no overflow, detailed route from 16,525 to 0 violations in
 2,030 s, the router's antenna round on 207 nets (360 diodes). The ECO took
 4,317 s and the route step 2 h 2 min.
+
+Trial tg7: the new order on run 017's global route
+--------------------------------------------------
+
+Trial tg7 ran the route step of commit 743a436 on run 017's global-route
+database (12 threads; run 016 and trial tg6, at 8 and 6 threads, had given
+the same figures line for line up to the ECO). It was stopped, unfinished,
+in the ECO's second round. Its lines::
+
+   ECO: setup -0.853 ns, hold -0.046 ns, 25 slew and 10 capacitance violations.
+   ECO: 488 new, resized or moved cells, 907 nets changed or on them, 759 wires removed.
+   ECO: 102 new, resized or moved cells, 43 nets changed or on them, 0 wires removed.
+   ECO: setup -0.644 ns, hold 0.048 ns, 7 slew and 1 capacitance violations.
+   ECO: 61 new, resized or moved cells, 92 nets changed or on them, 75 wires removed.
+
+The first round removed the wires of 759 nets and routed them with the
+148 new ones; the check for nets without wires passed after that route
+and after the antenna round (43 nets, 102 diodes). The second extraction,
+on a fully routed database, reads -0.644 ns of setup at slow, worst on
+``u_output.sym_data[11]`` and four more ``u_output.sym_data`` bits (the
+first extraction's worst group as well), 7 slew pins (``_227100_`` B at
+2.57 ns against 2.51 ns, on a net with a diode) and 1 capacitance pin.
+Run 014's second extraction read -0.125 ns. Run 017's second line
+(+0.175 ns) had been read with 117 nets unrouted. The trial did not reach
+the second round's route, the third round or the final extraction.
