@@ -884,6 +884,27 @@ at ``u_sym`` (whose write data pass through logic first). In run 010, left
 to the placer, the SRAM outputs carried up to 68.6 fF against their 64 fF
 limit and ``u_sym.rdata[20]`` drove 401.9 fF.
 
+Output registers
+~~~~~~~~~~~~~~~~
+
+``jd_output`` belongs at the solver band's east end, by the symbol store
+and the east pins (floorplan above). Left free, the placer put 440 of its
+746 registers, the 64 ``sym_data`` registers among them, in the band
+above the middle strip, while ``sym_ready``, the handshake logic and the
+east pins stayed below ``u_sym`` (runs 014 to 017, the same placement).
+Each ``sym_data`` enable then went round the macro: that path was the
+worst of the ECO's first extraction in runs 014, 016 and 017 (-0.85 to
+-0.87 ns), and in trial tg7 a repair buffer that the repair had timed at
++0.107 ns on placement estimates drove 213 fF of routed wire round the
+strip (-0.644 ns at the next extraction). Before global placement the flow
+therefore also fixes the 66 registers that drive the ``sym_*`` output
+ports directly (``flow/output_registers.tcl``): at the east end of the
+band between the middle and south strips, centred on it, three to a row
+in port order on every other row, 24 um from the rows' east end. The east
+pins then follow them within their range, and the rest of ``jd_output``
+follows its registers. They are released before the clock tree, as the
+SRAM registers are.
+
 Parasitics and repair
 ~~~~~~~~~~~~~~~~~~~~~
 

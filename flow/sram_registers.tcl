@@ -124,3 +124,5 @@ foreach macro [$block getInsts] {
 if {!$fixed} {
   utl::error FLW 962 "No SRAM register was found."
 }
+
+source $::env(FLOW_SCRIPTS)/output_registers.tcl
