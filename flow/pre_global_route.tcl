@@ -59,6 +59,7 @@ trunk_orient_buffers
 # edges, most at the edges of the middle strip. Lowering Metal3 and Metal5
 # as well, with 100 rounds, gave 412, so only Metal2 is changed.
 set_global_routing_layer_adjustment Metal2 0.55
+source $::env(FLOW_SCRIPTS)/macro_strips.tcl
 
 # SMALL OVERFLOW
 # The stock script routes again after power recovery without
