@@ -912,15 +912,19 @@ The strip between the core and the die edge (10.08 um west and east,
 11.34 um south and north) has no rows. Beside the macros that stand at
 the core's edge (the north strip, both factor macros) it is a channel
 round the macro, and the global router used it: in run 019 the scan net
-from ``u_solver.fact1_wdata[46]`` to ``seq_reset`` ran 950 um along the
-die's south edge under ``u_fact1``, ``repair_design`` put a buffer on that
-route at y = 3.6 um, outside the core, and the global router stopped on
-the net (GRT-0183, heap underflow during 3D maze routing; the same stop
-on the same net in trial tg9 from run 019's tree database). The global
-router therefore has no capacity on Metal2 to Metal5 in the strip
-between each such macro and the die edge (``flow/macro_strips.tcl``, read
-before the global route and in the ECO, once the macros are placed). The
-pins stand beside no macro, so their strips stay open.
+from ``u_solver.fact1_wdata[46]`` to ``seq_reset`` ran along the die's
+south edge under ``u_fact1`` on Metal5, ``repair_design`` put a buffer on
+that route at y = 3.6 um, outside the core, and the global router stopped
+on the net (GRT-0183, heap underflow during 3D maze routing; the same stop
+on the same net in trial tg9 from run 019's tree database). Before the
+global route, each strip between the die edge and a macro at the core's
+edge therefore gets a routing obstruction on Metal2 to Metal5
+(``flow/macro_strips.tcl``), which stays for the detailed route and the
+ECO. On run 019's tree database the net then runs above ``u_fact1``
+(y = 208.8 to 223.2 um). A global routing region adjustment of 100% on
+the same strips had left every route as it was. The pins stand beside no
+macro, so their strips stay open. The reserved-track and abstract checks
+count only obstructions that cross the die, so these do not change them.
 
 Parasitics and repair
 ~~~~~~~~~~~~~~~~~~~~~

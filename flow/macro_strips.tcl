@@ -2,14 +2,16 @@
 # The strip between the core and the die edge has no rows. Beside the
 # macros that stand at the core's edge it is a channel round the macro,
 # and the global router used it: in run 019 the scan net from
-# u_solver.fact1_wdata[46] to seq_reset ran 950 um along the die's south
-# edge under u_fact1, repair_design put a buffer on that route at
+# u_solver.fact1_wdata[46] to seq_reset ran along the die's south edge
+# under u_fact1 on Metal5, repair_design put a buffer on that route at
 # y = 3.6 um, outside the core, and the router then stopped on the net
-# (GRT-0183, heap underflow during 3D maze routing). The strip beside each
-# such macro therefore has no global routing capacity on any layer; the
-# pins stand beside no macro, so their strips stay open. Read before the
-# global route (flow/pre_global_route.tcl) and in the ECO
-# (flow/route_eco.tcl), once the macros are placed.
+# (GRT-0183, heap underflow during 3D maze routing). Each such strip
+# therefore gets a routing obstruction on Metal2 to Metal5, before the
+# global route (flow/pre_global_route.tcl); they stay in the database for
+# the detailed route and the ECO. The pins stand beside no macro, so their
+# strips stay open. A global routing region adjustment of 100% on the
+# same strips left every route as it was (trial strip_1 on run 019's tree
+# database: the same guides for that net, along y = 0 to 7.2 um).
 proc no_routes_beside_macros {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -40,11 +42,11 @@ proc no_routes_beside_macros {} {
     foreach region $regions {
       set microns [lmap value $region {expr {double($value) / $dbu}}]
       foreach layer {Metal2 Metal3 Metal4 Metal5} {
-        set_global_routing_region_adjustment $microns -layer $layer -adjustment 1.0
+        create_obstruction -region $microns -layer $layer
       }
       incr strips
     }
   }
-  utl::info FLW 990 "Global routing: no capacity in $strips strips between a macro and the die edge."
+  utl::info FLW 990 "Routing obstructions on Metal2 to Metal5 in $strips strips between a macro and the die edge."
 }
 no_routes_beside_macros

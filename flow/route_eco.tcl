@@ -272,7 +272,6 @@ proc eco_clean {} {
 source $::env(FASTROUTE_TCL)
 set_routing_layers -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.55
-source $::env(FLOW_SCRIPTS)/macro_strips.tcl
 
 # ROUNDS
 # The router's own antenna repair places diodes without the padding (three
