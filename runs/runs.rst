@@ -198,6 +198,17 @@ Runs
      - 0
      - 0
      - not reported
+   * - 019
+     - 2d4c337
+     - ``make signoff`` with the output registers fixed at the east pins;
+       stopped in the global route step on GRT-0183 (a repair buffer
+       outside the core, on a route between the die edge and ``u_fact1``)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reported
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.
