@@ -198,6 +198,18 @@ Runs
      - 0
      - 0
      - not reported
+   * - 018
+     - 8a69a5b
+     - ``make signoff`` (``--record``), the ECO's antenna rounds in routes
+       of their own; sign-off, own checks and hand-off views reached;
+       SIGNOFF FAIL (one open on the clk_core trunk, setup on
+       ``sym_data``)
+     - -0.148
+     - -0.547
+     - +0.049
+     - 0
+     - 0
+     - 1,305,000 (routed)
    * - 019
      - 2d4c337
      - ``make signoff`` with the output registers fixed at the east pins;
