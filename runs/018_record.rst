@@ -89,6 +89,13 @@ The own checks on the same final database:
   is the open side of ``net16025``.
 * ``make check-outline``, ``make check-em`` and ``make check-top-metal``
   pass (standard cells at 47.31% of the core outside the macros).
+* ``make scan-sim`` (8 chains, 8,672 flops, 4,900 shift cycles) and
+  ``make four-state`` (11 control outputs known for 64 cycles after reset)
+  pass on the final netlist, and ``make handoff`` built its views and its
+  abstract and rule reports (both CHECK PASS).
+* ``make area-report``: 1,304,951 um2 routed, +31.2% over synthesis; hold
+  cells 941 (15,366 um2), repair buffers 6,433 (52,498 um2), clock tree
+  2,006 (42,970 um2), antenna diodes 469 (2,553 um2).
 
 What it shows
 -------------
