@@ -964,7 +964,18 @@ that each found it, hence the capacitance margin. It does not upsize a
 driver either, so each driver that the extraction still shows over its
 limit after that repair takes the next drive strength of its kind: on
 r13f's final database this took all seven (five SRAM capture registers to
-``sg13g2_sdfrbpq_2``, whose limit is 600 fF, and two inverters). The antenna rounds after
+``sg13g2_sdfrbpq_2``, whose limit is 600 fF, and two inverters). Slew is
+handled the same way: run 020's ECO kept three nets over the slew limit
+through its last two rounds, each an ``sg13g2_o21ai_1`` below ``u_sym``
+driving one load above it through 180 to 196 fF of routed wire round the
+macro (2.72 to 2.95 ns against 2.51 ns), which the repair found and did
+not buffer, its Steiner estimate crossing the macro. Each driver of a net
+that the extraction still shows over its slew limit therefore takes the
+next drive strength of its kind, or, where there is none, gets an
+``sg13g2_buf_4`` at its output, which the legalization then places; clock
+and held nets are left to the tree. On run 020's third ECO database (trial
+c20, a session of its own) this put one buffer on each of the three nets.
+No full run has used it yet. The antenna rounds after
 the last repair cost r13f 0.054 ns of setup, hence the setup margin. Setup is judged and repaired with ``scan_en``
 at 0, as in the func mode, because the flow's constraints leave ``scan_en``
 free for hold repair of the shift paths, and its buffer tree to the clock

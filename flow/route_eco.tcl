@@ -230,6 +230,103 @@ proc eco_upsize_capacitance_drivers {} {
   return $resized
 }
 
+# SLEW ON LONG NETS ROUND A STRIP
+# Run 020's ECO kept three nets over the slew limit through its last two
+# rounds: each an sg13g2_o21ai_1 below u_sym driving one load above it,
+# 180 to 196 fF of routed wire round the macro (slew 2.72 to 2.95 ns
+# against 2.51 ns). repair_design found them and buffered none, since
+# it buffers on the Steiner estimate, which crosses the macro, and the
+# cell has no larger drive. Each driver of a net that the extracted
+# parasitics still show over its slew limit after repair_design takes the
+# next drive strength of its kind; where there is none, a sg13g2_buf_4 at
+# the driver's output drives the net, which eco_legalize then places.
+set ::eco_slew_count 0
+proc eco_fix_slew_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  # The drivers first, each once: a buffer splits the net, and the
+  # driver's own pin is then on a new net.
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    set name [lindex [split [string trim $line]] 0]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      utl::warn FLW 998 "ECO: slew pin $name not found."
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst eq "NULL"} {
+      utl::warn FLW 998 "ECO: slew driver [get_full_name $driver] not found in the database."
+      continue
+    }
+    if {![[$inst getMaster] isBlock] && ![dict exists $drivers $inst]} {
+      dict set drivers $inst [get_full_name $net]
+    }
+  }
+  dict for {inst net} $drivers {
+    set master [[$inst getMaster] getName]
+    # Clock and held nets are the tree's and the trunks', not the ECO's.
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      set db_net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $db_net eq "NULL"} {
+        continue
+      }
+      if {[$db_net isDoNotTouch] || [$db_net getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+      foreach load [$db_net getITerms] {
+        if {[[$load getMTerm] getName] in {CLK GATE}} {
+          set clock 1
+        }
+      }
+    }
+    if {$clock} {
+      utl::warn FLW 998 "ECO: slew on $net, a clock or held net, is left to the tree."
+      continue
+    }
+    set bigger ""
+    if {[regexp {^(sg13g2_\w+)_(\d+)$} $master -> kind size]} {
+      foreach step {2 4 8 16} {
+        set candidate ${kind}_$step
+        if {$step > $size && [$db findMaster $candidate] ne "NULL" && $candidate ni $::env(DONT_USE_CELLS)} {
+          set bigger $candidate
+          break
+        }
+      }
+    }
+    if {$bigger ne ""} {
+      $inst swapMaster [$db findMaster $bigger]
+      utl::info FLW 985 "ECO: [$inst getName] from $master to $bigger for the slew on $net."
+    } else {
+      set origin [$inst getLocation]
+      set x [expr {[lindex $origin 0] / double([$block getDbUnitsPerMicron])}]
+      set y [expr {[lindex $origin 1] / double([$block getDbUnitsPerMicron])}]
+      # Named here: insert_buffer's own naming stopped with signal 11 on a
+      # stored database of run 020 (odb::dbBlock::makeNewInstName).
+      set buffer eco_slew_[incr ::eco_slew_count]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list $x $y] \
+        -buffer_name $buffer -net_name ${buffer}_net
+      utl::info FLW 985 "ECO: sg13g2_buf_4 at the output of [$inst getName] ($master) for the slew on $net."
+    }
+  }
+  return [dict size $drivers]
+}
+
 # SETUP IN MISSION MODE
 # The route step reads the flow's constraints, where scan_en is free so
 # that shift paths get hold repair. Sign-off times no path from scan_en
@@ -302,6 +399,7 @@ for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
     hold_trunks 1
     repair_design -cap_margin $::eco_cap_margin -verbose
     eco_upsize_capacitance_drivers
+    eco_fix_slew_drivers
     eco_mode func
     repair_timing -setup -setup_margin $::eco_setup_margin -verbose
     eco_mode flow
