@@ -221,6 +221,18 @@ Runs
      - not reached
      - not reached
      - not reported
+   * - 020
+     - 2491219 (clone of 4d88912)
+     - ``make signoff`` (``--record``), output registers at the east pins,
+       no routes beside the macros; GDS, the ECO and sign-off (SIGNOFF
+       FAIL: 6 slew pins, one port register's skew, stale pending rows;
+       drc, lvs, routing and 21 other groups pass)
+     - +0.122
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 1,307,500 (routed)
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.

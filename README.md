@@ -8,7 +8,7 @@ decomposition, solves both fields and streams soft symbols to the
 demodulator. Registers sit behind an AXI4-Lite port. It is one flat level
 on IHP SG13G2 at 120 MHz, with eight SRAM macros of the PDK.
 
-![Routed layout, run 014 (the ECO's final database)](runs/014_routing.png)
+![Routed layout, run 020 (the ECO's final database)](runs/020_routing.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -18,23 +18,33 @@ The views for the chip (`make handoff`) and how to integrate the block are in [d
 ## Status
 
 The block is not signed off, and release 1.0 has not been made. The latest
-run that reached sign-off, run 014 (`make signoff` in a clean clone at
-241ab22, the ECO included), ends in SIGNOFF FAIL: one net breaks the
-antenna rule, setup misses by 0.037 ns on one endpoint at slow and five
-pins are over their capacitance limit; drc, lvs, hold, slew, clock pin
-slew, IR drop and the other 21 groups pass. Two own checks fail on the
-same database (trunk pieces on Metal3, clock skew at slow and typical).
-Two release runs (`make signoff RELEASE=1` in clean clones) stopped in
-their route step, in the ECO: run 016 at a616469 on inconsistent
-parasitics after an antenna repair ahead of the timing repair
-([runs/016_release.rst](runs/016_release.rst)), run 017 at c402fc9 on 127
-nets that the ECO's routes had left without a wire
-([runs/017_release.rst](runs/017_release.rst)). Neither reached sign-off.
-Run 016's tree database passes the clock-tree check at every corner (skew
-0.483 ns at slow), and its routed database before the ECO passes all
-three rules. Run 015, with the trunks
-routed first, stopped at the ECO's first extraction on a SPEF without the
-clock ports' connections.
+run that reached sign-off is run 020 (`make signoff` in a clean clone,
+brought from 4d88912 to 2491219 during its tree step, the ECO included;
+[runs/020_record.rst](runs/020_record.rst)). It fixes the registers of the
+`sym_*` outputs at the east pins before placement and keeps routes out of
+the strips between the die edge and the macros. Its sign-off meets setup
+and hold at every corner (ECO's final extraction +0.122 ns and
++0.051 ns), with no antenna or capacitance miss; it ends in SIGNOFF FAIL
+on six slew pins (three nets round `u_sym`), one port register's clock
+skew (0.525 ns against 0.5 ns) and three rows of `signoff/pending` that
+nothing failed under any more (setup, capacitance, antenna), which are now
+removed. drc, lvs, routing, parasitics, IR drop, power, the bench,
+gate-level runs and equivalence pass. Two own checks fail on the same
+database: two clk_core trunk pieces on Metal3 outside pin access (2.60 and
+2.12 um), and clock skew over flops at slow on the final database
+(0.751 ns against 0.6 ns; the tree database passes at every corner).
+Commit 2db274e, after run 020, buffers a driver over its slew limit in the
+ECO; no full run has used it yet.
+Run 018 (8a69a5b, [runs/018_record.rst](runs/018_record.rst)) reached
+sign-off with the old placement: setup -0.148 ns on `sym_data`, and an
+open on a clk_core trunk net (`net16025`) that was already open after
+its detailed route. Run 019 (2d4c337) stopped in its global route on a
+repair buffer placed outside the core
+([runs/019_global_route_stop.rst](runs/019_global_route_stop.rst)). The
+release runs 016 and 017 stopped in their ECO
+([runs/016_release.rst](runs/016_release.rst),
+[runs/017_release.rst](runs/017_release.rst)). The figures in the table
+below are still run 014's where no later run has replaced them.
 
 The specification, the interface, the review table, the bit-exact reference
 model, the full RTL at full size (eight SRAM macros, `LANES` = 2) and the
@@ -62,73 +72,50 @@ router's session, stopped by a router crash) in
 | Line and branch coverage of the RTL | 90% each | 99.9%, 99.9% | run 014 sign-off |
 | Synthesized logic cells | about 32,000 (estimate) | 68,754 (limit 96,000) | run 014 sign-off, RTL of d361e81 |
 | Outline (die area, aspect) | 3,763,100 to 3,763,200 um2, 1.495 to 1.505 | 3,763,156 um2, 1.5002 | run 014 sign-off (goals) |
-| Setup, routed and extracted | 0 | -0.037 ns at slow (1 endpoint, `u_seq.phase[0]` to `u_seq.threshold[11]`); met at typical and fast | run 014 sign-off, the ECO's database |
-| Hold, routed and extracted | 0 | +0.043 ns worst, met at every corner | run 014 sign-off |
-| Slew and capacitance | Liberty limits | slew met; 5 pins over capacitance at slow (worst 347.5 fF against 300 fF), 3 at typical | run 014 sign-off |
-| Port budgets (every interface, both modes) | 65%, 45%, 50%, 50% of the period | sdc and port skew pass | run 014 sign-off |
+| Setup, routed and extracted | 0 | +0.122 ns at slow, met at every corner in both modes | run 020 sign-off, the ECO's database |
+| Hold, routed and extracted | 0 | +0.051 ns worst, met at every corner | run 020 sign-off |
+| Slew and capacitance | Liberty limits | capacitance met; 6 pins over slew at slow (three nets round `u_sym`, worst 2.946 ns against 2.507 ns) | run 020 sign-off |
+| Port budgets (every interface, both modes) | 65%, 45%, 50%, 50% of the period | sdc passes; clk_core port skew 0.525 ns against 0.5 ns at one register (`u_fact1.rdata[8]`) | run 020 sign-off |
 | Clock pin slew at typical | 150 ps | pass | run 014 sign-off |
-| clk_core insertion delay and skew over registers | 2.7 ns, 0.6 ns | final database: 2.614 ns, 1.136 ns at slow (one far register); 1.202 ns, 0.509 ns at fast; 1.717 ns, 0.732 ns at typical | run 014, `make check-clock-tree` |
+| clk_core insertion delay and skew over registers | 2.7 ns, 0.6 ns | final database: 2.194 ns, 0.751 ns at slow; 1.159 ns, 0.482 ns at fast; tree database 0.439, 0.321 and 0.360 ns at slow, fast and typical | run 020, `make check-clock-tree` |
 | SRAM clock advance | at most 0.4 ns | 0.300 ns | run 014, `make check-clock-tree` |
 | Static IR drop, DC EM | 3% per rail, LEF limits | IR drop 0.097%; EM pass, worst 0.137 of 1 mA/um on Metal1 | run 014 sign-off, `make check-em` |
-| DRC (the kit's main rules), LVS, antennas | clean | drc and lvs pass; one net over the antenna ratio (282 against 200) | run 014 sign-off |
+| DRC (the kit's main rules), LVS, antennas | clean | drc, lvs and antennas pass | run 020 sign-off |
 | RTL against the final netlist | equal | rtl and equiv pass | run 014 sign-off |
 | Scan chains | 8, by location, one clock each | all 8,672 flops shifted through the 8 chains of the final netlist | run 014, `make scan-sim` |
 | Four-state simulation | no control output unknown after reset | pass, 11 outputs over 64 cycles, final netlist | run 014, `make four-state` |
-| Padding on cells with five or more signal pins | one site each side | 1,656 cells padded, no side short | run 014, `make check-rules` |
-| Reserved Metal5 tracks | no block shape on them | clean (222,164 shapes) | run 014, `make check-rules` |
-| Clock trunks on Metal4 and Metal5 | 0.40 um width, 0.42 um spacing, other layers for pin access only | width and spacing met; 2 Metal3 pieces are not pin access (4.04 um at the root, 9.32 um at a trunk buffer) | run 014, `make check-rules` |
+| Padding on cells with five or more signal pins | one site each side | 1,656 cells padded, no side short | run 020, `make check-rules` |
+| Reserved Metal5 tracks | no block shape on them | clean (221,567 shapes) | run 020, `make check-rules` |
+| Clock trunks on Metal4 and Metal5 | 0.40 um width, 0.42 um spacing, other layers for pin access only | width and spacing met; 2 Metal3 pieces outside pin access (2.60 and 2.12 um) | run 020, `make check-rules` |
 | No TopMetal2 in the block | none | none | run 014, `make check-top-metal` |
 | Outline and utilization | as configured | pass; standard cells at 47.3% of the core outside the macros | run 014, `make check-outline` |
 
 Known misses and weaknesses:
 
-- Run 014's final database misses setup by 0.037 ns at slow on one
-  endpoint (`u_seq.phase[0]` to `u_seq.threshold[11]`). The path runs
-  through `sg13g2_buf_1`, `inv_1` and two-input gates that each drive 40 to
-  143 fF; the ECO's last repair left it at +0.160 ns, and its antenna
-  rounds, which reroute the nets that get diodes, took it to -0.037 ns.
-  The ECO's extraction now reads exactly what sign-off reads, port paths
-  included.
-- Five pins stay over their capacitance limit (two inverters and two
-  `u_fact1` capture registers, 323 to 348 fF against 300 fF, and one
-  `u_gram` capture register at 306 fF): `repair_design` buffers on a
-  Steiner estimate that stays under the limit where the routed net is over
-  it, and does not upsize the driver. The ECO now upsizes such drivers
-  (on trial `r13f`'s final database it took all seven then over); no
-  `make signoff` run has used that yet.
-- One net breaks the antenna rule at sign-off (`u_input.pair` on Metal2,
-  ratio 282 against 200), left by the ECO's three antenna rounds (52, 3
-  and 2 nets), whose reroutes also cost the setup path above 0.2 ns. Each
-  ECO round now repairs the antennas of its routed database after its
-  route, in an incremental route of their own, with diodes on every net
-  within 20% of the limit. Two earlier places failed: ahead of the timing
-  repair (trial `tg4`, run 016: EST-0104 in `repair_design`), and inside
-  the timing repair's incremental route (run 017: 117 of the first round's
-  148 new nets were left without a wire, and the flow stopped after the
-  ECO on an unrouted design). Every ECO route now stops with FLW-0984 if a
-  signal net has no wire.
-- The clock tree check fails on run 014 at slow (skew 1.136 ns on the
-  final database, 0.624 ns on the tree's) and at typical (0.732 ns), with
-  insertion within 2.7 ns. The latest register, `u_input.gram_addr[2]`,
-  hangs behind three far-register buffers, two of which stand 219 um apart
-  where the legalizer moved one out of an SRAM strip. A far register now
-  moves to a leaf of its own tree within 100 um, or gets a single buffer;
-  on run 014's placement (trial `tc`) the tree database then read 0.483 ns
-  of skew at slow, 0.392 ns at typical and 0.348 ns at fast, and run
-  016's tree database the same (10 registers moved, 11 behind one
-  buffer). No final database has this change yet.
-- The own rule check fails on run 014 on the trunks: two Metal3 pieces
-  that are not pin access, 4.04 um at the clk_core root's output and
-  9.32 um at `max_length16034`, a buffer that the tree builder's long-wire
-  repair put on the trunk with its input pin facing away from its driver.
-  The trunks are now routed ahead of every other net, with their buffers
-  mirrored to face the trunk; run 015 then had no piece outside pin access
-  after detailed routing. Run 015 stopped at the ECO's first extraction,
-  because the trunk pass had also routed the clock ports' own nets without
-  naming their pins (`runs/015_trunks.rst`); the pass now leaves those to
-  the main route, and run 016's routed database before the ECO passes all
-  three rules (32 pin-access stubs, none outside). Padding and the
-  reserved tracks pass on run 014's final database.
+- Run 020's final database has six pins over the slew limit at slow:
+  three nets, each an `sg13g2_o21ai_1` below `u_sym` driving one load
+  above it through 180 to 196 fF of routed wire round the macro (worst
+  2.946 ns against 2.507 ns). The ECO's `repair_design` found them in
+  every round and buffered none, and the cell has no larger drive.
+  Commit 2db274e buffers such a driver at its output in the ECO (on run
+  020's third ECO database, in a session of its own, one buffer on each
+  net); no full run has used it yet.
+- One clk_core port register, `u_fact1.rdata[8]`, sees 0.525 ns of port
+  skew at slow against 0.5 ns (run 020 sign-off); not yet read further.
+- The clock tree check fails on run 020's final database at slow (skew
+  0.751 ns, latest `u_fact1.rdata[0]`), while its tree database passes at
+  every corner (0.439 ns at slow). Run 018's final database failed the
+  same way (0.800 ns), and run 014's (1.136 ns).
+- The own rule check fails on run 020 on two trunk pieces on Metal3
+  outside pin access (2.60 um on `net16042`, 2.12 um on `net16043`), with
+  the trunks routed ahead of every other net; run 018's trunks had none
+  outside (32 stubs, longest 1.88 um), and padding and the reserved tracks
+  pass on both.
+- Run 018's final database had an open on the clk_core trunk net
+  `net16025` (`wire16035` X to `clk_core_tap` A), open already after its
+  detailed route, which sign-off's routing, parasitics and lvs checks
+  found; the router reported no violation on it. Run 020's trunk nets are
+  connected. The cause in run 018 is not found.
 - The synthesized design is about twice the hand-off estimate of 32,000
   cells, even at `LANES` = 2 (run 001). The kit has no full-adder cell, so
   the 25 multipliers of the two units dominate.
