@@ -58,8 +58,17 @@ this record was written:
   The final database fails at slow (skew 0.751 ns, insertion 2.194 ns;
   latest ``u_fact1.rdata[0]``, earliest
   ``u_solver.g_lane[1].u_lane.left_re[11]``) and passes at fast
-  (0.482 ns); the typical figure and the remaining own checks, scan shift,
-  four-state and the hand-off views had not finished.
+  (0.482 ns) and typical (0.582 ns).
+* ``make check-em`` and ``make check-top-metal`` pass.
+* ``make scan-sim`` (8 chains, 8,672 flops) and ``make four-state`` (11
+  control outputs known for 64 cycles after reset) pass on the final
+  netlist.
+* ``make area-report``: 1,307,455 um2 routed, +31.5% over synthesis; hold
+  cells 995 (16,248 um2), repair buffers 6,519 (54,017 um2), clock tree
+  2,042 (43,482 um2), antenna diodes 408 (2,221 um2).
+* ``make handoff`` was still building its views when this record was
+  written; its abstract and rule reports are not read here, and the pin
+  positions in the integration notes are still run 014's.
 
 The flow
 --------

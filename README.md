@@ -77,13 +77,13 @@ router's session, stopped by a router crash) in
 | Slew and capacitance | Liberty limits | capacitance met; 6 pins over slew at slow (three nets round `u_sym`, worst 2.946 ns against 2.507 ns) | run 020 sign-off |
 | Port budgets (every interface, both modes) | 65%, 45%, 50%, 50% of the period | sdc passes; clk_core port skew 0.525 ns against 0.5 ns at one register (`u_fact1.rdata[8]`) | run 020 sign-off |
 | Clock pin slew at typical | 150 ps | pass | run 014 sign-off |
-| clk_core insertion delay and skew over registers | 2.7 ns, 0.6 ns | final database: 2.194 ns, 0.751 ns at slow; 1.159 ns, 0.482 ns at fast; tree database 0.439, 0.321 and 0.360 ns at slow, fast and typical | run 020, `make check-clock-tree` |
+| clk_core insertion delay and skew over registers | 2.7 ns, 0.6 ns | final database: 2.194 ns, 0.751 ns at slow; 1.159 ns, 0.482 ns at fast; 0.582 ns at typical; tree database 0.439, 0.321 and 0.360 ns at slow, fast and typical | run 020, `make check-clock-tree` |
 | SRAM clock advance | at most 0.4 ns | 0.300 ns | run 014, `make check-clock-tree` |
 | Static IR drop, DC EM | 3% per rail, LEF limits | IR drop 0.097%; EM pass, worst 0.137 of 1 mA/um on Metal1 | run 014 sign-off, `make check-em` |
 | DRC (the kit's main rules), LVS, antennas | clean | drc, lvs and antennas pass | run 020 sign-off |
 | RTL against the final netlist | equal | rtl and equiv pass | run 014 sign-off |
-| Scan chains | 8, by location, one clock each | all 8,672 flops shifted through the 8 chains of the final netlist | run 014, `make scan-sim` |
-| Four-state simulation | no control output unknown after reset | pass, 11 outputs over 64 cycles, final netlist | run 014, `make four-state` |
+| Scan chains | 8, by location, one clock each | all 8,672 flops shifted through the 8 chains of the final netlist | run 020, `make scan-sim` |
+| Four-state simulation | no control output unknown after reset | pass, 11 outputs over 64 cycles, final netlist | run 020, `make four-state` |
 | Padding on cells with five or more signal pins | one site each side | 1,656 cells padded, no side short | run 020, `make check-rules` |
 | Reserved Metal5 tracks | no block shape on them | clean (221,567 shapes) | run 020, `make check-rules` |
 | Clock trunks on Metal4 and Metal5 | 0.40 um width, 0.42 um spacing, other layers for pin access only | width and spacing met; 2 Metal3 pieces outside pin access (2.60 and 2.12 um) | run 020, `make check-rules` |
