@@ -192,7 +192,7 @@ FINAL_DEF ?= $(FLOW_RESULTS)/$(FINAL_STAGE).def
 FINAL_GDS ?= $(FLOW_RESULTS)/$(FINAL_STAGE).gds
 PYTHON_EXE ?= python3
 
-.PHONY: check-clock-tree check-outline check-rules check-em check-top-metal own-checks
+.PHONY: check-clock-tree clock-trees check-outline check-rules check-em check-top-metal own-checks
 
 # One session per corner and database. A SPEF beside the database is read.
 # Without one, a routed database is extracted and a placed one estimated.
@@ -207,6 +207,14 @@ check-clock-tree:
 	  done; \
 	done; \
 	exit $$status
+
+# Diagnostic: clock arrival by tree (scripts/clock_trees.tcl).
+TREE_DATABASE ?= $(FLOW_RESULTS)/$(FINAL_STAGE).odb
+TREE_SPEF ?=
+TREE_ESTIMATE ?= placement
+clock-trees:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_trees.tcl RUN_LOG_NAME_STEM=clock_trees \
+	  TREE_DATABASE=$(TREE_DATABASE) TREE_SPEF=$(TREE_SPEF) TREE_ESTIMATE=$(TREE_ESTIMATE) JD_SDC_MODE=func
 
 check-outline:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_outline.tcl RUN_LOG_NAME_STEM=check_outline \

@@ -822,6 +822,34 @@ read 0.483 ns of skew and 2.339 ns of insertion at slow, 0.392 and 1.691 ns
 at typical and 0.348 and 1.307 ns at fast, and the worst register clock
 pin slew at typical on placement estimates was 75 ps.
 
+On the routed database the trees no longer stand where the tree step
+balanced them. Run 020 at slow (``make clock-trees``,
+``scripts/clock_trees.tcl``, derates out): on placement estimates each
+tree's mean register arrival lay between 2.03 and 2.11 ns and the skew over
+the flops was 0.439 ns; on the final database the means lay between 1.577
+ns (``u_cg_output``) and 1.792 ns (``u_solver.g_lane[0]``), and the skew was
+0.751 ns. The placement estimate takes every clock net at one wire model
+(2.49 ohm/um), while the trunks run on Metal4 and Metal5 at 0.40 um, so a
+tree whose gate hangs far out on a trunk is estimated late by most:
+``u_solver.g_lane[1]``'s tree by 0.50 ns, 0.40 ns of it before the
+gate's output (1.099 ns estimated, 0.700 ns extracted). Within the trees, long wires
+between tree levels set the spread: ``u_fact1.rdata[*]``, the latest flops
+(2.194 ns), hang on two leaf buffers that one level-5 buffer of the tap's
+tree drives from 800 um away, above ``u_gram`` (322 fF of wire, a slope of
+0.609 ns at the leaves' inputs), and the spread inside the tap's tree alone
+is 0.645 ns, inside ``u_cg_corr``'s 0.589 ns. The global-route estimate of
+run 021's database (``TREE_ESTIMATE=global_routing``) shows the same long
+leaves, with 0.906 ns of skew. Two trials did not close it. Buffers every
+200 um on the tree's wires (``-distance_between_buffers 200`` in place of
+400, trial cd200, from run 021's placement) raised the global-route skew to
+1.076 ns and the latest arrival to 2.978 ns, and setup at global route to
+-1.56 ns. An ECO step on the extracted parasitics (``flow/eco_clock.tcl``,
+trial ck1, one round on run 020's last ECO database) that buffers far leaf
+nets halfway and delays early trees at their roots brought the skew to
+0.638 ns, but its buffers on solver leaf nets made those flops the latest;
+it is not in the flow. What remains is the tree's topology at its long
+branches, which the tree builder sets; the item stays open.
+
 The trunks are exact only if nothing is added to them. Repair leaves the
 trunks and the clock ports' nets alone (they are marked do-not-touch while
 it runs), and each root buffer stands with its input pin under its port's

@@ -23,6 +23,12 @@
 source $::env(FLOW_SCRIPTS)/corner_rc.tcl
 source $::env(FLOW_SCRIPTS)/trunk_hold.tcl
 source $::env(FLOW_SCRIPTS)/eco_routed.tcl
+# The clock step of trial ck1 (flow/eco_clock.tcl) runs only with
+# ECO_CLOCK=1; it is not part of the flow (specification, Clock trees).
+set ::eco_clock [expr {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK)}]
+if {$::eco_clock} {
+  source $::env(FLOW_SCRIPTS)/eco_clock.tcl
+}
 
 # Three rounds: run 014's second round left one endpoint at -0.087 ns
 # (u_solver.level_0[10], behind a sg13g2_nand3_1 driving 141 fF of routed
@@ -394,6 +400,9 @@ for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
   }
   eco_snapshot
   global_route -start_incremental
+  if {$::eco_clock} {
+    eco_balance_clock
+  }
   if {!$clean} {
     source $::env(FLOW_SCRIPTS)/padding.tcl
     hold_trunks 1
