@@ -839,11 +839,15 @@ tree drives from 800 um away, above ``u_gram`` (322 fF of wire, a slope of
 0.609 ns at the leaves' inputs), and the spread inside the tap's tree alone
 is 0.645 ns, inside ``u_cg_corr``'s 0.589 ns. The global-route estimate of
 run 021's database (``TREE_ESTIMATE=global_routing``) shows the same long
-leaves, with 0.906 ns of skew. Two trials did not close it. Buffers every
-200 um on the tree's wires (``-distance_between_buffers 200`` in place of
-400, trial cd200, from run 021's placement) raised the global-route skew to
-1.076 ns and the latest arrival to 2.978 ns, and setup at global route to
--1.56 ns. An ECO step on the extracted parasitics (``flow/eco_clock.tcl``,
+leaves, with 0.906 ns of skew. Three trials did not close it (the two
+tree trials stand as patches in ``runs/trials``). Buffers every 200 um on
+the tree's wires (``-distance_between_buffers 200`` in place of 400, trial
+cd200, from run 021's placement) raised the global-route skew to 1.076 ns
+and the latest arrival to 2.978 ns, and setup at global route to
+-1.56 ns. Moving each tree buffer whose loads' centre lay more than 250 um
+away to that centre (trial cr250, 42 buffers) raised them to 1.213 ns and
+3.154 ns, and setup to -1.86 ns: the long wire then drives the moved
+buffer's input instead of its loads, and the levels above it grow. An ECO step on the extracted parasitics (``flow/eco_clock.tcl``,
 trial ck1, one round on run 020's last ECO database) that buffers far leaf
 nets halfway and delays early trees at their roots brought the skew to
 0.638 ns, but its buffers on solver leaf nets made those flops the latest;
