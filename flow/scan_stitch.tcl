@@ -164,6 +164,49 @@ for {set index 0} {$index < $core_chains} {incr index} {
 }
 dict set chains $cfg_chain [list clk_cfg [u_shape [dict get $domains clk_cfg]]]
 
+# CHAIN STARTS
+# A chain's first flop takes scan_in, so its clock counts in the port skew.
+# The SRAM registers are fixed at the macros' pin edges, apart from the
+# tree's clusters, and their clocks come late: in run 021, chain 4 started
+# on u_fact1.rdata[8], whose clock at slow came 2.299 ns after the edge
+# against a mean of 1.777 ns over the port registers, 0.522 ns of port skew
+# against 0.5 ns. A chain that would start on a flop wired straight to an
+# SRAM pin starts on the first flop of its order that is not.
+proc sram_register {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] isBlock]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+dict for {index chain} $chains {
+  lassign $chain clock order
+  if {![sram_register [lindex $order 0]]} {
+    continue
+  }
+  set position -1
+  for {set i 1} {$i < [llength $order]} {incr i} {
+    if {![sram_register [lindex $order $i]]} {
+      set position $i
+      break
+    }
+  }
+  if {$position < 0} {
+    utl::error FLW 1006 "Scan chain $index holds only SRAM registers."
+  }
+  set start [lindex $order $position]
+  set order [linsert [lreplace $order $position $position] 0 $start]
+  dict set chains $index [list $clock $order]
+  utl::info FLW 1007 "Scan chain $index starts on [$start getName], not on an SRAM register."
+}
+
 # CHAIN ENDS
 # A chain ends on a flop whose D is constant while both synchronized resets
 # are asserted, so that scan_out is known after a reset in func mode. The
