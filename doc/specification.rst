@@ -674,7 +674,13 @@ Scan and clock gating
 There are two modes, ``func`` and ``shift``. In ``shift`` both clocks run at
 40 ns. Full scan replaces every flop with ``sg13g2_sdfrbp``, stitched in
 eight chains: seven on clk_core, one on clk_cfg. No chain crosses clocks or
-ends on a synchronizer's first stage. ``scan_mode`` bypasses both reset
+ends on a synchronizer's first stage, and none starts on a flop wired to an
+SRAM pin: those registers stand at the macros' pin edges, apart from the
+clock tree's clusters, and their clocks come late (run 021: chain 4 started
+on ``u_fact1.rdata[8]``, clocked 2.299 ns after the edge at slow against a
+mean of 1.777 ns over the port registers, 0.522 ns of port skew against
+0.5 ns). Such a chain starts on the first flop of its order that is not
+one. ``scan_mode`` bypasses both reset
 synchronizers, and ``scan_en`` drives the test enable of every clock gate.
 The scan ports stand in the RTL, with ``scan_out`` tied low until the chains
 are stitched in the flow.
