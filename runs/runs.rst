@@ -233,6 +233,18 @@ Runs
      - 0
      - 0
      - 1,307,500 (routed)
+   * - 021
+     - 2dabc75
+     - ``make signoff RELEASE=1``, the ECO's slew repair; GDS, the ECO and
+       sign-off with the release bars (SIGNOFF FAIL: one port register's
+       skew, open in the pending list, and the slew row with nothing left
+       under it; drc, lvs, routing and 24 other groups pass)
+     - +0.031
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - 1,307,264 (routed)
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.
