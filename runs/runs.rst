@@ -245,6 +245,17 @@ Runs
      - 0
      - 0
      - 1,307,264 (routed)
+   * - 022
+     - 528174f
+     - ``make signoff RELEASE=1``, no scan chain starts on an SRAM register;
+       stopped in the ECO's first round (FLW-0984: one net of the repair
+       without a wire after the detailed route); no GDS, no sign-off
+     - -0.335 (ECO round 1)
+     -
+     - -0.279 (ECO round 1)
+     - 0
+     - 0 (ECO round 1)
+     - not reported
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.
