@@ -91,7 +91,8 @@ finish:
 flow-full: synth floorplan place cts route finish
 
 # Pictures of a run for runs/: the flow's final routing and congestion
-# pictures, scaled with ImageMagick to 1,000 pixels wide and 64 colours.
+# pictures, scaled with ImageMagick to 1,000 pixels wide and 64 colours,
+# and the routing picture at 480 pixels for the README.
 RUN ?= 000
 
 .PHONY: pictures
@@ -99,6 +100,7 @@ RUN ?= 000
 pictures:
 	convert $(FLOW_REPORTS)/final_routing.webp.png -resize 1000x -colors 64 PNG8:runs/$(RUN)_routing.png
 	convert $(FLOW_REPORTS)/final_congestion.webp.png -resize 1000x -colors 64 PNG8:runs/$(RUN)_congestion.png
+	convert $(FLOW_REPORTS)/final_routing.webp.png -resize 480x -colors 64 PNG8:runs/$(RUN)_routing_small.png
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/jd_top/$(FLOW_VARIANT) $(FLOW_WORK)/objects/ihp-sg13g2/jd_top/$(FLOW_VARIANT) \

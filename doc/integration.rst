@@ -96,8 +96,9 @@ block never reads (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``,
 Ports
 -----
 
-Pins sit on three edges. The positions below are those of run 010's
-database, read from the abstract that ``make handoff`` wrote from it.
+Pins sit on three edges. The positions below are those of release 1.0
+(run 021's final database), read from the abstract that ``make handoff``
+wrote from it.
 
 .. list-table::
    :header-rows: 1
@@ -113,31 +114,31 @@ database, read from the abstract that ``make handoff`` wrote from it.
      - clk_core
      - west
      - Metal3
-     - y 972.72 to 1,127.28
+     - y 1,213.80 to 1,360.80
    * - symbol stream
      - ``sym_data[63:0]``, ``sym_valid``, ``sym_last``, ``sym_ready``
      - clk_core
      - east
      - Metal3
-     - y 686.28 to 741.72
+     - y 405.72 to 727.44
    * - AXI4-Lite
      - ``s_axi_*`` (98 ports)
      - clk_cfg
      - south
      - Metal2
-     - x 815.04 to 915.84
+     - x 815.04 to 921.60
    * - resets
      - ``rst_core_n``, ``rst_cfg_n``
      - asynchronous
      - south
      - Metal2
-     - x 824.64, 892.80
+     - x 864.96 (``rst_core_n``), 897.60 (``rst_cfg_n``)
    * - test
      - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - see Scan
      - south
      - Metal2
-     - x 816.96 to 1,074.24
+     - x 818.88 to 1,074.24
    * - clocks
      - ``clk_core``, ``clk_cfg``
      -
@@ -224,17 +225,17 @@ tree paths, with the 5% derates:
      - clk_core, min to max (ns)
      - clk_cfg, min to max (ns)
    * - slow
-     - 1.35 to 1.96
-     - 2.17 to 2.18
+     - 1.43 to 2.25
+     - 2.00 to 2.02
    * - typical
-     - 0.87 to 1.29
-     - 1.37 to 1.38
+     - 0.89 to 1.51
+     - 1.26 to 1.27
    * - fast
-     - 0.60 to 0.92
-     - 0.94 to 0.95
+     - 0.59 to 1.07
+     - 0.87 to 0.88
 
 These are rising-edge figures of the models that ``make handoff`` wrote
-from run 010's database. The paths between the domains lie inside the
+from release 1.0's database (run 021). The paths between the domains lie inside the
 block and are not in the models. The block was timed with the two clock
 pins' edges aligned, so any skew between them at the chip adds to those
 paths. To check them, the chip must time the block flat, with the netlist,
@@ -302,15 +303,15 @@ ignored.
    * - Chain
      - Clock
      - Ports
-     - Flops (run 010)
+     - Flops (release 1.0, run 021)
    * - 0 to 6
      - clk_core
      - ``scan_in[0..6]``, ``scan_out[0..6]``
-     - 1,224, 1,222, 1,222, 1,224, 1,223, 1,223, 1,224
+     - 1,225, 1,224, 1,221, 1,224, 1,224, 1,225, 1,225
    * - 7
      - clk_cfg
      - ``scan_in[7]``, ``scan_out[7]``
-     - 102
+     - 104
 
 The order of each chain is in ``jd_top_scan_chains.txt``. For shift, the
 tester runs both clocks at 40 ns (25 MHz) and sets ``scan_mode`` and
@@ -325,12 +326,13 @@ Supplies
 ``VDD`` and ``VSS`` are straps of TopMetal1, 3.6 um wide, from the south
 edge to the north edge. They alternate every 18.9 um: 63 ``VDD`` straps
 from x = 19.53 um and 62 ``VSS`` straps from x = 38.43 um (strap centres,
-run 010). Every strap is a pin. The block has no TopMetal2, so the chip's
+release 1.0, run 021). Every strap is a pin. The block has no TopMetal2, so the chip's
 TopMetal2 grid can cross the block and land on the straps with TopVia2.
 
 The block's share of static IR drop is 3% of the supply on each rail,
 counted from its TopMetal1 pins. Sign-off's IR analysis takes the pins as
-ideal supplies and found 0.08% on ``VDD`` and 0.09% on ``VSS`` in run 010.
+ideal supplies and found 0.083% on ``VDD`` and 0.089% on ``VSS`` in
+release 1.0 (run 021).
 The drop of the chip's own grid down to the pins must be budgeted by the
 chip on top of the block's share.
 
@@ -342,6 +344,10 @@ The reserved tracks are horizontal centre lines at y = 1.68 k um from the
 die's south edge (k = 0 to 942), across the whole width. The layout keeps
 every Metal5 shape at least half the minimum width plus its own spacing
 from each line, which ``make check-rules`` checks on the final database.
+On release 1.0 (run 021, ``build/handoff/rules.rpt``) all 221,584 Metal5
+shapes are clear of the 943 lines (the closest 0.320 um from its line,
+where 0.310 um is needed); the same report finds the padding met on all
+1,656 padded cells and the trunk miss listed under Open items.
 
 In the abstract the Metal5 obstruction is cut into bands that stay
 0.34 um from each line (0.10 um half width plus 0.24 um, the spacing of a
@@ -365,12 +371,14 @@ has to go through the functional ports.
 Open items
 ----------
 
-The block is not signed off. The misses below are those of run 014, the
-latest run that reached sign-off (``make signoff`` at commit 241ab22), on
-the ECO's final database, and are listed with their figures in the
-project's pending list. The two later runs (016 and 017, ``make signoff
-RELEASE=1``) stopped in the ECO and gave no final database. Hold, slew, clock pin slew, the port budgets, drc, lvs and IR drop
-pass there.
+The block is not signed off. Release 1.0 is commit 2dabc75, built and
+judged by run 021 (``make signoff RELEASE=1`` in a clean clone): its
+sign-off verdict with the release bars is SIGNOFF FAIL. Setup (+0.031 ns)
+and hold (+0.014 ns) are met at every corner in both modes, and slew,
+capacitance, antennas, drc (the kit's main rules), lvs, routing, IR drop,
+power, the bench and the gate-level runs pass there. The misses below are
+those of run 021's final database, from which the views are written, and
+are listed with their figures in the project's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -378,25 +386,28 @@ pass there.
    * - Item
      - Figure
      - Run
-   * - setup
-     - -0.037 ns at slow on 1 endpoint (``u_seq.phase[0]`` to
-       ``u_seq.threshold[11]``); met at typical and fast
-     - 014
-   * - capacitance
-     - 5 pins over at slow (worst 347.5 fF against 300 fF), 3 at typical
-     - 014
-   * - antenna
-     - one net, ``u_input.pair`` on Metal2, ratio 282 against 200
-     - 014
+   * - clk_core port skew (sign-off)
+     - 0.522 ns at slow against 0.5 ns, at ``u_fact1.rdata[8]`` (2.299 ns
+       against a mean of 1.777 ns over the port registers), a port
+       register only as the first flop of scan chain 4 (fed by
+       ``scan_in[4]``); met at typical and fast
+     - 021
    * - clock skew (own check)
-     - clk_core skew over flops 1.136 ns at slow and 0.732 ns at typical
-       (0.6 ns), from one far register; insertion within 2.7 ns at every
-       corner
-     - 014
+     - clk_core skew over flops 0.749 ns at slow (0.6 ns); 0.481 ns at
+       fast and 0.581 ns at typical; insertion within 2.7 ns at every
+       corner (2.190 ns at slow)
+     - 021
    * - clock trunks (own check)
      - 2 Metal3 pieces of the clk_core trunk that are not pin access
-       (4.04 um at the root's output, 9.32 um at a trunk buffer)
-     - 014
+       (2.60 and 2.12 um, at the CLK pins of ``u_cg_output`` and
+       ``u_cg_corr``)
+     - 021
+
+The skew over flops is inside the block: the timing models and the SPEF
+carry the arrivals as routed, and every path inside the block meets setup
+and hold with them. The trunk pieces are short Metal3 jogs that drc, lvs
+and the routing check pass; they break only the project's own rule for the
+trunks' layers.
 
 On the views themselves:
 
@@ -409,7 +420,8 @@ On the views themselves:
   against fF) and, in func, in the ``scan_in[7]`` and ``scan_out[7]``
   budgets, which changed in the constraints after the run.
 * ``make handoff`` has run on run 010's database, on run 012's flow
-  database and on run 014's final (ECO) database.
+  database, and on the final (ECO) databases of runs 014, 020 and 021;
+  the views of release 1.0 are run 021's.
 * Two runs of ``write_timing_model`` (slow) and of
   ``write_abstract_lef`` with the netlists on the same database gave
   identical files.

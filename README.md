@@ -8,43 +8,57 @@ decomposition, solves both fields and streams soft symbols to the
 demodulator. Registers sit behind an AXI4-Lite port. It is one flat level
 on IHP SG13G2 at 120 MHz, with eight SRAM macros of the PDK.
 
-![Routed layout, run 020 (the ECO's final database)](runs/020_routing.png)
+![Routed layout of release 1.0 (run 021, the ECO's final database)](runs/021_routing_small.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
 review of the plan in [doc/design_review.rst](doc/design_review.rst).
 The views for the chip (`make handoff`) and how to integrate the block are in [doc/integration.rst](doc/integration.rst).
 
-## Status
+## Release 1.0
 
-The block is not signed off, and release 1.0 has not been made. The latest
-run that reached sign-off is run 020 (`make signoff` in a clean clone,
-brought from 4d88912 to 2491219 during its tree step, the ECO included;
-[runs/020_record.rst](runs/020_record.rst)). It fixes the registers of the
-`sym_*` outputs at the east pins before placement and keeps routes out of
-the strips between the die edge and the macros. Its sign-off meets setup
-and hold at every corner (ECO's final extraction +0.122 ns and
-+0.051 ns), with no antenna or capacitance miss; it ends in SIGNOFF FAIL
-on six slew pins (three nets round `u_sym`), one port register's clock
-skew (0.525 ns against 0.5 ns) and three rows of `signoff/pending` that
-nothing failed under any more (setup, capacitance, antenna), which are now
-removed. drc, lvs, routing, parasitics, IR drop, power, the bench,
-gate-level runs and equivalence pass. Two own checks fail on the same
-database: two clk_core trunk pieces on Metal3 outside pin access (2.60 and
-2.12 um), and clock skew over flops at slow on the final database
-(0.751 ns against 0.6 ns; the tree database passes at every corner).
-Commit 2db274e, after run 020, buffers a driver over its slew limit in the
-ECO; no full run has used it yet.
-Run 018 (8a69a5b, [runs/018_record.rst](runs/018_record.rst)) reached
-sign-off with the old placement: setup -0.148 ns on `sym_data`, and an
-open on a clk_core trunk net (`net16025`) that was already open after
-its detailed route. Run 019 (2d4c337) stopped in its global route on a
-repair buffer placed outside the core
-([runs/019_global_route_stop.rst](runs/019_global_route_stop.rst)). The
-release runs 016 and 017 stopped in their ECO
-([runs/016_release.rst](runs/016_release.rst),
-[runs/017_release.rst](runs/017_release.rst)). The figures in the table
-below are still run 014's where no later run has replaced them.
+Release 1.0 is commit 2dabc75. Its run is run 021: `make signoff
+RELEASE=1` in a clean clone of that commit, from an empty build folder
+through synthesis, placement, the clock trees, routing, the ECO, GDS,
+sign-off with the release bars, the own checks and `make handoff`
+([runs/021_release_candidate.rst](runs/021_release_candidate.rst)). **The
+block is not signed off**: the verdict is SIGNOFF FAIL, on one port
+register's clock skew (0.522 ns against 0.5 ns) and on the slew row of
+`signoff/pending`, which nothing failed under any more. Two own checks
+fail on the same database (clock skew at slow, two trunk pieces outside
+pin access).
+
+Closed in release 1.0, as run 021 measured it: setup (+0.031 ns) and hold
+(+0.014 ns) at every corner in both modes, slew, capacitance and antennas,
+drc (the kit's main rules), lvs, routing, parasitics, static IR drop, DC
+current density, power, the bench on the RTL and on both netlists,
+equivalence and the rtl check, crossings, structure, coverage, mutants, the
+port budgets of the SDC, clock pin slew, the outline goals, the padding,
+the reserved Metal5 tracks, TopMetal2, scan shift through all eight chains
+and four-state simulation.
+
+Open in release 1.0:
+
+- clk_core port skew at slow: `u_fact1.rdata[8]`, 2.299 ns against a mean
+  of 1.777 ns over the 127 port registers (0.522 ns, limit 0.5 ns). It is
+  a port register only because scan chain 4 started on it; commit 2f0008f
+  starts no chain on an SRAM register, which no finished run shows yet.
+- clk_core skew over flops at slow on the final database, 0.749 ns
+  (0.6 ns; own check `make check-clock-tree`); 0.481 ns at fast and
+  0.581 ns at typical, and the tree database passes at every corner. The
+  cause and three trials that did not close it stand in the
+  specification (Clock trees).
+- two clk_core trunk pieces on Metal3 outside pin access, 2.60 and
+  2.12 um, each a jog from a clock gate's CLK pin to the trunk's Metal4
+  spine beside it (own check `make check-rules`).
+
+After the release, run 022 (commit 528174f, with the new chain starts)
+stopped in its ECO on a repair net that the router left without a wire
+([runs/022_release_stop.rst](runs/022_release_stop.rst)). Earlier runs are
+in [runs/runs.rst](runs/runs.rst): run 020 (setup +0.122 ns, six slew pins,
+[runs/020_record.rst](runs/020_record.rst)), run 018, run 014 and the
+release runs 016 and 017, which stopped in their ECO. Every open item
+stands in [signoff/pending](signoff/pending) with its figure.
 
 The specification, the interface, the review table, the bit-exact reference
 model, the full RTL at full size (eight SRAM macros, `LANES` = 2) and the
@@ -53,69 +67,74 @@ after freeze are listed with their reasons in the specification: 7fba2bf
 (from sign-off's rtl check) and d361e81, a registered reset distribution
 (from run 010's setup miss on the reset net), which was reviewed by edge
 cases (R17 to R22 of the review table). The flow goes from RTL to GDS with
-the floorplan, power grid, reserved tracks, padding, SRAM registers fixed
-at the macro pins, eight scan chains, clock trunks, balanced trees and
-repair on sign-off's wire models at both corners, and then an ECO on the
-routed database inside the router's own session. Run 014 is recorded in
-[runs/014_closure.rst](runs/014_closure.rst), run 012 in
-[runs/012_closure.rst](runs/012_closure.rst), run 013 (the ECO in the
-router's session, stopped by a router crash) in
-[runs/013_eco.rst](runs/013_eco.rst), and all runs in
-[runs/runs.rst](runs/runs.rst). Every miss stands in
-[signoff/pending](signoff/pending) with its figure.
+the floorplan, power grid, reserved tracks, padding, SRAM and output
+registers fixed at their pins, eight scan chains, clock trunks, balanced
+trees and repair on sign-off's wire models at both corners, and then an ECO
+on the routed database inside the router's own session.
 
-| Target | Required | Measured | Run |
+Every figure below is run 021's (`make signoff RELEASE=1` at 2dabc75),
+from its sign-off report or from the named target on its final database.
+
+| Target | Required | Measured (run 021, commit 2dabc75) | From |
 |---|---|---|---|
-| Slot throughput (`bench_slot_cycles`) | at most 81,000 cycles | 51,152 | run 014 sign-off, commit 241ab22 |
-| Testbench runs | 12 of 12 pass | 12 of 12 (RTL, with the reset sweeps and random starts of R18 to R21); 24 of 24 gate-level runs on both netlists | run 014 sign-off |
-| Mutants | 85% of all, 70% in control | 93.3%, 90.0% (four survivors, below) | run 014 sign-off |
-| Line and branch coverage of the RTL | 90% each | 99.9%, 99.9% | run 014 sign-off |
-| Synthesized logic cells | about 32,000 (estimate) | 68,754 (limit 96,000) | run 014 sign-off, RTL of d361e81 |
-| Outline (die area, aspect) | 3,763,100 to 3,763,200 um2, 1.495 to 1.505 | 3,763,156 um2, 1.5002 | run 014 sign-off (goals) |
-| Setup, routed and extracted | 0 | +0.122 ns at slow, met at every corner in both modes | run 020 sign-off, the ECO's database |
-| Hold, routed and extracted | 0 | +0.051 ns worst, met at every corner | run 020 sign-off |
-| Slew and capacitance | Liberty limits | capacitance met; 6 pins over slew at slow (three nets round `u_sym`, worst 2.946 ns against 2.507 ns) | run 020 sign-off |
-| Port budgets (every interface, both modes) | 65%, 45%, 50%, 50% of the period | sdc passes; clk_core port skew 0.525 ns against 0.5 ns at one register (`u_fact1.rdata[8]`) | run 020 sign-off |
-| Clock pin slew at typical | 150 ps | pass | run 014 sign-off |
-| clk_core insertion delay and skew over registers | 2.7 ns, 0.6 ns | final database: 2.194 ns, 0.751 ns at slow; 1.159 ns, 0.482 ns at fast; 0.582 ns at typical; tree database 0.439, 0.321 and 0.360 ns at slow, fast and typical | run 020, `make check-clock-tree` |
-| SRAM clock advance | at most 0.4 ns | 0.300 ns | run 014, `make check-clock-tree` |
-| Static IR drop, DC EM | 3% per rail, LEF limits | IR drop 0.097%; EM pass, worst 0.137 of 1 mA/um on Metal1 | run 014 sign-off, `make check-em` |
-| DRC (the kit's main rules), LVS, antennas | clean | drc, lvs and antennas pass | run 020 sign-off |
-| RTL against the final netlist | equal | rtl and equiv pass | run 014 sign-off |
-| Scan chains | 8, by location, one clock each | all 8,672 flops shifted through the 8 chains of the final netlist | run 020, `make scan-sim` |
-| Four-state simulation | no control output unknown after reset | pass, 11 outputs over 64 cycles, final netlist | run 020, `make four-state` |
-| Padding on cells with five or more signal pins | one site each side | 1,656 cells padded, no side short | run 020, `make check-rules` |
-| Reserved Metal5 tracks | no block shape on them | clean (221,567 shapes) | run 020, `make check-rules` |
-| Clock trunks on Metal4 and Metal5 | 0.40 um width, 0.42 um spacing, other layers for pin access only | width and spacing met; 2 Metal3 pieces outside pin access (2.60 and 2.12 um) | run 020, `make check-rules` |
-| No TopMetal2 in the block | none | none | run 014, `make check-top-metal` |
-| Outline and utilization | as configured | pass; standard cells at 47.3% of the core outside the macros | run 014, `make check-outline` |
+| Slot throughput (`bench_slot_cycles`) | at most 81,000 cycles | 51,152 | sign-off, goals |
+| Testbench runs | 12 of 12 pass | 12 of 12 on the RTL; 24 of 24 gate-level runs on both netlists | sign-off, bench and gatesim |
+| Mutants | 85% of all, 70% in control | 93.3%, 90.0% (four survivors, below) | sign-off, mutants |
+| Line and branch coverage of the RTL | 90% each | 99.9%, 99.9% | sign-off, coverage |
+| Synthesized logic cells | about 32,000 (estimate) | 68,754 (limit 96,000) | sign-off, size |
+| Outline (die area, aspect) | 3,763,100 to 3,763,200 um2, 1.495 to 1.505 | 3,763,156 um2, 1.5002 | sign-off, goals |
+| Setup, routed and extracted | 0 | +0.031 ns, met at every corner in both modes | sign-off, slack |
+| Hold, routed and extracted | 0 | +0.014 ns worst, met at every corner | sign-off, slack |
+| Slew and capacitance | Liberty limits | met (no pin over) | sign-off, electrical |
+| Port budgets (every interface, both modes) | 65%, 45%, 50%, 50% of the period | sdc passes; clk_core port skew 0.522 ns against 0.5 ns at one register (`u_fact1.rdata[8]`, the first flop of scan chain 4) | sign-off, sdc and clocks |
+| Clock pin slew at typical | 150 ps | 141.5 ps | sign-off, clocks |
+| clk_core insertion delay and skew over registers | 2.7 ns, 0.6 ns | final database: 2.190 ns, 0.749 ns at slow; 1.157 ns, 0.481 ns at fast; 0.581 ns at typical; tree database 0.439, 0.321 and 0.360 ns at slow, fast and typical | `make check-clock-tree` |
+| SRAM clock advance | at most 0.4 ns | 0.300 ns | `make check-clock-tree` |
+| Static IR drop, DC EM | 3% per rail, LEF limits | IR drop 0.089% (VSS), 0.083% (VDD); EM pass, worst 0.183 of 1 mA/um on Metal1 | sign-off, ir; `make check-em` |
+| DRC (the kit's main rules), LVS, antennas | clean | drc, lvs and antennas pass | sign-off |
+| RTL against the final netlist | equal | rtl and equiv pass | sign-off |
+| Power (typical, the bench's workload) | reported | 58.67 mW | sign-off, power |
+| Scan chains | 8, by location, one clock each | all 8,672 flops shifted through the 8 chains of the final netlist | `make scan-sim` |
+| Four-state simulation | no control output unknown after reset | pass, 11 outputs over 64 cycles, final netlist | `make four-state` |
+| Padding on cells with five or more signal pins | one site each side | 1,656 cells padded, no side short | `make check-rules` |
+| Reserved Metal5 tracks | no block shape on them | clean (221,584 shapes) | `make check-rules` |
+| Clock trunks on Metal4 and Metal5 | 0.40 um width, 0.42 um spacing, other layers for pin access only | width and spacing met; 2 Metal3 pieces outside pin access (2.60 and 2.12 um) | `make check-rules` |
+| No TopMetal2 in the block | none | none | `make check-top-metal` |
+| Outline and utilization | as configured | pass; standard cells at 47.39% of the core outside the macros | `make check-outline` |
+| Hand-off views | GDS, LEF abstract, Liberty at three corners, netlists, SPEF, SDC per mode, rule report | all written; the abstract check passes; the rule report carries the trunk miss | `make handoff` |
 
 Known misses and weaknesses:
 
-- Run 020's final database has six pins over the slew limit at slow:
-  three nets, each an `sg13g2_o21ai_1` below `u_sym` driving one load
-  above it through 180 to 196 fF of routed wire round the macro (worst
-  2.946 ns against 2.507 ns). The ECO's `repair_design` found them in
-  every round and buffered none, and the cell has no larger drive.
-  Commit 2db274e buffers such a driver at its output in the ECO (on run
-  020's third ECO database, in a session of its own, one buffer on each
-  net); no full run has used it yet.
-- One clk_core port register, `u_fact1.rdata[8]`, sees 0.525 ns of port
-  skew at slow against 0.5 ns (run 020 sign-off); not yet read further.
-- The clock tree check fails on run 020's final database at slow (skew
-  0.751 ns, latest `u_fact1.rdata[0]`), while its tree database passes at
-  every corner (0.439 ns at slow). Run 018's final database failed the
-  same way (0.800 ns), and run 014's (1.136 ns).
-- The own rule check fails on run 020 on two trunk pieces on Metal3
-  outside pin access (2.60 um on `net16042`, 2.12 um on `net16043`), with
-  the trunks routed ahead of every other net; run 018's trunks had none
-  outside (32 stubs, longest 1.88 um), and padding and the reserved tracks
-  pass on both.
+- The port skew miss of release 1.0 (`u_fact1.rdata[8]`, 0.522 ns against
+  0.5 ns, run 021) comes from a scan chain that started on an SRAM read
+  register. The change that starts no chain there (2f0008f) ran only in
+  run 022, which stopped in its ECO before sign-off.
+- Run 022's ECO stopped on `net17326`, a net of its first round's repair
+  that the detailed route left without a wire (FLW-0984, the ECO's own
+  check). Its cause is not yet found; a trial of that round on run 022's
+  first ECO database was started with `scripts/eco_trial.tcl` and had not
+  ended when this was written.
+- The clock tree check fails on the final database at slow in every run
+  since run 014 that reached one (run 021: 0.749 ns, latest
+  `u_fact1.rdata[0]`), while the
+  tree database passes at every corner (0.439 ns at slow). The placement
+  estimate of the trunks and the long wires between tree levels are the
+  cause (specification, Clock trees); an ECO step on extracted parasitics
+  (trial ck1, 0.751 to 0.638 ns) and two tree trials (cd200, cr250, worse
+  at global route) did not close it.
+- The own rule check fails on two trunk pieces on Metal3 outside pin
+  access (runs 020 and 021: 2.60 um on `net16042`, 2.12 um on `net16043`),
+  each where the trunk's Metal4 spine passes 1.9 to 2.4 um beside a clock
+  gate's CLK pin; run 018's trunks had none outside (32 stubs, longest
+  1.88 um). Padding and the reserved tracks pass.
 - Run 018's final database had an open on the clk_core trunk net
   `net16025` (`wire16035` X to `clk_core_tap` A), open already after its
   detailed route, which sign-off's routing, parasitics and lvs checks
-  found; the router reported no violation on it. Run 020's trunk nets are
-  connected. The cause in run 018 is not found.
+  found; the router reported no violation on it. The trunk nets of runs
+  020 and 021 are connected. The cause in run 018 is not found.
+- Release 1.0's ECO ended after two rounds at +0.031 ns setup and
+  +0.014 ns hold, less margin than run 020's four rounds (+0.122 and
+  +0.051 ns); a round whose extraction shows no violation ends the ECO.
 - The synthesized design is about twice the hand-off estimate of 32,000
   cells, even at `LANES` = 2 (run 001). The kit has no full-adder cell, so
   the 25 multipliers of the two units dominate.
@@ -168,10 +187,10 @@ Known misses and weaknesses:
   run fails with a bench message instead of sweeping.
 - CI (`.ci/run`) runs `make test` beside `make ci-flow`, which reads the
   file list of `design.json` once and runs the checks of the placed design
-  side by side. On the CI machine it passed in 751 s (12.5 minutes) at
-  ab60547, and in a clean clone at 9ea8875 in about 15 minutes beside a
-  flow run of eight threads, within the aim of 20 minutes; earlier it took 21.5 minutes on a
-  quiet machine at 4611181 and 31 minutes at 2ecaff7 with two sign-off runs
+  side by side. On the CI machine it passed in 725 s at 2dabc75, and in a
+  clean clone at 1e3f7cc in 637 s beside a flow run of eight threads,
+  within the aim of 20 minutes; earlier it took 21.5 minutes on a quiet
+  machine at 4611181 and 31 minutes at 2ecaff7 with two sign-off runs
   beside it, before `make test` ran beside the flow.
 
 The open items of sign-off stand in [signoff/pending](signoff/pending). The
@@ -219,6 +238,7 @@ The slot library in `tests/cases/` is written by
 | `make handoff` | the chip's views of the final database in `build/handoff`: GDS, LEF abstract (checked against the database), Liberty at three corners, netlists, SPEF, SDC per mode, and the rule report |
 | `make scan-sim` | shift through every scan chain of the final netlist in Icarus (`SCAN_NETLIST=` names another) |
 | `make four-state` | control outputs known after reset, on the synthesized netlist in Icarus (`FOUR_STATE_NETLIST=` names another) |
+| `make clock-trees` | clock arrival at slow by gate or tap, on a SPEF or an estimate (`TREE_DATABASE=`, `TREE_SPEF=`, `TREE_ESTIMATE=`); a diagnostic, not a check |
 | `make own-checks` | on the final database: clock arrival at each corner, outline, clock trunks, padding and reserved Metal5 tracks, DC current density of the grid, no TopMetal2 in the GDS (one target each, `make check-clock-tree` and so on) |
 
 The scan chains and both simulations are described in
