@@ -23,7 +23,16 @@ slack, antenna, ir and power among them). Two items fail:
   it (no slew pin over), and a row with nothing under it fails.
 
 The record check passes (17 items within 2% of ``runs/signoff.csv``, run
-020's). With ``--release`` the run writes no ``runs/signoff.csv``.
+020's). With ``--release`` the run writes no ``runs/signoff.csv``, so a
+second sign-off of the same final database with ``--record`` (``signoff
+run signoff/jd_top.toml -D variant=base --record -j 4 --out
+build/signoff_record`` in run 021's clone, after the run) wrote it; it is
+committed with this record. That run's verdict, with the clone's pending
+list (2dabc75's), is SIGNOFF OPEN on clocks (the port skew row) and FAIL on
+electrical (the slew row), with the same figures::
+
+   figures: bench_slot_cycles=51152 synth_cells=1.4314e+05 die_area_um2=3.7632e+06 core_area_um2=3.6778e+06 cell_area_um2=1.3073e+06 wire_length_um=4.0379e+06 power_mw=58.665 period_ns=8.333 setup_slack_ns=0.031488 hold_slack_ns=0.013933 ...
+   SIGNOFF FAIL jd_top (not signed off): 26 passed; failed: electrical; open: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 From the run's log::
 
