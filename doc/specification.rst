@@ -1039,7 +1039,20 @@ repair, in its incremental route, the router left 117 of the first
 round's 148 new nets without a wire, the extractions read them as bare
 pins, and the flow stopped after the ECO on an unrouted design (run 017).
 Every detailed route of the ECO now checks that each signal net of two or
-more pins has a wire, and stops with FLW-0984 if one has not. Run 014
+more pins has a wire, and stops with FLW-0984 if one has not. Run 022
+stopped there in its first round: the incremental global route had given
+one net of the repair no guide (``net17326``, from an ``sg13g2_buf_8``
+that ``repair_design`` added for capacitance to three fanout buffers, two
+of them new in the same round), so the detailed route never saw it. The
+same round run again on its stored database (``scripts/eco_trial.tcl``)
+left the same net, the only one of 88,278 without guides. After each
+incremental global route of the ECO, every signal net of two or more pins
+with neither a wire nor guides therefore moves to a new net of the same
+name and type, which a second incremental global route routes, and a net
+still without guides stops the ECO (FLW-1009). Taking the driver's pin
+off and putting it back did not bring the net into the second route (trial
+t22b); the same pins on a new net were routed at once (trial t22x, 22
+guides). Run 014
 repaired the antennas only after the last round: 52 nets were rerouted
 there, and a path that the last repair had left at +0.160 ns ended at
 -0.037 ns. What the last round's route breaks is repaired after it (three

@@ -126,6 +126,65 @@ proc eco_route {} {
   eco_check_routed
 }
 
+# NETS WITHOUT GUIDES
+# In run 022's first round the incremental global route gave one net of the
+# repair no guide: net17326, from a sg13g2_buf_8 that repair_design added
+# for capacitance to three fanout buffers, two of them new in the same
+# round. The detailed route then left it without a wire, and the ECO
+# stopped (FLW-0984); the trial of that round on its stored database
+# (scripts/eco_trial.tcl) gave the same net, the only one of 88,278 without
+# guides. Taking the driver's pin off and putting it back did not bring the
+# net into a second incremental global route (trial t22b), while the same
+# pins on a new net were routed at once (22 guides, trial t22x). After each
+# incremental global route, every signal net of two or more pins that has
+# neither a wire nor guides therefore moves to a new net of the same name
+# and type, routed in a second incremental global route; a net still
+# without guides stops the ECO.
+proc eco_unguided_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [llength [$net getGuides]]} {
+      continue
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc eco_end_global_route {} {
+  global_route -end_incremental -allow_congestion
+  set missing [eco_unguided_nets]
+  if {![llength $missing]} {
+    return
+  }
+  utl::warn FLW 1008 "ECO: [llength $missing] nets without guides after the incremental global route, first [lmap net [lrange $missing 0 4] {$net getName}]; routed again."
+  global_route -start_incremental
+  set block [ord::get_db_block]
+  foreach net $missing {
+    set name [$net getName]
+    set fresh [odb::dbNet_create $block ${name}_eco]
+    $fresh setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
+  }
+  global_route -end_incremental -allow_congestion
+  set missing [eco_unguided_nets]
+  if {[llength $missing]} {
+    utl::error FLW 1009 "ECO: [llength $missing] nets still without guides, first [lmap net [lrange $missing 0 4] {$net getName}]."
+  }
+}
+
 # Antennas in an incremental route of their own, after the round's route:
 # sharing the timing repair's incremental route, the antenna repair left
 # the repair's new nets without wires (run 017).
@@ -135,7 +194,7 @@ proc eco_antenna_round {} {
   repair_antennas -ratio_margin 20
   eco_legalize
   eco_unroute_changed
-  global_route -end_incremental -allow_congestion
+  eco_end_global_route
   eco_route
 }
 
@@ -417,7 +476,7 @@ for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
   }
   eco_legalize
   set changed [eco_unroute_changed]
-  global_route -end_incremental -allow_congestion
+  eco_end_global_route
   if {$changed} {
     eco_route
   }

@@ -28,8 +28,8 @@ second sign-off of the same final database with ``--record`` (``signoff
 run signoff/jd_top.toml -D variant=base --record -j 4 --out
 build/signoff_record`` in run 021's clone, after the run) wrote it; it is
 committed with this record. That run's verdict, with the clone's pending
-list (2dabc75's), is SIGNOFF OPEN on clocks (the port skew row) and FAIL on
-electrical (the slew row), with the same figures::
+list (2dabc75's), is SIGNOFF FAIL: clocks open (the port skew row) and
+electrical failed (the slew row), with the same figures::
 
    figures: bench_slot_cycles=51152 synth_cells=1.4314e+05 die_area_um2=3.7632e+06 core_area_um2=3.6778e+06 cell_area_um2=1.3073e+06 wire_length_um=4.0379e+06 power_mw=58.665 period_ns=8.333 setup_slack_ns=0.031488 hold_slack_ns=0.013933 ...
    SIGNOFF FAIL jd_top (not signed off): 26 passed; failed: electrical; open: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
