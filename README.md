@@ -110,10 +110,12 @@ Known misses and weaknesses:
   register. The change that starts no chain there (2f0008f) ran only in
   run 022, which stopped in its ECO before sign-off.
 - Run 022's ECO stopped on `net17326`, a net of its first round's repair
-  that the detailed route left without a wire (FLW-0984, the ECO's own
-  check). Its cause is not yet found; a trial of that round on run 022's
-  first ECO database was started with `scripts/eco_trial.tcl` and had not
-  ended when this was written.
+  that the incremental global route left without guides, so the detailed
+  route left it without a wire (FLW-0984, the ECO's own check). The ECO
+  now moves such a net to a new net of the same name and routes it again
+  (specification, ECO); on run 022's first round, run again on its stored
+  database (trial t22c), the round then routed with no net left without a
+  wire. No full run has used the change yet.
 - The clock tree check fails on the final database at slow in every run
   since run 014 that reached one (run 021: 0.749 ns, latest
   `u_fact1.rdata[0]`), while the
