@@ -24,11 +24,37 @@ it gave no final database, no GDS and no sign-off verdict::
 The router reported no violation (5,161 in its first iteration, 0 in its
 last), and the ECO's own check (``flow/eco_routed.tcl``) found one signal
 net, ``net17326``, a net that the round's repair made, with two or more
-pins and no wire, and stopped the flow as it must. The net's cells and
-why the incremental global and detailed routes left it out are not yet
-read: the session's database was not written after the route, and the
-round can be run again from ``eco_1/routed.odb`` with
-``scripts/eco_trial.tcl``.
+pins and no wire, and stopped the flow as it must.
+
+The round was then run again on run 022's first ECO database
+(``eco_1/routed.odb``) with ``scripts/eco_trial.tcl`` and ``ECO_ROUNDS=1``.
+Trial t22 repeated it exactly (752 cells, 1,217 nets, the same stop on the
+same net) and wrote the database at the stop::
+
+   UNROUTED net17326 sig SIGNAL special 0 wire NULL
+     fanout17333 sg13g2_buf_1 A 1 2007362 1064275 PLACED
+     fanout17332 sg13g2_buf_2 A 1 2006907 1041180 PLACED
+     fanout12469 sg13g2_buf_1 A 1 1877762 1082765 PLACED
+     max_cap17336 sg13g2_buf_8 X 1 1192841 444039 PLACED
+
+``max_cap17336``, a buffer that ``repair_design`` added for capacitance,
+drives three fanout buffers above ``u_sym``, two of them new in the same
+round. Of the database's 88,278 nets it is the only one without global
+route guides, so the detailed route never saw it. Taking the driver's pin
+off and putting it back before a second incremental global route did not
+route it (trial t22b: FLW-1009, the new check, stopped the round); the
+same pins moved to a new net were routed at once (trial t22x, 22 guides).
+Commit 08dfdc5 makes the ECO do that after each incremental global route
+(specification, ECO), and trial t22c then routed the round with no net
+left without a wire::
+
+   [WARNING FLW-1008] ECO: 1 nets without guides after the incremental global route, first net17326; routed again.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0970] ECO: 84 new, resized or moved cells, 48 nets changed or on them, 0 wires removed.
+
+Read from a stored database, the trials lose the port nets' first points
+(specification, ECO), so their later extractions are not flow results; no
+full run has used 08dfdc5 yet.
 
 The run before the ECO, against run 021:
 
