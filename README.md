@@ -21,7 +21,9 @@ Release 1.0 is commit 2dabc75. Its run is run 021: `make signoff
 RELEASE=1` in a clean clone of that commit, from an empty build folder
 through synthesis, placement, the clock trees, routing, the ECO, GDS,
 sign-off with the release bars, the own checks and `make handoff`
-([runs/021_release_candidate.rst](runs/021_release_candidate.rst)). **The
+([runs/021_release_candidate.rst](runs/021_release_candidate.rst));
+[runs/signoff.csv](runs/signoff.csv) holds its figures, from a second
+sign-off of the same final database with `--record`. **The
 block is not signed off**: the verdict is SIGNOFF FAIL, on one port
 register's clock skew (0.522 ns against 0.5 ns) and on the slew row of
 `signoff/pending`, which nothing failed under any more. Two own checks
