@@ -789,18 +789,44 @@ Clock trees
 ~~~~~~~~~~~
 
 Each clock port drives a root buffer (``sg13g2_buf_16``) placed at the
-port. Its net, the trunk, feeds the CLK pins of every clock gate and one tap
-buffer near the ungated registers, and nothing else, so no register hangs
-on a trunk net. Both trunks are routed on Metal4 and Metal5 at 0.40 um
-width and 0.42 um spacing. clk_cfg has no clock gate, so its trunk ends at
-its tap. The tree builder then builds one tree under each gate and under
-each tap, with clusters of at most 8 sinks and buffers every 400 um.
+port. Its net, the trunk, feeds the CLK pins of every clock gate and the
+tap buffers (``sg13g2_buf_16``) of the ungated registers, and nothing else,
+so no register hangs on a trunk net. The ungated sinks of a clock are split
+into regions of about 150 by k-means on their places (Manhattan distance,
+started from the sink farthest from their centroid, so the split repeats
+for the same placement), and each region has a tap at its centre:
+``PORT_tap`` for a single region, ``PORT_rN_tap`` for each of several.
+clk_core's 876 ungated sinks make six regions; clk_cfg's 104 make one.
+Both trunks are routed on Metal4 and Metal5 at 0.40 um width and 0.42 um
+spacing. clk_cfg has no clock gate, so its trunk ends at its tap. The tree
+builder then builds one tree under each gate and under each tap, with
+clusters of at most 8 sinks and buffers every 400 um.
 
-The trees are built one at a time, so the flow balances them afterwards.
-It measures the mean arrival of each tree's registers at the slow corner
-and delays every tree that lies more than 0.1 ns before the latest one at
-its root, clk_cfg included, because paths between the two clocks are
-timed. Each SRAM clock pin has a buffer of its own at the macro's pin edge,
+Up to run 023 clk_core had one tap for all its ungated sinks, and its tree
+crossed the whole die over sinks that lie in three bands (the SRAM pin rows
+at the top and bottom and the middle strip): in run 021 a level-5 buffer of
+that tree drove two leaf buffers 881 um away above ``u_fact1`` (0.30 ns of
+wire at slow), and the tree's flops spread over 0.646 ns on the final
+database, against a skew limit of 0.6 ns for all flops. With six taps
+(trial t2, run 023's placement) each tap's tree spread over 0.17 to
+0.27 ns on global-route estimates, against 0.774 ns for the one tree of
+run 021 on the same estimate.
+
+The trees are built one at a time, so the flow balances them afterwards
+(``flow/tree_balance.tcl``). It measures the mean arrival of each tree's
+registers at the slow corner and delays every tree that lies more than
+0.1 ns before the latest one at its root, clk_cfg included, because paths
+between the two clocks are timed. The measure takes every clock net at
+Metal4's wire figures, not at the platform's one clock wire model
+(2.49 ohm/um, lighter in capacitance), since the trunks run on Metal4 and
+Metal5 at 0.40 um: on run 021's
+tree database the trees' mean arrivals then lay 0.072 to 0.207 ns after
+those of its final database, against 0.314 to 0.503 ns with the
+platform's model, which had taken the trees far out on the trunk for late.
+With six taps the platform's model misjudged the trunk by more: trial t2,
+balanced with it, had the two taps nearest the root 0.64 ns after the
+earliest tap on global-route estimates, and Metal4's figures on the same
+tree database followed that estimate to within 0.05 to 0.15 ns. Each SRAM clock pin has a buffer of its own at the macro's pin edge,
 to meet the pin's 0.38 ns slew limit, and is brought to 0.3 ns before the
 latest tree. This is the planned clock advance of the macros (at most
 0.4 ns), and it is left out of the register skew.

@@ -1,14 +1,107 @@
 # CLOCK TRUNKS
 # Each clock port drives one root buffer at the port. Its net, the trunk,
-# feeds the clock gates' CLK pins and a tap buffer that heads the tree of
-# the ungated sinks, and nothing else, so no register hangs on a trunk
-# net. The tree builder then works only below the tap and below each gate.
+# feeds the clock gates' CLK pins and the tap buffers that head the trees
+# of the ungated sinks, one for each region of them, and nothing else, so
+# no register hangs on a trunk net. The tree builder then works only below
+# the taps and below each gate.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer_master [$db findMaster sg13g2_buf_16]
 set gate_master [$db findMaster sg13g2_slgcp_1]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# REGIONS OF SINKS
+# K-means on the sinks' cell centres, Manhattan distance, started from the
+# sink farthest from the centroid and then each farthest from the chosen
+# centres, so that the split repeats exactly for the same placement.
+proc clock_regions {sinks count} {
+  if {$count <= 1} {
+    return [list $sinks]
+  }
+  set points {}
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    lappend points [list $x $y]
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+  }
+  set centres [list [list [expr {$x_sum / [llength $points]}] [expr {$y_sum / [llength $points]}]]]
+  set chosen {}
+  while {[llength $chosen] < $count} {
+    set best -1.0
+    set best_point ""
+    foreach point $points {
+      set nearest ""
+      set from $centres
+      if {[llength $chosen]} {
+        set from $chosen
+      }
+      foreach centre $from {
+        set d [expr {abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1])}]
+        if {$nearest eq "" || $d < $nearest} {
+          set nearest $d
+        }
+      }
+      if {$nearest > $best} {
+        set best $nearest
+        set best_point $point
+      }
+    }
+    lappend chosen $best_point
+  }
+  set centres $chosen
+  for {set round 0} {$round < 50} {incr round} {
+    set members [lrepeat $count {}]
+    set index 0
+    foreach point $points {
+      set nearest ""
+      set which 0
+      for {set k 0} {$k < $count} {incr k} {
+        set centre [lindex $centres $k]
+        set d [expr {abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1])}]
+        if {$nearest eq "" || $d < $nearest} {
+          set nearest $d
+          set which $k
+        }
+      }
+      lset members $which [concat [lindex $members $which] $index]
+      incr index
+    }
+    set moved 0
+    for {set k 0} {$k < $count} {incr k} {
+      set group [lindex $members $k]
+      if {![llength $group]} {
+        continue
+      }
+      set x 0.0
+      set y 0.0
+      foreach i $group {
+        set x [expr {$x + [lindex $points $i 0]}]
+        set y [expr {$y + [lindex $points $i 1]}]
+      }
+      set centre [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+      if {$centre ne [lindex $centres $k]} {
+        set moved 1
+      }
+      lset centres $k $centre
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  set regions {}
+  foreach group $members {
+    if {[llength $group]} {
+      lappend regions [lmap i $group { lindex $sinks $i }]
+    }
+  }
+  return $regions
+}
 
 proc clock_trunk {block port buffer_master gate_master core row_height} {
   set bterm [$block findBTerm $port]
@@ -55,37 +148,62 @@ proc clock_trunk {block port buffer_master gate_master core row_height} {
   $root setPlacementStatus FIRM
 
 
-  # TAP AT THE SINKS
-  set tap [odb::dbInst_create $block $buffer_master "${port}_tap"]
-  set leaves [odb::dbNet_create $block "${port}_leaves"]
-  $leaves setSigType CLOCK
-  [$tap findITerm A] connect $trunk
-  [$tap findITerm X] connect $leaves
-  set x_sum 0
-  set y_sum 0
-  foreach iterm $sinks {
-    set box [[$iterm getInst] getBBox]
-    incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
-    $iterm disconnect
-    $iterm connect $leaves
+  # TAPS AT THE SINKS
+  # The ungated sinks are split into regions of about 150 by k-means on
+  # their places, and each region gets a tap of its own at its centre on
+  # the trunk. One tap for all 868 ungated clk_core flops left a tree
+  # across the whole die whose upper levels did not follow its sparse
+  # sinks: in run 021 a level-5 buffer drove two leaf buffers 881 um away
+  # above u_fact1 (0.30 ns of wire at slow), and that tree's flops spread
+  # over 0.646 ns against a skew limit of 0.6 ns for all flops.
+  set regions [clock_regions $sinks [expr {max(1, round([llength $sinks] / 150.0))}]]
+  set taps {}
+  set index 0
+  foreach region $regions {
+    if {[llength $regions] == 1} {
+      set name ${port}_tap
+      set net_name ${port}_leaves
+    } else {
+      set name ${port}_r${index}_tap
+      set net_name ${port}_r${index}_leaves
+    }
+    incr index
+    set tap [odb::dbInst_create $block $buffer_master $name]
+    set leaves [odb::dbNet_create $block $net_name]
+    $leaves setSigType CLOCK
+    [$tap findITerm A] connect $trunk
+    [$tap findITerm X] connect $leaves
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $region {
+      set box [[$iterm getInst] getBBox]
+      incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
+      $iterm disconnect
+      $iterm connect $leaves
+    }
+    $tap setLocation [expr {$x_sum / [llength $region]}] [expr {$y_sum / [llength $region]}]
+    $tap setPlacementStatus PLACED
+    lappend taps $tap $leaves
+    set dbu [$block getDbUnitsPerMicron]
+    utl::info FLW 1017 "Clock $port: tap $name at ([format %.0f [expr {$x_sum / [llength $region] / double($dbu)}]], [format %.0f [expr {$y_sum / [llength $region] / double($dbu)}]]) um for [llength $region] sinks."
   }
-  $tap setLocation [expr {$x_sum / [llength $sinks]}] [expr {$y_sum / [llength $sinks]}]
-  $tap setPlacementStatus PLACED
 
   foreach iterm $gates {
     $iterm disconnect
     $iterm connect $trunk
   }
-  utl::info FLW 942 "Clock $port: trunk [$trunk getName] to [llength $gates] gates and the tap of [llength $sinks] sinks."
-  return [list $root $tap $leaves]
+  utl::info FLW 942 "Clock $port: trunk [$trunk getName] to [llength $gates] gates and [llength $regions] taps of [llength $sinks] sinks."
+  return [list $root $taps]
 }
 
 set tree_nets {}
 set root_cells {}
 foreach port {clk_core clk_cfg} {
-  lassign [clock_trunk $block $port $buffer_master $gate_master $core $row_height] root tap leaves
-  lappend tree_nets [$leaves getName]
+  lassign [clock_trunk $block $port $buffer_master $gate_master $core $row_height] root taps
+  foreach {tap leaves} $taps {
+    lappend tree_nets [$leaves getName]
+  }
   lappend root_cells [$root getName]
 }
 

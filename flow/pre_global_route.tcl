@@ -20,7 +20,7 @@ foreach port {clk_core clk_cfg} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {$master eq "sg13g2_slgcp_1" || [$inst getName] eq "${port}_tap"} {
+      if {$master eq "sg13g2_slgcp_1" || [regexp "^${port}(_r\[0-9\]+)?_tap\$" [$inst getName]]} {
         continue
       }
       if {![string match sg13g2_buf_* $master]} {

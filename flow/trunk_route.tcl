@@ -11,7 +11,19 @@
 # other net around the trunks' wires, which it keeps.
 #
 # A trunk is found as scripts/check_rules.tcl finds it: from the clock
-# port's net through buffers to the clock gates' CLK pins and the tap.
+# port's net through buffers to the clock gates' CLK pins and the taps.
+# The taps of a clock port as flow/clock_trunks.tcl names them: PORT_tap,
+# or PORT_rN_tap for each region of the ungated sinks.
+proc trunk_taps {block port} {
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^${port}(_r\[0-9\]+)?_tap\$" [$inst getName]]} {
+      lappend taps $inst
+    }
+  }
+  return $taps
+}
+
 proc trunk_route_nets {} {
   set block [ord::get_db_block]
   set nets {}
@@ -20,9 +32,9 @@ proc trunk_route_nets {} {
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
       utl::error FLW 990 "Trunks: clock port $port has no net."
     }
-    set tap [$block findInst ${port}_tap]
-    if {$tap eq "NULL"} {
-      utl::error FLW 991 "Trunks: ${port}_tap not found."
+    set taps [trunk_taps $block $port]
+    if {![llength $taps]} {
+      utl::error FLW 991 "Trunks: no tap of $port found."
     }
     set queue [list [$bterm getNet]]
     while {[llength $queue]} {
@@ -38,7 +50,7 @@ proc trunk_route_nets {} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {$inst eq $tap || [string match sg13g2_slgcp_* $master]} {
+        if {$inst in $taps || [string match sg13g2_slgcp_* $master]} {
           continue
         }
         if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {

@@ -167,9 +167,10 @@ proc placed_rect {inst box} {
 
 # CLOCK TRUNKS
 # A trunk runs from its clock port through buffers to the CLK pins of the
-# clock gates (sg13g2_slgcp_1) and to the tap buffer that heads the tree of
-# the ungated registers, PORT_tap as flow/clock_trunks.tcl places it.
-# Nothing else may hang on a trunk net.
+# clock gates (sg13g2_slgcp_1) and to the tap buffers that head the trees
+# of the ungated registers, PORT_tap or one PORT_rN_tap for each region as
+# flow/clock_trunks.tcl places them. Every tap of the block must hang on
+# its trunk, and nothing else may.
 proc passes_clock {master} {
   if {![info exists ::passes($master)]} {
     set cell [get_lib_cells -quiet */$master]
@@ -185,7 +186,12 @@ foreach port {clk_core clk_cfg} {
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     give_up "clock port $port"
   }
-  set tap [$block findInst ${port}_tap]
+  set tap_cells {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^${port}(_r\[0-9\]+)?_tap\$" [$inst getName]]} {
+      lappend tap_cells $inst
+    }
+  }
   set queue [list [$bterm getNet]]
   set count 0
   set gates 0
@@ -207,7 +213,7 @@ foreach port {clk_core clk_cfg} {
       set master [[$inst getMaster] getName]
       if {[string match sg13g2_slgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
         incr gates
-      } elseif {$inst eq $tap} {
+      } elseif {$inst in $tap_cells} {
         incr taps
       } elseif {[passes_clock $master]} {
         foreach output [$inst getITerms] {
@@ -220,8 +226,8 @@ foreach port {clk_core clk_cfg} {
       }
     }
   }
-  check [expr {$taps == 1 && ![llength $strays]}] \
-    "$port trunk: $count nets to $gates clock gates and ${port}_tap ($taps), [llength $strays] other loads [lrange $strays 0 2]"
+  check [expr {[llength $tap_cells] && $taps == [llength $tap_cells] && ![llength $strays]}] \
+    "$port trunk: $count nets to $gates clock gates and $taps of [llength $tap_cells] taps, [llength $strays] other loads [lrange $strays 0 2]"
 }
 
 # Pin access may leave the trunk layers only in vias and in stubs of at most

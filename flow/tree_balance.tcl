@@ -1,0 +1,149 @@
+# TREE BALANCE
+# The tree builder balances each gate's tree on its own. The roots are the
+# gates' outputs and the taps' outputs of both clocks, and a tree whose
+# mean register arrival lies more than 0.1 ns before the latest tree's
+# gets a buffer at its root in each round, or a delay cell while it is more
+# than 0.9 ns early, since paths between all of them are timed.
+#
+# The balance runs on placement estimates, with the clock nets taken at
+# Metal4's figures (tree_balance_wire_model below). A second pass on
+# global-route estimates after the global route (trial t3, on trial t2's
+# tree database) could only add delay: it delayed every tree to the latest,
+# clk_cfg's at 2.815 ns, and the repair after it stopped on an
+# inconsistent parasitics state (EST-0104), so it is not in the flow.
+proc tree_registers {net} {
+  set registers {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$inst findITerm X] ne "NULL"} {
+        # Buffers and delay cells are stepped through. The tree builder's
+        # dummy loads are buffers with a free output.
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {![$master isBlock] && [$master getName] ne "sg13g2_slgcp_1"} {
+        lappend registers [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $registers
+}
+
+proc tree_loads {net} {
+  set loads {}
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst findITerm X] ne "NULL"} {
+        set next [[$inst findITerm X] getNet]
+      } else {
+        lappend loads [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    set net $next
+  }
+  return $loads
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# The first pass takes the clock nets at Metal4's figures (those of
+# flow/corner_rc.tcl at each corner) in place of the platform's one clock
+# wire model, and the repair after it reads the flow's models again. On
+# run 021's tree database the trees' mean arrivals then lay 0.072 to
+# 0.207 ns after those of its final database, against 0.314 to 0.503 ns
+# with the platform's model. On the tree database of trial t2 (six taps,
+# balanced with the platform's model) they followed its global-route
+# estimate to within 0.05 to 0.15 ns; the platform's model had taken the
+# far trees for late and delayed the two taps nearest the root, which the
+# global-route estimate then put 0.64 ns after the earliest tap.
+proc tree_balance_wire_model {} {
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set_wire_rc -corner $corner -clock -resistance 6.31424E-04 -capacitance [expr {1.66454E-04 * $scale}]
+  }
+}
+
+proc tree_roots {} {
+  set roots {}
+  set macro_roots {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      lappend roots [$inst findITerm GCLK]
+    } elseif {[regexp {^clk_(core|cfg)(_r[0-9]+)?_tap$} [$inst getName]]} {
+      lappend roots [$inst findITerm X]
+    } elseif {[[$inst getMaster] isBlock]} {
+      foreach iterm [[[$inst findITerm A_CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend macro_roots $iterm
+        }
+      }
+    }
+  }
+  return [list $roots $macro_roots]
+}
+
+proc tree_balance {} {
+  lassign [tree_roots] roots macro_roots
+  # The SRAMs are brought to 0.3 ns before the latest tree, inside the
+  # planned clock advance of at most 0.4 ns.
+  set macro_advance 0.3
+  tree_balance_wire_model
+  estimate_parasitics -placement
+  for {set round 0} {$round < 12} {incr round} {
+    set latest 0.0
+    set means {}
+    foreach root $roots {
+      set mean [mean_arrival [tree_registers [$root getNet]]]
+      lappend means $mean
+      set latest [expr {max($latest, $mean)}]
+    }
+    set added 0
+    foreach root $roots mean $means {
+      set name [[$root getInst] getName]
+      utl::info FLW 960 [format "Tree of %s: mean register arrival %.3f ns, latest %.3f ns." $name $mean $latest]
+      if {$latest - $mean > 0.1} {
+        set cell [expr {$latest - $mean > 0.9 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_8"}]
+        insert_buffer -buffer_cell $cell -net [[$root getNet] getName] -buffer_name ${name}_delay_$round
+        incr added
+      }
+    }
+    foreach root $macro_roots {
+      set name [[$root getInst] getName]
+      set pin [lindex [tree_loads [$root getNet]] 0]
+      set arrival [get_property [get_pins $pin] arrival_max_rise]
+      utl::info FLW 962 [format "SRAM clock %s: arrival %.3f ns, latest tree %.3f ns." $pin $arrival $latest]
+      if {$latest - $macro_advance - $arrival > 0.1} {
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [[$root getNet] getName] -buffer_name ${name}_delay_$round
+        incr added
+      }
+    }
+    if {!$added} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  source $::env(FLOW_SCRIPTS)/corner_rc.tcl
+  estimate_parasitics -placement
+  global_connect
+}
