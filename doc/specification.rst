@@ -933,6 +933,34 @@ on its global route database (longest stub 1.64 um, on ``clk_cfg`` at its
 root), and run 015 had none after detailed routing and the router's
 antenna round.
 
+Runs 020 and 021 each left two Metal3 jogs over the limit, 2.60 um at
+``u_cg_output``'s CLK pin and 2.12 um at ``u_cg_corr``'s. Both pins lay
+inside a column of the grid's via stacks: where a TopMetal1 strap crosses
+a row's Metal1 rails, the stack leaves a Metal4 pad 1.44 um wide at every
+rail, every 3.78 um up the strap, and a trunk's Metal4 run at 0.40 um width
+and 0.42 um spacing cannot pass through that column (``u_cg_output``'s pin
+at x 1626.70 um, the column 1625.31 to 1626.75 um). The five trunk pins
+clear of every column had no jog. Before the global route
+(``flow/pre_global_route.tcl``), every gate, tap and trunk buffer whose
+trunk pin lies within 1.0 um of a column's edge (half the trunk width, its
+spacing and half a Metal4 pitch, rounded up) therefore moves along its row
+by the fewest sites that clear it, off every fixed cell, and is made FIRM;
+the root stays under its port.
+
+The router also takes a trunk's Metal4 run straight from its driver and
+meets a load pin beside the run by a Metal3 jog, since Metal5 leaves only
+narrow places between the reserved lines. With six taps the clk_core trunk
+gained branches, and on the global route of trial t2 two such jogs were
+over the limit: 7.40 um at ``u_cg_solver``'s CLK pin and 5.96 um at the
+input of a trunk buffer. After the trunks are routed, each Metal2 or
+Metal3 jog of more than 2.0 um along a row therefore moves the cell of the
+pin at its one end by the sites that put the pin under the run at its
+other end (clear of the columns and of fixed cells, and FIRM), the moved
+cells' nets are routed again by an incremental global route, and the
+trunks are routed again, twice at most. On trial t2's global route
+database this moved the two cells by 6.24 and 7.20 um, and the trunks
+routed again had no piece outside pin access (longest stub 1.16 um).
+
 SRAM registers
 ~~~~~~~~~~~~~~
 

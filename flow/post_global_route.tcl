@@ -24,5 +24,9 @@ report_worst_slack -min
 # with it, the router stopped with signal 11 while writing the access
 # points of the nets that it had held back.
 source $::env(FLOW_SCRIPTS)/trunk_route.tcl
-trunk_route [list -no_pin_access -droute_end_iter 64 -verbose 1 \
+set trunk_arguments [list -no_pin_access -droute_end_iter 64 -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/5_1_trunks_drc.rpt]
+trunk_route $trunk_arguments
+# A load pin beside its trunk's run moves under it, and the trunks are
+# routed again (flow/trunk_route.tcl).
+trunk_align_pins $trunk_arguments

@@ -51,6 +51,11 @@ set_routing_layers -clock Metal4-Metal5
 # Trunk buffers face their trunk before it is routed (flow/trunk_route.tcl).
 source $::env(FLOW_SCRIPTS)/trunk_route.tcl
 trunk_orient_buffers
+# Trunk pins clear of the grid's via columns (flow/trunk_route.tcl); the
+# cells around a moved one are legalized again.
+if {[trunk_clear_columns]} {
+  detailed_placement
+}
 
 # CAPACITY
 # The release placement overflowed Metal4 by 243 and Metal3 by 44 of 377

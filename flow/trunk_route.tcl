@@ -190,3 +190,328 @@ proc trunk_orient_buffers {} {
   }
   utl::info FLW 997 "Trunks: $mirrored of $buffers trunk buffers mirrored."
 }
+
+# TRUNK PINS CLEAR OF THE GRID'S VIA COLUMNS
+# Where a TopMetal1 strap crosses a row's Metal1 rails, the grid's via
+# stack leaves a Metal4 pad 1.44 um wide at every rail, a column of pads
+# every 3.78 um up the strap. A trunk's Metal4 run at 0.40 um width and
+# 0.42 um spacing cannot pass through that column, so a trunk pin inside
+# it is reached by a Metal3 jog from a run beside the column. In runs 020
+# and 021 the only two trunk pins inside a column were the two jogs over
+# the rule: u_cg_output's CLK (pin at x 1626.70 um, column 1625.31 to
+# 1626.75 um, 2.60 um jog) and u_cg_corr's CLK (2.12 um); the five pins
+# clear of every column had no jog. Each gate, tap and trunk buffer whose
+# trunk pin lies within 1.0 um of a column's edge (half the trunk width,
+# its spacing and half a Metal4 pitch, rounded up) moves along its row by
+# the fewest sites that clear it, and is made FIRM so that the later
+# legalizations keep it there. The root stays under its port.
+proc trunk_pin_columns {block} {
+  set columns {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "Metal4"} {
+          continue
+        }
+        lappend columns [list [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax]]
+      }
+    }
+  }
+  if {![llength $columns]} {
+    utl::error FLW 1012 "Trunk pins: the grid has no Metal4 shape."
+  }
+  return $columns
+}
+
+# The pads that block a trunk pin at x, y: within the clearance in x and
+# within 30 um in y, as far as a run along the column would pass them.
+proc trunk_pin_blocked {columns x y clearance} {
+  foreach column $columns {
+    lassign $column x0 x1 y0 y1
+    if {$x > $x0 - $clearance && $x < $x1 + $clearance && $y1 > $y - 30000 && $y0 < $y + 30000} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc trunk_clear_columns {} {
+  set block [ord::get_db_block]
+  set clearance [expr {int(1.0 * [$block getDbUnitsPerMicron])}]
+  set columns [trunk_pin_columns $block]
+  # Each instance on a trunk and its pins on trunk nets.
+  set pins {}
+  dict for {name net} [trunk_route_nets] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match *_root [$inst getName]]} {
+        continue
+      }
+      dict lappend pins [$inst getName] $iterm
+    }
+  }
+  # Cells that the legalizer does not move, which a moved cell must not meet.
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"} {
+      set box [$inst getBBox]
+      lappend fixed [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set moved 0
+  dict for {name iterms} $pins {
+    set inst [$block findInst $name]
+    set centres {}
+    foreach iterm $iterms {
+      lassign [trunk_pin_centre $iterm] x y
+      lappend centres [list [expr {round($x)}] [expr {round($y)}]]
+    }
+    set blocked 0
+    foreach centre $centres {
+      if {[trunk_pin_blocked $columns {*}$centre $clearance]} {
+        set blocked 1
+      }
+    }
+    if {!$blocked} {
+      continue
+    }
+    lassign [$inst getLocation] x0 y0
+    set box [$inst getBBox]
+    set row_found ""
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
+        set row_found $row
+      }
+    }
+    if {$row_found eq ""} {
+      utl::error FLW 1013 "Trunk pins: $name lies in no row."
+    }
+    set row_box [$row_found getBBox]
+    set site [[$row_found getSite] getWidth]
+    set shift ""
+    for {set step 1} {$step <= 20 && $shift eq ""} {incr step} {
+      foreach sign {-1 1} {
+        set dx [expr {$sign * $step * $site}]
+        if {[$box xMin] + $dx < [$row_box xMin] || [$box xMax] + $dx > [$row_box xMax]} {
+          continue
+        }
+        set clear 1
+        foreach other $fixed {
+          lassign $other other_name x0_other y0_other x1_other y1_other
+          if {$other_name ne $name && [$box xMin] + $dx < $x1_other && [$box xMax] + $dx > $x0_other \
+                && [$box yMin] < $y1_other && [$box yMax] > $y0_other} {
+            set clear 0
+          }
+        }
+        foreach centre $centres {
+          lassign $centre x y
+          if {[trunk_pin_blocked $columns [expr {$x + $dx}] $y $clearance]} {
+            set clear 0
+          }
+        }
+        if {$clear} {
+          set shift $dx
+          break
+        }
+      }
+    }
+    if {$shift eq ""} {
+      utl::error FLW 1014 "Trunk pins: no place within 20 sites clears $name of the grid's via columns."
+    }
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x0 + $shift}] $y0
+    $inst setPlacementStatus FIRM
+    incr moved
+    utl::info FLW 1015 "Trunk pins: $name moved [format %.2f [expr {double($shift) / [$block getDbUnitsPerMicron]}]] um, clear of the grid's via columns."
+  }
+  utl::info FLW 1016 "Trunk pins: $moved of [dict size $pins] trunk cells moved clear of the grid's via columns."
+  return $moved
+}
+
+# TRUNK PINS UNDER THEIR RUNS
+# The router takes a trunk's Metal4 run straight from its driver and meets
+# a load pin that lies beside the run by a Metal3 jog, since Metal5 leaves
+# only narrow places between the reserved lines. In trial t2 (six taps,
+# run 023's placement) two such jogs were longer than the 2.0 um that the
+# rule allows: 7.40 um at u_cg_solver's CLK, whose run passed 8.1 um east
+# of the pin, and 5.96 um at the input of a trunk buffer. After the trunks
+# are routed, each jog on Metal2 or Metal3 of more than 2.0 um along a row
+# moves the cell of the pin at its one end by the sites that put the pin
+# under the run at its other end (clear of the grid's via columns and of
+# fixed cells, and FIRM from then on), the moved cells' nets are routed
+# again by an incremental global route, and the trunks are routed again;
+# twice at most.
+proc trunk_wire_segments {wire} {
+  set segments {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set last ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == 12} {
+      break
+    }
+    switch -- $op {
+      0 - 1 - 2 - 3 {
+        set layer [$decoder getLayer]
+        set last ""
+        if {$op != 0} {
+          set last [lrange [$wire getCoord [$decoder getJunctionValue]] 0 1]
+        }
+      }
+      4 - 5 {
+        if {$op == 4} {
+          set point [lrange [$decoder getPoint] 0 1]
+        } else {
+          set point [lrange [$decoder getPoint_ext] 0 1]
+        }
+        if {$last ne "" && $layer ne "" && $last ne $point} {
+          lappend segments [list [$layer getName] {*}$last {*}$point]
+        }
+        set last $point
+      }
+      6 - 7 {
+        set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+        set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+      }
+    }
+  }
+  return $segments
+}
+
+# The jogs of the trunks: {cell dx} for each Metal2 or Metal3 piece along a
+# row longer than the limit, dx from the pin's end of the piece to its
+# other end.
+proc trunk_jogs {limit} {
+  set block [ord::get_db_block]
+  set jogs {}
+  dict for {name net} [trunk_route_nets] {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach segment [trunk_wire_segments [$net getWire]] {
+      lassign $segment layer x1 y1 x2 y2
+      if {$layer ni {Metal2 Metal3} || $y1 != $y2 || abs($x2 - $x1) <= $limit} {
+        continue
+      }
+      # The pin nearest to either end of the piece.
+      set best ""
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        foreach {x other} [list $x1 $x2 $x2 $x1] {
+          set gap [expr {max([$box xMin] - $x, $x - [$box xMax], 0) + max([$box yMin] - $y1, $y1 - [$box yMax], 0)}]
+          if {$best eq "" || $gap < [lindex $best 0]} {
+            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+            set best [list $gap [[$iterm getInst] getName] [expr {$other - $centre}]]
+          }
+        }
+      }
+      if {$best ne "" && ![string match *_root [lindex $best 1]]} {
+        lappend jogs [lrange $best 1 2]
+        utl::info FLW 1018 "Trunks: [$net getName] $layer jog of [format %.2f [expr {abs($x2 - $x1) / double([$block getDbUnitsPerMicron])}]] um at ([format %.2f [expr {$x1 / double([$block getDbUnitsPerMicron])}]], [format %.2f [expr {$y1 / double([$block getDbUnitsPerMicron])}]]), pin of [lindex $best 1]."
+      }
+    }
+  }
+  return $jogs
+}
+
+proc trunk_align_pins {arguments} {
+  set block [ord::get_db_block]
+  set limit [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+  set clearance [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set jogs [trunk_jogs $limit]
+    if {![llength $jogs]} {
+      break
+    }
+    set columns [trunk_pin_columns $block]
+    global_route -start_incremental
+    set moved 0
+    foreach jog $jogs {
+      lassign $jog name dx
+      set inst [$block findInst $name]
+      if {[trunk_shift_cell $block $inst $dx $columns $clearance]} {
+        incr moved
+      }
+    }
+    if {$moved} {
+      detailed_placement
+    }
+    global_route -end_incremental
+    if {!$moved} {
+      utl::warn FLW 1019 "Trunks: no cell of [llength $jogs] jogs could move."
+      break
+    }
+    trunk_route $arguments
+  }
+  set left [trunk_jogs $limit]
+  utl::info FLW 1020 "Trunks: [llength $left] jogs of more than 2.0 um left."
+}
+
+# Moves a cell by dx rounded to its row's sites, or by the nearest shift
+# within three sites of that which keeps its trunk pins clear of the via
+# columns and the cell off every fixed cell. Returns 1 if it moved.
+proc trunk_shift_cell {block inst dx columns clearance} {
+  set box [$inst getBBox]
+  set row_found ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
+      set row_found $row
+    }
+  }
+  if {$row_found eq ""} {
+    return 0
+  }
+  set row_box [$row_found getBBox]
+  set site [[$row_found getSite] getWidth]
+  set steps [expr {round(double($dx) / $site)}]
+  set trunk_pins {}
+  dict for {name net} [trunk_route_nets] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        lappend trunk_pins [trunk_pin_centre $iterm]
+      }
+    }
+  }
+  foreach extra {0 1 -1 2 -2 3 -3} {
+    set shift [expr {($steps + $extra) * $site}]
+    if {$shift == 0 || [$box xMin] + $shift < [$row_box xMin] || [$box xMax] + $shift > [$row_box xMax]} {
+      continue
+    }
+    set clear 1
+    foreach pin $trunk_pins {
+      lassign $pin x y
+      if {[trunk_pin_blocked $columns [expr {round($x) + $shift}] [expr {round($y)}] $clearance]} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      foreach other [$block getInsts] {
+        if {$other eq $inst || !([$other isFixed] || [$other getPlacementStatus] eq "FIRM")} {
+          continue
+        }
+        set other_box [$other getBBox]
+        if {[$box xMin] + $shift < [$other_box xMax] && [$box xMax] + $shift > [$other_box xMin] &&
+            [$box yMin] < [$other_box yMax] && [$box yMax] > [$other_box yMin]} {
+          set clear 0
+          break
+        }
+      }
+    }
+    if {$clear} {
+      lassign [$inst getLocation] x0 y0
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$x0 + $shift}] $y0
+      $inst setPlacementStatus FIRM
+      utl::info FLW 1021 "Trunks: [$inst getName] moved [format %.2f [expr {double($shift) / [$block getDbUnitsPerMicron]}]] um to put its pin under its trunk's run."
+      return 1
+    }
+  }
+  return 0
+}
