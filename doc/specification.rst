@@ -812,6 +812,25 @@ database, against a skew limit of 0.6 ns for all flops. With six taps
 0.27 ns on global-route estimates, against 0.774 ns for the one tree of
 run 021 on the same estimate.
 
+A unit's registers at another unit's SRAM pins can lie across an SRAM row
+from the rest of its gate's sinks, and the tree builder hangs them on a
+branch over the row, which the route takes round the macros. In trial t4
+(run 023's placement, six taps) nine of ``u_corr``'s write registers at
+``u_sym``'s pins hung on two leaf buffers 269 and 313 um south of their
+level-6 buffer, across the ``u_gram``/``u_sym`` row, with 0.39 ns of wire
+to each on global-route estimates, and came at up to 2.777 ns, 0.31 ns
+after the next latest clk_core flop (2.471 ns); without them the skew over
+the flops on that estimate would have been 0.523 ns, with them it was
+0.828 ns. The sinks of a gate whose column crosses an SRAM between
+them and the median row of the gate's sinks are therefore grouped by that
+row and side, split into regions of about 150 as the taps are, and each
+region gets a copy of the gate (``sg13g2_slgcp_1`` on the same trunk,
+enable and test enable, named after the gate with ``_cN``) at its centre.
+On run 023's placement this copies ``u_cg_corr`` for 76 registers south of
+the middle row and ``u_cg_solver`` for 162 registers north of it. The
+copies are physical only: each passes the same clock under the same
+enable as its gate, and ``scan_en`` still opens every gate.
+
 The trees are built one at a time, so the flow balances them afterwards
 (``flow/tree_balance.tcl``). It measures the mean arrival of each tree's
 registers at the slow corner and delays every tree that lies more than

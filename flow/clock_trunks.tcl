@@ -207,6 +207,105 @@ foreach port {clk_core clk_cfg} {
   lappend root_cells [$root getName]
 }
 
+# GATES ACROSS AN SRAM ROW
+# A unit's registers at another unit's SRAM pins can lie across an SRAM
+# row from the rest of its gate's sinks. The tree builder then hangs them
+# on a branch over the row, which the route takes round the macros: in
+# trial t4 (run 023's placement, six taps) ``u_corr``'s nine write
+# registers at ``u_sym``'s pins hung on two leaf buffers 269 and 313 um
+# south of their level-6 buffer, across the u_gram/u_sym row, with 0.39 ns
+# of wire to each on global-route estimates, and came at up to 2.777 ns,
+# 0.31 ns after the next latest clk_core flop. Each gate's sinks
+# whose column crosses an SRAM between them and the median row of the
+# gate's sinks are therefore grouped by that SRAM row and side, split
+# into regions of about 150 as the taps are, and each region gets a gate
+# of its own: a copy of the gate (trunk, enable and test enable shared) at
+# the region's centre, named after the gate with _cN.
+proc clock_gate_copies {block gate_master} {
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend rows [$inst getBBox]
+    }
+  }
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $gate_master} {
+      lappend gates $inst
+    }
+  }
+  set copies 0
+  foreach gate $gates {
+    set gclk [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    set ys {}
+    foreach iterm [$gclk getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend sinks $iterm
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set median [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    set groups {}
+    foreach iterm $sinks y $ys {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set key ""
+      set nearest ""
+      foreach macro $rows {
+        if {$x < [$macro xMin] || $x > [$macro xMax] ||
+            [$macro yMin] <= min($y, $median) || [$macro yMax] >= max($y, $median)} {
+          continue
+        }
+        set gap [expr {$y < $median ? [$macro yMin] - $y : $y - [$macro yMax]}]
+        if {$nearest eq "" || $gap < $nearest} {
+          set nearest $gap
+          set key [list [$macro yMin] [expr {$y < $median ? "below" : "above"}]]
+        }
+      }
+      if {$key ne ""} {
+        dict lappend groups $key $iterm
+      }
+    }
+    set index 0
+    dict for {key members} $groups {
+      foreach region [clock_regions $members [expr {max(1, round([llength $members] / 150.0))}]] {
+        set name [$gate getName]_c$index
+        set copy [odb::dbInst_create $block $gate_master $name]
+        foreach pin {CLK GATE SCE} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block [$gclk getName]_c$index]
+        $net setSigType [$gclk getSigType]
+        [$copy findITerm GCLK] connect $net
+        set x_sum 0
+        set y_sum 0
+        foreach iterm $region {
+          set box [[$iterm getInst] getBBox]
+          incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
+          incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        set x [expr {$x_sum / [llength $region]}]
+        set y [expr {$y_sum / [llength $region]}]
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        set dbu [$block getDbUnitsPerMicron]
+        utl::info FLW 1022 "Clock gate $name at ([format %.0f [expr {$x / double($dbu)}]], [format %.0f [expr {$y / double($dbu)}]]) um for [llength $region] sinks [lindex $key 1] the SRAM row at y [format %.0f [expr {[lindex $key 0] / double($dbu)}]] um."
+        incr index
+        incr copies
+      }
+    }
+  }
+  utl::info FLW 1023 "Clock gates copied across SRAM rows: $copies"
+}
+clock_gate_copies $block $gate_master
+
 # The roots are connected before they are made untouchable, since
 # global_connect skips cells marked do not touch. The taps stay free, so
 # that the tree builder can put repeaters on a long trunk.
