@@ -256,6 +256,18 @@ Runs
      - 0
      - 0 (ECO round 1)
      - not reported
+   * - 023
+     - 3c34f51
+     - ``make signoff RELEASE=1``, the ECO's unguided net routed again; GDS,
+       the ECO and sign-off with the release bars (SIGNOFF FAIL: one
+       register clock pin over the typical slew limit, and the port-skew
+       row with nothing left under it; 28 groups pass)
+     - +0.059
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 1,309,667 (routed)
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.
