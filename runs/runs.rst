@@ -268,6 +268,18 @@ Runs
      - 0
      - 0
      - 1,309,667 (routed)
+   * - 024
+     - e2e51cc
+     - ``make signoff RELEASE=1``, six clock taps, the balance on Metal4's
+       figures, trunk pins under their runs; global route -1.07 ns, skew
+       0.544 ns before the ECO; the ECO diverged (setup -0.645, -0.945,
+       -1.911 ns) and the router crashed in round 3; no GDS, no sign-off
+     - -1.911 (ECO round 3)
+     -
+     - +0.029 (ECO round 3)
+     - 0
+     - 0 (before the ECO)
+     - not reported
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.
