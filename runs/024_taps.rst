@@ -133,5 +133,13 @@ Each round's worst endpoints were solver registers that feed ``u_sym``
 round 2, ``u_solver.solution[35]`` at -1.91 ns in round 3), and in round 3
 the router crashed in its pin access during the timing repair (signal 11
 in ``drt::FlexPA::genInstRowPattern``), which ended the run at 03:07 with
-no final database. Why the solver's paths to ``u_sym`` grew in each round
-was not read further in this session; it stands open.
+no final database. Round 3's database, read at slow on its own
+extraction (``report_checks`` to ``u_solver.solution[35]``, -1.356 ns
+there without derates), shows the cause of the worst path: the
+enable ``u_solver.write_symbol`` reaches its 64 solution and write-data
+registers through a chain of nine fanout buffers, six of them
+``sg13g2_buf_1`` that each drive 0.175 to 0.246 pF with slopes of 1.1 to
+1.5 ns (within the library's slew limit, so the ECO's slew repair leaves
+them), 8.7 ns of the path. Why the ECO's timing repair made that chain
+longer in each round instead of sizing it up was not read further in this
+session; it stands open.
