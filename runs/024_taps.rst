@@ -140,6 +140,6 @@ enable ``u_solver.write_symbol`` reaches its 64 solution and write-data
 registers through a chain of nine fanout buffers, six of them
 ``sg13g2_buf_1`` that each drive 0.175 to 0.246 pF with slopes of 1.1 to
 1.5 ns (within the library's slew limit, so the ECO's slew repair leaves
-them), 8.7 ns of the path. Why the ECO's timing repair made that chain
-longer in each round instead of sizing it up was not read further in this
-session; it stands open.
+them), 8.7 ns of the path. Which step built that chain, and why the ECO's
+timing repair did not size it up, was not read further in this session;
+it stands open.
