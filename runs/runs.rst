@@ -280,6 +280,17 @@ Runs
      - 0
      - 0 (before the ECO)
      - not reported
+   * - 025
+     - 5141105
+     - ``make signoff RELEASE=1``, and the gate copies across SRAM rows;
+       global route -0.88 ns, skew 0.612 ns before the ECO; ECO round 2
+       at -0.033 ns setup (runs/025_clock_trees.rst)
+     - -0.033 (ECO round 2)
+     -
+     - +0.021 (ECO round 2)
+     - 0
+     - 0 (before the ECO)
+     - not reported
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.

@@ -1,0 +1,53 @@
+Run 025: the rebuilt clock trees at 5141105
+===========================================
+
+Run 025 is ``make signoff RELEASE=1`` in a clean clone made at commit
+5141105, on 8 threads, started at 01:10 beside runs 023 and 024. Its flow
+is run 023's with the clock and trunk changes of d2890f7, e2e51cc and
+5141105 (specification, Clock trees): a tap for each region of about 150
+ungated sinks (six on clk_core), the tree balance on Metal4's wire
+figures, a copy of a gate for its registers across an SRAM row, and trunk
+pins clear of the grid's via columns and under their runs. Its placement
+is run 023's (the same synthesis and placement steps), so trial t6
+(runs/024_taps.rst) is its tree step and global route.
+
+The tree step and the global route::
+
+   [INFO FLW-1022] Clock gate u_cg_corr.u_cell_c0 at (1364, 732) um for 76 sinks below the SRAM row at y 762 um.
+   [INFO FLW-1022] Clock gate u_cg_solver.u_cell_c0 at (2046, 1018) um for 162 sinks above the SRAM row at y 762 um.
+   [INFO FLW-1015] Trunk pins: u_solver.g_lane\[0\].u_gate.u_cell moved -1.44 um, clear of the grid's via columns.
+   [INFO FLW-1018] Trunks: net16061 Metal3 jog of 7.20 um at (1195.20, 636.72), pin of u_cg_solver.u_cell.
+   [INFO FLW-1021] Trunks: u_cg_solver.u_cell moved 7.20 um to put its pin under its trunk's run.
+   [INFO FLW-1020] Trunks: 0 jogs of more than 2.0 um left.
+
+Global route: -0.88 ns setup and -0.41 ns hold on its estimates (run 023:
+-1.60 and -0.51 ns), no overflow. The detailed route went from 15,500
+violations in its first iteration to 0, and the router's antenna round
+put 280 diodes.
+
+On the routed database before the ECO (``eco_1/routed.odb`` and its slow
+extraction), ``make clock-trees`` read, at slow::
+
+   tree  u_cg_corr.u_cell                      2644 flops, mean 2.049, min 1.861, spread 0.270 ns
+   tree  u_cg_corr.u_cell_c0                     76 flops, mean 2.192, min 2.127, spread 0.203 ns
+   tree  u_cg_solver.u_cell_c0                  162 flops, mean 2.087, min 2.051, spread 0.422 ns
+   tree  all clk_core flops                    8568 flops, mean 2.088, min 1.861 (u_corr.field1[19]$_DFF_P_/CLK), max 2.473 (u_solver.gram_addr[8]$_SDFF_PP0_/CLK), spread 0.612 ns
+
+Every tap's tree lies within 0.345 ns and every gate's within 0.422 ns.
+The latest flop, ``u_solver.gram_addr[8]``, hangs on the tree of the copy
+of ``u_cg_solver`` at 2.473 ns, 0.386 ns after that tree's mean; why
+that register lies so far out on its tree was not read in this session.
+Before the ECO the skew is 0.012 ns over the 0.6 ns limit.
+
+The ECO::
+
+   ECO ROUND 1
+   [INFO FLW-0975] ECO: setup -0.271 ns, hold -0.363 ns, 22 slew and 5 capacitance violations.
+   [INFO FLW-0970] ECO: 824 new, resized or moved cells, 1265 nets changed or on them, 1106 wires removed.
+   [INFO GRT-0015] Inserted 76 diodes.
+   ECO ROUND 2
+   [INFO FLW-0975] ECO: setup -0.033 ns, hold 0.021 ns, 0 slew and 0 capacitance violations.
+   [INFO FLW-0970] ECO: 101 new, resized or moved cells, 156 nets changed or on them, 146 wires removed.
+
+Status at this commit: the ECO's third round was running; no final
+database and no sign-off verdict yet.

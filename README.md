@@ -44,7 +44,7 @@ Open in release 1.0:
 - clk_core port skew at slow: `u_fact1.rdata[8]`, 2.299 ns against a mean
   of 1.777 ns over the 127 port registers (0.522 ns, limit 0.5 ns). It is
   a port register only because scan chain 4 started on it; commit 2f0008f
-  starts no chain on an SRAM register, which no finished run shows yet.
+  starts no chain on an SRAM register, and run 023 shows it closed.
 - clk_core skew over flops at slow on the final database, 0.749 ns
   (0.6 ns; own check `make check-clock-tree`); 0.481 ns at fast and
   0.581 ns at typical, and the tree database passes at every corner. The
@@ -56,7 +56,25 @@ Open in release 1.0:
 
 After the release, run 022 (commit 528174f, with the new chain starts)
 stopped in its ECO on a repair net that the router left without a wire
-([runs/022_release_stop.rst](runs/022_release_stop.rst)). Earlier runs are
+([runs/022_release_stop.rst](runs/022_release_stop.rst)). Run 023
+(commit 3c34f51, `make signoff RELEASE=1`,
+[runs/023_release_bar.rst](runs/023_release_bar.rst)) routed that net
+again and closed the port skew: SIGNOFF FAIL on one group, clocks (one
+register clock pin, `u_corr.done`, at 168.07 ps against 150 ps at
+typical, and the port-skew row with nothing left under it), setup
++0.059 ns and hold +0.036 ns; its final database fails the own clock
+skew check (0.846 ns at slow) and the trunk rule (six Metal3 pieces and
+an antenna diode on a trunk). The clock trees were then rebuilt with a
+tap for each region of the ungated registers, the balance on Metal4's
+wire figures, a copy of a gate for its registers across an SRAM row, and
+trunk pins moved clear of the grid's via columns and under their runs
+(commits d2890f7, e2e51cc and 5141105; trials t2 to t6 and run 024 in
+[runs/024_taps.rst](runs/024_taps.rst)): on run 023's placement the skew
+over the flops on global-route estimates went from 1.218 to 0.527 ns. Run
+024 (without the gate copies) stopped in a diverging ECO; run 025 (with
+them) is recorded in [runs/025_clock_trees.rst](runs/025_clock_trees.rst).
+Release 1.0's figures below stand until a run with these changes finishes
+sign-off. Earlier runs are
 in [runs/runs.rst](runs/runs.rst): run 020 (setup +0.122 ns, six slew pins,
 [runs/020_record.rst](runs/020_record.rst)), run 018, run 014 and the
 release runs 016 and 017, which stopped in their ECO. Every open item
