@@ -902,8 +902,12 @@ buffer's input instead of its loads, and the levels above it grow. An ECO step o
 trial ck1, one round on run 020's last ECO database) that buffers far leaf
 nets halfway and delays early trees at their roots brought the skew to
 0.638 ns, but its buffers on solver leaf nets made those flops the latest;
-it is not in the flow. What remains is the tree's topology at its long
-branches, which the tree builder sets; the item stays open.
+it is not in the flow. What remained was the tree's topology at its long
+branches, which the tree builder sets. The taps by region, the balance on
+Metal4's figures and the gate copies above answer it: on run 023's
+placement the skew over the flops on global-route estimates went from
+1.218 ns to 0.527 ns (trial t6), and run 025's routed database read
+0.612 ns at slow before its ECO (runs/025_clock_trees.rst).
 
 The trunks are exact only if nothing is added to them. Repair leaves the
 trunks and the clock ports' nets alone (they are marked do-not-touch while
