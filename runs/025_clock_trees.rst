@@ -48,6 +48,31 @@ The ECO::
    ECO ROUND 2
    [INFO FLW-0975] ECO: setup -0.033 ns, hold 0.021 ns, 0 slew and 0 capacitance violations.
    [INFO FLW-0970] ECO: 101 new, resized or moved cells, 156 nets changed or on them, 146 wires removed.
+   ECO ROUND 3
+   [INFO FLW-0975] ECO: setup 0.107 ns, hold 0.021 ns, 0 slew and 0 capacitance violations.
 
-Status at this commit: the ECO's third round was running; no final
-database and no sign-off verdict yet.
+The third round's extraction is clean, which ends the ECO (the
+extraction's figures: setup +0.107 ns, hold +0.021 ns).
+
+Own checks on the final database
+--------------------------------
+
+Run by hand in run 025's clone on ``6_final`` as soon as it was written,
+while the run's sign-off ran (``make check-rules``, ``make
+check-clock-tree CLOCK_STAGES=6_final``):
+
+* ``make check-rules`` passes, for the first time on a final database:
+  both trunks reach all their gates and taps with nothing else on them
+  (clk_core: 7 gates, 6 taps), every trunk net routed, 52 pin-access stubs
+  and none outside pin access (longest 1.64 um, clk_cfg's root), width,
+  spacing (nearest 0.615 um), the reserved Metal5 lines and the padding
+  (1,656 cells, no side short).
+* ``make check-clock-tree`` on the final database: slow fails by
+  0.012 ns (skew over flops 0.612 ns, with the SRAMs advanced 0.623 ns;
+  insertion 2.399 ns), fast passes (0.325 ns, 1.156 ns), typical passes
+  (0.406 ns, 1.605 ns). Run 023 read 0.846, 0.572 and 0.679 ns. The
+  latest flop is still ``u_solver.gram_addr[8]`` (2.472 ns on the ECO's
+  last database, skew 0.617 ns there).
+
+Status at this commit: sign-off of the final database was running; no
+verdict yet.

@@ -283,11 +283,12 @@ Runs
    * - 025
      - 5141105
      - ``make signoff RELEASE=1``, and the gate copies across SRAM rows;
-       global route -0.88 ns, skew 0.612 ns before the ECO; ECO round 2
-       at -0.033 ns setup (runs/025_clock_trees.rst)
-     - -0.033 (ECO round 2)
+       global route -0.88 ns; the ECO closed in three rounds; trunk rule
+       met, skew over flops 0.612 ns at slow on the final database
+       (runs/025_clock_trees.rst)
+     - +0.107 (ECO extraction)
      -
-     - +0.021 (ECO round 2)
+     - +0.021 (ECO extraction)
      - 0
      - 0 (before the ECO)
      - not reported
