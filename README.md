@@ -71,8 +71,13 @@ trunk pins moved clear of the grid's via columns and under their runs
 (commits d2890f7, e2e51cc and 5141105; trials t2 to t6 and run 024 in
 [runs/024_taps.rst](runs/024_taps.rst)): on run 023's placement the skew
 over the flops on global-route estimates went from 1.218 to 0.527 ns. Run
-024 (without the gate copies) stopped in a diverging ECO; run 025 (with
-them) is recorded in [runs/025_clock_trees.rst](runs/025_clock_trees.rst).
+024 (without the gate copies) stopped in a diverging ECO. Run 025 (with
+them, [runs/025_clock_trees.rst](runs/025_clock_trees.rst)) closed its
+ECO in three rounds (setup +0.107 ns, hold +0.021 ns on the ECO's
+extraction); on its final database the trunk rule passes for the first
+time (no piece outside pin access, nothing else on a trunk), and the
+clock skew over the flops is 0.612 ns at slow (limit 0.6 ns; run 023:
+0.846 ns), 0.406 ns at typical and 0.325 ns at fast.
 Release 1.0's figures below stand until a run with these changes finishes
 sign-off. Earlier runs are
 in [runs/runs.rst](runs/runs.rst): run 020 (setup +0.122 ns, six slew pins,
