@@ -983,6 +983,8 @@ cells' nets are routed again by an incremental global route, and the
 trunks are routed again, twice at most. On trial t2's global route
 database this moved the two cells by 6.24 and 7.20 um, and the trunks
 routed again had no piece outside pin access (longest stub 1.16 um).
+Run 025's final database met the rule (52 pin-access stubs, longest
+1.64 um, none outside pin access).
 
 SRAM registers
 ~~~~~~~~~~~~~~
