@@ -74,5 +74,15 @@ check-clock-tree CLOCK_STAGES=6_final``):
   latest flop is still ``u_solver.gram_addr[8]`` (2.472 ns on the ECO's
   last database, skew 0.617 ns there).
 
+* ``make area-report`` (run by hand on the same database): 1,317,024 um2,
+  +32.4% over synthesis: scan replacement 12.7%, tie cells 7.0%, repair
+  buffers 5.3% (6,464), clock tree 4.9% (2,298), hold cells 2.2% (1,356),
+  antenna diodes 0.2% (366). The six region taps and the two gate copies
+  are not names that ``scripts/area_report.py`` knows, so they fall under
+  "other new cells" (18 cells, 479 um2, with the ECO's slew buffers).
+
+Pictures: ``runs/025_routing.png`` and ``runs/025_congestion.png``
+(``make pictures RUN=025`` in run 025's clone).
+
 Status at this commit: sign-off of the final database was running; no
 verdict yet.
