@@ -84,5 +84,30 @@ check-clock-tree CLOCK_STAGES=6_final``):
 Pictures: ``runs/025_routing.png`` and ``runs/025_congestion.png``
 (``make pictures RUN=025`` in run 025's clone).
 
-Status at this commit: sign-off of the final database was running; no
-verdict yet.
+Sign-off
+--------
+
+``signoff run`` with ``--release`` on the final database, from 04:24.
+The clone's ``signoff/pending`` was 5141105's, which still held run 021's
+port-skew row. The groups that had reported when this record was
+written, at 04:46::
+
+   PASS  slack        30 of 30 items passed, 366 s
+   PASS  electrical   19 of 19 items passed, 357 s
+   FAIL  clocks       16 of 17 items passed, 568 s
+           fail pending/port_skew/*: nothing fails under the pending row jd_top:clocks:port_skew/*: remove the row
+   PASS  gatesim      24 of 24 items passed, 790 s
+   PASS  routing      6 of 6 items passed, 1050 s
+
+and design, size, structure, placement, antenna, bench, grid, crossings,
+equiv (the gate copies included), macros, coverage, parasitics, mutants,
+corners, exceptions, constrained, sdc and power also passed. Setup and
+hold are met at every corner in both modes, no pin is over its slew or
+capacitance limit, the typical clock slew of run 023's ``u_corr.done``
+is gone (that register now hangs on the copy of ``u_cg_corr``), and no
+port register is over its skew limit; the only failed item is the stale
+port-skew row, which the pending list at the record's commit no longer
+has. ir, rtl, lvs and drc had not reported, so the run has no verdict in
+this record, and ``make own-checks``, ``make scan-sim``, ``make
+four-state`` and ``make handoff`` had not run inside ``make signoff``
+(the own checks above were run by hand).

@@ -284,7 +284,9 @@ Runs
      - 5141105
      - ``make signoff RELEASE=1``, and the gate copies across SRAM rows;
        global route -0.88 ns; the ECO closed in three rounds; trunk rule
-       met, skew over flops 0.612 ns at slow on the final database
+       met, skew over flops 0.612 ns at slow on the final database;
+       sign-off unfinished at the record (23 groups pass, clocks only on
+       the stale port-skew row; ir, rtl, lvs, drc not reported)
        (runs/025_clock_trees.rst)
      - +0.107 (ECO extraction)
      -
