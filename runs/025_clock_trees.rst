@@ -90,7 +90,7 @@ Sign-off
 ``signoff run`` with ``--release`` on the final database, from 04:24.
 The clone's ``signoff/pending`` was 5141105's, which still held run 021's
 port-skew row. The groups that had reported when this record was
-written, at 04:46::
+written, at 04:46, and three more by 04:55::
 
    PASS  slack        30 of 30 items passed, 366 s
    PASS  electrical   19 of 19 items passed, 357 s
@@ -98,6 +98,9 @@ written, at 04:46::
            fail pending/port_skew/*: nothing fails under the pending row jd_top:clocks:port_skew/*: remove the row
    PASS  gatesim      24 of 24 items passed, 790 s
    PASS  routing      6 of 6 items passed, 1050 s
+   PASS  ir           2 of 2 items passed, 1234 s
+   PASS  rtl          7 of 7 items passed, 1304 s
+   PASS  lvs          11 of 11 items passed, 1758 s
 
 and design, size, structure, placement, antenna, bench, grid, crossings,
 equiv (the gate copies included), macros, coverage, parasitics, mutants,
@@ -107,7 +110,7 @@ capacitance limit, the typical clock slew of run 023's ``u_corr.done``
 is gone (that register now hangs on the copy of ``u_cg_corr``), and no
 port register is over its skew limit; the only failed item is the stale
 port-skew row, which the pending list at the record's commit no longer
-has. ir, rtl, lvs and drc had not reported, so the run has no verdict in
-this record, and ``make own-checks``, ``make scan-sim``, ``make
+has. drc had not reported at 04:55, so the run has no verdict in this
+record, and ``make own-checks``, ``make scan-sim``, ``make
 four-state`` and ``make handoff`` had not run inside ``make signoff``
 (the own checks above were run by hand).
