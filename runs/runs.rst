@@ -285,7 +285,7 @@ Runs
      - ``make signoff RELEASE=1``, and the gate copies across SRAM rows;
        global route -0.88 ns; the ECO closed in three rounds; trunk rule
        met, skew over flops 0.612 ns at slow on the final database;
-       sign-off unfinished at the record (26 groups pass, lvs among them,
+       sign-off unfinished at the record (25 groups pass, lvs among them,
        clocks only on the stale port-skew row; drc not reported)
        (runs/025_clock_trees.rst)
      - +0.107 (ECO extraction)

@@ -79,7 +79,7 @@ time (no piece outside pin access, nothing else on a trunk), and the
 clock skew over the flops is 0.612 ns at slow (limit 0.6 ns; run 023:
 0.846 ns), 0.406 ns at typical and 0.325 ns at fast. Its sign-off had
 not finished when the session's records were written: every group that
-had reported (slack, electrical, clocks, gatesim, routing, lvs and 21
+had reported (slack, electrical, clocks, gatesim, routing, lvs and 20
 others) passed but for the port-skew row that nothing failed under any
 more, so `signoff/pending` now holds only the clock skew at slow; drc had
 not reported.
