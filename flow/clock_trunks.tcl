@@ -221,6 +221,57 @@ foreach port {clk_core clk_cfg} {
 # into regions of about 150 as the taps are, and each region gets a gate
 # of its own: a copy of the gate (trunk, enable and test enable shared) at
 # the region's centre, named after the gate with _cN.
+#
+# A region is also split until no sink lies more than 800 um (Manhattan)
+# from its centre. Run 025's copy of u_cg_solver took all 162 sinks above
+# the u_gram/u_sym row in one region, 1,368 um from its centre to the
+# farthest: two of them, u_solver.gram_addr[1] and [8] at u_gram's pins
+# (x 722 to 735 um), lay 1,230 um of clock wire from the copy's tree at
+# x 1,500 to 2,300 um and came latest of all clk_core flops on the final
+# database (2.385 and 2.399 ns at slow, 0.386 ns after their tree's mean),
+# which made the 0.612 ns of skew. The copy of u_cg_corr (76 sinks, at
+# most 710 um from its centre) had a spread of 0.195 ns, so 800 um keeps
+# it as it was and gives those two registers a copy of their own.
+set ::clock_copy_radius 800.0
+
+# The largest Manhattan distance from a region's centre to its sinks, in
+# database units.
+proc clock_region_radius {regions} {
+  set worst 0.0
+  foreach region $regions {
+    set points {}
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach iterm $region {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      lappend points [list $x $y]
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+    }
+    set x_centre [expr {$x_sum / [llength $points]}]
+    set y_centre [expr {$y_sum / [llength $points]}]
+    foreach point $points {
+      set d [expr {abs([lindex $point 0] - $x_centre) + abs([lindex $point 1] - $y_centre)}]
+      set worst [expr {max($worst, $d)}]
+    }
+  }
+  return $worst
+}
+
+proc clock_copy_regions {block sinks} {
+  set limit [expr {$::clock_copy_radius * [$block getDbUnitsPerMicron]}]
+  set count [expr {max(1, round([llength $sinks] / 150.0))}]
+  while 1 {
+    set regions [clock_regions $sinks $count]
+    if {[clock_region_radius $regions] <= $limit || $count >= [llength $sinks]} {
+      return $regions
+    }
+    incr count
+  }
+}
+
 proc clock_gate_copies {block gate_master} {
   set rows {}
   foreach inst [$block getInsts] {
@@ -273,7 +324,7 @@ proc clock_gate_copies {block gate_master} {
     }
     set index 0
     dict for {key members} $groups {
-      foreach region [clock_regions $members [expr {max(1, round([llength $members] / 150.0))}]] {
+      foreach region [clock_copy_regions $block $members] {
         set name [$gate getName]_c$index
         set copy [odb::dbInst_create $block $gate_master $name]
         foreach pin {CLK GATE SCE} {

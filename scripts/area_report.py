@@ -12,9 +12,10 @@ COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(sg13g2_\w+|RM_IHPSG13_\w+)", re.M)
 CLASSES = [
     ("hold delay and buffer cells", lambda name, master: name.startswith("hold")),
     ("port buffers", lambda name, master: re.match(r"(input|output)\d+$", name)),
-    ("repair buffers", lambda name, master: re.match(r"(fanout|wire|rebuffer|load_slew|max_cap|max_length|split)\d*", name)),
-    ("clock tree", lambda name, master: re.match(r"(clkbuf_|clkload|clock_split|clock_far_|clk_(core|cfg)_(root|tap))", name)
-     or "_delay_" in name or re.search(r"u_macro_clock\d+$", name)),
+    ("repair buffers", lambda name, master: re.match(r"(fanout|wire|rebuffer|load_slew|max_cap|max_length|split|eco_slew_)\d*", name)),
+    ("clock tree", lambda name, master: re.match(r"(clkbuf_|clkload|clock_split|clock_far_|clk_(core|cfg)_(root|(r\d+_)?tap))", name)
+     or "_delay_" in name or re.search(r"u_macro_clock\d+$", name)
+     or (master.startswith("sg13g2_slgcp_") and re.search(r"_c\d+$", name))),
     ("antenna diodes", lambda name, master: master == "sg13g2_antennanp"),
     ("tie cells (flop reset pins)", lambda name, master: master.startswith("sg13g2_tie")),
 ]
