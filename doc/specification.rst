@@ -827,9 +827,16 @@ row and side, split into regions of about 150 as the taps are, and each
 region gets a copy of the gate (``sg13g2_slgcp_1`` on the same trunk,
 enable and test enable, named after the gate with ``_cN``) at its centre.
 On run 023's placement this copies ``u_cg_corr`` for 76 registers south of
-the middle row and ``u_cg_solver`` for 162 registers north of it. The
-copies are physical only: each passes the same clock under the same
-enable as its gate, and ``scan_en`` still opens every gate.
+the middle row and ``u_cg_solver`` for 162 registers north of it. A region
+is further split until no sink lies more than 800 um (Manhattan) from its
+centre: run 025's copy of ``u_cg_solver`` reached 1,368 um, and its two
+farthest registers, ``u_solver.gram_addr[1]`` and ``[8]`` at ``u_gram``'s
+pins, came latest of all clk_core flops on its final database (2.399 ns at
+slow, 0.386 ns after their tree's mean), while the copy of ``u_cg_corr``
+(at most 710 um) kept a spread of 0.195 ns. On the same placement the rule
+gives those two registers a copy of their own and leaves the others as
+they were. The copies are physical only: each passes the same clock under
+the same enable as its gate, and ``scan_en`` still opens every gate.
 
 The trees are built one at a time, so the flow balances them afterwards
 (``flow/tree_balance.tcl``). It measures the mean arrival of each tree's
