@@ -852,7 +852,16 @@ platform's model, which had taken the trees far out on the trunk for late.
 With six taps the platform's model misjudged the trunk by more: trial t2,
 balanced with it, had the two taps nearest the root 0.64 ns after the
 earliest tap on global-route estimates, and Metal4's figures on the same
-tree database followed that estimate to within 0.05 to 0.15 ns. Each SRAM clock pin has a buffer of its own at the macro's pin edge,
+tree database followed that estimate to within 0.05 to 0.15 ns. The own
+clock check (``make check-clock-tree``) reads the tree database on the
+same model: with the platform's model, run 025's tree database read
+3.155 ns of insertion and 1.028 ns of skew at slow, against 2.399 and
+0.612 ns on its final database; with Metal4's figures it read 2.722 and
+0.676 ns (0.505 ns at typical, 0.420 ns at fast), the latest flop being
+``u_solver.gram_addr[1]``, one of the two registers that the copies'
+800 um bound below takes off the solver copy's tree.
+
+Each SRAM clock pin has a buffer of its own at the macro's pin edge,
 to meet the pin's 0.38 ns slew limit, and is brought to 0.3 ns before the
 latest tree. This is the planned clock advance of the macros (at most
 0.4 ns), and it is left out of the register skew.

@@ -69,8 +69,18 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     file delete $spef
     puts "info  parasitics extracted from the routed wires"
   } else {
+    # The clock nets at Metal4's figures, scaled for capacitance as
+    # flow/corner_rc.tcl scales them (1.12 at slow, 0.88 at fast), which is
+    # the model that flow/tree_balance.tcl builds the trees on: the trunks
+    # and the long tree wires run on Metal4 and Metal5. The platform's one
+    # clock wire model (2.49 ohm/um) took run 025's tree database for
+    # 3.155 ns of insertion and 1.028 ns of skew at slow, against 2.399 and
+    # 0.612 ns on its final database; Metal4's figures read 2.722 and
+    # 0.676 ns there.
+    set scale [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
+    set_wire_rc -clock -resistance 6.31424E-04 -capacitance [expr {1.66454E-04 * $scale}]
     estimate_parasitics -placement
-    puts "info  parasitics estimated from placement"
+    puts "info  parasitics estimated from placement, clock nets at Metal4's figures"
   }
 }
 
