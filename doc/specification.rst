@@ -859,7 +859,7 @@ same model: with the platform's model, run 025's tree database read
 0.612 ns on its final database; with Metal4's figures it read 2.722 and
 0.676 ns (0.505 ns at typical, 0.420 ns at fast), the latest flop being
 ``u_solver.gram_addr[1]``, one of the two registers that the copies'
-800 um bound below takes off the solver copy's tree.
+800 um bound above takes off the solver copy's tree.
 
 Each SRAM clock pin has a buffer of its own at the macro's pin edge,
 to meet the pin's 0.38 ns slew limit, and is brought to 0.3 ns before the
