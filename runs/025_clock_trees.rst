@@ -114,3 +114,53 @@ has. drc had not reported at 04:55, so the run has no verdict in this
 record, and ``make own-checks``, ``make scan-sim``, ``make
 four-state`` and ``make handoff`` had not run inside ``make signoff``
 (the own checks above were run by hand).
+
+Sign-off of the final database with ``--record``
+-------------------------------------------------
+
+The ``--release`` run above was ended with the session before drc
+reported. In the next session, run 025's clone was brought to a4b8b6c
+(records, README, pending and the specification's text only; no flow or
+check file changed since 5141105) and ``make signoff-checks`` and ``make
+handoff`` were run on the same final database, from 05:12 (4 threads).
+``signoff run`` with ``--record``::
+
+   PASS  slack        30 of 30 items passed, 358 s
+   PASS  electrical   19 of 19 items passed, 345 s
+   PASS  clocks       16 of 16 items passed, 566 s
+   PASS  lvs          11 of 11 items passed, 1813 s
+   PASS  drc          3 of 3 items passed, 1959 s
+   SIGNOFF PASS jd_top: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+(lock is not applicable because a clone outside the project folder has no
+locked limits beside it; ``make test`` in the checkout runs the lock
+comparison.) Figures from its report: setup +0.107 ns (slow, func;
+``u_solver.level_1[23]`` to ``u_solver.half_re_low_1[22]``), hold
++0.021 ns (fast), both modes alike; clock pin slew at typical 125.1 ps
+(``u_solver.gram_addr[8]``); clk_core port skew 0.271 ns at slow
+(``seq_reset``); worst slew 2.501 ns against 2.507 ns; worst capacitance
+292.8 fF against 300 fF; IR drop 0.064% (VSS); 0 drc violations; power
+60.04 mW at typical; cell area 1,317,024 um2. ``runs/signoff.csv`` is this
+run's record.
+
+Own checks in the same ``make signoff-checks``:
+
+* outline, trunk rule and padding and reserved tracks, EM and TopMetal2
+  pass; ``make scan-sim`` passes (8 chains, 8,672 flops) and ``make
+  four-state`` passes (11 control outputs known in all 64 cycles);
+  ``make handoff`` writes every view and its abstract and rule checks
+  pass.
+* ``make check-clock-tree`` fails. On the final database, as measured
+  above: 0.612 ns of skew over the flops at slow (0.623 ns with the SRAMs
+  advanced); fast and typical pass. On the tree database (``4_cts``,
+  placement estimates with the platform's clock wire model) every corner
+  fails: 3.155 ns of insertion and 1.028 ns of skew at slow, 0.754 ns of
+  skew at fast, 0.860 ns at typical, the latest flop
+  ``u_solver.gram_addr[1]``. That model is not the one that the tree
+  balance builds on (Metal4's figures, specification, Clock trees); on
+  Metal4's figures the same tree database reads 2.722 ns and 0.676 ns at
+  slow, 0.505 ns at typical and 0.420 ns at fast (run by hand), and
+  44394bc makes the check read it so.
+
+The block's sign-off therefore passes on run 025's final database; the
+own clock check does not, by 0.012 ns at slow on the final database.

@@ -284,16 +284,16 @@ Runs
      - 5141105
      - ``make signoff RELEASE=1``, and the gate copies across SRAM rows;
        global route -0.88 ns; the ECO closed in three rounds; trunk rule
-       met, skew over flops 0.612 ns at slow on the final database;
-       sign-off unfinished at the record (25 groups pass, lvs among them,
-       clocks only on the stale port-skew row; drc not reported)
-       (runs/025_clock_trees.rst)
-     - +0.107 (ECO extraction)
-     -
-     - +0.021 (ECO extraction)
+       met, skew over flops 0.612 ns at slow on the final database
+       (own check fails); ``--release`` ended before drc reported, then
+       ``make signoff-checks`` with ``--record`` on the same database:
+       SIGNOFF PASS, 28 groups (runs/025_clock_trees.rst)
+     - +0.107 (sign-off)
      - 0
-     - 0 (before the ECO)
-     - not reported
+     - +0.021 (sign-off)
+     - 0
+     - 0
+     - 1,317,024 (routed)
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.

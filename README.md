@@ -77,14 +77,17 @@ ECO in three rounds (setup +0.107 ns, hold +0.021 ns on the ECO's
 extraction); on its final database the trunk rule passes for the first
 time (no piece outside pin access, nothing else on a trunk), and the
 clock skew over the flops is 0.612 ns at slow (limit 0.6 ns; run 023:
-0.846 ns), 0.406 ns at typical and 0.325 ns at fast. Its sign-off had
-not finished when the session's records were written: every group that
-had reported (slack, electrical, clocks, gatesim, routing, lvs and 20
-others) passed but for the port-skew row that nothing failed under any
-more, so `signoff/pending` now holds only the clock skew at slow; drc had
-not reported.
+0.846 ns), 0.406 ns at typical and 0.325 ns at fast. Its release run
+ended before drc reported; `make signoff-checks` (`--record`) on the same
+final database then gave **SIGNOFF PASS** (28 groups; setup +0.107 ns,
+hold +0.021 ns, drc and lvs clean), and scan shift, four-state and the
+hand-off views pass; [runs/signoff.csv](runs/signoff.csv) is that run's
+record. The own clock check fails on that database by 0.012 ns at slow,
+so `signoff/pending` holds that one row. Commit 39e1584 splits a gate
+copy's region until no sink lies more than 800 um from its centre, which
+takes run 025's two latest registers off the solver copy's tree.
 Release 1.0's figures below stand until a run with these changes finishes
-sign-off. Earlier runs are
+sign-off and the own checks. Earlier runs are
 in [runs/runs.rst](runs/runs.rst): run 020 (setup +0.122 ns, six slew pins,
 [runs/020_record.rst](runs/020_record.rst)), run 018, run 014 and the
 release runs 016 and 017, which stopped in their ECO. Every open item
