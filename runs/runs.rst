@@ -294,6 +294,18 @@ Runs
      - 0
      - 0
      - 1,317,024 (routed)
+   * - 026
+     - 39e1584
+     - ``make signoff`` (``--record``) from a clean checkout, the copies'
+       800 um bound; the ECO closed in three rounds; SIGNOFF PASS, 28
+       groups; own checks fail on the clock skew (0.618 ns at slow) and
+       one 4.04 um Metal3 trunk piece (runs/026_copy_bound.rst)
+     - +0.114 (sign-off)
+     - 0
+     - +0.026 (sign-off)
+     - 0
+     - 0
+     - 1,318,307 (routed)
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.
