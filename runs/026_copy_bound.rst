@@ -99,8 +99,10 @@ Own checks on the same database
   one outside, a 4.04 um Metal3 piece of ``net16061`` at
   (2062.46, 1060.40) um, beside the CLK pin of ``u_cg_solver.u_cell_c1``.
   On the global-route database the trunk's stub there is a 0.62 um via
-  stack (``make check-rules`` run by hand on ``5_1_grt``), and the copy
-  did not move after it, so the detailed route changed that trunk wire.
+  stack, and on the routed database before the ECO (``eco_1``) the
+  4.04 um piece is there (``make check-rules`` run by hand on both); the
+  copy did not move in between, so the detailed route changed that trunk
+  wire.
   Padding, the reserved Metal5 lines and everything else in the check
   pass.
 * Outline, EM and TopMetal2 pass; ``make scan-sim`` passes (8 chains,
@@ -110,6 +112,10 @@ Own checks on the same database
   scan replacement 12.7%, tie cells 7.0%, repair buffers 5.3% (6,487),
   clock tree 4.9% (2,283, the taps and gate copies now among them), hold
   cells 2.3% (1,411), antenna diodes 0.3% (457).
+
+``make handoff`` wrote every view; its abstract check passes and its rule
+report carries the trunk miss, so ``make signoff`` ended with status 2
+at 09:35.
 
 Pictures: ``runs/026_routing.png`` and ``runs/026_congestion.png``
 (``make pictures RUN=026`` in run 026's clone).

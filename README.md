@@ -8,90 +8,66 @@ decomposition, solves both fields and streams soft symbols to the
 demodulator. Registers sit behind an AXI4-Lite port. It is one flat level
 on IHP SG13G2 at 120 MHz, with eight SRAM macros of the PDK.
 
-![Routed layout of release 1.0 (run 021, the ECO's final database)](runs/021_routing_small.png)
+![Routed layout of run 026 (commit 39e1584, the ECO's final database)](runs/026_routing_small.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
 review of the plan in [doc/design_review.rst](doc/design_review.rst).
 The views for the chip (`make handoff`) and how to integrate the block are in [doc/integration.rst](doc/integration.rst).
 
-## Release 1.0
+## Status
 
-Release 1.0 is commit 2dabc75. Its run is run 021: `make signoff
-RELEASE=1` in a clean clone of that commit, from an empty build folder
-through synthesis, placement, the clock trees, routing, the ECO, GDS,
-sign-off with the release bars, the own checks and `make handoff`
-([runs/021_release_candidate.rst](runs/021_release_candidate.rst));
-[runs/signoff.csv](runs/signoff.csv) holds its figures, from a second
-sign-off of the same final database with `--record`. **The
-block is not signed off**: the verdict is SIGNOFF FAIL, on one port
-register's clock skew (0.522 ns against 0.5 ns) and on the slew row of
-`signoff/pending`, which nothing failed under any more. Two own checks
-fail on the same database (clock skew at slow, two trunk pieces outside
-pin access).
+The latest whole run is run 026: `make signoff` in a clean clone of
+commit 39e1584, from an empty build folder through synthesis, placement,
+the clock trees, routing, the ECO, GDS, sign-off (`--record`), the own
+checks, both netlist simulations and `make handoff`
+([runs/026_copy_bound.rst](runs/026_copy_bound.rst));
+[runs/signoff.csv](runs/signoff.csv) is its record. Sign-off gives
+**SIGNOFF PASS** (28 groups, both modes, every corner). **The block is
+not yet done against every target**: two of the project's own checks fail
+on the same final database, and both stand in
+[signoff/pending](signoff/pending):
 
-Closed in release 1.0, as run 021 measured it: setup (+0.031 ns) and hold
-(+0.014 ns) at every corner in both modes, slew, capacitance and antennas,
-drc (the kit's main rules), lvs, routing, parasitics, static IR drop, DC
-current density, power, the bench on the RTL and on both netlists,
-equivalence and the rtl check, crossings, structure, coverage, mutants, the
-port budgets of the SDC, clock pin slew, the outline goals, the padding,
-the reserved Metal5 tracks, TopMetal2, scan shift through all eight chains
-and four-state simulation.
+- clk_core skew over the flops at slow, 0.618 ns against 0.6 ns
+  (`make check-clock-tree`), from `u_corr.field1[19]` on `u_cg_corr`'s
+  tree (1.652 ns) to `u_corr.stream[0]` on the tree of its copy
+  (2.270 ns); typical (0.373 ns) and fast (0.292 ns) pass, and insertion
+  is within 2.7 ns at every corner. The tree database fails on the
+  platform's clock wire model, which the check no longer uses (44394bc).
+- one clk_core trunk piece outside pin access, 4.04 um of Metal3 on
+  `net16061` beside the CLK pin of `u_cg_solver.u_cell_c1`, which the
+  detailed route made from a 0.62 um stub (`make check-rules`).
 
-Open in release 1.0:
+Run 025 (commit 5141105) had the same sign-off verdict, SIGNOFF PASS, on
+a second sign-off of its final database, with the trunk rule met and the
+skew at 0.612 ns. After run 026, the ECO's first round trims the clock
+trees on the extracted parasitics (specification, Clock trees); no whole
+run has used that yet.
 
-- clk_core port skew at slow: `u_fact1.rdata[8]`, 2.299 ns against a mean
-  of 1.777 ns over the 127 port registers (0.522 ns, limit 0.5 ns). It is
-  a port register only because scan chain 4 started on it; commit 2f0008f
-  starts no chain on an SRAM register, and run 023 shows it closed.
-- clk_core skew over flops at slow on the final database, 0.749 ns
-  (0.6 ns; own check `make check-clock-tree`); 0.481 ns at fast and
-  0.581 ns at typical, and the tree database passes at every corner. The
-  cause and three trials that did not close it stand in the
-  specification (Clock trees).
-- two clk_core trunk pieces on Metal3 outside pin access, 2.60 and
-  2.12 um, each a jog from a clock gate's CLK pin to the trunk's Metal4
-  spine beside it (own check `make check-rules`).
+Release 1.0 is commit 2dabc75, run 021 (`make signoff RELEASE=1`,
+[runs/021_release_candidate.rst](runs/021_release_candidate.rst)): SIGNOFF
+FAIL on one port register's clock skew (0.522 ns against 0.5 ns) and a
+stale slew row, with setup +0.031 ns and hold +0.014 ns; the hand-off
+views described in [doc/integration.rst](doc/integration.rst) are still
+release 1.0's.
 
 After the release, run 022 (commit 528174f, with the new chain starts)
 stopped in its ECO on a repair net that the router left without a wire
 ([runs/022_release_stop.rst](runs/022_release_stop.rst)). Run 023
-(commit 3c34f51, `make signoff RELEASE=1`,
-[runs/023_release_bar.rst](runs/023_release_bar.rst)) routed that net
-again and closed the port skew: SIGNOFF FAIL on one group, clocks (one
-register clock pin, `u_corr.done`, at 168.07 ps against 150 ps at
-typical, and the port-skew row with nothing left under it), setup
-+0.059 ns and hold +0.036 ns; its final database fails the own clock
-skew check (0.846 ns at slow) and the trunk rule (six Metal3 pieces and
-an antenna diode on a trunk). The clock trees were then rebuilt with a
-tap for each region of the ungated registers, the balance on Metal4's
-wire figures, a copy of a gate for its registers across an SRAM row, and
-trunk pins moved clear of the grid's via columns and under their runs
-(commits d2890f7, e2e51cc and 5141105; trials t2 to t6 and run 024 in
-[runs/024_taps.rst](runs/024_taps.rst)): on run 023's placement the skew
-over the flops on global-route estimates went from 1.218 to 0.527 ns. Run
-024 (without the gate copies) stopped in a diverging ECO. Run 025 (with
-them, [runs/025_clock_trees.rst](runs/025_clock_trees.rst)) closed its
-ECO in three rounds (setup +0.107 ns, hold +0.021 ns on the ECO's
-extraction); on its final database the trunk rule passes for the first
-time (no piece outside pin access, nothing else on a trunk), and the
-clock skew over the flops is 0.612 ns at slow (limit 0.6 ns; run 023:
-0.846 ns), 0.406 ns at typical and 0.325 ns at fast. Its release run
-ended before drc reported; `make signoff-checks` (`--record`) on the same
-final database then gave **SIGNOFF PASS** (28 groups; setup +0.107 ns,
-hold +0.021 ns, drc and lvs clean), and scan shift, four-state and the
-hand-off views pass; [runs/signoff.csv](runs/signoff.csv) is that run's
-record. The own clock check fails on that database by 0.012 ns at slow,
-so `signoff/pending` holds that one row. Commit 39e1584 splits a gate
-copy's region until no sink lies more than 800 um from its centre, which
-takes run 025's two latest registers off the solver copy's tree.
-Release 1.0's figures below stand until a run with these changes finishes
-sign-off and the own checks. Earlier runs are
-in [runs/runs.rst](runs/runs.rst): run 020 (setup +0.122 ns, six slew pins,
-[runs/020_record.rst](runs/020_record.rst)), run 018, run 014 and the
-release runs 016 and 017, which stopped in their ECO. Every open item
-stands in [signoff/pending](signoff/pending) with its figure.
+(commit 3c34f51, [runs/023_release_bar.rst](runs/023_release_bar.rst))
+routed that net again and closed the port skew: SIGNOFF FAIL on one
+register clock pin's slew at typical (168.07 ps against 150 ps) and the
+stale port-skew row; its final database failed the own clock skew check
+(0.846 ns at slow) and the trunk rule (six Metal3 pieces and an antenna
+diode on a trunk). The clock trees were then rebuilt with a tap for each
+region of the ungated registers, the balance on Metal4's wire figures, a
+copy of a gate for its registers across an SRAM row, and trunk pins moved
+clear of the grid's via columns and under their runs (commits d2890f7,
+e2e51cc and 5141105; trials t2 to t6 and run 024 in
+[runs/024_taps.rst](runs/024_taps.rst)). Run 024 (without the gate
+copies) stopped in a diverging ECO. Run 025
+([runs/025_clock_trees.rst](runs/025_clock_trees.rst)) and run 026 are
+described above. Earlier runs are in [runs/runs.rst](runs/runs.rst).
 
 The specification, the interface, the review table, the bit-exact reference
 model, the full RTL at full size (eight SRAM macros, `LANES` = 2) and the
@@ -105,10 +81,11 @@ registers fixed at their pins, eight scan chains, clock trunks, balanced
 trees and repair on sign-off's wire models at both corners, and then an ECO
 on the routed database inside the router's own session.
 
-Every figure below is run 021's (`make signoff RELEASE=1` at 2dabc75),
-from its sign-off report or from the named target on its final database.
+Every figure below is run 026's (`make signoff` at 39e1584), from its
+sign-off report or from the named target on its final database, run
+inside that `make signoff`, except where a row names another run.
 
-| Target | Required | Measured (run 021, commit 2dabc75) | From |
+| Target | Required | Measured (run 026, commit 39e1584) | From |
 |---|---|---|---|
 | Slot throughput (`bench_slot_cycles`) | at most 81,000 cycles | 51,152 | sign-off, goals |
 | Testbench runs | 12 of 12 pass | 12 of 12 on the RTL; 24 of 24 gate-level runs on both netlists | sign-off, bench and gatesim |
@@ -116,60 +93,59 @@ from its sign-off report or from the named target on its final database.
 | Line and branch coverage of the RTL | 90% each | 99.9%, 99.9% | sign-off, coverage |
 | Synthesized logic cells | about 32,000 (estimate) | 68,754 (limit 96,000) | sign-off, size |
 | Outline (die area, aspect) | 3,763,100 to 3,763,200 um2, 1.495 to 1.505 | 3,763,156 um2, 1.5002 | sign-off, goals |
-| Setup, routed and extracted | 0 | +0.031 ns, met at every corner in both modes | sign-off, slack |
-| Hold, routed and extracted | 0 | +0.014 ns worst, met at every corner | sign-off, slack |
-| Slew and capacitance | Liberty limits | met (no pin over) | sign-off, electrical |
-| Port budgets (every interface, both modes) | 65%, 45%, 50%, 50% of the period | sdc passes; clk_core port skew 0.522 ns against 0.5 ns at one register (`u_fact1.rdata[8]`, the first flop of scan chain 4) | sign-off, sdc and clocks |
-| Clock pin slew at typical | 150 ps | 141.5 ps | sign-off, clocks |
-| clk_core insertion delay and skew over registers | 2.7 ns, 0.6 ns | final database: 2.190 ns, 0.749 ns at slow; 1.157 ns, 0.481 ns at fast; 0.581 ns at typical; tree database 0.439, 0.321 and 0.360 ns at slow, fast and typical | `make check-clock-tree` |
+| Setup, routed and extracted | 0 | +0.114 ns, met at every corner in both modes | sign-off, slack |
+| Hold, routed and extracted | 0 | +0.026 ns worst (fast), met at every corner | sign-off, slack |
+| Slew and capacitance | Liberty limits | met (worst 2.446 ns against 2.507 ns, 290.8 fF against 300 fF) | sign-off, electrical |
+| Port budgets (every interface, both modes) | 65%, 45%, 50%, 50% of the period | met; clk_core port skew 0.248 ns at slow (limit 0.5 ns) | sign-off, sdc and clocks |
+| Clock pin slew at typical | 150 ps | 82.9 ps | sign-off, clocks |
+| clk_core insertion delay and skew over registers | 2.7 ns, 0.6 ns | **final database: skew 0.618 ns at slow (fails)**, 0.373 ns at typical, 0.292 ns at fast; insertion 2.270, 1.489 and 1.082 ns | `make check-clock-tree` |
 | SRAM clock advance | at most 0.4 ns | 0.300 ns | `make check-clock-tree` |
-| Static IR drop, DC EM | 3% per rail, LEF limits | IR drop 0.089% (VSS), 0.083% (VDD); EM pass, worst 0.183 of 1 mA/um on Metal1 | sign-off, ir; `make check-em` |
-| DRC (the kit's main rules), LVS, antennas | clean | drc, lvs and antennas pass | sign-off |
+| Static IR drop, DC EM | 3% per rail, LEF limits | IR drop 0.063% (VSS), 0.056% (VDD); EM pass, worst 0.088 of 1 mA/um on Metal1 | sign-off, ir; `make check-em` |
+| DRC (the kit's main rules), LVS, antennas | clean | drc (0 violations), lvs and antennas pass | sign-off |
 | RTL against the final netlist | equal | rtl and equiv pass | sign-off |
-| Power (typical, the bench's workload) | reported | 58.67 mW | sign-off, power |
+| Power (typical, the bench's workload) | reported | 59.96 mW | sign-off, power |
 | Scan chains | 8, by location, one clock each | all 8,672 flops shifted through the 8 chains of the final netlist | `make scan-sim` |
 | Four-state simulation | no control output unknown after reset | pass, 11 outputs over 64 cycles, final netlist | `make four-state` |
 | Padding on cells with five or more signal pins | one site each side | 1,656 cells padded, no side short | `make check-rules` |
-| Reserved Metal5 tracks | no block shape on them | clean (221,584 shapes) | `make check-rules` |
-| Clock trunks on Metal4 and Metal5 | 0.40 um width, 0.42 um spacing, other layers for pin access only | width and spacing met; 2 Metal3 pieces outside pin access (2.60 and 2.12 um) | `make check-rules` |
+| Reserved Metal5 tracks | no block shape on them | clean (221,443 shapes) | `make check-rules` |
+| Clock trunks on Metal4 and Metal5 | 0.40 um width, 0.42 um spacing, other layers for pin access only | width and spacing met; **1 Metal3 piece outside pin access (4.04 um, fails)**; run 025's final database met the rule | `make check-rules` |
 | No TopMetal2 in the block | none | none | `make check-top-metal` |
-| Outline and utilization | as configured | pass; standard cells at 47.39% of the core outside the macros | `make check-outline` |
+| Outline and utilization | as configured | pass; standard cells at 47.79% of the core outside the macros | `make check-outline` |
 | Hand-off views | GDS, LEF abstract, Liberty at three corners, netlists, SPEF, SDC per mode, rule report | all written; the abstract check passes; the rule report carries the trunk miss | `make handoff` |
 
 Known misses and weaknesses:
 
-- The port skew miss of release 1.0 (`u_fact1.rdata[8]`, 0.522 ns against
-  0.5 ns, run 021) comes from a scan chain that started on an SRAM read
-  register. The change that starts no chain there (2f0008f) ran only in
-  run 022, which stopped in its ECO before sign-off.
-- Run 022's ECO stopped on `net17326`, a net of its first round's repair
-  that the incremental global route left without guides, so the detailed
-  route left it without a wire (FLW-0984, the ECO's own check). The ECO
-  now moves such a net to a new net of the same name and routes it again
-  (specification, ECO); on run 022's first round, run again on its stored
-  database (trial t22c), the round then routed with no net left without a
-  wire. No full run has used the change yet.
 - The clock tree check fails on the final database at slow in every run
-  since run 014 that reached one (run 021: 0.749 ns, latest
-  `u_fact1.rdata[0]`), while the
-  tree database passes at every corner (0.439 ns at slow). The placement
-  estimate of the trunks and the long wires between tree levels are the
-  cause (specification, Clock trees); an ECO step on extracted parasitics
-  (trial ck1, 0.751 to 0.638 ns) and two tree trials (cd200, cr250, worse
-  at global route) did not close it.
-- The own rule check fails on two trunk pieces on Metal3 outside pin
-  access (runs 020 and 021: 2.60 um on `net16042`, 2.12 um on `net16043`),
-  each where the trunk's Metal4 spine passes 1.9 to 2.4 um beside a clock
-  gate's CLK pin; run 018's trunks had none outside (32 stubs, longest
-  1.88 um). Padding and the reserved tracks pass.
+  since run 014 that reached one: run 021 0.749 ns, run 023 0.846 ns,
+  run 025 0.612 ns, run 026 0.618 ns. Since the taps by region, the
+  balance on Metal4's figures and the gate copies, the spread ends on two
+  trees: `u_cg_corr`'s (2,644 flops, earliest) and a small copy's
+  (latest). The tree step balances the trees' means on placement
+  estimates, and on the routed database the largest tree comes earliest:
+  in run 026 the two trees' means were 2.246 and 2.236 ns on the tree
+  step's estimate and 1.890 and 2.180 ns on the first extraction. The
+  ECO's clock trim (specification, Clock trees) answers this on the
+  extracted parasitics; it ran only in trial tr1 on run 026's first ECO
+  database (runs/026_copy_bound.rst), not in a whole run.
+- The trunk rule fails on run 026's final database on one 4.04 um Metal3
+  piece at the CLK pin of `u_cg_solver.u_cell_c1`, where the trunk route
+  had left a 0.62 um stub: the detailed route changed a trunk wire, which
+  nothing in the flow prevents. Run 025's final database met the rule;
+  runs 020, 021 and 023 failed it on jogs that the trunk route made (now
+  moved under their runs, specification, Clock trees).
+- Run 024's ECO diverged (setup -0.645, -0.945, -1.911 ns) on
+  `u_solver.write_symbol`'s chain of `sg13g2_buf_1` fanout buffers from
+  placement (`fanout12010` to `fanout12026`, 1,500 um from the register
+  to its loads), which no timing repair sized up in runs 024 to 026; in
+  run 025 that path had +0.867 ns. Run 026's first ECO round read
+  -1.163 ns through a `sg13g2_inv_1` on 329 fF of wire and the same kind
+  of chain. Why the timing repair leaves these `sg13g2_buf_1` chains is
+  not found.
 - Run 018's final database had an open on the clk_core trunk net
   `net16025` (`wire16035` X to `clk_core_tap` A), open already after its
   detailed route, which sign-off's routing, parasitics and lvs checks
   found; the router reported no violation on it. The trunk nets of runs
-  020 and 021 are connected. The cause in run 018 is not found.
-- Release 1.0's ECO ended after two rounds at +0.031 ns setup and
-  +0.014 ns hold, less margin than run 020's four rounds (+0.122 and
-  +0.051 ns); a round whose extraction shows no violation ends the ECO.
+  020 to 026 are connected. The cause in run 018 is not found.
 - The synthesized design is about twice the hand-off estimate of 32,000
   cells, even at `LANES` = 2 (run 001). The kit has no full-adder cell, so
   the 25 multipliers of the two units dominate.
