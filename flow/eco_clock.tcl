@@ -193,3 +193,160 @@ proc eco_balance_clock {} {
   }
   return $added
 }
+
+# CLOCK TRIM (part of the flow, in the ECO's first round)
+# The tree balance delays each gate's and tap's tree at its root with a
+# chain of sg13g2_buf_8 (flow/tree_balance.tcl, <root>_delay_N), judged on
+# placement estimates. On the routed database the largest trees come
+# earlier than that estimate and the smallest less so: run 026's tree
+# database had u_cg_corr's tree (2,644 flops) at a mean of 2.246 ns and
+# its copy u_cg_corr.u_cell_c0 (76 flops) at 2.236 ns, and its first
+# extraction 1.890 and 2.180 ns. The spread over the flops then ends on
+# those trees: 0.612 ns in run 025 and 0.616 ns in run 026 at slow, the
+# earliest flop on u_cg_corr's tree and the latest on a copy's.
+#
+# On the first round's extraction, before its timing repair, the trim
+# takes the tree of the latest clk_core flop and, if a delay buffer of the
+# balance stands at its root, removes that buffer (its loads go to its
+# input's net), which brings the tree earlier by that buffer's delay as
+# extracted. It repeats on the arrivals so predicted while the spread is
+# over the target and each removal narrows it by 5 ps or more, at most
+# six times. The round's timing repair and route then run on the changed
+# trees. Arrivals are those of the ECO's timer (derates in), so the
+# target of 0.5 ns is about 0.48 ns of the own check's nominal figure.
+set ::eco_trim_target 0.50
+set ::eco_trim_steps 6
+
+# The buffers of a root's delay chain, from the root down.
+proc eco_trim_chain {root} {
+  set prefix "[[$root getInst] getName]_delay_"
+  set chain {}
+  set driver $root
+  while 1 {
+    set net [$driver getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[string first $prefix [$inst getName]] != 0} {
+      break
+    }
+    lappend chain $inst
+    set driver [$inst findITerm X]
+  }
+  return $chain
+}
+
+proc eco_trim_arrival {inst pin} {
+  set sta_pin [sta::find_pin "[$inst getName]/$pin"]
+  if {$sta_pin eq "NULL" || $sta_pin eq ""} {
+    utl::error FLW 1025 "ECO clock trim: no pin [$inst getName]/$pin."
+  }
+  set arrival [get_property $sta_pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    utl::error FLW 1025 "ECO clock trim: no arrival at [$inst getName]/$pin."
+  }
+  return $arrival
+}
+
+# Removes a chain buffer: its output net's loads go to its input's net,
+# whose wires the round then routes again (eco_unroute_changed).
+proc eco_trim_remove {inst} {
+  set input [$inst findITerm A]
+  set output [$inst findITerm X]
+  set in_net [$input getNet]
+  set out_net [$output getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {$iterm ne $output} {
+      lappend loads $iterm
+    }
+  }
+  $input disconnect
+  $output disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+proc eco_trim_clock {} {
+  # Each flop's arrival and tree, and each tree's chain with the delay of
+  # each of its buffers, from this extraction.
+  set flops {}
+  set chains {}
+  foreach entry [eco_clock_arrivals] {
+    lassign $entry arrival iterm
+    set root [eco_clock_root [$iterm getNet]]
+    set key [expr {$root eq "" ? "" : [[$root getInst] getName]}]
+    lappend flops [list $arrival $key]
+    if {$key ne "" && ![dict exists $chains $key]} {
+      set chain {}
+      foreach inst [eco_trim_chain $root] {
+        lappend chain [list $inst [expr {[eco_trim_arrival $inst X] - [eco_trim_arrival $inst A]}]]
+      }
+      dict set chains $key $chain
+    }
+  }
+  set shift {}
+  set removed {}
+  set spread ""
+  for {set step 0} {$step <= $::eco_trim_steps} {incr step} {
+    set low ""
+    set high ""
+    set late ""
+    foreach flop $flops {
+      lassign $flop arrival key
+      if {[dict exists $shift $key]} {
+        set arrival [expr {$arrival - [dict get $shift $key]}]
+      }
+      if {$low eq "" || $arrival < $low} {
+        set low $arrival
+      }
+      if {$high eq "" || $arrival > $high} {
+        set high $arrival
+        set late $key
+      }
+    }
+    set new_spread [expr {$high - $low}]
+    if {$step == 0} {
+      utl::info FLW 1024 [format "ECO clock trim: clk_core flops from %.3f to %.3f ns, spread %.3f ns (target %.2f), latest on the tree of %s." \
+        $low $high $new_spread $::eco_trim_target $late]
+    } elseif {$new_spread > $spread - 0.005} {
+      # No gain: the last removal is undone before anything is changed.
+      set last [lindex $removed end]
+      set removed [lrange $removed 0 end-1]
+      dict set shift [lindex $last 1] [expr {[dict get $shift [lindex $last 1]] - [lindex $last 2]}]
+      dict set chains [lindex $last 1] [concat [list [list [lindex $last 0] [lindex $last 2]]] [dict get $chains [lindex $last 1]]]
+      break
+    } else {
+      utl::info FLW 1024 [format "ECO clock trim: predicted spread %.3f ns, latest on the tree of %s." $new_spread $late]
+    }
+    set spread $new_spread
+    if {$spread <= $::eco_trim_target || $late eq "" || $step == $::eco_trim_steps ||
+        ![llength [dict get $chains $late]]} {
+      break
+    }
+    lassign [lindex [dict get $chains $late] 0] inst delay
+    dict set chains $late [lrange [dict get $chains $late] 1 end]
+    dict set shift $late [expr {([dict exists $shift $late] ? [dict get $shift $late] : 0.0) + $delay}]
+    lappend removed [list $inst $late $delay]
+  }
+  foreach entry $removed {
+    lassign $entry inst key delay
+    utl::info FLW 1026 [format "ECO clock trim: %s removed, the tree of %s %.3f ns earlier." [$inst getName] $key $delay]
+    eco_trim_remove $inst
+  }
+  return [llength $removed]
+}

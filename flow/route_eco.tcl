@@ -23,12 +23,11 @@
 source $::env(FLOW_SCRIPTS)/corner_rc.tcl
 source $::env(FLOW_SCRIPTS)/trunk_hold.tcl
 source $::env(FLOW_SCRIPTS)/eco_routed.tcl
-# The clock step of trial ck1 (flow/eco_clock.tcl) runs only with
-# ECO_CLOCK=1; it is not part of the flow (specification, Clock trees).
+# flow/eco_clock.tcl: the clock trim of the first round (part of the
+# flow), and the clock step of trial ck1, which runs only with
+# ECO_CLOCK=1 and is not part of the flow (specification, Clock trees).
+source $::env(FLOW_SCRIPTS)/eco_clock.tcl
 set ::eco_clock [expr {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK)}]
-if {$::eco_clock} {
-  source $::env(FLOW_SCRIPTS)/eco_clock.tcl
-}
 
 # Three rounds: run 014's second round left one endpoint at -0.087 ns
 # (u_solver.level_0[10], behind a sg13g2_nand3_1 driving 141 fF of routed
@@ -459,6 +458,16 @@ for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
   }
   eco_snapshot
   global_route -start_incremental
+  # The trim changes the netlist outside the repair, so the parasitics
+  # are set up again as eco_parasitics sets them (without that, trial
+  # tr1's repair_design stopped with EST-0104).
+  if {$round == 1 && [eco_trim_clock]} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(RESULTS_DIR)/eco_$round/${corner}_eco.spef
+    }
+    eco_port_budgets
+  }
   if {$::eco_clock} {
     eco_balance_clock
   }
