@@ -925,6 +925,37 @@ placement the skew over the flops on global-route estimates went from
 1.218 ns to 0.527 ns (trial t6), and run 025's routed database read
 0.612 ns at slow before its ECO (runs/025_clock_trees.rst).
 
+What remains is the balance's own estimate. The tree step balances the
+trees' mean arrivals on placement estimates, and on the routed database
+the largest tree comes earliest: in run 026 ``u_cg_corr``'s tree (2,644
+flops) and its copy ``u_cg_corr.u_cell_c0`` (76 flops) had means of
+2.246 and 2.236 ns on the tree step's estimate and 1.890 and 2.180 ns on
+the first extraction, and the skew over the flops at slow ran from the
+one to the other: 0.599 ns before the ECO and 0.618 ns on the final
+database (run 025: 0.612 ns, the same two ends). The ECO's first round
+therefore trims the trees on its extracted parasitics, before its timing
+repair (``flow/eco_clock.tcl``, ``eco_trim_clock``): while the spread of
+the clk_core flops' arrivals (the ECO's timer, derates in) is over
+0.5 ns, the tree of the latest flop loses the first buffer of the delay
+chain that the balance put at its root, if it has one, and comes earlier
+by that buffer's extracted delay; each step must narrow the predicted
+spread by 5 ps or more, and six steps at most are taken. The buffer's
+loads go to its input's net, which the round routes again with the
+repair's nets, and the round's timing repair then works on the changed
+trees. On run 026's first ECO database the trim read 0.629 ns, removed
+one buffer from the tree of ``u_cg_corr.u_cell_c0`` (0.177 ns) and one
+from that of ``u_cg_solver.u_cell_c1`` (0.128 ns), and predicted
+0.513 ns, with ``u_cg_output``'s tree (no chain) then latest.
+In trial tr1 (``scripts/eco_trial.tcl``, that round with the trim on
+run 026's first ECO database, routed and extracted, the port nets' parasitics
+taken out as the trial requires) the skew over the flops at slow
+(``make clock-trees``' script, derates out) read 0.504 ns, against
+0.599 ns on the same database before the round and 0.618 ns on run 026's
+final database; the copy's tree ran from 2.030 to 2.218 ns. The trial
+stopped at its second extraction (a SPEF that the stored database's port
+nets make unreadable, STA-1670, as the trial's notes say), so its setup
+and hold after the round were not read. No whole run has used the trim.
+
 The trunks are exact only if nothing is added to them. Repair leaves the
 trunks and the clock ports' nets alone (they are marked do-not-touch while
 it runs), and each root buffer stands with its input pin under its port's

@@ -119,3 +119,33 @@ at 09:35.
 
 Pictures: ``runs/026_routing.png`` and ``runs/026_congestion.png``
 (``make pictures RUN=026`` in run 026's clone).
+
+After the run: the ECO's clock trim (trial tr1)
+-----------------------------------------------
+
+e437ab1 adds a clock trim to the ECO's first round (specification, Clock
+trees). Trial tr1 ran ``scripts/eco_trial.tcl`` with one round on a copy
+of run 026's ``eco_1/routed.odb`` (4 threads, from 09:05)::
+
+   [INFO FLW-1024] ECO clock trim: clk_core flops from 1.805 to 2.434 ns, spread 0.629 ns (target 0.50), latest on the tree of u_cg_corr.u_cell_c0.
+   [INFO FLW-1024] ECO clock trim: predicted spread 0.584 ns, latest on the tree of u_cg_solver.u_cell_c1.
+   [INFO FLW-1024] ECO clock trim: predicted spread 0.513 ns, latest on the tree of u_cg_output.u_cell.
+   [INFO FLW-1026] ECO clock trim: u_cg_corr.u_cell_c0_delay_716241 removed, the tree of u_cg_corr.u_cell_c0 0.177 ns earlier.
+   [INFO FLW-1026] ECO clock trim: u_cg_solver.u_cell_c1_delay_716239 removed, the tree of u_cg_solver.u_cell_c1 0.128 ns earlier.
+   [INFO FLW-0970] ECO: 716 new, resized or moved cells, 1116 nets changed or on them, 965 wires removed.
+
+Its first attempt stopped in ``repair_design`` with EST-0104 (the netlist
+changed outside the repair); the parasitics are now set up again after
+the trim, as the round's extraction sets them. After the round's repair,
+route and antenna round, its extraction, with the clock port nets'
+parasitics taken out (the stored database loses their first points),
+gave at slow, derates out::
+
+   tree  u_cg_corr.u_cell                      2644 flops, mean 1.887, min 1.715 (u_corr.field1[19]$_DFF_P_/CLK), max 1.976
+   tree  u_cg_corr.u_cell_c0                     76 flops, mean 2.084, min 2.030, max 2.218 (u_corr.stream[0]$_DFF_P_/CLK)
+   tree  u_cg_solver.u_cell_c1                  160 flops, mean 2.022, min 2.013, max 2.163
+   tree  all clk_core flops                    8568 flops, mean 1.952, min 1.715, max 2.218, spread 0.504 ns
+
+against 0.599 ns on the same database before the round. The trial then
+stopped on that SPEF in its own session (STA-1670), so its timing after
+the round was not read, and its database is not a flow result.

@@ -41,8 +41,9 @@ on the same final database, and both stand in
 Run 025 (commit 5141105) had the same sign-off verdict, SIGNOFF PASS, on
 a second sign-off of its final database, with the trunk rule met and the
 skew at 0.612 ns. After run 026, the ECO's first round trims the clock
-trees on the extracted parasitics (specification, Clock trees); no whole
-run has used that yet.
+trees on the extracted parasitics (e437ab1, specification, Clock trees):
+in trial tr1, one round on run 026's first ECO database, the skew over the
+flops at slow went from 0.599 to 0.504 ns. No whole run has used it yet.
 
 Release 1.0 is commit 2dabc75, run 021 (`make signoff RELEASE=1`,
 [runs/021_release_candidate.rst](runs/021_release_candidate.rst)): SIGNOFF
