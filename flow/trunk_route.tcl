@@ -515,3 +515,40 @@ proc trunk_shift_cell {block inst dx columns clearance} {
   }
   return 0
 }
+
+# TRUNKS LOCKED IN THE LATER ROUTES
+# The main route starts from the trunks' wires, but its search and repair
+# takes up any net that shares a violation, trunks included, and routes it
+# again as a plain net: in run 026 it turned the 0.62 um stub at
+# u_cg_solver.u_cell_c1's CLK pin, as the trunk route had left it, into a
+# 4.04 um Metal3 piece (the one miss of the trunk rule). Each trunk net with
+# a wire is therefore marked special for every detailed route after the
+# trunk route (the main route with its antenna round, and each route of the
+# ECO): the router reads its wires as fixed shapes and routes the other
+# nets around them. The mark is taken off after each route, so extraction,
+# timing, repair and antenna repair see the trunks as the signal nets they
+# are. A trunk net that the ECO has unrouted (a diode joined to it) has no
+# wire and is routed with the rest. The clock ports' own nets are the main
+# route's (trunk_route) and are not locked.
+proc trunk_lock {lock} {
+  set count 0
+  dict for {name net} [trunk_route_nets] {
+    if {[llength [$net getBTerms]]} {
+      continue
+    }
+    if {$lock} {
+      if {[$net getWire] eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      $net setSpecial
+    } else {
+      if {![$net isSpecial]} {
+        continue
+      }
+      $net clearSpecial
+    }
+    incr count
+  }
+  utl::info FLW 1027 "Trunks: [expr {$lock ? {locked} : {released}}] $count trunk nets."
+  return $count
+}
