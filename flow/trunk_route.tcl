@@ -529,7 +529,11 @@ proc trunk_shift_cell {block inst dx columns clearance} {
 # timing, repair and antenna repair see the trunks as the signal nets they
 # are. A trunk net that the ECO has unrouted (a diode joined to it) has no
 # wire and is routed with the rest. The clock ports' own nets are the main
-# route's (trunk_route) and are not locked.
+# route's (trunk_route) and are not locked. A locked net's guides are kept
+# aside and made again on release: left on a special net, they stopped the
+# global router's check for routes (grt::have_routes) with signal 11 in
+# mergeSegments (trial tr2's first start).
+set ::trunk_locked_guides {}
 proc trunk_lock {lock} {
   set count 0
   dict for {name net} [trunk_route_nets] {
@@ -540,12 +544,28 @@ proc trunk_lock {lock} {
       if {[$net getWire] eq "NULL" || [$net isSpecial]} {
         continue
       }
+      set guides {}
+      foreach guide [$net getGuides] {
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                          [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+      }
+      dict set ::trunk_locked_guides $name $guides
+      $net clearGuides
       $net setSpecial
     } else {
       if {![$net isSpecial]} {
         continue
       }
       $net clearSpecial
+      if {[dict exists $::trunk_locked_guides $name]} {
+        foreach guide [dict get $::trunk_locked_guides $name] {
+          lassign $guide layer via_layer box congested term jumper
+          set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
+          $copy setIsConnectedToTerm $term
+          $copy setIsJumper $jumper
+        }
+        dict unset ::trunk_locked_guides $name
+      }
     }
     incr count
   }
