@@ -1033,21 +1033,6 @@ routed again had no piece outside pin access (longest stub 1.16 um).
 Run 025's final database met the rule (52 pin-access stubs, longest
 1.64 um, none outside pin access).
 
-The main route keeps the trunks' wires as it finds them, but its search
-and repair takes up every net that shares a violation, trunks included,
-and routes it again as a plain net. In run 026 it turned the 0.62 um stub
-at ``u_cg_solver.u_cell_c1``'s CLK pin, as the trunk route had left it,
-into a 4.04 um Metal3 piece, the one miss of the rule on its final
-database. Every trunk net with a wire is therefore locked for each
-detailed route after the trunk route (``flow/pre_detail_route.tcl`` for
-the main route and its antenna round, and each route of the ECO): it is
-marked special, which the router reads as fixed shapes and routes around,
-and its guides are kept aside (left on a special net, they stopped the
-global router's route check with signal 11). The lock is taken off after
-each route, so that extraction, timing and the repairs see the trunks as
-the signal nets they are. A trunk that the ECO unroutes (a diode joined to
-it) has no wire and is routed with the other nets.
-
 SRAM registers
 ~~~~~~~~~~~~~~
 

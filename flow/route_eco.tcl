@@ -23,11 +23,6 @@
 source $::env(FLOW_SCRIPTS)/corner_rc.tcl
 source $::env(FLOW_SCRIPTS)/trunk_hold.tcl
 source $::env(FLOW_SCRIPTS)/eco_routed.tcl
-# The trunks, locked for the main route (flow/pre_detail_route.tcl), are
-# released for the ECO's extraction and repair, and locked again for each
-# of its routes (trunk_lock in flow/trunk_route.tcl).
-source $::env(FLOW_SCRIPTS)/trunk_route.tcl
-trunk_lock 0
 # flow/eco_clock.tcl: the clock trim of the first round (part of the
 # flow), and the clock step of trial ck1, which runs only with
 # ECO_CLOCK=1 and is not part of the flow (specification, Clock trees).
@@ -126,9 +121,7 @@ proc eco_legalize {} {
 }
 
 proc eco_route {} {
-  trunk_lock 1
   detailed_route {*}$::all_args
-  trunk_lock 0
   eco_check_routed
 }
 
