@@ -956,6 +956,22 @@ stopped at its second extraction (a SPEF that the stored database's port
 nets make unreadable, STA-1670, as the trial's notes say), so its setup
 and hold after the round were not read. No whole run has used the trim.
 
+Part of the copy's lateness came from a step after the balance. The
+trunk step that puts a load pin under its trunk's run (below) moved the
+cell of the pin nearest to any Metal3 jog of over 2.0 um, however far
+that pin was: in runs 024 to 026 a 3.36 um jog in the middle of
+``net16062`` at (1378.56, 726.60) um, 95 um from any pin, moved
+``u_cg_corr.u_cell_c0`` 98.40 um east, away from its tree, whose first
+buffer stayed at x 1295.04 um. On run 026's final database the gate then
+drove 28 fF at a slope of 0.187 ns (0.287 ns through the gate at slow),
+none of it in the balance's estimate. A jog now moves a cell only if one
+end of the jog lies within 0.5 um of that cell's pin; any other jog is
+reported (FLW-1030) and left to the second trunk route. In trial tr4 (the
+global route step on run 026's tree database) the copy stayed in place,
+the jog was gone after the second trunk route, and the global-route
+database had no trunk piece outside pin access (51 stubs, the longest
+1.16 um).
+
 The trunks are exact only if nothing is added to them. Repair leaves the
 trunks and the clock ports' nets alone (they are marked do-not-touch while
 it runs), and each root buffer stands with its input pin under its port's
@@ -1023,9 +1039,9 @@ narrow places between the reserved lines. With six taps the clk_core trunk
 gained branches, and on the global route of trial t2 two such jogs were
 over the limit: 7.40 um at ``u_cg_solver``'s CLK pin and 5.96 um at the
 input of a trunk buffer. After the trunks are routed, each Metal2 or
-Metal3 jog of more than 2.0 um along a row therefore moves the cell of the
-pin at its one end by the sites that put the pin under the run at its
-other end (clear of the columns and of fixed cells, and FIRM), the moved
+Metal3 jog of more than 2.0 um along a row with a pin at one end (within
+0.5 um) therefore moves the cell of that pin by the sites that put the pin
+under the run at its other end (clear of the columns and of fixed cells, and FIRM), the moved
 cells' nets are routed again by an incremental global route, and the
 trunks are routed again, twice at most. On trial t2's global route
 database this moved the two cells by 6.24 and 7.20 um, and the trunks

@@ -386,9 +386,16 @@ proc trunk_wire_segments {wire} {
 
 # The jogs of the trunks: {cell dx} for each Metal2 or Metal3 piece along a
 # row longer than the limit, dx from the pin's end of the piece to its
-# other end.
+# other end. Only a piece with a pin at one end (within 0.5 um) is a jog to
+# a pin: in runs 024 to 026 a 3.36 um piece on net16062 at (1378.56,
+# 726.60) um, 98 um from any pin, moved the nearest pin's cell, the clock
+# gate copy u_cg_corr.u_cell_c0, 98.40 um away from its tree after the
+# tree was built and balanced (its only load, the tree's first buffer,
+# stayed at x 1295.04 um), and that tree's registers became the latest of
+# clk_core (run 026: 2.270 ns at slow, the end of the 0.618 ns skew).
 proc trunk_jogs {limit} {
   set block [ord::get_db_block]
+  set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
   set jogs {}
   dict for {name net} [trunk_route_nets] {
     if {[$net getWire] eq "NULL"} {
@@ -410,6 +417,10 @@ proc trunk_jogs {limit} {
             set best [list $gap [[$iterm getInst] getName] [expr {$other - $centre}]]
           }
         }
+      }
+      if {$best ne "" && [lindex $best 0] > $reach} {
+        utl::info FLW 1030 "Trunks: [$net getName] $layer jog of [format %.2f [expr {abs($x2 - $x1) / double([$block getDbUnitsPerMicron])}]] um at ([format %.2f [expr {$x1 / double([$block getDbUnitsPerMicron])}]], [format %.2f [expr {$y1 / double([$block getDbUnitsPerMicron])}]]) ends at no pin (nearest [lindex $best 1], [format %.2f [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]] um away); no cell moves for it."
+        continue
       }
       if {$best ne "" && ![string match *_root [lindex $best 1]]} {
         lappend jogs [lrange $best 1 2]
