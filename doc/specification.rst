@@ -954,12 +954,15 @@ taken out as the trial requires) the skew over the flops at slow
 final database; the copy's tree ran from 2.030 to 2.218 ns. The trial
 stopped at its second extraction (a SPEF that the stored database's port
 nets make unreadable, STA-1670, as the trial's notes say), so its setup
-and hold after the round were not read. No whole run has used the trim.
+and hold after the round were not read. Run 027, the first whole run
+with the trim, removed the same two buffers in its first ECO round and
+ended at 0.524 ns at slow on its final database, with setup +0.075 ns and
+hold +0.025 ns at sign-off (runs/027_clock_trim.rst).
 
 Part of the copy's lateness came from a step after the balance. The
 trunk step that puts a load pin under its trunk's run (below) moved the
 cell of the pin nearest to any Metal3 jog of over 2.0 um, however far
-that pin was: in runs 024 to 026 a 3.36 um jog in the middle of
+that pin was: in runs 026 and 027 a 3.36 um jog in the middle of
 ``net16062`` at (1378.56, 726.60) um, 95 um from any pin, moved
 ``u_cg_corr.u_cell_c0`` 98.40 um east, away from its tree, whose first
 buffer stayed at x 1295.04 um. On run 026's final database the gate then

@@ -387,7 +387,7 @@ proc trunk_wire_segments {wire} {
 # The jogs of the trunks: {cell dx} for each Metal2 or Metal3 piece along a
 # row longer than the limit, dx from the pin's end of the piece to its
 # other end. Only a piece with a pin at one end (within 0.5 um) is a jog to
-# a pin: in runs 024 to 026 a 3.36 um piece on net16062 at (1378.56,
+# a pin: in runs 026 and 027 a 3.36 um piece on net16062 at (1378.56,
 # 726.60) um, 98 um from any pin, moved the nearest pin's cell, the clock
 # gate copy u_cg_corr.u_cell_c0, 98.40 um away from its tree after the
 # tree was built and balanced (its only load, the tree's first buffer,

@@ -306,6 +306,19 @@ Runs
      - 0
      - 0
      - 1,318,307 (routed)
+   * - 027
+     - c3bad0d
+     - ``make signoff`` (``--record``) from a clean checkout with the ECO's
+       clock trim; the ECO closed in three rounds; SIGNOFF PASS, 28
+       groups; the clock tree check passes at every corner (0.524 ns at
+       slow); the own rule check fails on run 026's 4.04 um Metal3 trunk
+       piece (runs/027_clock_trim.rst)
+     - +0.075 (sign-off)
+     - 0
+     - +0.025 (sign-off)
+     - 0
+     - 0
+     - 1,318,214 (routed)
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.

@@ -8,7 +8,7 @@ decomposition, solves both fields and streams soft symbols to the
 demodulator. Registers sit behind an AXI4-Lite port. It is one flat level
 on IHP SG13G2 at 120 MHz, with eight SRAM macros of the PDK.
 
-![Routed layout of run 026 (commit 39e1584, the ECO's final database)](runs/026_routing_small.png)
+![Routed layout of run 027 (commit c3bad0d, the ECO's final database)](runs/027_routing_small.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -17,33 +17,33 @@ The views for the chip (`make handoff`) and how to integrate the block are in [d
 
 ## Status
 
-The latest whole run is run 026: `make signoff` in a clean clone of
-commit 39e1584, from an empty build folder through synthesis, placement,
-the clock trees, routing, the ECO, GDS, sign-off (`--record`), the own
-checks, both netlist simulations and `make handoff`
-([runs/026_copy_bound.rst](runs/026_copy_bound.rst));
+The latest whole run is run 027: `make signoff` in a clean clone of
+commit c3bad0d, from an empty build folder through synthesis, placement,
+the clock trees, routing, the ECO with its clock trim, GDS, sign-off
+(`--record`), the own checks, both netlist simulations and `make handoff`
+([runs/027_clock_trim.rst](runs/027_clock_trim.rst));
 [runs/signoff.csv](runs/signoff.csv) is its record. Sign-off gives
-**SIGNOFF PASS** (28 groups, both modes, every corner). **The block is
-not yet done against every target**: two of the project's own checks fail
-on the same final database, and both stand in
-[signoff/pending](signoff/pending):
+**SIGNOFF PASS** (28 groups, both modes, every corner), and the own clock
+tree check now passes at every corner. **The block is not yet done
+against every target**: one of the project's own checks fails on the
+same final database, and it stands in [signoff/pending](signoff/pending):
 
-- clk_core skew over the flops at slow, 0.618 ns against 0.6 ns
-  (`make check-clock-tree`), from `u_corr.field1[19]` on `u_cg_corr`'s
-  tree (1.652 ns) to `u_corr.stream[0]` on the tree of its copy
-  (2.270 ns); typical (0.373 ns) and fast (0.292 ns) pass, and insertion
-  is within 2.7 ns at every corner. The tree database fails on the
-  platform's clock wire model, which the check no longer uses (44394bc).
 - one clk_core trunk piece outside pin access, 4.04 um of Metal3 on
-  `net16061` beside the CLK pin of `u_cg_solver.u_cell_c1`, which the
-  detailed route made from a 0.62 um stub (`make check-rules`).
+  `net16061` at the CLK pin of `u_cg_solver.u_cell_c1`, which the main
+  detailed route made from the trunk route's 0.62 um stub
+  (`make check-rules`); run 027's main route is run 026's, so the piece
+  is the same.
 
-Run 025 (commit 5141105) had the same sign-off verdict, SIGNOFF PASS, on
-a second sign-off of its final database, with the trunk rule met and the
-skew at 0.612 ns. After run 026, the ECO's first round trims the clock
-trees on the extracted parasitics (e437ab1, specification, Clock trees):
-in trial tr1, one round on run 026's first ECO database, the skew over the
-flops at slow went from 0.599 to 0.504 ns. No whole run has used it yet.
+Run 026 (commit 39e1584, [runs/026_copy_bound.rst](runs/026_copy_bound.rst))
+had the same sign-off verdict with the clock skew at 0.618 ns at slow;
+run 025 (commit 5141105) had it on a second sign-off of its final
+database, with the trunk rule met and the skew at 0.612 ns. Run 027 adds
+the ECO's clock trim (e437ab1, specification, Clock trees), which took
+the skew to 0.524 ns. After run 027, 82b0bac stops the trunk step from
+moving a clock gate for a jog that does not end at its pin, which had
+moved the copy at the late end of that skew 98.40 um off its tree in runs
+026 and 027; it has run only in trial tr4 (the global route step on run
+026's tree database), not in a whole run.
 
 Release 1.0 is commit 2dabc75, run 021 (`make signoff RELEASE=1`,
 [runs/021_release_candidate.rst](runs/021_release_candidate.rst)): SIGNOFF
@@ -82,11 +82,11 @@ registers fixed at their pins, eight scan chains, clock trunks, balanced
 trees and repair on sign-off's wire models at both corners, and then an ECO
 on the routed database inside the router's own session.
 
-Every figure below is run 026's (`make signoff` at 39e1584), from its
+Every figure below is run 027's (`make signoff` at c3bad0d), from its
 sign-off report or from the named target on its final database, run
 inside that `make signoff`, except where a row names another run.
 
-| Target | Required | Measured (run 026, commit 39e1584) | From |
+| Target | Required | Measured (run 027, commit c3bad0d) | From |
 |---|---|---|---|
 | Slot throughput (`bench_slot_cycles`) | at most 81,000 cycles | 51,152 | sign-off, goals |
 | Testbench runs | 12 of 12 pass | 12 of 12 on the RTL; 24 of 24 gate-level runs on both netlists | sign-off, bench and gatesim |
@@ -94,50 +94,51 @@ inside that `make signoff`, except where a row names another run.
 | Line and branch coverage of the RTL | 90% each | 99.9%, 99.9% | sign-off, coverage |
 | Synthesized logic cells | about 32,000 (estimate) | 68,754 (limit 96,000) | sign-off, size |
 | Outline (die area, aspect) | 3,763,100 to 3,763,200 um2, 1.495 to 1.505 | 3,763,156 um2, 1.5002 | sign-off, goals |
-| Setup, routed and extracted | 0 | +0.114 ns, met at every corner in both modes | sign-off, slack |
-| Hold, routed and extracted | 0 | +0.026 ns worst (fast), met at every corner | sign-off, slack |
-| Slew and capacitance | Liberty limits | met (worst 2.446 ns against 2.507 ns, 290.8 fF against 300 fF) | sign-off, electrical |
-| Port budgets (every interface, both modes) | 65%, 45%, 50%, 50% of the period | met; clk_core port skew 0.248 ns at slow (limit 0.5 ns) | sign-off, sdc and clocks |
-| Clock pin slew at typical | 150 ps | 82.9 ps | sign-off, clocks |
-| clk_core insertion delay and skew over registers | 2.7 ns, 0.6 ns | **final database: skew 0.618 ns at slow (fails)**, 0.373 ns at typical, 0.292 ns at fast; insertion 2.270, 1.489 and 1.082 ns | `make check-clock-tree` |
+| Setup, routed and extracted | 0 | +0.075 ns, met at every corner in both modes | sign-off, slack |
+| Hold, routed and extracted | 0 | +0.025 ns worst (fast), met at every corner | sign-off, slack |
+| Slew and capacitance | Liberty limits | met (worst 2.482 ns against 2.507 ns, 275 fF against 300 fF) | sign-off, electrical |
+| Port budgets (every interface, both modes) | 65%, 45%, 50%, 50% of the period | met; clk_core port skew 0.251 ns at slow (limit 0.5 ns) | sign-off, sdc and clocks |
+| Clock pin slew at typical | 150 ps | 82.3 ps | sign-off, clocks |
+| clk_core insertion delay and skew over registers | 2.7 ns, 0.6 ns | final database: skew 0.524 ns at slow, 0.314 ns at typical, 0.257 ns at fast; insertion 2.177, 1.432 and 1.042 ns; tree database 0.386, 0.277 and 0.238 ns | `make check-clock-tree` |
 | SRAM clock advance | at most 0.4 ns | 0.300 ns | `make check-clock-tree` |
-| Static IR drop, DC EM | 3% per rail, LEF limits | IR drop 0.063% (VSS), 0.056% (VDD); EM pass, worst 0.088 of 1 mA/um on Metal1 | sign-off, ir; `make check-em` |
+| Static IR drop, DC EM | 3% per rail, LEF limits | IR drop 0.063% (VSS), 0.056% (VDD); EM pass, worst 0.089 of 1 mA/um on Metal1 | sign-off, ir; `make check-em` |
 | DRC (the kit's main rules), LVS, antennas | clean | drc (0 violations), lvs and antennas pass | sign-off |
 | RTL against the final netlist | equal | rtl and equiv pass | sign-off |
-| Power (typical, the bench's workload) | reported | 59.96 mW | sign-off, power |
+| Power (typical, the bench's workload) | reported | 59.94 mW | sign-off, power |
 | Scan chains | 8, by location, one clock each | all 8,672 flops shifted through the 8 chains of the final netlist | `make scan-sim` |
 | Four-state simulation | no control output unknown after reset | pass, 11 outputs over 64 cycles, final netlist | `make four-state` |
 | Padding on cells with five or more signal pins | one site each side | 1,656 cells padded, no side short | `make check-rules` |
-| Reserved Metal5 tracks | no block shape on them | clean (221,443 shapes) | `make check-rules` |
-| Clock trunks on Metal4 and Metal5 | 0.40 um width, 0.42 um spacing, other layers for pin access only | width and spacing met; **1 Metal3 piece outside pin access (4.04 um, fails)**; run 025's final database met the rule | `make check-rules` |
+| Reserved Metal5 tracks | no block shape on them | clean (221,428 shapes) | `make check-rules` |
+| Clock trunks on Metal4 and Metal5 | 0.40 um width, 0.42 um spacing, other layers for pin access only | width and spacing met; **1 Metal3 piece outside pin access (4.04 um, fails)**, as in run 026; run 025's final database met the rule | `make check-rules` |
 | No TopMetal2 in the block | none | none | `make check-top-metal` |
 | Outline and utilization | as configured | pass; standard cells at 47.79% of the core outside the macros | `make check-outline` |
 | Hand-off views | GDS, LEF abstract, Liberty at three corners, netlists, SPEF, SDC per mode, rule report | all written; the abstract check passes; the rule report carries the trunk miss | `make handoff` |
 
 Known misses and weaknesses:
 
-- The clock tree check fails on the final database at slow in every run
-  since run 014 that reached one: run 021 0.749 ns, run 023 0.846 ns,
-  run 025 0.612 ns, run 026 0.618 ns. Since the taps by region, the
-  balance on Metal4's figures and the gate copies, the spread ends on two
-  trees: `u_cg_corr`'s (2,644 flops, earliest) and a small copy's
-  (latest). The tree step balances the trees' means on placement
-  estimates, and on the routed database the largest tree comes earliest:
-  in run 026 the two trees' means were 2.246 and 2.236 ns on the tree
-  step's estimate and 1.890 and 2.180 ns on the first extraction. The
-  ECO's clock trim (specification, Clock trees) answers this on the
-  extracted parasitics; it ran only in trial tr1 on run 026's first ECO
-  database (runs/026_copy_bound.rst), not in a whole run.
-- The trunk rule fails on run 026's final database on one 4.04 um Metal3
-  piece at the CLK pin of `u_cg_solver.u_cell_c1`, where the trunk route
-  had left a 0.62 um stub: the detailed route changed a trunk wire, which
-  nothing in the flow prevents. Run 025's final database met the rule;
-  runs 020, 021 and 023 failed it on jogs that the trunk route made (now
-  moved under their runs, specification, Clock trees).
+- The clock tree check failed on the final database at slow in every run
+  from run 014 to run 026 (run 021 0.749 ns, run 023 0.846 ns, run 025
+  0.612 ns, run 026 0.618 ns) and passes in run 027 (0.524 ns) with the
+  ECO's clock trim, which removes delay buffers that the balance put at
+  the late trees' roots. Two causes stand behind the trim: the balance
+  works on placement estimates, on which the largest tree (`u_cg_corr`'s)
+  comes later than it is routed, and the trunk step moved the copy
+  `u_cg_corr.u_cell_c0` 98.40 um off its tree after the balance (fixed at
+  82b0bac, not yet in a whole run).
+- The trunk rule fails on the final databases of runs 026 and 027 on one
+  4.04 um Metal3 piece at the CLK pin of `u_cg_solver.u_cell_c1`, where
+  the trunk route had left a 0.62 um stub: the main detailed route took
+  that trunk up in a repair iteration (not in its first two, trial tr3a)
+  and routed it again as a plain net. Run 025's final database met the
+  rule. A lock of the trunks for the routes (marked special, their shapes
+  written as special wires, their pins taken off for the route, and the
+  pin access run again afterwards) has run in trials tr2 to tr7 on run
+  026's databases, each form stopping or failing as listed in
+  runs/027_clock_trim.rst; it is not in the flow.
 - Run 024's ECO diverged (setup -0.645, -0.945, -1.911 ns) on
   `u_solver.write_symbol`'s chain of `sg13g2_buf_1` fanout buffers from
   placement (`fanout12010` to `fanout12026`, 1,500 um from the register
-  to its loads), which no timing repair sized up in runs 024 to 026; in
+  to its loads), which no timing repair sized up in runs 024 to 027; in
   run 025 that path had +0.867 ns. Run 026's first ECO round read
   -1.163 ns through a `sg13g2_inv_1` on 329 fF of wire and the same kind
   of chain. Why the timing repair leaves these `sg13g2_buf_1` chains is
