@@ -155,4 +155,16 @@ flow result.
   repair, on tr4's global-route database. tr7a stopped as tr5 did;
   tr7b, with the pin access run again after the lock came off, repaired
   (434 diodes) and ended.
-* tr6: tr5 with the pin access run again after each locked route.
+* tr6: tr5 with the pin access run again after each locked route
+  (``runs/trials/tr6_trunk_lock.patch``), from 14:58. The main route
+  ended (one violation left, as in tr2), the lock came off, the pin
+  access ran again and the router's antenna repair went through (222
+  violations, 393 diodes). Its antenna round's route then locked only
+  three of the five trunk nets: the other two had no wire after the
+  antenna repair and were routed with the other nets. That route still
+  had 46 violations at 16:05, and the trial was stopped unfinished when
+  the session's work landed, so its routed database was not checked.
+  The two unlocked nets point at the trunk cells that stay PLACED
+  (gates and taps that no trunk step moved), which a diode's
+  legalization can move and so unroute their trunk; which cells moved
+  there was not read.
