@@ -164,7 +164,7 @@ flow result.
   antenna repair and were routed with the other nets. That route still
   had 46 violations at 16:05, and the trial was stopped unfinished when
   the session's work landed, so its routed database was not checked.
-  The two unlocked nets point at the trunk cells that stay PLACED
-  (gates and taps that no trunk step moved), which a diode's
-  legalization can move and so unroute their trunk; which cells moved
-  there was not read.
+  Why two trunks lost their wires was not read. One possible cause,
+  not checked: the gates and taps that no trunk step moved stay PLACED
+  (the others are FIRM), so the diodes' legalization can move one, and
+  the incremental route then takes its trunk's wire off.
