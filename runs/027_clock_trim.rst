@@ -110,14 +110,16 @@ Metal3 jog in the middle of ``net16062`` at (1378.56, 726.60) um, 95 um
 from any pin. That wire is in no estimate of the balance. 82b0bac moves a
 cell for a jog only if the jog ends at that cell's pin (specification,
 Clock trees).
+
 After the run: the trunk lock and the jog fix (trials tr2 to tr7)
 -----------------------------------------------------------------
 
 Run 026's trunk miss (4.04 um of Metal3 on ``net16061`` at
-``u_cg_solver.u_cell_c1``'s CLK pin) comes from the main route, which
-run 027 repeats exactly: the flow up to the main route is run 026's, and
-the route's violation counts are the same in every iteration (15,769,
-2,730, 1,595, 25, then 2). The trials below ran on copies of run 026's
+``u_cg_solver.u_cell_c1``'s CLK pin) comes from the detailed route step
+(the main route or the router's antenna round after it; no database is
+kept between the two), which run 027 repeats exactly: the flow up to the
+main route is run 026's, and the route's violation counts are the same
+in every iteration (15,769, 2,730, 1,595, 25, then 2). The trials below ran on copies of run 026's
 databases, beside run 027, at seven threads (tr7 at three); none is a
 flow result.
 

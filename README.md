@@ -29,10 +29,11 @@ against every target**: one of the project's own checks fails on the
 same final database, and it stands in [signoff/pending](signoff/pending):
 
 - one clk_core trunk piece outside pin access, 4.04 um of Metal3 on
-  `net16061` at the CLK pin of `u_cg_solver.u_cell_c1`, which the main
-  detailed route made from the trunk route's 0.62 um stub
-  (`make check-rules`); run 027's main route is run 026's, so the piece
-  is the same.
+  `net16061` at the CLK pin of `u_cg_solver.u_cell_c1`, which the
+  detailed route step (the main route or the router's antenna round
+  after it; no database is kept between the two) made from the trunk
+  route's 0.62 um stub (`make check-rules`); run 027's route is run
+  026's, so the piece is the same.
 
 Run 026 (commit 39e1584, [runs/026_copy_bound.rst](runs/026_copy_bound.rst))
 had the same sign-off verdict with the clock skew at 0.618 ns at slow;
@@ -127,9 +128,10 @@ Known misses and weaknesses:
   82b0bac, not yet in a whole run).
 - The trunk rule fails on the final databases of runs 026 and 027 on one
   4.04 um Metal3 piece at the CLK pin of `u_cg_solver.u_cell_c1`, where
-  the trunk route had left a 0.62 um stub: the main detailed route took
-  that trunk up in a repair iteration (not in its first two, trial tr3a)
-  and routed it again as a plain net. Run 025's final database met the
+  the trunk route had left a 0.62 um stub: the detailed route step (the
+  main route, not in its first two iterations, trial tr3a, or the
+  router's antenna round after it) took that trunk up and routed it
+  again as a plain net. Run 025's final database met the
   rule. A lock of the trunks for the routes (marked special, their shapes
   written as special wires, their pins taken off for the route, and the
   pin access run again afterwards) has run in trials tr2 to tr7 on run
