@@ -1,5 +1,5 @@
 Run 027: the ECO's clock trim, from a clean checkout
-===================================================
+====================================================
 
 Run 027 is ``make signoff`` (``--record``) in a clean clone made at
 commit c3bad0d, on 8 threads, from 11:40, with an empty build folder:
