@@ -163,9 +163,18 @@ flow result.
   access ran again and the router's antenna repair went through (222
   violations, 393 diodes). Its antenna round's route then locked only
   three of the five trunk nets: the other two had no wire after the
-  antenna repair and were routed with the other nets. That route still
-  had 46 violations at 16:05, and the trial was stopped unfinished when
-  the session's work landed, so its routed database was not checked.
+  antenna repair and were routed with the other nets. That route
+  ended with one violation; the pin access ran again and the ECO's
+  first extraction started. ``make check-rules`` on the database that
+  the ECO wrote there (``eco_1/routed.odb``, before any ECO repair)
+  fails: 6 trunk pieces outside pin access (the longest 19.88 um of
+  Metal3 on ``net16061``, one of the two unlocked trunks), 21 shapes
+  within the trunk spacing, down to an overlap of ``net10879`` with
+  ``clk_core_trunk`` (a locked trunk) on Metal5, diodes of the router's
+  antenna repair inside padding (3 sides; the ECO's first round
+  legalizes them) and one ``_106067_`` segment on a reserved line. So this lock
+  did not keep other nets off a locked trunk either, and it is not in
+  the flow. The trial was stopped there.
   Why two trunks lost their wires was not read. One possible cause,
   not checked: the gates and taps that no trunk step moved stay PLACED
   (the others are FIRM), so the diodes' legalization can move one, and

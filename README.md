@@ -135,8 +135,10 @@ Known misses and weaknesses:
   rule. A lock of the trunks for the routes (marked special, their shapes
   written as special wires, their pins taken off for the route, and the
   pin access run again afterwards) has run in trials tr2 to tr7 on run
-  026's databases, each form stopping or failing as listed in
-  runs/027_clock_trim.rst; it is not in the flow.
+  026's databases; each form stopped or failed (the last, tr6, left other
+  nets on a locked trunk and six pieces on two trunks that lost their
+  wires in the antenna repair), as listed in runs/027_clock_trim.rst; it
+  is not in the flow.
 - Run 024's ECO diverged (setup -0.645, -0.945, -1.911 ns) on
   `u_solver.write_symbol`'s chain of `sg13g2_buf_1` fanout buffers from
   placement (`fanout12010` to `fanout12026`, 1,500 um from the register
