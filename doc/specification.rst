@@ -1052,6 +1052,34 @@ routed again had no piece outside pin access (longest stub 1.16 um).
 Run 025's final database met the rule (52 pin-access stubs, longest
 1.64 um, none outside pin access).
 
+Routed among the other nets, a trunk can still lose its place: the router
+treats the trunks' wires like any net's, and where one stands in a
+violation it may take that end up and route it again. In runs 026 and 027
+the main route (or its antenna round) routed again the end of net16061 at
+``u_cg_solver.u_cell_c1``'s CLK pin, where net12387 had taken the Metal3
+track of the trunk's via stack: the trunk's Metal5 run then ended 3.9 um
+east and 1.68 um south of the pin, and a 4.04 um Metal3 piece went back to
+it (57 of the trunk's 122 shapes changed; no cell had moved). A lock of the
+trunks for every route (special nets, special wires, pins taken off) either
+stopped the router or did not keep other nets off them (trials tr2 to tr7,
+record 027). The route step therefore keeps each trunk's wires as the
+trunk route left them, before the main route
+(``flow/pre_detail_route.tcl``). After the router's rounds
+(``flow/trunk_restore.tcl``), a trunk with a shape that is not pin access
+gets those wires back, if its pins are where they were, and every other
+net with a shape on the same layer within 0.5 um of a shape that the
+restore added (the trunk spacing of 0.42 um and a margin) loses its wires
+and is routed again in an incremental route. This runs once after the main
+route, ahead of the ECO's first extraction, and again after the ECO's last
+route, twice at most, each time with the antenna rounds after it; a trunk
+still off its layers at the end is reported (FLW-1040) and left to
+``make check-rules``. On run 027's last routed database (trial tr9) the
+restore put back 57 shapes of net16061, routed 9 nets again (78
+violations after the first pass, none after the second), and
+``make check-rules`` then passed the trunk rule (55 pin-access stubs,
+longest 1.64 um, none outside pin access), with the spacing, reserved
+lines and padding clean.
+
 SRAM registers
 ~~~~~~~~~~~~~~
 

@@ -108,7 +108,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 # A small overflow is left to the detailed router instead of stopping.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/stage.tcl
+# The trunks' wires are kept before the main route, for their restore after
+# the router's rounds (flow/pre_detail_route.tcl, flow/trunk_restore.tcl).
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_detail_route.tcl
 # The ECO repairs the last violations in the router's own session, after
 # its routing and antenna rounds (flow/route_eco.tcl).
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_eco.tcl

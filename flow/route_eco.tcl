@@ -23,6 +23,8 @@
 source $::env(FLOW_SCRIPTS)/corner_rc.tcl
 source $::env(FLOW_SCRIPTS)/trunk_hold.tcl
 source $::env(FLOW_SCRIPTS)/eco_routed.tcl
+source $::env(FLOW_SCRIPTS)/trunk_route.tcl
+source $::env(FLOW_SCRIPTS)/trunk_restore.tcl
 # flow/eco_clock.tcl: the clock trim of the first round (part of the
 # flow), and the clock step of trial ck1, which runs only with
 # ECO_CLOCK=1 and is not part of the flow (specification, Clock trees).
@@ -434,6 +436,13 @@ source $::env(FASTROUTE_TCL)
 set_routing_layers -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.55
 
+# TRUNKS RESTORED
+# A trunk that the main route or its antenna round took off its layers
+# gets its wires back as the trunk route left them, and the nets in the
+# way are routed again (flow/trunk_restore.tcl), ahead of the first
+# extraction; the rounds' routes are checked the same way after the last.
+set ::trunk_restored [trunk_restore]
+
 # ROUNDS
 # The router's own antenna repair places diodes without the padding (three
 # short sides in run 012), so the first round legalizes even when its
@@ -508,6 +517,26 @@ for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
 for {set antenna 0} {$antenna < 3 && [check_antennas]} {incr antenna} {
   eco_antenna_round
   set changed 1
+}
+# The rounds' routes can take a trunk up again: restored and the antennas
+# repaired once more, twice at most.
+for {set pass 0} {$pass < 2 && [trunk_restore]} {incr pass} {
+  incr ::trunk_restored
+  set changed 1
+  for {set antenna 0} {$antenna < 3 && [check_antennas]} {incr antenna} {
+    eco_antenna_round
+  }
+}
+set left {}
+dict for {name net} [trunk_route_nets] {
+  if {[$net getWire] ne "NULL" && [llength [trunk_breaks $net]]} {
+    lappend left "$name: [lindex [trunk_breaks $net] 0]"
+  }
+}
+if {[llength $left]} {
+  utl::warn FLW 1040 "Trunk restore: [llength $left] trunks still off their layers after the ECO: $left"
+} else {
+  utl::info FLW 1041 "Trunk restore: every trunk on its layers after the ECO ($::trunk_restored restores)."
 }
 if {$changed} {
   eco_parasitics final
