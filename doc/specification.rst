@@ -1063,22 +1063,44 @@ it (57 of the trunk's 122 shapes changed; no cell had moved). A lock of the
 trunks for every route (special nets, special wires, pins taken off) either
 stopped the router or did not keep other nets off them (trials tr2 to tr7,
 record 027). The route step therefore keeps each trunk's wires as the
-trunk route left them, before the main route
-(``flow/pre_detail_route.tcl``). After the router's rounds
-(``flow/trunk_restore.tcl``), a trunk with a shape that is not pin access
-gets those wires back, if its pins are where they were, and every other
-net with a shape on the same layer within 0.5 um of a shape that the
+trunk route left them, before the main route, in the results folder
+(``flow/pre_detail_route.tcl``, ``trunk_saved.tcl``). After the route step,
+before the fill and in a session of its own
+(``flow/trunk_restore_step.tcl``), a trunk with a shape that is not pin
+access gets those wires back, if its pins are where they were, and every
+other net with a shape on the same layer within 0.5 um of a shape that the
 restore added (the trunk spacing of 0.42 um and a margin) loses its wires
-and is routed again in an incremental route. This runs once after the main
-route, ahead of the ECO's first extraction, and again after the ECO's last
-route, twice at most, each time with the antenna rounds after it; a trunk
-still off its layers at the end is reported (FLW-1040) and left to
-``make check-rules``. On run 027's last routed database (trial tr9) the
-restore put back 57 shapes of net16061, routed 9 nets again (78
-violations after the first pass, none after the second), and
-``make check-rules`` then passed the trunk rule (55 pin-access stubs,
+and is routed again in an incremental route. Read from the stored
+database, the router loses the point after a path's first point of
+extension 0 (ECO, below) and writes the nets back as it read them, so
+every net that was not routed again, and the restored trunk, get their
+wires back as the route step left them after that route. The restore's
+antenna check reports a miss (FLW-1045) and leaves it to sign-off.
+
+In run 029 the restore ran inside the route step's own session, after the
+main route's antenna round and after the ECO's last route (twice), and did not
+hold: after each restore the router's next route left net16061 with the
+same pieces as before it (the two Metal3 pieces of the antenna round
+after the first, the 6.72 um piece of the ECO's rounds after the last).
+The router keeps its design between routes in one session, so it is taken
+to have routed or written back its own copy of the trunk; that is
+inferred from the repeat, and the router's code was not read.
+On run 027's last routed database, read in a session of its own (trial
+tr9), the same restore held: it put back 57 shapes of net16061, routed 9
+nets again (78 violations after the first pass, none after the second),
+and ``make check-rules`` then passed the trunk rule (55 pin-access stubs,
 longest 1.64 um, none outside pin access), with the spacing, reserved
 lines and padding clean.
+
+The restore step was then run on run 029's route-step database (trial
+tr11, ``do-5_3_fillcell`` with the step): it put back 25 shapes of
+net16061 (a 6.72 um Metal3 piece at ``u_cg_solver.u_cell_c1``'s CLK pin
+had replaced its via stack), routed 4 nets again (4 violations after the
+first pass, none after the second), wrote the wires of 5 other nets back,
+and ``make check-rules`` on its fill database passed every rule (55
+pin-access stubs, longest 1.64 um, none outside pin access; trunk spacing
+nearest 0.613 um; reserved lines and padding clean). Against the route
+step's database, only net16061 and net12463 had other wires there.
 
 SRAM registers
 ~~~~~~~~~~~~~~

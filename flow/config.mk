@@ -109,7 +109,7 @@ export SKIP_ANTENNA_REPAIR = 1
 # A small overflow is left to the detailed router instead of stopping.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 # The trunks' wires are kept before the main route, for their restore after
-# the router's rounds (flow/pre_detail_route.tcl, flow/trunk_restore.tcl).
+# the route step (flow/pre_detail_route.tcl, flow/trunk_restore_step.tcl).
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_detail_route.tcl
 # The ECO repairs the last violations in the router's own session, after
 # its routing and antenna rounds (flow/route_eco.tcl).
@@ -121,4 +121,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # FINISHING
 # Fill only, no decap cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Before the fill, in a session of its own, a trunk that the router took
+# off its layers is restored (flow/trunk_restore_step.tcl).
+export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/trunk_restore_step.tcl
 

@@ -27,3 +27,69 @@ proc eco_check_routed {} {
     utl::error FLW 984 "ECO: [llength $names] nets without wires after detailed routing, first [lrange $names 0 9]."
   }
 }
+
+# The ECO's detailed route (the route step's arguments, ::all_args), and
+# the incremental global route of the ECO and of the trunk restore.
+proc eco_route {} {
+  detailed_route {*}$::all_args
+  eco_check_routed
+}
+
+# NETS WITHOUT GUIDES
+# In run 022's first round the incremental global route gave one net of the
+# repair no guide: net17326, from a sg13g2_buf_8 that repair_design added
+# for capacitance to three fanout buffers, two of them new in the same
+# round. The detailed route then left it without a wire, and the ECO
+# stopped (FLW-0984); the trial of that round on its stored database
+# (scripts/eco_trial.tcl) gave the same net, the only one of 88,278 without
+# guides. Taking the driver's pin off and putting it back did not bring the
+# net into a second incremental global route (trial t22b), while the same
+# pins on a new net were routed at once (22 guides, trial t22x). After each
+# incremental global route, every signal net of two or more pins that has
+# neither a wire nor guides therefore moves to a new net of the same name
+# and type, routed in a second incremental global route; a net still
+# without guides stops the ECO.
+proc eco_unguided_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [llength [$net getGuides]]} {
+      continue
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc eco_end_global_route {} {
+  global_route -end_incremental -allow_congestion
+  set missing [eco_unguided_nets]
+  if {![llength $missing]} {
+    return
+  }
+  utl::warn FLW 1008 "ECO: [llength $missing] nets without guides after the incremental global route, first [lmap net [lrange $missing 0 4] {$net getName}]; routed again."
+  global_route -start_incremental
+  set block [ord::get_db_block]
+  foreach net $missing {
+    set name [$net getName]
+    set fresh [odb::dbNet_create $block ${name}_eco]
+    $fresh setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
+  }
+  global_route -end_incremental -allow_congestion
+  set missing [eco_unguided_nets]
+  if {[llength $missing]} {
+    utl::error FLW 1009 "ECO: [llength $missing] nets still without guides, first [lmap net [lrange $missing 0 4] {$net getName}]."
+  }
+}

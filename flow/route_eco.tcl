@@ -122,70 +122,6 @@ proc eco_legalize {} {
   global_connect
 }
 
-proc eco_route {} {
-  detailed_route {*}$::all_args
-  eco_check_routed
-}
-
-# NETS WITHOUT GUIDES
-# In run 022's first round the incremental global route gave one net of the
-# repair no guide: net17326, from a sg13g2_buf_8 that repair_design added
-# for capacitance to three fanout buffers, two of them new in the same
-# round. The detailed route then left it without a wire, and the ECO
-# stopped (FLW-0984); the trial of that round on its stored database
-# (scripts/eco_trial.tcl) gave the same net, the only one of 88,278 without
-# guides. Taking the driver's pin off and putting it back did not bring the
-# net into a second incremental global route (trial t22b), while the same
-# pins on a new net were routed at once (22 guides, trial t22x). After each
-# incremental global route, every signal net of two or more pins that has
-# neither a wire nor guides therefore moves to a new net of the same name
-# and type, routed in a second incremental global route; a net still
-# without guides stops the ECO.
-proc eco_unguided_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [llength [$net getGuides]]} {
-      continue
-    }
-    lappend nets $net
-  }
-  return $nets
-}
-
-proc eco_end_global_route {} {
-  global_route -end_incremental -allow_congestion
-  set missing [eco_unguided_nets]
-  if {![llength $missing]} {
-    return
-  }
-  utl::warn FLW 1008 "ECO: [llength $missing] nets without guides after the incremental global route, first [lmap net [lrange $missing 0 4] {$net getName}]; routed again."
-  global_route -start_incremental
-  set block [ord::get_db_block]
-  foreach net $missing {
-    set name [$net getName]
-    set fresh [odb::dbNet_create $block ${name}_eco]
-    $fresh setSigType [$net getSigType]
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $fresh
-    }
-    foreach bterm [$net getBTerms] {
-      $bterm disconnect
-      $bterm connect $fresh
-    }
-    odb::dbNet_destroy $net
-    $fresh rename $name
-  }
-  global_route -end_incremental -allow_congestion
-  set missing [eco_unguided_nets]
-  if {[llength $missing]} {
-    utl::error FLW 1009 "ECO: [llength $missing] nets still without guides, first [lmap net [lrange $missing 0 4] {$net getName}]."
-  }
-}
-
 # Antennas in an incremental route of their own, after the round's route:
 # sharing the timing repair's incremental route, the antenna repair left
 # the repair's new nets without wires (run 017).
@@ -436,12 +372,6 @@ source $::env(FASTROUTE_TCL)
 set_routing_layers -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.55
 
-# TRUNKS RESTORED
-# A trunk that the main route or its antenna round took off its layers
-# gets its wires back as the trunk route left them, and the nets in the
-# way are routed again (flow/trunk_restore.tcl), ahead of the first
-# extraction; the rounds' routes are checked the same way after the last.
-set ::trunk_restored [trunk_restore]
 
 # ROUNDS
 # The router's own antenna repair places diodes without the padding (three
@@ -518,15 +448,10 @@ for {set antenna 0} {$antenna < 3 && [check_antennas]} {incr antenna} {
   eco_antenna_round
   set changed 1
 }
-# The rounds' routes can take a trunk up again: restored and the antennas
-# repaired once more, twice at most.
-for {set pass 0} {$pass < 2 && [trunk_restore]} {incr pass} {
-  incr ::trunk_restored
-  set changed 1
-  for {set antenna 0} {$antenna < 3 && [check_antennas]} {incr antenna} {
-    eco_antenna_round
-  }
-}
+# A trunk that the router took off its layers is restored after the route
+# step, in a session of its own (flow/trunk_restore_step.tcl): restored in
+# this session, the trunk came out of the router's next route with the
+# same pieces as before (run 029).
 set left {}
 dict for {name net} [trunk_route_nets] {
   if {[$net getWire] ne "NULL" && [llength [trunk_breaks $net]]} {
@@ -534,9 +459,9 @@ dict for {name net} [trunk_route_nets] {
   }
 }
 if {[llength $left]} {
-  utl::warn FLW 1040 "Trunk restore: [llength $left] trunks still off their layers after the ECO: $left"
+  utl::info FLW 1048 "Trunks off their layers after the ECO, for the restore step: $left"
 } else {
-  utl::info FLW 1041 "Trunk restore: every trunk on its layers after the ECO ($::trunk_restored restores)."
+  utl::info FLW 1049 "Every trunk on its layers after the ECO."
 }
 if {$changed} {
   eco_parasitics final

@@ -11,15 +11,19 @@
 # not hold (specification, Clock trees).
 #
 # The route step therefore keeps each trunk's wires as the trunk route
-# left them (trunk_save, before the main route). After the router's
-# rounds, a trunk with a shape off Metal4 and Metal5 that is not pin
-# access (a piece below Metal4 longer than 2.0 um or farther than 2.0 um
-# from a pin of the net, or a shape above Metal5) gets its saved wires
-# back, if its pins and the cells beside its low shapes are where they
-# were; every other net with a shape on the same layer within 0.5 um of a
-# shape that the restore added (the trunk spacing of 0.42 um and a
-# margin) loses its wires, and those nets are routed again around the
-# trunk in an incremental route.
+# left them (trunk_save, before the main route, written to the results
+# folder). After the route step, in a session of its own
+# (flow/trunk_restore_step.tcl), a trunk with a shape off Metal4 and Metal5
+# that is not pin access (a piece below Metal4 longer than 2.0 um or
+# farther than 2.0 um from a pin of the net, or a shape above Metal5) gets
+# its saved wires back, if its pins are where they were; every other net
+# with a shape on the same layer within 0.5 um of a shape that the restore
+# added (the trunk spacing of 0.42 um and a margin) loses its wires, and
+# those nets are routed again around the trunk in an incremental route.
+# Done in the route step's own session (run 029), the restore did not
+# hold: after each restore the router's next route left the trunk with the
+# same pieces as before it (the router keeps its design between routes in
+# one session).
 
 proc trunk_restore_dbu {} {
   return [[ord::get_db_block] getDbUnitsPerMicron]
@@ -282,8 +286,9 @@ proc trunk_low_cells {boxes} {
   return [lsort $cells]
 }
 
-# Before the main route: each routed trunk's pins, wire and low cells.
-proc trunk_save {} {
+# Before the main route: each routed trunk's pins, wire and low cells,
+# kept in ::trunk_saved and written to FILE for the restore step.
+proc trunk_save {{file ""}} {
   set ::trunk_saved {}
   dict for {name net} [trunk_route_nets] {
     if {[$net getWire] eq "NULL"} {
@@ -292,6 +297,12 @@ proc trunk_save {} {
     set boxes [trunk_wire_boxes [$net getWire]]
     dict set ::trunk_saved $name [list [trunk_pin_key $net] [trunk_wire_ops [$net getWire]] \
                                    [trunk_low_cells $boxes]]
+  }
+  if {$file ne ""} {
+    set channel [open $file w]
+    puts $channel "# Written by flow/trunk_restore.tcl (trunk_save) before the main route."
+    puts $channel [list set ::trunk_saved $::trunk_saved]
+    close $channel
   }
   utl::info FLW 1033 "Trunk restore: the wires of [dict size $::trunk_saved] trunk nets kept."
 }
@@ -321,6 +332,8 @@ proc trunk_restore {} {
     }
     dict set chosen $name [list $net $breaks]
   }
+  set ::trunk_cleared {}
+  set ::trunk_chosen {}
   if {![dict size $chosen]} {
     return 0
   }
@@ -378,6 +391,8 @@ proc trunk_restore {} {
       lappend cleared $net
     }
   }
+  set ::trunk_cleared [lmap net $cleared { $net getName }]
+  set ::trunk_chosen [dict keys $chosen]
   foreach net $cleared {
     odb::dbWire_destroy [$net getWire]
   }

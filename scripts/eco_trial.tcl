@@ -9,10 +9,6 @@
 # extractions write the clk_core and clk_cfg port nets without
 # connections: their D_NET blocks must be taken out of the SPEF before
 # it is read elsewhere, and a trial's database is never a flow result.
-# The trunk restore (flow/trunk_restore.tcl) needs the trunks' wires from
-# before the main route: TRUNK_SAVED names a file that scripts/trunk_save.tcl
-# wrote from the run's 5_1_grt.odb; without it the trial keeps the trunks
-# as the stored database has them, and a restore puts back the same wires.
 utl::set_metrics_stage "trial__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_trial.odb 5_1_grt.sdc
@@ -29,12 +25,5 @@ append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 append additional_args " -verbose 1"
 set all_args [concat [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log] $additional_args {-drc_report_iter_step 5}]
-source $::env(FLOW_SCRIPTS)/trunk_route.tcl
-source $::env(FLOW_SCRIPTS)/trunk_restore.tcl
-if {[info exists ::env(TRUNK_SAVED)]} {
-  source $::env(TRUNK_SAVED)
-} else {
-  trunk_save
-}
 source $::env(FLOW_SCRIPTS)/route_eco.tcl
 write_db $::env(RESULTS_DIR)/5_2_trial_out.odb
