@@ -319,6 +319,31 @@ Runs
      - 0
      - 0
      - 1,318,214 (routed)
+   * - 028
+     - ba19f00
+     - ``make signoff`` from a clean checkout with the jog rule of 82b0bac;
+       stopped at the start of its route step, since 201f080's trunk
+       restore was ready (runs/029_trunk_restore.rst)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 029
+     - 201f080
+     - ``make signoff`` (``--record``) from a clean checkout with the jog
+       rule and the trunk restore inside the route step's session; the
+       ECO closed in three rounds; SIGNOFF PASS, 28 groups; the clock tree
+       check passes at every corner (0.516 ns at slow); the own rule check
+       fails on a 6.92 um Metal3 piece of net16061, which the restore did
+       not keep off in that session (runs/029_trunk_restore.rst)
+     - +0.053 (sign-off)
+     - 0
+     - +0.020 (sign-off)
+     - 0
+     - 0
+     - 1,318,673 (routed)
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.

@@ -8,7 +8,7 @@ decomposition, solves both fields and streams soft symbols to the
 demodulator. Registers sit behind an AXI4-Lite port. It is one flat level
 on IHP SG13G2 at 120 MHz, with eight SRAM macros of the PDK.
 
-![Routed layout of run 027 (commit c3bad0d, the ECO's final database)](runs/027_routing_small.png)
+![Routed layout of run 029 (commit 201f080, the ECO's final database)](runs/029_routing_small.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -17,34 +17,34 @@ The views for the chip (`make handoff`) and how to integrate the block are in [d
 
 ## Status
 
-The latest whole run is run 027: `make signoff` in a clean clone of
-commit c3bad0d, from an empty build folder through synthesis, placement,
+The latest whole run is run 029: `make signoff` in a clean clone of
+commit 201f080, from an empty build folder through synthesis, placement,
 the clock trees, routing, the ECO with its clock trim, GDS, sign-off
 (`--record`), the own checks, both netlist simulations and `make handoff`
-([runs/027_clock_trim.rst](runs/027_clock_trim.rst));
+([runs/029_trunk_restore.rst](runs/029_trunk_restore.rst));
 [runs/signoff.csv](runs/signoff.csv) is its record. Sign-off gives
-**SIGNOFF PASS** (28 groups, both modes, every corner), and the own clock
-tree check now passes at every corner. **The block is not yet done
-against every target**: one of the project's own checks fails on the
-same final database, and it stands in [signoff/pending](signoff/pending):
+**SIGNOFF PASS** (28 groups, both modes, every corner), and every own
+check passes but one. **The block is not yet done against every
+target**: the trunk rule fails on the same final database, and it stands
+in [signoff/pending](signoff/pending):
 
-- one clk_core trunk piece outside pin access, 4.04 um of Metal3 on
-  `net16061` at the CLK pin of `u_cg_solver.u_cell_c1`, which the
-  detailed route step (the main route or the router's antenna round
-  after it; no database is kept between the two) made from the trunk
-  route's 0.62 um stub (`make check-rules`); run 027's route is run
-  026's, so the piece is the same.
+- one clk_core trunk piece outside pin access, 6.92 um of Metal3 on
+  `net16061` at the CLK pin of `u_cg_solver.u_cell_c1` (`make
+  check-rules`). The main route kept every trunk (trials tr8 and tr8b);
+  the router's antenna round and the ECO's routes took net16061 up. Run
+  029 restored the trunk's wires inside the route step's session, and the
+  router's next route left the same pieces each time.
 
-Run 026 (commit 39e1584, [runs/026_copy_bound.rst](runs/026_copy_bound.rst))
-had the same sign-off verdict with the clock skew at 0.618 ns at slow;
-run 025 (commit 5141105) had it on a second sign-off of its final
-database, with the trunk rule met and the skew at 0.612 ns. Run 027 adds
-the ECO's clock trim (e437ab1, specification, Clock trees), which took
-the skew to 0.524 ns. After run 027, 82b0bac stops the trunk step from
-moving a clock gate for a jog that does not end at its pin, which had
-moved the copy at the late end of that skew 98.40 um off its tree in runs
-026 and 027; it has run only in trial tr4 (the global route step on run
-026's tree database), not in a whole run.
+After run 029, 3ff3c62 restores the trunks in a step of their own before
+the fill (`flow/trunk_restore_step.tcl`): on a copy of run 029's
+route-step database (trial tr11) it put net16061's wires back, routed 4
+nets again, and `make check-rules` then passed every rule. No whole run
+has used it yet, so the row stays in `signoff/pending`.
+
+Run 027 (commit c3bad0d, [runs/027_clock_trim.rst](runs/027_clock_trim.rst))
+had the same sign-off verdict and the same single miss (4.04 um at the
+same pin); run 026 had the clock skew over its limit too (0.618 ns at
+slow), and run 025's final database met the trunk rule.
 
 Release 1.0 is commit 2dabc75, run 021 (`make signoff RELEASE=1`,
 [runs/021_release_candidate.rst](runs/021_release_candidate.rst)): SIGNOFF
@@ -83,11 +83,11 @@ registers fixed at their pins, eight scan chains, clock trunks, balanced
 trees and repair on sign-off's wire models at both corners, and then an ECO
 on the routed database inside the router's own session.
 
-Every figure below is run 027's (`make signoff` at c3bad0d), from its
+Every figure below is run 029's (`make signoff` at 201f080), from its
 sign-off report or from the named target on its final database, run
 inside that `make signoff`, except where a row names another run.
 
-| Target | Required | Measured (run 027, commit c3bad0d) | From |
+| Target | Required | Measured (run 029, commit 201f080) | From |
 |---|---|---|---|
 | Slot throughput (`bench_slot_cycles`) | at most 81,000 cycles | 51,152 | sign-off, goals |
 | Testbench runs | 12 of 12 pass | 12 of 12 on the RTL; 24 of 24 gate-level runs on both netlists | sign-off, bench and gatesim |
@@ -95,50 +95,54 @@ inside that `make signoff`, except where a row names another run.
 | Line and branch coverage of the RTL | 90% each | 99.9%, 99.9% | sign-off, coverage |
 | Synthesized logic cells | about 32,000 (estimate) | 68,754 (limit 96,000) | sign-off, size |
 | Outline (die area, aspect) | 3,763,100 to 3,763,200 um2, 1.495 to 1.505 | 3,763,156 um2, 1.5002 | sign-off, goals |
-| Setup, routed and extracted | 0 | +0.075 ns, met at every corner in both modes | sign-off, slack |
-| Hold, routed and extracted | 0 | +0.025 ns worst (fast), met at every corner | sign-off, slack |
-| Slew and capacitance | Liberty limits | met (worst 2.482 ns against 2.507 ns, 275 fF against 300 fF) | sign-off, electrical |
-| Port budgets (every interface, both modes) | 65%, 45%, 50%, 50% of the period | met; clk_core port skew 0.251 ns at slow (limit 0.5 ns) | sign-off, sdc and clocks |
-| Clock pin slew at typical | 150 ps | 82.3 ps | sign-off, clocks |
-| clk_core insertion delay and skew over registers | 2.7 ns, 0.6 ns | final database: skew 0.524 ns at slow, 0.314 ns at typical, 0.257 ns at fast; insertion 2.177, 1.432 and 1.042 ns; tree database 0.386, 0.277 and 0.238 ns | `make check-clock-tree` |
+| Setup, routed and extracted | 0 | +0.053 ns, met at every corner in both modes | sign-off, slack |
+| Hold, routed and extracted | 0 | +0.020 ns worst (fast), met at every corner | sign-off, slack |
+| Slew and capacitance | Liberty limits | met (worst 2.444 ns against 2.507 ns, 273.7 fF against 300 fF) | sign-off, electrical |
+| Port budgets (every interface, both modes) | 65%, 45%, 50%, 50% of the period | met; clk_core port skew 0.262 ns at slow (limit 0.5 ns) | sign-off, sdc and clocks |
+| Clock pin slew at typical | 150 ps | 83.0 ps | sign-off, clocks |
+| clk_core insertion delay and skew over registers | 2.7 ns, 0.6 ns | final database: skew 0.516 ns at slow, 0.303 ns at typical, 0.238 ns at fast; insertion 2.158, 1.411 and 1.028 ns; tree database 0.386, 0.277 and 0.238 ns | `make check-clock-tree` |
 | SRAM clock advance | at most 0.4 ns | 0.300 ns | `make check-clock-tree` |
-| Static IR drop, DC EM | 3% per rail, LEF limits | IR drop 0.063% (VSS), 0.056% (VDD); EM pass, worst 0.089 of 1 mA/um on Metal1 | sign-off, ir; `make check-em` |
+| Static IR drop, DC EM | 3% per rail, LEF limits | IR drop 0.063% (VSS), 0.057% (VDD); EM pass, worst 0.090 of 1 mA/um on Metal1 | sign-off, ir; `make check-em` |
 | DRC (the kit's main rules), LVS, antennas | clean | drc (0 violations), lvs and antennas pass | sign-off |
 | RTL against the final netlist | equal | rtl and equiv pass | sign-off |
-| Power (typical, the bench's workload) | reported | 59.94 mW | sign-off, power |
+| Power (typical, the bench's workload) | reported | 59.93 mW | sign-off, power |
 | Scan chains | 8, by location, one clock each | all 8,672 flops shifted through the 8 chains of the final netlist | `make scan-sim` |
 | Four-state simulation | no control output unknown after reset | pass, 11 outputs over 64 cycles, final netlist | `make four-state` |
 | Padding on cells with five or more signal pins | one site each side | 1,656 cells padded, no side short | `make check-rules` |
-| Reserved Metal5 tracks | no block shape on them | clean (221,428 shapes) | `make check-rules` |
-| Clock trunks on Metal4 and Metal5 | 0.40 um width, 0.42 um spacing, other layers for pin access only | width and spacing met; **1 Metal3 piece outside pin access (4.04 um, fails)**, as in run 026; run 025's final database met the rule | `make check-rules` |
+| Reserved Metal5 tracks | no block shape on them | clean (221,451 shapes) | `make check-rules` |
+| Clock trunks on Metal4 and Metal5 | 0.40 um width, 0.42 um spacing, other layers for pin access only | width and spacing met; **1 Metal3 piece outside pin access (6.92 um, fails)**; run 025's final database met the rule, and trial tr11 (the restore step of 3ff3c62 on run 029's route database) passed it | `make check-rules` |
 | No TopMetal2 in the block | none | none | `make check-top-metal` |
-| Outline and utilization | as configured | pass; standard cells at 47.79% of the core outside the macros | `make check-outline` |
+| Outline and utilization | as configured | pass; standard cells at 47.80% of the core outside the macros | `make check-outline` |
 | Hand-off views | GDS, LEF abstract, Liberty at three corners, netlists, SPEF, SDC per mode, rule report | all written; the abstract check passes; the rule report carries the trunk miss | `make handoff` |
 
 Known misses and weaknesses:
 
 - The clock tree check failed on the final database at slow in every run
   from run 014 to run 026 (run 021 0.749 ns, run 023 0.846 ns, run 025
-  0.612 ns, run 026 0.618 ns) and passes in run 027 (0.524 ns) with the
-  ECO's clock trim, which removes delay buffers that the balance put at
-  the late trees' roots. Two causes stand behind the trim: the balance
-  works on placement estimates, on which the largest tree (`u_cg_corr`'s)
-  comes later than it is routed, and the trunk step moved the copy
-  `u_cg_corr.u_cell_c0` 98.40 um off its tree after the balance (fixed at
-  82b0bac, not yet in a whole run).
-- The trunk rule fails on the final databases of runs 026 and 027 on one
-  4.04 um Metal3 piece at the CLK pin of `u_cg_solver.u_cell_c1`, where
-  the trunk route had left a 0.62 um stub: the detailed route step (the
-  main route, not in its first two iterations, trial tr3a, or the
-  router's antenna round after it) took that trunk up and routed it
-  again as a plain net. Run 025's final database met the
-  rule. A lock of the trunks for the routes (marked special, their shapes
-  written as special wires, their pins taken off for the route, and the
-  pin access run again afterwards) has run in trials tr2 to tr7 on run
-  026's databases; each form stopped or failed (the last, tr6, left other
-  nets on a locked trunk and six pieces on two trunks that lost their
-  wires in the antenna repair), as listed in runs/027_clock_trim.rst; it
-  is not in the flow.
+  0.612 ns, run 026 0.618 ns) and passes in runs 027 (0.524 ns) and 029
+  (0.516 ns) with the ECO's clock trim, which removes delay buffers that
+  the balance put at the late trees' roots. Two causes stand behind the
+  trim: the balance works on placement estimates, on which the largest
+  tree (`u_cg_corr`'s) comes later than it is routed, and, up to run 027,
+  the trunk step moved the copy `u_cg_corr.u_cell_c0` 98.40 um off its
+  tree after the balance (fixed at 82b0bac; in run 029 the trim took one
+  buffer where run 027 took two).
+- The trunk rule fails on the final databases of runs 026, 027 and 029 on
+  one Metal3 piece of `net16061` at the CLK pin of
+  `u_cg_solver.u_cell_c1` (4.04 um in runs 026 and 027, 6.92 um in run
+  029), where the trunk route had left a via stack: a detailed route
+  after the main route (the router's antenna round, or in run 029 also
+  the ECO's rounds) took that trunk up and routed it again as a plain
+  net. Run 025's final database met the rule. A lock of the trunks for
+  the routes (marked special, their shapes written as special wires,
+  their pins taken off for the route, the pin access run again
+  afterwards, trials tr2 to tr7 in runs/027_clock_trim.rst) stopped or
+  failed in each form, and a do-not-touch mark changed nothing (trials
+  tr8 and tr8b); neither is in the flow. The restore of the trunk's
+  wires inside the route step's session did not hold (run 029); in a
+  step of its own (3ff3c62) it passed on run 029's route database (trial
+  tr11), which is not yet a whole run, and its effect on timing is not
+  yet measured.
 - Run 024's ECO diverged (setup -0.645, -0.945, -1.911 ns) on
   `u_solver.write_symbol`'s chain of `sg13g2_buf_1` fanout buffers from
   placement (`fanout12010` to `fanout12026`, 1,500 um from the register
