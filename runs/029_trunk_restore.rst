@@ -93,6 +93,18 @@ miss, so ``make signoff`` ends with a failing status.
 Pictures: ``runs/029_routing.png`` and ``runs/029_congestion.png``
 (``make pictures RUN=029`` in run 029's clone).
 
+Trial tr10 (during the run)
+---------------------------
+
+The router's antenna round (``repair_antennas``, then ``detailed_route``
+with a DRC report after each iteration) on a copy of trial tr8's main
+route database, read in a session of its own, 7 threads: 391 diodes, 3,562
+violations after the first pass, 265, 198, 2, then 1 and 2 to the end;
+no report after the first pass names net16061 or lies at either place
+where run 029 lost it, and every trunk's wires came out unchanged (the
+clock ports' own nets changed, as a stored database makes them). So the
+antenna round took the trunk up only in the route step's own session.
+
 After the run: trial tr11
 -------------------------
 
