@@ -253,7 +253,7 @@ HANDOFF_CORNERS = slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
 HANDOFF_OUT = $(CURDIR)/build/handoff
 HANDOFF_RUN = $(ORFS) FLOW_VARIANT=$(HANDOFF_VARIANT) run HANDOFF_STAGE=$(HANDOFF_STAGE)
 
-.PHONY: handoff handoff-copies handoff-abstract handoff-timing handoff-rules
+.PHONY: handoff handoff-copies handoff-abstract handoff-timing handoff-rules handoff-figures
 
 # Every step runs, even after one has failed.
 handoff:
@@ -297,6 +297,10 @@ handoff-timing:
 	    HANDOFF_VIEW=sdc HANDOFF_MODE=$$mode HANDOFF_CORNER=slow_1p08V_125C HANDOFF_SPEF=$(HANDOFF_OUT)/jd_top_slow_1p08V_125C.spef \
 	    HANDOFF_OUTPUT=$(HANDOFF_OUT)/jd_top_$$mode.sdc || exit 1; \
 	done
+
+# The figures that doc/integration.rst quotes, read from the views.
+handoff-figures:
+	python3 scripts/handoff_figures.py $(HANDOFF_OUT)
 
 # The report keeps the figures of a failing check, and its status is passed on.
 handoff-rules:
