@@ -1102,6 +1102,14 @@ pin-access stubs, longest 1.64 um, none outside pin access; trunk spacing
 nearest 0.613 um; reserved lines and padding clean). Against the route
 step's database, only net16061 and net12463 had other wires there.
 
+Run 030, the first whole run with the step, gave the same picture: the
+route step's session left net16061 with a 3.84 um Metal3 piece at that
+pin (FLW-1048), and the step put back 26 shapes, routed 7 nets again
+(27 violations after the first pass, none after the fourth) and found no
+antenna miss. Sign-off's setup and hold (+0.137 ns and +0.019 ns) equal
+those of the ECO's last extraction within 1 ps, and ``make check-rules``
+on the final database passes every rule.
+
 SRAM registers
 ~~~~~~~~~~~~~~
 

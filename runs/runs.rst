@@ -344,6 +344,20 @@ Runs
      - 0
      - 0
      - 1,318,673 (routed)
+   * - 030
+     - 9e433bf
+     - ``make signoff`` (``--record``) from a clean checkout with the trunk
+       restore in a step of its own before the fill; the ECO closed in
+       four rounds; SIGNOFF PASS, 28 groups, and every own check passes
+       on the same final database (clock tree 0.510 ns at slow; the trunk
+       rule met after the step restored net16061); signoff/pending empty
+       (runs/030_restore_step.rst)
+     - +0.137 (sign-off)
+     - 0
+     - +0.019 (sign-off)
+     - 0
+     - 0
+     - 1,318,679 (routed)
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.

@@ -8,7 +8,7 @@ decomposition, solves both fields and streams soft symbols to the
 demodulator. Registers sit behind an AXI4-Lite port. It is one flat level
 on IHP SG13G2 at 120 MHz, with eight SRAM macros of the PDK.
 
-![Routed layout of run 029 (commit 201f080, the ECO's final database)](runs/029_routing_small.png)
+![Routed layout of run 030 (commit 9e433bf, the final database)](runs/030_routing_small.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -17,59 +17,50 @@ The views for the chip (`make handoff`) and how to integrate the block are in [d
 
 ## Status
 
-The latest whole run is run 029: `make signoff` in a clean clone of
-commit 201f080, from an empty build folder through synthesis, placement,
-the clock trees, routing, the ECO with its clock trim, GDS, sign-off
-(`--record`), the own checks, both netlist simulations and `make handoff`
-([runs/029_trunk_restore.rst](runs/029_trunk_restore.rst));
+The latest whole run is run 030: `make signoff` in a clean clone of
+commit 9e433bf, from an empty build folder through synthesis, placement,
+the clock trees, routing, the ECO with its clock trim, the trunk restore
+step, GDS, sign-off (`--record`), the own checks, both netlist
+simulations and `make handoff`
+([runs/030_restore_step.rst](runs/030_restore_step.rst));
 [runs/signoff.csv](runs/signoff.csv) is its record. Sign-off gives
-**SIGNOFF PASS** (28 groups, both modes, every corner), and every own
-check passes but one. **The block is not yet done against every
-target**: the trunk rule fails on the same final database, and it stands
-in [signoff/pending](signoff/pending):
+**SIGNOFF PASS** (28 groups, both modes, every corner), and **every own
+check passes on the same final database**: the clock trees at every
+corner, the outline, the trunk, padding and reserved-track rules, EM,
+TopMetal2, the scan shift through all eight chains and the four-state
+simulation. `signoff/pending` is empty. The block is signed off at run
+030, commit 9e433bf.
 
-- one clk_core trunk piece outside pin access, 6.92 um of Metal3 on
-  `net16061` at the CLK pin of `u_cg_solver.u_cell_c1` (`make
-  check-rules`). The main route kept every trunk (trials tr8 and tr8b);
-  the router's antenna round and the ECO's routes took net16061 up. Run
-  029 restored the trunk's wires inside the route step's session, and the
-  router's next route left the same pieces each time.
-
-After run 029, 3ff3c62 restores the trunks in a step of their own before
-the fill (`flow/trunk_restore_step.tcl`): on a copy of run 029's
-route-step database (trial tr11) it put net16061's wires back, routed 4
-nets again, and `make check-rules` then passed every rule. No whole run
-has used it yet, so the row stays in `signoff/pending`.
-
-Run 027 (commit c3bad0d, [runs/027_clock_trim.rst](runs/027_clock_trim.rst))
-had the same sign-off verdict and the same single miss (4.04 um at the
-same pin); run 026 had the clock skew over its limit too (0.618 ns at
-slow), and run 025's final database met the trunk rule.
+Run 030 is the first whole run with the trunk restore in a step of its
+own before the fill (3ff3c62). As in runs 026, 027 and 029, the route
+step's session took one clk_core trunk (`net16061`) off its layers at
+`u_cg_solver.u_cell_c1`'s CLK pin; the restore step put its wires back
+and routed the 7 nets in the way again, and `make check-rules` then
+found every trunk piece off Metal4 and Metal5 within pin access (55
+stubs, the longest 1.64 um).
 
 Release 1.0 is commit 2dabc75, run 021 (`make signoff RELEASE=1`,
 [runs/021_release_candidate.rst](runs/021_release_candidate.rst)): SIGNOFF
 FAIL on one port register's clock skew (0.522 ns against 0.5 ns) and a
-stale slew row, with setup +0.031 ns and hold +0.014 ns; the hand-off
-views described in [doc/integration.rst](doc/integration.rst) are still
-release 1.0's.
+stale slew row, with setup +0.031 ns and hold +0.014 ns. No release run
+(`RELEASE=1`) has been made since. The hand-off views that
+[doc/integration.rst](doc/integration.rst) describes are run 030's, from
+`make handoff` inside that run.
 
-After the release, run 022 (commit 528174f, with the new chain starts)
-stopped in its ECO on a repair net that the router left without a wire
-([runs/022_release_stop.rst](runs/022_release_stop.rst)). Run 023
-(commit 3c34f51, [runs/023_release_bar.rst](runs/023_release_bar.rst))
-routed that net again and closed the port skew: SIGNOFF FAIL on one
-register clock pin's slew at typical (168.07 ps against 150 ps) and the
-stale port-skew row; its final database failed the own clock skew check
-(0.846 ns at slow) and the trunk rule (six Metal3 pieces and an antenna
-diode on a trunk). The clock trees were then rebuilt with a tap for each
-region of the ungated registers, the balance on Metal4's wire figures, a
-copy of a gate for its registers across an SRAM row, and trunk pins moved
-clear of the grid's via columns and under their runs (commits d2890f7,
-e2e51cc and 5141105; trials t2 to t6 and run 024 in
-[runs/024_taps.rst](runs/024_taps.rst)). Run 024 (without the gate
-copies) stopped in a diverging ECO. Run 025
-([runs/025_clock_trees.rst](runs/025_clock_trees.rst)) and run 026 are
-described above. Earlier runs are in [runs/runs.rst](runs/runs.rst).
+Between the release and run 030: run 022 stopped in its ECO on a repair
+net that the router left without a wire
+([runs/022_release_stop.rst](runs/022_release_stop.rst)); run 023
+([runs/023_release_bar.rst](runs/023_release_bar.rst)) closed the port
+skew and missed one clock pin's slew at typical; the clock trees were
+rebuilt with taps, gate copies and trunk pins clear of the grid's via
+columns ([runs/024_taps.rst](runs/024_taps.rst),
+[runs/025_clock_trees.rst](runs/025_clock_trees.rst)); the ECO's clock
+trim closed the clock skew check
+([runs/027_clock_trim.rst](runs/027_clock_trim.rst)); and run 029
+([runs/029_trunk_restore.rst](runs/029_trunk_restore.rst)) gave SIGNOFF
+PASS with the trunk rule failing on one 6.92 um Metal3 piece, which the
+restore step of run 030 closed. Earlier runs are in
+[runs/runs.rst](runs/runs.rst).
 
 The specification, the interface, the review table, the bit-exact reference
 model, the full RTL at full size (eight SRAM macros, `LANES` = 2) and the
@@ -83,11 +74,11 @@ registers fixed at their pins, eight scan chains, clock trunks, balanced
 trees and repair on sign-off's wire models at both corners, and then an ECO
 on the routed database inside the router's own session.
 
-Every figure below is run 029's (`make signoff` at 201f080), from its
+Every figure below is run 030's (`make signoff` at 9e433bf), from its
 sign-off report or from the named target on its final database, run
 inside that `make signoff`, except where a row names another run.
 
-| Target | Required | Measured (run 029, commit 201f080) | From |
+| Target | Required | Measured (run 030, commit 9e433bf) | From |
 |---|---|---|---|
 | Slot throughput (`bench_slot_cycles`) | at most 81,000 cycles | 51,152 | sign-off, goals |
 | Testbench runs | 12 of 12 pass | 12 of 12 on the RTL; 24 of 24 gate-level runs on both netlists | sign-off, bench and gatesim |
@@ -95,62 +86,64 @@ inside that `make signoff`, except where a row names another run.
 | Line and branch coverage of the RTL | 90% each | 99.9%, 99.9% | sign-off, coverage |
 | Synthesized logic cells | about 32,000 (estimate) | 68,754 (limit 96,000) | sign-off, size |
 | Outline (die area, aspect) | 3,763,100 to 3,763,200 um2, 1.495 to 1.505 | 3,763,156 um2, 1.5002 | sign-off, goals |
-| Setup, routed and extracted | 0 | +0.053 ns, met at every corner in both modes | sign-off, slack |
-| Hold, routed and extracted | 0 | +0.020 ns worst (fast), met at every corner | sign-off, slack |
-| Slew and capacitance | Liberty limits | met (worst 2.444 ns against 2.507 ns, 273.7 fF against 300 fF) | sign-off, electrical |
-| Port budgets (every interface, both modes) | 65%, 45%, 50%, 50% of the period | met; clk_core port skew 0.262 ns at slow (limit 0.5 ns) | sign-off, sdc and clocks |
-| Clock pin slew at typical | 150 ps | 83.0 ps | sign-off, clocks |
-| clk_core insertion delay and skew over registers | 2.7 ns, 0.6 ns | final database: skew 0.516 ns at slow, 0.303 ns at typical, 0.238 ns at fast; insertion 2.158, 1.411 and 1.028 ns; tree database 0.386, 0.277 and 0.238 ns | `make check-clock-tree` |
+| Setup, routed and extracted | 0 | +0.137 ns, met at every corner in both modes | sign-off, slack |
+| Hold, routed and extracted | 0 | +0.019 ns worst (fast), met at every corner | sign-off, slack |
+| Slew and capacitance | Liberty limits | met (worst 2.465 ns against 2.507 ns, 281.3 fF against 300 fF) | sign-off, electrical |
+| Port budgets (every interface, both modes) | 65%, 45%, 50%, 50% of the period | met; clk_core port skew 0.257 ns at slow (limit 0.5 ns) | sign-off, sdc and clocks |
+| Clock pin slew at typical | 150 ps | 82.6 ps | sign-off, clocks |
+| clk_core insertion delay and skew over registers | 2.7 ns, 0.6 ns | final database: skew 0.510 ns at slow, 0.304 ns at typical, 0.242 ns at fast; insertion 2.153, 1.412 and 1.032 ns; tree database 0.386, 0.277 and 0.238 ns | `make check-clock-tree` |
 | SRAM clock advance | at most 0.4 ns | 0.300 ns | `make check-clock-tree` |
 | Static IR drop, DC EM | 3% per rail, LEF limits | IR drop 0.063% (VSS), 0.057% (VDD); EM pass, worst 0.090 of 1 mA/um on Metal1 | sign-off, ir; `make check-em` |
 | DRC (the kit's main rules), LVS, antennas | clean | drc (0 violations), lvs and antennas pass | sign-off |
 | RTL against the final netlist | equal | rtl and equiv pass | sign-off |
-| Power (typical, the bench's workload) | reported | 59.93 mW | sign-off, power |
+| Power (typical, the bench's workload) | reported | 59.92 mW | sign-off, power |
 | Scan chains | 8, by location, one clock each | all 8,672 flops shifted through the 8 chains of the final netlist | `make scan-sim` |
 | Four-state simulation | no control output unknown after reset | pass, 11 outputs over 64 cycles, final netlist | `make four-state` |
 | Padding on cells with five or more signal pins | one site each side | 1,656 cells padded, no side short | `make check-rules` |
-| Reserved Metal5 tracks | no block shape on them | clean (221,451 shapes) | `make check-rules` |
-| Clock trunks on Metal4 and Metal5 | 0.40 um width, 0.42 um spacing, other layers for pin access only | width and spacing met; **1 Metal3 piece outside pin access (6.92 um, fails)**; run 025's final database met the rule, and trial tr11 (the restore step of 3ff3c62 on run 029's route database) passed it | `make check-rules` |
+| Reserved Metal5 tracks | no block shape on them | clean (221,531 shapes) | `make check-rules` |
+| Clock trunks on Metal4 and Metal5 | 0.40 um width, 0.42 um spacing, other layers for pin access only | met: 55 pin-access stubs, the longest 1.64 um, none outside; width met, nearest other shape 0.613 um | `make check-rules` |
 | No TopMetal2 in the block | none | none | `make check-top-metal` |
 | Outline and utilization | as configured | pass; standard cells at 47.80% of the core outside the macros | `make check-outline` |
-| Hand-off views | GDS, LEF abstract, Liberty at three corners, netlists, SPEF, SDC per mode, rule report | all written; the abstract check passes; the rule report carries the trunk miss | `make handoff` |
+| Hand-off views | GDS, LEF abstract, Liberty at three corners, netlists, SPEF, SDC per mode, rule report | all written; the abstract check passes, and the rule report passes every rule | `make handoff` |
 
 Known misses and weaknesses:
 
 - The clock tree check failed on the final database at slow in every run
   from run 014 to run 026 (run 021 0.749 ns, run 023 0.846 ns, run 025
-  0.612 ns, run 026 0.618 ns) and passes in runs 027 (0.524 ns) and 029
-  (0.516 ns) with the ECO's clock trim, which removes delay buffers that
-  the balance put at the late trees' roots. Two causes stand behind the
-  trim: the balance works on placement estimates, on which the largest
-  tree (`u_cg_corr`'s) comes later than it is routed, and, up to run 027,
-  the trunk step moved the copy `u_cg_corr.u_cell_c0` 98.40 um off its
-  tree after the balance (fixed at 82b0bac; in run 029 the trim took one
-  buffer where run 027 took two).
-- The trunk rule fails on the final databases of runs 026, 027 and 029 on
-  one Metal3 piece of `net16061` at the CLK pin of
-  `u_cg_solver.u_cell_c1` (4.04 um in runs 026 and 027, 6.92 um in run
-  029), where the trunk route had left a via stack: a detailed route
-  after the main route (the router's antenna round, or in run 029 also
-  the ECO's rounds) took that trunk up and routed it again as a plain
-  net. Run 025's final database met the rule. A lock of the trunks for
-  the routes (marked special, their shapes written as special wires,
-  their pins taken off for the route, the pin access run again
-  afterwards, trials tr2 to tr7 in runs/027_clock_trim.rst) stopped or
-  failed in each form, and a do-not-touch mark changed nothing (trials
-  tr8 and tr8b); neither is in the flow. The restore of the trunk's
-  wires inside the route step's session did not hold (run 029); in a
-  step of its own (3ff3c62) it passed on run 029's route database (trial
-  tr11), which is not yet a whole run, and its effect on timing is not
-  yet measured.
+  0.612 ns, run 026 0.618 ns) and passes in runs 027 (0.524 ns), 029
+  (0.516 ns) and 030 (0.510 ns) with the ECO's clock trim, which removes
+  delay buffers that the balance put at the late trees' roots. The trim
+  stands for a cause that is not fixed: the balance works on placement
+  estimates, on which the largest tree (`u_cg_corr`'s) comes later than
+  it is routed. Up to run 027 the trunk step also moved the copy
+  `u_cg_corr.u_cell_c0` 98.40 um off its tree after the balance (fixed at
+  82b0bac; in runs 029 and 030 the trim took one buffer where run 027
+  took two).
+- The route step's session still takes `net16061` off its trunk layers
+  (runs 026, 027, 029 and 030, at `u_cg_solver.u_cell_c1`'s CLK pin):
+  the router's antenna round and the ECO's routes route that trunk again
+  as a plain net, while the main route alone keeps it (trials tr8 and
+  tr8b). The trunk rule is met on the final database only because the
+  restore step puts the wires back afterwards (run 030). A lock of the
+  trunks for the routes (trials tr2 to tr7 in runs/027_clock_trim.rst),
+  a do-not-touch mark (tr8, tr8b) and a restore inside the route step's
+  session (run 029) did not hold, and why the router in that session
+  takes the trunk up is inferred, not read in its code.
 - Run 024's ECO diverged (setup -0.645, -0.945, -1.911 ns) on
   `u_solver.write_symbol`'s chain of `sg13g2_buf_1` fanout buffers from
   placement (`fanout12010` to `fanout12026`, 1,500 um from the register
   to its loads), which no timing repair sized up in runs 024 to 027; in
   run 025 that path had +0.867 ns. Run 026's first ECO round read
   -1.163 ns through a `sg13g2_inv_1` on 329 fF of wire and the same kind
-  of chain. Why the timing repair leaves these `sg13g2_buf_1` chains is
-  not found.
+  of chain. The chains are the resize step's fanout repair (1,180 fanout
+  violations, 6,307 buffers, nearly all `sg13g2_buf_1`): the flow gives
+  that repair no slew or capacitance margin, so a `sg13g2_buf_1` with
+  eight loads over 1,700 um is within the Liberty limits, and timing
+  repair sizes only failing paths. Gain buffering ahead of placement
+  with margins of 60% and 50% took the placement's worst setup from
+  -3.79 ns to -0.49 ns at 2.7% more area (trials tr12 to tr15 on run
+  029's placement, in runs/030_restore_step.rst); it was not carried
+  through the tree, routing and sign-off, and is not in the flow.
 - Run 018's final database had an open on the clk_core trunk net
   `net16025` (`wire16035` X to `clk_core_tap` A), open already after its
   detailed route, which sign-off's routing, parasitics and lvs checks
@@ -214,7 +207,7 @@ Known misses and weaknesses:
   machine at 4611181 and 31 minutes at 2ecaff7 with two sign-off runs
   beside it, before `make test` ran beside the flow.
 
-The open items of sign-off stand in [signoff/pending](signoff/pending). The
+[signoff/pending](signoff/pending) has held no row since run 030. The
 design is timed flat, since it is one level: sign-off's timing is the flat
 timing.
 
