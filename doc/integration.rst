@@ -96,9 +96,10 @@ block never reads (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``,
 Ports
 -----
 
-Pins sit on three edges. The positions below are those of release 1.0
-(run 021's final database), read from the abstract that ``make handoff``
-wrote from it.
+Pins sit on three edges. The positions below are those of run 030's
+final database (commit 9e433bf), read from the abstract that ``make
+handoff`` wrote in that run (``make handoff-figures`` prints them). No pin
+has moved since release 1.0 (run 021).
 
 .. list-table::
    :header-rows: 1
@@ -225,17 +226,17 @@ tree paths, with the 5% derates:
      - clk_core, min to max (ns)
      - clk_cfg, min to max (ns)
    * - slow
-     - 1.43 to 2.25
-     - 2.00 to 2.02
+     - 1.64 to 2.15
+     - 2.08 to 2.09
    * - typical
-     - 0.89 to 1.51
-     - 1.26 to 1.27
+     - 1.08 to 1.38
+     - 1.31 to 1.32
    * - fast
-     - 0.59 to 1.07
-     - 0.87 to 0.88
+     - 0.74 to 0.98
+     - 0.90 to 0.91
 
 These are rising-edge figures of the models that ``make handoff`` wrote
-from release 1.0's database (run 021). The paths between the domains lie inside the
+from run 030's final database. The paths between the domains lie inside the
 block and are not in the models. The block was timed with the two clock
 pins' edges aligned, so any skew between them at the chip adds to those
 paths. To check them, the chip must time the block flat, with the netlist,
@@ -303,7 +304,7 @@ ignored.
    * - Chain
      - Clock
      - Ports
-     - Flops (release 1.0, run 021)
+     - Flops (run 030)
    * - 0 to 6
      - clk_core
      - ``scan_in[0..6]``, ``scan_out[0..6]``
@@ -326,13 +327,13 @@ Supplies
 ``VDD`` and ``VSS`` are straps of TopMetal1, 3.6 um wide, from the south
 edge to the north edge. They alternate every 18.9 um: 63 ``VDD`` straps
 from x = 19.53 um and 62 ``VSS`` straps from x = 38.43 um (strap centres,
-release 1.0, run 021). Every strap is a pin. The block has no TopMetal2, so the chip's
+run 030). Every strap is a pin. The block has no TopMetal2, so the chip's
 TopMetal2 grid can cross the block and land on the straps with TopVia2.
 
 The block's share of static IR drop is 3% of the supply on each rail,
 counted from its TopMetal1 pins. Sign-off's IR analysis takes the pins as
-ideal supplies and found 0.083% on ``VDD`` and 0.089% on ``VSS`` in
-release 1.0 (run 021).
+ideal supplies and found 0.057% on ``VDD`` and 0.063% on ``VSS`` in
+run 030.
 The drop of the chip's own grid down to the pins must be budgeted by the
 chip on top of the block's share.
 
@@ -344,10 +345,11 @@ The reserved tracks are horizontal centre lines at y = 1.68 k um from the
 die's south edge (k = 0 to 942), across the whole width. The layout keeps
 every Metal5 shape at least half the minimum width plus its own spacing
 from each line, which ``make check-rules`` checks on the final database.
-On release 1.0 (run 021, ``build/handoff/rules.rpt``) all 221,584 Metal5
-shapes are clear of the 943 lines (the closest 0.320 um from its line,
-where 0.310 um is needed); the same report finds the padding met on all
-1,656 padded cells and the trunk miss listed under Open items.
+On run 030's final database (``build/handoff/rules.rpt``) all 221,531
+Metal5 shapes are clear of the 943 lines (the closest 0.320 um from its
+line, where 0.310 um is needed); the same report finds the padding met on
+all 1,656 padded cells and every clock trunk on Metal4 and Metal5 apart
+from pin access.
 
 In the abstract the Metal5 obstruction is cut into bands that stay
 0.34 um from each line (0.10 um half width plus 0.24 um, the spacing of a
@@ -368,46 +370,21 @@ every BIST pin (``A_BIST_CLK``, ``A_BIST_EN``, ``A_BIST_MEN``,
 and the macros are not in the scan chains, so a memory test from the chip
 has to go through the functional ports.
 
-Open items
-----------
+Status
+------
 
-The block is not signed off. Release 1.0 is commit 2dabc75, built and
-judged by run 021 (``make signoff RELEASE=1`` in a clean clone): its
-sign-off verdict with the release bars is SIGNOFF FAIL. Setup (+0.031 ns)
-and hold (+0.014 ns) are met at every corner in both modes, and slew,
-capacitance, antennas, drc (the kit's main rules), lvs, routing, IR drop,
-power, the bench and the gate-level runs pass there. The misses below are
-those of run 021's final database, from which the views are written, and
-are listed with their figures in the project's pending list.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-     - Run
-   * - clk_core port skew (sign-off)
-     - 0.522 ns at slow against 0.5 ns, at ``u_fact1.rdata[8]`` (2.299 ns
-       against a mean of 1.777 ns over the port registers), a port
-       register only as the first flop of scan chain 4 (fed by
-       ``scan_in[4]``); met at typical and fast
-     - 021
-   * - clock skew (own check)
-     - clk_core skew over flops 0.749 ns at slow (0.6 ns); 0.481 ns at
-       fast and 0.581 ns at typical; insertion within 2.7 ns at every
-       corner (2.190 ns at slow)
-     - 021
-   * - clock trunks (own check)
-     - 2 Metal3 pieces of the clk_core trunk that are not pin access
-       (2.60 and 2.12 um, at the CLK pins of ``u_cg_output`` and
-       ``u_cg_corr``)
-     - 021
-
-The skew over flops is inside the block: the timing models and the SPEF
-carry the arrivals as routed, and every path inside the block meets setup
-and hold with them. The trunk pieces are short Metal3 jogs that drc, lvs
-and the routing check pass; they break only the project's own rule for the
-trunks' layers.
+The views are those of run 030, ``make signoff`` in a clean clone of
+commit 9e433bf. Its sign-off verdict is SIGNOFF PASS in both modes at
+every corner (setup +0.137 ns, hold +0.019 ns), with slew, capacitance,
+antennas, drc (the kit's main rules), lvs, routing, IR drop, power, the
+bench and the gate-level runs passing, and every own check of the project
+passes on the same final database, the clock trees (skew over the flops
+0.510 ns at slow) and the trunk rule included. The project's pending list
+is empty. Run 030 was not a release run (``make signoff RELEASE=1``).
+Release 1.0 (commit 2dabc75, run 021) is the last release, and its
+verdict was SIGNOFF FAIL on one port register's clock skew (0.522 ns
+against 0.5 ns at slow), with the clock skew over flops (0.749 ns) and two
+trunk pieces on Metal3 failing the own checks.
 
 On the views themselves:
 
@@ -420,8 +397,8 @@ On the views themselves:
   against fF) and, in func, in the ``scan_in[7]`` and ``scan_out[7]``
   budgets, which changed in the constraints after the run.
 * ``make handoff`` has run on run 010's database, on run 012's flow
-  database, and on the final (ECO) databases of runs 014, 020 and 021;
-  the views of release 1.0 are run 021's.
+  database, and on the final (ECO) databases of runs 014, 020, 021, 029
+  and 030; the views described here are run 030's.
 * Two runs of ``write_timing_model`` (slow) and of
   ``write_abstract_lef`` with the netlists on the same database gave
   identical files.
