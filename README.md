@@ -201,9 +201,9 @@ Known misses and weaknesses:
   run fails with a bench message instead of sweeping.
 - CI (`.ci/run`) runs `make test` beside `make ci-flow`, which reads the
   file list of `design.json` once and runs the checks of the placed design
-  side by side. On the CI machine it passed in 725 s at 2dabc75, and in a
-  clean clone at 1e3f7cc in 637 s beside a flow run of eight threads,
-  within the aim of 20 minutes; earlier it took 21.5 minutes on a quiet
+  side by side. On the CI machine it passed in 732 s at 9e433bf, and in
+  a clean clone with an empty HOME at 9701132 in 808 s beside a flow
+  trial of eight threads, within the aim of 20 minutes; earlier it took 21.5 minutes on a quiet
   machine at 4611181 and 31 minutes at 2ecaff7 with two sign-off runs
   beside it, before `make test` ran beside the flow.
 
