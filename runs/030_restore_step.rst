@@ -176,3 +176,44 @@ with 0.6 to 1.0 ns slews), at 2.7% more area. The trials stop at
 detailed placement: the tree, routing, the ECO and sign-off were not run
 on them, so their effect on the final slack, on hold and on congestion is
 unknown, and the change is not in the flow.
+
+Trial tr16 (the same change in the flow, after the run)
+-------------------------------------------------------
+
+``runs/trials/tr16_gain_buffering.patch`` puts gain buffering into the
+global placement step's first hook and the margins into the resize step,
+and was run from run 030's ``3_2_place_iop.odb`` (a copy of its build
+folder) with ``make place``, ``cts`` and ``global-route`` on 8 threads.
+The gain buffering inserted 6,194 buffers in 5,404 nets, and the resize
+step then 1,003 more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree
+     - Run 030
+     - tr16
+   * - Setup, worst (ns)
+     - -0.07
+     - +0.02
+   * - Hold, worst (ns)
+     - +0.05
+     - +0.05
+   * - Hold buffers inserted
+     - 326
+     - 1,121
+   * - Estimated wire length (um)
+     - 3,460,650
+     - 4,449,180
+   * - Global route, extra iterations for overflow
+     - 6, then clean
+     - 30 without clearing it, then another round
+
+The trees of larger buffers gave 0.09 ns of setup after the tree, but the
+placement came out with 29% more wire, hold repair took over three times
+the buffers, and the first global route did not clear its overflow in 30
+extra iterations (it disabled a clock net's non-default rule and started
+again). The trial was stopped there, so routing and sign-off were not
+reached. The change is not taken into the flow: the fanout trees stay as
+the resize step builds them, and the ECO repairs what fails after routing
+(run 030: four rounds).

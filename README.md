@@ -142,8 +142,11 @@ Known misses and weaknesses:
   repair sizes only failing paths. Gain buffering ahead of placement
   with margins of 60% and 50% took the placement's worst setup from
   -3.79 ns to -0.49 ns at 2.7% more area (trials tr12 to tr15 on run
-  029's placement, in runs/030_restore_step.rst); it was not carried
-  through the tree, routing and sign-off, and is not in the flow.
+  029's placement, in runs/030_restore_step.rst). Put into the flow
+  (trial tr16 from run 030's placement), it gave +0.02 ns of setup after
+  the tree against -0.07 ns, but 29% more estimated wire, 1,121 hold
+  buffers against 326 and a global route that did not clear its
+  overflow, so it is not in the flow.
 - Run 018's final database had an open on the clk_core trunk net
   `net16025` (`wire16035` X to `clk_core_tap` A), open already after its
   detailed route, which sign-off's routing, parasitics and lvs checks
