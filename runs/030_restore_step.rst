@@ -212,7 +212,7 @@ step then 1,003 more.
 The trees of larger buffers gave 0.09 ns of setup after the tree, but the
 placement came out with 29% more wire, hold repair took over three times
 the buffers, and the first global route did not clear its overflow in 30
-extra iterations (it disabled a clock net's non-default rule and started
+extra iterations (it disabled one net's non-default rule and started
 again). The trial was stopped there, so routing and sign-off were not
 reached. The change is not taken into the flow: the fanout trees stay as
 the resize step builds them, and the ECO repairs what fails after routing
