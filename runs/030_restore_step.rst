@@ -175,7 +175,7 @@ of slack at placement (tr12: 0.947 ns, through three ``sg13g2_buf_1``
 with 0.6 to 1.0 ns slews), at 2.7% more area. The trials stop at
 detailed placement: the tree, routing, the ECO and sign-off were not run
 on them, so their effect on the final slack, on hold and on congestion is
-unknown, and the change is not in the flow.
+unknown here; trial tr16 below carried the change further.
 
 Trial tr16 (the same change in the flow, after the run)
 -------------------------------------------------------
