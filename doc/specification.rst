@@ -64,8 +64,9 @@ Bit 31 of every word is the slot mark. It is set on the first chip of field
 1 and clear on every other word. Chip words carry 12-bit I and Q; response
 words carry 15-bit I and Q, so bit 31 is free in both (see the interface
 document for the bit fields). ``K`` is not sent with the slot. It comes
-from the parameter set that ``jd_input`` copies from ``jd_regs`` when it
-accepts the marked word.
+from the set committed in the clk_core cycle after the marked word moves at
+the port, which the word carries through the skid buffer to ``jd_input``'s
+framing (interface, Framing).
 
 Arithmetic
 ----------

@@ -67,8 +67,15 @@ module jd_input (
     reg  [1:0]  skid_count;
     reg         skid_filled;   // copy of skid_count != 0 for the data select
 
+    // Each entry also holds the committed set of the cycle after its word
+    // moved at the port, which a mark takes however long it waits.
+    wire [23:0] port_set = {active_codes, active_threshold, active_row_limit};
+    reg  [23:0] skid_head_set;
+    reg  [23:0] skid_tail_set;
+
     wire        head_valid = skid_filled || port_taken;
     wire [31:0] head_data = skid_filled ? skid_head : port_data;
+    wire [23:0] head_set = skid_filled ? skid_head_set : port_set;
     wire        consume;
 
     wire        pop = head_valid & consume;
@@ -91,21 +98,26 @@ module jd_input (
             2'd0: begin
                 if (push) begin
                     skid_head <= port_data;
+                    skid_head_set <= port_set;
                 end
             end
             2'd1: begin
                 if (pop && push) begin
                     skid_head <= port_data;
+                    skid_head_set <= port_set;
                 end else if (push) begin
                     skid_tail <= port_data;
+                    skid_tail_set <= port_set;
                 end
             end
             default: begin
                 if (pop) begin
                     skid_head <= skid_tail;
+                    skid_head_set <= skid_tail_set;
                 end
                 if (pop && push) begin
                     skid_tail <= port_data;
+                    skid_tail_set <= port_set;
                 end
             end
         endcase
@@ -180,16 +192,11 @@ module jd_input (
     end
 
     // PARAMETER SET
-    // The committed set is sampled when the mark is taken from the skid
-    // buffer, in operation one cycle after it moved. A commit can change the
-    // set only at the edge on which the mark moved, where either set is
-    // allowed. A mark does not wait for its pair, because the previous slot
-    // cannot finish before the correlator has released that pair.
+    // A slot takes the set that came with its mark: the committed set of the
+    // cycle after the mark moved at the port.
     always @(posedge clk) begin
         if (start_slot) begin
-            slot_codes <= active_codes;
-            slot_threshold <= active_threshold;
-            slot_row_limit <= active_row_limit;
+            {slot_codes, slot_threshold, slot_row_limit} <= head_set;
         end
     end
 

@@ -161,12 +161,14 @@ module jd_seq (
     end
 
     // STATUS LEVELS
+    // A slot's last word clears slot_open at the edge at which slot_done
+    // rises, and pair_busy is set an edge later, so slot_done bridges them.
     always @(posedge clk) begin
         if (reset) begin
             busy <= 1'b0;
             frozen_row <= 3'd0;
         end else begin
-            busy <= slot_open || pair_busy != 2'b00 || phase != IDLE;
+            busy <= slot_open || slot_done || pair_busy != 2'b00 || phase != IDLE;
             if (output_end) begin
                 frozen_row <= slot_frozen;
             end

@@ -1854,6 +1854,42 @@ module jd_tb;
     void'(push_slot(14));
     wait_idle();
     check_registers(0);
+
+    busy_sweep();
+  endtask
+
+  // STATUS reads taken at each clk_core edge from 2 before to 8 after the
+  // edge at which a slot's last word moves at the port, each with that slot
+  // alone in the block: BUSY reads 1 at every one (interface, Register map:
+  // a slot is held in the block). A clk_core reset then drops the slot.
+  task automatic busy_sweep();
+    logic [31:0] status;
+    longint base, last, target;
+    for (int t = -2; t <= 8; t++) begin
+      wait_idle();
+      cfg_edge();
+      base = cycle;
+      // slot 14's 735 words move at consecutive edges from the release on;
+      // the shift puts the read's edge, last + t, on a clk_cfg edge
+      fe_release_cycle = base + 4 + (t % 2 == 0 ? 1 : 0);
+      last = fe_release_cycle + in_count(14);
+      target = last + t;
+      probe_cycle = -1;
+      probe_number = push_slot(14) + in_count(14) - 1;
+      // a read offered after clk_cfg edge E is taken at edge E + 4
+      while (cycle < target - 4) @(posedge clk_core);
+      read_status(status, 1);
+      while (probe_cycle < 0) @(posedge clk_core);
+      if (probe_cycle != last || read_taken_cycle != target)
+        fail($sformatf("busy sweep: last word at %0d, read at %0d, expected %0d and %0d",
+                       probe_cycle, read_taken_cycle, last, target));
+      probe_number = -1;
+      fe_release_cycle = 0;
+      fire_reset(0, 0.3);
+      core_reset_end();
+    end
+    wait_idle();
+    check_registers(0);
   endtask
 
   task automatic test_framing();
@@ -1943,6 +1979,46 @@ module jd_tb;
     check_registers(0);
 
     capture_sweep();
+    skid_wait();
+  endtask
+
+  // Slot 13 holds the Gram store to the end of its factorization, so the
+  // first response word of the cut slot behind it waits at the head of the
+  // skid buffer, and the mark of the next slot waits behind that word. A
+  // commit, then a clk_cfg reset, about 100 clk_core cycles after that mark
+  // moved does not reach its slot, which keeps slot 14's set (interface,
+  // Framing: the slot captures the set one clk_core cycle after its mark
+  // moves at the port). A wrong set shows as wrong symbols or a lost slot.
+  task automatic skid_wait();
+    longint mark;
+    for (int variant = 0; variant < 2; variant++) begin
+      wait_idle();
+      clear_status();
+      program_set(slot_set(13));
+      mark = push_slot(13);
+      wait_moved(mark + 1);
+      program_set(slot_set(14));
+      void'(push_slot(14, 0, 704));
+      mark = push_slot(14);
+      wait_moved(mark + 1);
+      cycles(100);
+      if (fe_ready !== 1'b0 || words_moved != mark + 1)
+        fail("skid wait: the mark does not wait in the skid buffer");
+      if (variant == 0) begin
+        program_set(make_set(2, 2, 100));
+      end else begin
+        fire_reset(1, 0.3);
+        cfg_reset_end();
+        // The frame error of the mark that drops the cut slot is raised when
+        // the mark is taken from the skid buffer (interface, Framing), which
+        // comes after this reset, so the flag must read 1 from then on.
+        flags[FE].state = 1;
+        flags[FE].prior = 1;
+        flags[FE].last_event = cycle;
+      end
+      wait_idle();
+      check_registers(0);
+    end
   endtask
 
   // Marks move at each clk_core edge around clk_cfg edge 4 after rst_cfg_n
