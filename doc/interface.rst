@@ -162,7 +162,9 @@ The block is not obliged to take a word in any given cycle. It holds
 ``fe_ready`` low when both chip-buffer pairs are in use, while the responses
 of a slot wait for the previous slot's factorization, and while the core is
 in reset. ``fe_ready`` may fall in a cycle in which ``fe_valid`` is high, and
-the word offered then is not taken.
+the word offered then is not taken. In an empty block out of reset
+``fe_ready`` is high, so a word offered there moves at the next clk_core
+edge.
 
 Framing
 ~~~~~~~
@@ -176,6 +178,11 @@ Framing
 * Unmarked words that arrive with no slot open are dropped, and the framing
   error bit is set once for the run of dropped words. This is the case after
   a core reset that falls inside a slot, until the next mark.
+* The framing error bit is set when the framing takes the first word of a
+  dropped run, or the mark that drops a slot. The framing takes a word in
+  the clk_core cycle after it moves at the port, or later while the skid
+  buffer ahead of it waits (for response words that wait for the previous
+  slot's factorization).
 * The word after a slot's last word must be a mark. An unmarked word there
   is dropped as above.
 
@@ -183,7 +190,9 @@ Slot order
 ~~~~~~~~~~
 
 Slots are processed and output in the order of their marks. The block holds
-at most two slots: one being processed and one being received.
+at most three slots: one being processed, one received whole and waiting,
+and one being received, whose responses wait for the factorization of the
+slot ahead.
 
 Symbol output stream
 --------------------
@@ -217,12 +226,18 @@ AXI4-Lite transfers
 
 * A write is taken when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high
   and no write response is waiting. ``s_axi_awready`` and ``s_axi_wready``
-  are then high together for one cycle. The address and data channels can
-  arrive in any order. The write response (``s_axi_bvalid``) follows in a
-  later cycle and is held until ``s_axi_bready``.
+  are then high together for one cycle, and low in every other cycle. The
+  write is taken at the clk_cfg edge after the first edge at which both
+  valids are high and no write response is waiting, and ``s_axi_bvalid``
+  rises at that edge and is held until ``s_axi_bready``. The address and
+  data channels can arrive in any order.
+* A write acts at the clk_cfg edge at which it is taken, so a read taken at
+  a later edge returns the new value.
 * A read is taken when ``s_axi_arvalid`` is high and no read data is
-  waiting. ``s_axi_arready`` is high for one cycle, and ``s_axi_rvalid``
-  with the data follows in a later cycle and is held until
+  waiting. ``s_axi_arready`` is high for one cycle, and low in every other
+  cycle. The read is taken at the clk_cfg edge after the first edge at which
+  ``s_axi_arvalid`` is high and no read data is waiting, and
+  ``s_axi_rvalid`` rises with the data at that edge and is held until
   ``s_axi_rready``.
 * The two lower address bits are ignored. ``s_axi_wstrb`` is ignored, and
   every write writes the whole register.
@@ -342,12 +357,41 @@ Status
 ~~~~~~
 
 ``FRAME_ERROR`` is set when the input drops words or a slot (see Framing).
-``ILLEGAL`` is set by a refused write. ``PIVOT`` is set when a slot's
-factorization clamps a diagonal to 1 (specification, section
-Factorization). The three bits stay set until software writes 1 to them.
-If an event sets a bit in the same cycle in which software clears it, the
-bit stays set. ``SLOTS`` and ``FROZEN`` change when a slot's last word has
-moved on the output.
+``ILLEGAL`` is set by a refused write. ``PIVOT`` is set once for each slot
+whose factorization clamps a diagonal to 1 (specification, section
+Factorization), when that slot's substitution ends. The three bits stay set
+until software writes 1 to them. If an event sets a bit in the same cycle in
+which software clears it, the bit stays set. ``SLOTS`` and ``FROZEN`` change
+when a slot's last word has moved on the output.
+
+A ``STATUS`` read returns the levels of the clk_core cycle before the
+clk_cfg edge at which it is taken. Counted in clk_core edges from the event
+to that edge, a read shows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Read taken at or after
+   * - ``FRAME_ERROR``: the framing takes the dropped word, or the mark that
+       drops a slot, in the cycle after it moved at the port (Framing)
+     - 5 edges after the move
+   * - ``SLOTS`` and ``FROZEN``: a slot's last symbol word moves
+     - 4 edges after the move
+   * - ``PIVOT``: the slot's substitution ends
+     - the edge at which ``sym_valid`` rises with the slot's first word
+   * - ``ILLEGAL``: a refused write is taken
+     - the next clk_cfg edge
+   * - ``BUSY`` rises: a slot's mark moves at the port into an empty block
+     - 3 edges after the move
+   * - ``BUSY`` falls: the last symbol word of the last slot held moves
+     - 3 edges after the move
+   * - ``BUSY`` falls: core reset (Resets)
+     - edge 5 after ``rst_core_n`` falls
+
+Reads taken before those edges may return the old value. ``BUSY`` stays 1 from
+its rise to its fall, through every hand-over between the units; a slot
+that a mark drops is replaced by the new slot, so ``BUSY`` stays 1 there.
 
 Collisions and order
 --------------------
@@ -357,9 +401,10 @@ Collisions and order
 
    * - Case
      - Outcome
-   * - commit in the clk_cfg cycle in which a marked word moves
+   * - commit taken at a clk_cfg edge from one clk_core edge before to one
+       after the edge at which a marked word moves
      - the slot takes either the old set or the new one, whole; which one is
-       free
+       free. A commit taken earlier reaches the slot, a later one does not
    * - write of a staged register after a commit, before the mark
      - the slot takes the committed set; the write waits for the next
        commit
@@ -428,7 +473,7 @@ counted from the first edge that samples the port's new level (edge 1).
      - 5 after the fall to 4 after the rise
      -
    * - port outputs take their reset values: ``fe_ready``, ``sym_valid``
-       and ``sym_last`` low, ``BUSY`` reads 0; AXI4-Lite ready and valid
+       and ``sym_last`` low, ``BUSY`` 0 (read from edge 5); AXI4-Lite ready and valid
        outputs low
      - 4 after the fall
      - 4 after the fall

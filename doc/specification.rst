@@ -233,7 +233,9 @@ matched filter sees only the 352 chips of the field, so the last symbols of
 a field carry a small error at 16 codes. Freezing the factor at a row that
 has not converged adds an error that grows as the row limit falls. On the
 reference model's slot library the fixed-point result lies within 2.2% of
-a floating-point solution frozen at the same row.
+a floating-point solution frozen at the same row. Only this figure on the
+library is promised; no bound is given for other slots at the operating
+point.
 
 Memories
 --------
@@ -436,56 +438,39 @@ Slot schedule
 -------------
 
 Cycles at 16 codes and row limit 5 with no early convergence, measured on
-the RTL in unit benches (correlator and solver) from start to done. The
-``LANES`` 2 column is the current RTL. The ``LANES`` 3 and 4 columns were
-measured before the clamped result got its own register, which adds about
-1,000 cycles of factorization.
+the RTL at ``LANES`` 2 in unit benches (correlator and solver) from start to
+done. The table holds measured figures; the bound is the budget of 81,000
+cycles per slot.
 
 .. list-table::
    :header-rows: 1
 
    * - Phase
      - Work
-     - LANES 2
-     - LANES 3
-     - LANES 4
+     - Cycles
    * - input
      - 704 chip and 496 response words
-     - overlapped
-     - overlapped
      - overlapped
    * - correlator
      - 8,056 Gram and 21,344 matched-filter MACs
      - 15,258
-     - 15,258
-     - 15,258
    * - factorization
      - 1,704 entries, 19,784 MACs, 80 ``rsqrt``, compare passes
      - 18,701
-     - 15,938
-     - 17,329
    * - substitution
      - 2 passes of 352 rows, 32,064 MACs
      - 16,828
-     - 16,812
-     - 16,812
    * - output
      - 352 words
-     - 352
-     - 352
      - 352
    * - slot
      -
      - 51,200
-     - 48,400
-     - 49,800
 
-The budget is 81,000 cycles per slot. Factorization is bound by the loop
-from one entry to the next (10 cycles at ``LANES`` 2), so lanes beyond
-three do not help, and at four the second combine stage makes it slower.
-Substitution takes one cycle more than its terms for each row, since the
-symbol store's single port also serves the matched-filter read and the
-result write, so it is the same at every ``LANES``. The slot figure is the
+Factorization is bound by the loop from one entry to the next (10 cycles
+at ``LANES`` 2). Substitution takes one cycle more than its terms for each
+row, since the symbol store's single port also serves the matched-filter
+read and the result write. The slot figure is the
 sum of the phases plus the sequencer's hand-overs; the testbench's
 ``FIGURE slot_cycles`` is the measured one.
 
