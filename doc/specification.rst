@@ -726,6 +726,16 @@ Changes after freeze:
        reset's single net spanned the die within one cycle
      - 68,767 logic cells, 8,672 flops, 997,880 um2; the outline is kept
        (52.1% of the core)
+   * - 01bb8e0
+     - each skid buffer entry of ``jd_input`` carries the set committed in
+       the cycle after its word moved at the port, and a mark takes that
+       set; ``BUSY`` counts ``slot_done``
+     - failing port-level cases: a mark that waited in the skid buffer took
+       a set committed (or a clk_cfg reset) after it moved, and ``BUSY``
+       read 0 for one cycle after a slot's last word (bench runs params and
+       registers, which fail on the RTL before it)
+     - 68,862 logic cells, 8,720 flops, 999,237 um2 (run 031's synthesis);
+       the outline is kept (52.2% of the core)
 
 The eight macros stand in three horizontal strips, 191.34 um tall.
 
