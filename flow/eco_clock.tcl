@@ -259,12 +259,21 @@ proc eco_trim_arrival {inst pin} {
 }
 
 # Removes a chain buffer: its output net's loads go to its input's net,
-# whose wires the round then routes again (eco_unroute_changed).
+# whose wires the round then routes again (eco_unroute_changed). Both nets'
+# wires are removed first, so that the router of this session drops their
+# shapes before the net and the cell go: with the wires still on the net,
+# run 031's first round ended in the router's pin access (signal 11) after
+# two buffers of one chain were removed.
 proc eco_trim_remove {inst} {
   set input [$inst findITerm A]
   set output [$inst findITerm X]
   set in_net [$input getNet]
   set out_net [$output getNet]
+  foreach net [list $in_net $out_net] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   set loads {}
   foreach iterm [$out_net getITerms] {
     if {$iterm ne $output} {

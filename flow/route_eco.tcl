@@ -30,6 +30,9 @@ source $::env(FLOW_SCRIPTS)/trunk_restore.tcl
 # ECO_CLOCK=1 and is not part of the flow (specification, Clock trees).
 source $::env(FLOW_SCRIPTS)/eco_clock.tcl
 set ::eco_clock [expr {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK)}]
+# ECO_TRIM=0 leaves the clock trim out (run 031b, beside run 031's second
+# route step); the flow runs it.
+set ::eco_trim [expr {![info exists ::env(ECO_TRIM)] || $::env(ECO_TRIM)}]
 
 # Three rounds: run 014's second round left one endpoint at -0.087 ns
 # (u_solver.level_0[10], behind a sg13g2_nand3_1 driving 141 fF of routed
@@ -400,7 +403,7 @@ for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
   # The trim changes the netlist outside the repair, so the parasitics
   # are set up again as eco_parasitics sets them (without that, trial
   # tr1's repair_design stopped with EST-0104).
-  if {$round == 1 && [eco_trim_clock]} {
+  if {$round == 1 && $::eco_trim && [eco_trim_clock]} {
     estimate_parasitics -placement
     foreach corner {slow fast} {
       read_spef -corner $corner $::env(RESULTS_DIR)/eco_$round/${corner}_eco.spef
