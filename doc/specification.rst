@@ -1299,18 +1299,20 @@ checks.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Four of sign-off's mutants survive the twelve runs, within its bars
-(``make test`` on the RTL with the registered reset distribution, 93.3% of
-all mutants and 90.0% of the control ones caught). A fifth, bit 1 of the
-reset value of the correlator's ``stage7`` flags, survived on the RTL of
-7fba2bf and is caught by the reset runs since the distribution, so its row
-below is kept for the record. We read the RTL at each survivor and
-ran the twelve runs of each mutant with the bench's ``+trace`` plusarg,
-which prints every change of the outputs: no output differs from the
-unmutated RTL in any clk_core cycle. The same trace of a caught mutant (a
-bit of the output unit's last address) differs from the 323rd change on. None of the
-four can be seen at the ports in operation (``scan_mode`` and ``scan_en``
-low), so they are left as survivors and not answered by a bench run.
+Five of sign-off's mutants survive the twelve runs, within its bars
+(``make test`` at 01bb8e0: 90.0% of all mutants and 90.0% of the control
+ones caught). Bit 1 of the reset value of the correlator's ``stage7``
+flags survived on the RTL of 7fba2bf, was caught by the random-start
+``reset_min`` run from the reset distribution (d361e81) on, and survives
+again at 01bb8e0; that the new flops of 01bb8e0 moved that run's random
+start values is inferred, not traced. The RTL was read at each survivor,
+and the twelve runs of each mutant were run with the bench's ``+trace``
+plusarg, which prints every change of the outputs: no output differs from
+the unmutated RTL in any clk_core cycle (for ``stage7``, at 01bb8e0). The
+same trace of a caught mutant (a bit of the output unit's last address)
+differs from the 323rd change on. None of the five can be seen at the
+ports in operation (``scan_mode`` and ``scan_en`` low), so they are left
+as survivors and not answered by a bench run.
 
 .. list-table::
    :header-rows: 1
@@ -1335,7 +1337,7 @@ low), so they are left as survivors and not answered by a bench run.
        last row, or an equivalence proof given more time than the mutants
        check allows.
    * - bit 1 of the reset value of the correlator's ``stage7`` flags
-       inverted (caught since the reset distribution)
+       inverted
      - Bit 1 is the matched-filter flag. Every use of the stage flags also
        needs the valid flag (bit 0), which the reset still clears.
      - An assertion on the reset value of the stage flags, or an

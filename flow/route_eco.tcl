@@ -33,6 +33,9 @@ set ::eco_clock [expr {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK)}]
 # ECO_TRIM=0 leaves the clock trim out (run 031b, beside run 031's second
 # route step); the flow runs it.
 set ::eco_trim [expr {![info exists ::env(ECO_TRIM)] || $::env(ECO_TRIM)}]
+# ECO_PIN_SWAP=0 keeps the setup repair from swapping pins (run 031c,
+# beside run 031's route step); the flow lets it swap.
+set ::eco_setup_args [expr {[info exists ::env(ECO_PIN_SWAP)] && !$::env(ECO_PIN_SWAP) ? {-skip_pin_swap} : {}}]
 
 # Three rounds: run 014's second round left one endpoint at -0.087 ns
 # (u_solver.level_0[10], behind a sg13g2_nand3_1 driving 141 fF of routed
@@ -420,7 +423,7 @@ for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
     eco_upsize_capacitance_drivers
     eco_fix_slew_drivers
     eco_mode func
-    repair_timing -setup -setup_margin $::eco_setup_margin -verbose
+    repair_timing -setup -setup_margin $::eco_setup_margin {*}$::eco_setup_args -verbose
     eco_mode flow
     repair_timing -hold -hold_margin $::eco_hold_margin -verbose
     hold_trunks 0
