@@ -349,6 +349,10 @@ proc eco_trim_clock {} {
     }
     lassign [lindex [dict get $chains $late] 0] inst delay
     dict set chains $late [lrange [dict get $chains $late] 1 end]
+    # ECO_TRIM_ONE=1 (trial tr18): at most one buffer from each chain.
+    if {[info exists ::env(ECO_TRIM_ONE)] && $::env(ECO_TRIM_ONE)} {
+      dict set chains $late {}
+    }
     dict set shift $late [expr {([dict exists $shift $late] ? [dict get $shift $late] : 0.0) + $delay}]
     lappend removed [list $inst $late $delay]
   }
