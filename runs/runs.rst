@@ -358,6 +358,31 @@ Runs
      - 0
      - 0
      - 1,318,679 (routed)
+   * - 031
+     - 01bb8e0
+     - ``make signoff`` from a clean checkout with the skid buffer's
+       parameter sets; the route step ended in the router's pin access
+       (signal 11) in the ECO's first round after the clock trim, in three
+       tries and in trial tr18 (one trimmed buffer)
+       (runs/031_skid_set.rst)
+     - -1.562 (ECO's first extraction)
+     -
+     - -0.155 (ECO's first extraction)
+     - 0
+     - 0 (main route)
+     - 999,237 (synthesis)
+   * - 031b
+     - c6e995c
+     - the flow of run 031 from synthesis with ``ECO_TRIM=0``: the ECO
+       ended at -0.388 ns after three rounds, and the route step stopped on
+       an antenna diode on a trunk net (FLW-0992); no sign-off
+       (runs/031_skid_set.rst)
+     - -0.388 (ECO's last extraction)
+     - -1.03
+     - +0.049 (ECO's last extraction)
+     - 0
+     - 0 (ECO's last route)
+     - 999,237 (synthesis)
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.

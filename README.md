@@ -17,7 +17,25 @@ The views for the chip (`make handoff`) and how to integrate the block are in [d
 
 ## Status
 
-The latest whole run is run 030: `make signoff` in a clean clone of
+The RTL at HEAD is not signed off. Commit 01bb8e0 changed the input and
+the sequencer: each entry of the input's skid buffer now carries the set
+committed in the cycle after its word moved at the port, so a mark that
+waits in the buffer keeps that set, and `BUSY` no longer reads 0 for one
+cycle after a slot's last word. The `params` and `registers` runs test
+both (they fail on the RTL before it), and `make test` passes (8303293).
+Its layout did not close in this state
+([runs/031_skid_set.rst](runs/031_skid_set.rst)): in run 031 the route
+step ended in the detailed router's pin access (signal 11) in the ECO's
+first round, after the clock trim removed two buffers of one chain, in
+every try from the same global-route database, and with one trimmed
+buffer (trial tr18) as with two; run 031b, the same flow with the trim
+left out (`ECO_TRIM=0`), routed that round, but its ECO ended at -0.388 ns
+of setup after three rounds and the route step stopped on an antenna diode
+that the router had put on a clk_core trunk net (FLW-0992). Neither run
+reached sign-off. The figures below are run 030's, a layout of the RTL
+before 01bb8e0.
+
+The last signed-off run is run 030: `make signoff` in a clean clone of
 commit 9e433bf, from an empty build folder through synthesis, placement,
 the clock trees, routing, the ECO with its clock trim, the trunk restore
 step, GDS, sign-off (`--record`), the own checks, both netlist
@@ -28,8 +46,8 @@ simulations and `make handoff`
 check passes on the same final database**: the clock trees at every
 corner, the outline, the trunk, padding and reserved-track rules, EM,
 TopMetal2, the scan shift through all eight chains and the four-state
-simulation. `signoff/pending` is empty. The block is signed off at run
-030, commit 9e433bf.
+simulation. The block was signed off at run 030, commit 9e433bf, with
+the RTL before 01bb8e0.
 
 Run 030 is the first whole run with the trunk restore in a step of its
 own before the fill (3ff3c62). As in runs 026, 027 and 029, the route
@@ -64,26 +82,29 @@ restore step of run 030 closed. Earlier runs are in
 
 The specification, the interface, the review table, the bit-exact reference
 model, the full RTL at full size (eight SRAM macros, `LANES` = 2) and the
-testbench are in place. The RTL was frozen at commit 6b2e6d9. Two changes
+testbench are in place. The RTL was frozen at commit 6b2e6d9. Three changes
 after freeze are listed with their reasons in the specification: 7fba2bf
-(from sign-off's rtl check) and d361e81, a registered reset distribution
+(from sign-off's rtl check), d361e81, a registered reset distribution
 (from run 010's setup miss on the reset net), which was reviewed by edge
-cases (R17 to R22 of the review table). The flow goes from RTL to GDS with
+cases (R17 to R22 of the review table), and 01bb8e0, the skid buffer's
+parameter sets and `BUSY` (from failing port-level cases). The flow goes from RTL to GDS with
 the floorplan, power grid, reserved tracks, padding, SRAM and output
 registers fixed at their pins, eight scan chains, clock trunks, balanced
 trees and repair on sign-off's wire models at both corners, and then an ECO
 on the routed database inside the router's own session.
 
-Every figure below is run 030's (`make signoff` at 9e433bf), from its
-sign-off report or from the named target on its final database, run
-inside that `make signoff`, except where a row names another run.
+Every figure below is run 030's (`make signoff` at 9e433bf, the RTL
+before 01bb8e0), from its sign-off report or from the named target on its
+final database, run inside that `make signoff`, except where a row names
+another run. The testbench, mutant and coverage rows are `make test` at
+01bb8e0.
 
 | Target | Required | Measured (run 030, commit 9e433bf) | From |
 |---|---|---|---|
 | Slot throughput (`bench_slot_cycles`) | at most 81,000 cycles | 51,152 | sign-off, goals |
-| Testbench runs | 12 of 12 pass | 12 of 12 on the RTL; 24 of 24 gate-level runs on both netlists | sign-off, bench and gatesim |
-| Mutants | 85% of all, 70% in control | 93.3%, 90.0% (four survivors, below) | sign-off, mutants |
-| Line and branch coverage of the RTL | 90% each | 99.9%, 99.9% | sign-off, coverage |
+| Testbench runs | 12 of 12 pass | 12 of 12 on the RTL at 01bb8e0; 24 of 24 gate-level runs on both netlists of run 030 | sign-off, bench and gatesim |
+| Mutants | 85% of all, 70% in control | 90.0%, 90.0% at 01bb8e0 (five survivors, below) | sign-off, mutants |
+| Line and branch coverage of the RTL | 90% each | 99.8%, 99.9% at 01bb8e0 | sign-off, coverage |
 | Synthesized logic cells | about 32,000 (estimate) | 68,754 (limit 96,000) | sign-off, size |
 | Outline (die area, aspect) | 3,763,100 to 3,763,200 um2, 1.495 to 1.505 | 3,763,156 um2, 1.5002 | sign-off, goals |
 | Setup, routed and extracted | 0 | +0.137 ns, met at every corner in both modes | sign-off, slack |
@@ -147,6 +168,18 @@ Known misses and weaknesses:
   the tree against -0.07 ns, but 29% more estimated wire, 1,121 hold
   buffers against 326 and a global route that did not clear its
   overflow, so it is not in the flow.
+- The ECO's first round crashes the detailed router's pin access
+  (signal 11, `FlexPA::genInstRowPattern`) in run 031, in every try from
+  the same global-route database, after the clock trim removed two
+  buffers of one chain in the route step's session, and with one removed
+  (trial tr18); without the trim the round routes (run 031b), and from the
+  stored database in a session of its own the router gets past pin access
+  (trial tr17). The wires-first teardown of the trimmed buffer (c6e995c)
+  did not change it. Run 024's
+  crash in its third round came without any trim. The cause is not read
+  in the router's code. `ECO_TRIM=0`, `ECO_PIN_SWAP=0` and
+  `ECO_TRIM_ONE=1` are switches for runs and trials beside the flow, which
+  runs with none of them set.
 - Run 018's final database had an open on the clk_core trunk net
   `net16025` (`wire16035` X to `clk_core_tap` A), open already after its
   detailed route, which sign-off's routing, parasitics and lvs checks
@@ -155,12 +188,16 @@ Known misses and weaknesses:
 - The synthesized design is about twice the hand-off estimate of 32,000
   cells, even at `LANES` = 2 (run 001). The kit has no full-adder cell, so
   the 25 multipliers of the two units dominate.
-- Four mutants survive, within the bars (93.3% of all and 90.0% of the
-  control mutants caught, `make test` after the reset distribution). None
+- Five mutants survive, within the bars (90.0% of all and 90.0% of the
+  control mutants caught, `make test` at 01bb8e0). None
   of them can be seen at the ports in operation, so no bench run answers
   them. With the bench's `+trace` plusarg, the twelve runs of each mutant
   print the same output trace as the RTL. The reasons, and what would show
   each one, stand in the specification (Verification):
+  - bit 1 of the reset value of the correlator's `stage7` flags is
+    caught by no run at 01bb8e0; the random-start `reset_min` run caught
+    it from d361e81 on, and that 01bb8e0's new flops moved that run's
+    random start values is inferred;
   - the correlator's clock-gate test enable stuck at 1 only keeps the idle
     correlator clocked, which power analysis or a scan capture pattern
     with the gate's enable low would show;
@@ -172,9 +209,6 @@ Known misses and weaknesses:
     holds the same value when the sequencer samples it at the solver's
     done.
 
-  A fifth survivor of the RTL of 7fba2bf, bit 1 of the reset value of the
-  correlator's `stage7`, is caught by the reset runs since the
-  distribution.
   The last three need an assertion inside the RTL or an equivalence proof
   with more time than the mutants check gives it.
 - `python3 model/check_model.py` passes 73 of 77 checks. The two stress
@@ -202,15 +236,22 @@ Known misses and weaknesses:
   returns the Gram store from the stall it causes, and then sweep slot 12's
   responses across it. If a change of the solver removes that stall, the
   run fails with a bench message instead of sweeping.
+- Trial patches and scripts stay in `runs/trials/` (each names the commit
+  it applies to and the database it ran from: cd200 and cr250 at 2dabc75
+  and 59c09c5, tr6 at 82b0bac, tr16 at 9701132, `fanout_placement.tcl`
+  at d558381) and `scripts/eco_trial.tcl` (an ECO round on a stored
+  database); none is part of the flow or of CI.
 - CI (`.ci/run`) runs `make test` beside `make ci-flow`, which reads the
   file list of `design.json` once and runs the checks of the placed design
-  side by side. On the CI machine it passed in 732 s at 9e433bf, and in
-  a clean clone with an empty HOME at 9701132 in 808 s beside a flow
-  trial of eight threads, within the aim of 20 minutes; earlier it took 21.5 minutes on a quiet
+  side by side. It passed in a clean clone with an empty HOME at 8303293
+  in 649 s beside a flow run of eight threads; on the CI machine it passed
+  in 643 s at 45b1635, earlier it took 21.5 minutes on a quiet
   machine at 4611181 and 31 minutes at 2ecaff7 with two sign-off runs
   beside it, before `make test` ran beside the flow.
 
-[signoff/pending](signoff/pending) has held no row since run 030. The
+[signoff/pending](signoff/pending) has held no row since run 030, whose
+sign-off it served; runs 031 and 031b reached no sign-off of their own,
+so no sign-off of the RTL at HEAD has run to list misses from. The
 design is timed flat, since it is one level: sign-off's timing is the flat
 timing.
 
