@@ -286,6 +286,13 @@ proc eco_trim_remove {inst} {
     $iterm disconnect
     $iterm connect $in_net
   }
+  # ECO_TRIM_KEEP=1 (trial tr19): the buffer stays, its input on its old
+  # net and its output on a net of its own with no load.
+  if {[info exists ::env(ECO_TRIM_KEEP)] && $::env(ECO_TRIM_KEEP)} {
+    $input connect $in_net
+    $output connect $out_net
+    return
+  }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $out_net
 }
