@@ -66,6 +66,14 @@ database in the same clone, each on 8 threads:
      - one buffer removed (``clk_core_r2_tap_delay_216367``, 0.110 ns),
        1,469 cells changed, the same crash: removing two buffers of one
        chain is not the cause
+   * - tr19
+     - dbc31af
+     - ECO_TRIM_KEEP=1: both trimmed buffers stay in place, their loads
+       moved to the root net and their outputs left unloaded, nothing
+       destroyed
+     - 1,335 cells changed; pin access completed, and the round's route
+       went from 8,557 to 0 violations in five iterations; the trial was
+       stopped in the ECO's antenna round when the session ended
 
 Trial tr17 ran the same first round from the stored pre-ECO database
 (``results/eco_1/routed.odb``) in a session of its own
@@ -119,15 +127,17 @@ What is open
   antenna diode on a trunk net (run 031b).
 * The pin-access crash: it comes with the trim's edits in the route
   step's session (run 031, tries 2 and 3, tr18), not without the trim (run
-  031b), and not from the stored database in a session of its own (tr17).
+  031b), not from the stored database in a session of its own (tr17), and
+  not when the trim keeps its buffers instead of destroying them (tr19).
+  So the router of the session fails after a cell is destroyed under it.
   Runs 027, 029 and 030 trimmed in the same way without a crash. Run 024's crash
   in its third ECO round came before the trim existed, so the trim is not
   the only edit that brings it. Where in its design the router reads a
   freed object is not known; the stack ends in the design-rule worker that
   pin access builds for each pair of cells in a row.
-* Ways left for the next run, none tried: the trim ahead of the main route
-  (on the tree database, whose estimates put the largest tree about
-  0.36 ns later than it is routed, run 026), the trim's edits followed by a new
-  session for the first round's route with the port nets restored as the
-  restore step restores trunks, or the trimmed buffers left in place with
-  their output unloaded until the restore step's own session removes them.
+* Ways left for the next run: the trimmed buffers left in place with their
+  outputs unloaded through the route step (tr19 passed the crash point)
+  and removed in the restore step's own session, or the trim ahead of the
+  main route (on the tree database, whose estimates put the largest tree
+  about 0.36 ns later than it is routed, run 026). Neither has run through
+  sign-off.

@@ -175,11 +175,14 @@ Known misses and weaknesses:
   (trial tr18); without the trim the round routes (run 031b), and from the
   stored database in a session of its own the router gets past pin access
   (trial tr17). The wires-first teardown of the trimmed buffer (c6e995c)
-  did not change it. Run 024's
+  did not change it. With the trimmed buffers kept in place and their
+  outputs unloaded (trial tr19, `ECO_TRIM_KEEP=1`), the round got through
+  pin access and routed to 0 violations, so the router of the session
+  fails after a cell is destroyed under it. Run 024's
   crash in its third round came without any trim. The cause is not read
   in the router's code. `ECO_TRIM=0`, `ECO_PIN_SWAP=0` and
-  `ECO_TRIM_ONE=1` are switches for runs and trials beside the flow, which
-  runs with none of them set.
+  `ECO_TRIM_ONE=1` and `ECO_TRIM_KEEP=1` are switches for runs and trials
+  beside the flow, which runs with none of them set.
 - Run 018's final database had an open on the clk_core trunk net
   `net16025` (`wire16035` X to `clk_core_tap` A), open already after its
   detailed route, which sign-off's routing, parasitics and lvs checks
