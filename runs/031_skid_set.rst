@@ -72,8 +72,10 @@ database in the same clone, each on 8 threads:
        moved to the root net and their outputs left unloaded, nothing
        destroyed
      - 1,335 cells changed; pin access completed, and the round's route
-       went from 8,557 to 0 violations in five iterations; the trial was
-       stopped in the ECO's antenna round when the session ended
+       went from 8,557 to 0 violations in five iterations; the second
+       extraction read setup -0.634 ns (``u_solver.half_re_low_1[22]``,
+       ``u_corr.column_place[8]`` -0.60 ns) and hold +0.041 ns, against
+       run 030's -0.129 ns; the trial was stopped in round 2's route
 
 Trial tr17 ran the same first round from the stored pre-ECO database
 (``results/eco_1/routed.odb``) in a session of its own

@@ -28,7 +28,8 @@ Its layout did not close in this state
 step ended in the detailed router's pin access (signal 11) in the ECO's
 first round, after the clock trim removed two buffers of one chain, in
 every try from the same global-route database, and with one trimmed
-buffer (trial tr18) as with two; run 031b, the same flow with the trim
+buffer (trial tr18) as with two, but not with the trimmed buffers kept in
+place instead of destroyed (trial tr19, which routed that round); run 031b, the same flow with the trim
 left out (`ECO_TRIM=0`), routed that round, but its ECO ended at -0.388 ns
 of setup after three rounds and the route step stopped on an antenna diode
 that the router had put on a clk_core trunk net (FLW-0992). Neither run
