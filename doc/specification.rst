@@ -910,7 +910,7 @@ and the latest arrival to 2.978 ns, and setup at global route to
 -1.56 ns. Moving each tree buffer whose loads' centre lay more than 250 um
 away to that centre (trial cr250, 42 buffers) raised them to 1.213 ns and
 3.154 ns, and setup to -1.86 ns: the long wire then drives the moved
-buffer's input instead of its loads, and the levels above it grow. An ECO step on the extracted parasitics (``flow/eco_clock.tcl``,
+buffer's input instead of its loads, and the levels above it grow. An ECO step on the extracted parasitics (``runs/trials/ck1_eco_clock.tcl``,
 trial ck1, one round on run 020's last ECO database) that buffers far leaf
 nets halfway and delays early trees at their roots brought the skew to
 0.638 ns, but its buffers on solver leaf nets made those flops the latest;
@@ -938,7 +938,10 @@ by that buffer's extracted delay; each step must narrow the predicted
 spread by 5 ps or more, and six steps at most are taken. The buffer's
 loads go to its input's net, which the round routes again with the
 repair's nets, and the round's timing repair then works on the changed
-trees. On run 026's first ECO database the trim read 0.629 ns, removed
+trees. The buffer itself stays in place with its output unloaded, since a
+cell destroyed under the route step's router ended run 031's round in the
+router's pin access (signal 11), and the trunk restore step takes it out
+and routes its input net again (below). On run 026's first ECO database the trim read 0.629 ns, removed
 one buffer from the tree of ``u_cg_corr.u_cell_c0`` (0.177 ns) and one
 from that of ``u_cg_solver.u_cell_c1`` (0.128 ns), and predicted
 0.513 ns, with ``u_cg_output``'s tree (no chain) then latest.
@@ -1072,6 +1075,13 @@ extension 0 (ECO, below) and writes the nets back as it read them, so
 every net that was not routed again, and the restored trunk, get their
 wires back as the route step left them after that route. The restore's
 antenna check reports a miss (FLW-1045) and leaves it to sign-off.
+In the same incremental route the step takes out what the route step's
+session could not: an antenna diode that the router's or the ECO's
+antenna repair put on a trunk, which feeds clock gates and taps only
+(run 031's router put ``ANTENNA_6`` on ``net16139``, which read no
+violation without it), whose trunk then gets its saved wires back; and
+each buffer that the clock trim left without a load, whose input net is
+routed again.
 
 In run 029 the restore ran inside the route step's own session, after the
 main route's antenna round and after the ECO's last route (twice), and did not
@@ -1186,8 +1196,18 @@ router's own session, after its routing and antenna rounds
 signs off the database that the ECO wrote. Each round writes the routed
 database, extracts it in a session of its own as sign-off does
 (``flow/eco_extract.tcl``) and reads those parasitics at slow and fast;
-nets that the repair changes get placement estimates until the next
-extraction. The constraints are then read again, because a port's budget
+nets whose pins the repair changes get placement estimates until the next
+extraction, and every other net keeps its extracted parasitics. The
+resizer estimates each net of a cell that it touches, resized cells too,
+and on the worst paths those estimates fall far short of the routed nets
+(trial tr21 on run 031's second ECO database: the heaviest nets on the 40
+worst paths 2 to 3 times their estimate, worst setup -0.63 ns extracted
+against -0.10 ns estimated). The setup repair therefore runs up to three
+times, each time on the extracted parasitics read back for every net whose
+pins are the same as at the extraction (``flow/spef_drop.py`` writes the
+SPEF without the others). On that database one repair ended at +0.111 ns
+on its own estimates and at -0.257 ns once the extracted parasitics were
+read back; three passes ended at +0.111 ns read back. The constraints are then read again, because a port's budget
 counts from the register of mean clock arrival, which they choose when they
 are read: the route step reads those that the tree step wrote, chosen on
 placement estimates, and on trial r13f's final database the path from

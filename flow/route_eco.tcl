@@ -25,17 +25,8 @@ source $::env(FLOW_SCRIPTS)/trunk_hold.tcl
 source $::env(FLOW_SCRIPTS)/eco_routed.tcl
 source $::env(FLOW_SCRIPTS)/trunk_route.tcl
 source $::env(FLOW_SCRIPTS)/trunk_restore.tcl
-# flow/eco_clock.tcl: the clock trim of the first round (part of the
-# flow), and the clock step of trial ck1, which runs only with
-# ECO_CLOCK=1 and is not part of the flow (specification, Clock trees).
+# flow/eco_clock.tcl: the clock trim of the first round.
 source $::env(FLOW_SCRIPTS)/eco_clock.tcl
-set ::eco_clock [expr {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK)}]
-# ECO_TRIM=0 leaves the clock trim out (run 031b, beside run 031's second
-# route step); the flow runs it.
-set ::eco_trim [expr {![info exists ::env(ECO_TRIM)] || $::env(ECO_TRIM)}]
-# ECO_PIN_SWAP=0 keeps the setup repair from swapping pins (run 031c,
-# beside run 031's route step); the flow lets it swap.
-set ::eco_setup_args [expr {[info exists ::env(ECO_PIN_SWAP)] && !$::env(ECO_PIN_SWAP) ? {-skip_pin_swap} : {}}]
 
 # Three rounds: run 014's second round left one endpoint at -0.087 ns
 # (u_solver.level_0[10], behind a sg13g2_nand3_1 driving 141 fF of routed
@@ -163,7 +154,53 @@ proc eco_parasitics {round} {
     read_spef -corner $corner $folder/${corner}_eco.spef
   }
   file delete $folder/nominal_eco.spef
+  set ::eco_spef_folder $folder
   eco_port_budgets
+}
+
+# EXTRACTED PARASITICS KEPT THROUGH THE REPAIR
+# The resizer estimates every net of a cell that it changes, resized cells
+# too, on placement; those estimates fell far short of the routed nets on
+# the worst paths. On trial tr19's second extraction, the nets on the 40
+# worst setup paths read 6,725 fF routed and 5,526 fF estimated, and the
+# heaviest 2 to 3 times their estimate (net12433 261 fF against 101,
+# net14323 243 against 79): the worst slack read -0.63 ns extracted and
+# -0.10 ns estimated. Run 031b's third round repaired to +0.122 ns on
+# estimates and its fourth extraction read -0.388 ns (u_corr.column_place[8],
+# behind an sg13g2_inv_1 driving 248 fF). A resized cell keeps its wires,
+# so each net whose pins are the same as at the extraction gets its
+# extracted parasitics back (flow/spef_drop.py leaves out the others), and
+# the setup repair runs again on them, up to eco_setup_passes times.
+set ::eco_setup_passes 3
+
+proc eco_reload_extracted {} {
+  set folder $::eco_spef_folder
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![dict exists $::eco_connections $name] || [dict get $::eco_connections $name] ne [eco_net_pins $net]} {
+      dict set changed $name 1
+    }
+  }
+  dict for {name pins} $::eco_connections {
+    if {[[ord::get_db_block] findNet $name] eq "NULL"} {
+      dict set changed $name 1
+    }
+  }
+  set listing $folder/changed_nets.txt
+  set channel [open $listing w]
+  puts $channel [join [dict keys $changed] "\n"]
+  close $channel
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    if {[catch {exec python3 $::env(FLOW_SCRIPTS)/spef_drop.py $folder/${corner}_eco.spef $listing \
+                  $folder/${corner}_kept.spef} message]} {
+      utl::error FLW 1052 "ECO: extracted parasitics not kept: $message"
+    }
+    read_spef -corner $corner $folder/${corner}_kept.spef
+    file delete $folder/${corner}_kept.spef
+  }
+  utl::info FLW 1053 "ECO: extracted parasitics read back for the nets with unchanged pins, [dict size $changed] nets changed or removed estimated."
 }
 
 # PORT BUDGETS ON EXTRACTED CLOCKS
@@ -406,15 +443,12 @@ for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
   # The trim changes the netlist outside the repair, so the parasitics
   # are set up again as eco_parasitics sets them (without that, trial
   # tr1's repair_design stopped with EST-0104).
-  if {$round == 1 && $::eco_trim && [eco_trim_clock]} {
+  if {$round == 1 && [eco_trim_clock]} {
     estimate_parasitics -placement
     foreach corner {slow fast} {
       read_spef -corner $corner $::env(RESULTS_DIR)/eco_$round/${corner}_eco.spef
     }
     eco_port_budgets
-  }
-  if {$::eco_clock} {
-    eco_balance_clock
   }
   if {!$clean} {
     source $::env(FLOW_SCRIPTS)/padding.tcl
@@ -422,8 +456,19 @@ for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
     repair_design -cap_margin $::eco_cap_margin -verbose
     eco_upsize_capacitance_drivers
     eco_fix_slew_drivers
-    eco_mode func
-    repair_timing -setup -setup_margin $::eco_setup_margin {*}$::eco_setup_args -verbose
+    for {set pass 1} {$pass <= $::eco_setup_passes} {incr pass} {
+      eco_reload_extracted
+      eco_mode func
+      set worst [expr {[sta::worst_slack_cmd max] * 1e9}]
+      utl::info FLW 1054 [format "ECO: setup pass %d from %.3f ns on extracted and estimated parasitics." $pass $worst]
+      if {$pass > 1 && $worst >= $::eco_setup_margin} {
+        break
+      }
+      repair_timing -setup -setup_margin $::eco_setup_margin -verbose
+      if {$pass == $::eco_setup_passes} {
+        eco_reload_extracted
+      }
+    }
     eco_mode flow
     repair_timing -hold -hold_margin $::eco_hold_margin -verbose
     hold_trunks 0
@@ -468,6 +513,14 @@ if {[llength $left]} {
   utl::info FLW 1048 "Trunks off their layers after the ECO, for the restore step: $left"
 } else {
   utl::info FLW 1049 "Every trunk on its layers after the ECO."
+}
+# An antenna diode on a trunk is taken off in the restore step too: the
+# trunk feeds clock gates and taps only (specification, Clock trees).
+# The router's antenna round of run 031 put ANTENNA_6 on net16139, a
+# clk_core trunk net, which read no antenna violation without it on that
+# round's routed database.
+dict for {name diodes} $::trunk_diodes {
+  utl::info FLW 1050 "Antenna diodes on trunk $name, for the restore step: [lmap inst $diodes { $inst getName }]"
 }
 if {$changed} {
   eco_parasitics final

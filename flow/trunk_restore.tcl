@@ -310,19 +310,61 @@ proc trunk_save {{file ""}} {
 # Restores the trunks that break the rule and takes the wires off every
 # net in the way, then routes those nets again. Returns the number of
 # trunks restored.
-proc trunk_restore {} {
+#
+# REMOVE names cells to take out first, in the same incremental route:
+# antenna diodes on trunks (their trunk is then restored whether or not it
+# breaks the rule, which drops the branch to the diode) and buffers without
+# a load (the ECO's clock trim; their input nets are routed again).
+proc trunk_restore {{remove {}}} {
   if {![info exists ::trunk_saved]} {
     utl::error FLW 1034 "Trunk restore: no trunk wires were kept before the route."
   }
   set block [ord::get_db_block]
   set margin [expr {round(0.5 * [trunk_restore_dbu])}]
   set trunk_nets [trunk_route_nets]
+  set ::trunk_cleared {}
+  set ::trunk_chosen {}
+  set forced {}
+  set extra {}
+  if {[llength $remove]} {
+    global_route -start_incremental
+    foreach inst $remove {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[dict exists $trunk_nets [$net getName]]} {
+          dict set forced [$net getName] 1
+        } elseif {[$iterm isInputSignal]} {
+          dict set extra [$net getName] $net
+        }
+      }
+      set outputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend outputs [$iterm getNet]
+        }
+      }
+      utl::info FLW 1051 "Trunk restore: [$inst getName] ([[$inst getMaster] getName]) taken out."
+      odb::dbInst_destroy $inst
+      foreach net $outputs {
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+    set trunk_nets [trunk_route_nets]
+  }
   set chosen {}
   dict for {name net} $trunk_nets {
     if {![dict exists $::trunk_saved $name] || [$net getWire] eq "NULL"} {
       continue
     }
     set breaks [trunk_breaks $net]
+    if {[dict exists $forced $name]} {
+      lappend breaks "a removed diode's branch"
+    }
     if {![llength $breaks]} {
       continue
     }
@@ -332,12 +374,15 @@ proc trunk_restore {} {
     }
     dict set chosen $name [list $net $breaks]
   }
-  set ::trunk_cleared {}
-  set ::trunk_chosen {}
-  if {![dict size $chosen]} {
+  if {![dict size $chosen] && ![dict size $extra]} {
+    if {[llength $remove]} {
+      eco_end_global_route
+    }
     return 0
   }
-  global_route -start_incremental
+  if {![llength $remove]} {
+    global_route -start_incremental
+  }
   set added {}
   dict for {name entry} $chosen {
     lassign $entry net breaks
@@ -387,7 +432,12 @@ proc trunk_restore {} {
         break
       }
     }
-    if {$hit} {
+    if {$hit && ![dict exists $extra [$net getName]]} {
+      lappend cleared $net
+    }
+  }
+  dict for {name net} $extra {
+    if {[$net getWire] ne "NULL"} {
       lappend cleared $net
     }
   }
@@ -397,7 +447,7 @@ proc trunk_restore {} {
     odb::dbWire_destroy [$net getWire]
   }
   eco_end_global_route
-  utl::info FLW 1038 "Trunk restore: [dict size $chosen] trunks restored ([dict keys $chosen]), [llength $cleared] nets in the way routed again (first [lmap net [lrange $cleared 0 9] { $net getName }])."
+  utl::info FLW 1038 "Trunk restore: [dict size $chosen] trunks restored ([dict keys $chosen]), [llength $cleared] nets in the way or on removed cells routed again (first [lmap net [lrange $cleared 0 9] { $net getName }])."
   eco_route
-  return [dict size $chosen]
+  return [expr {[dict size $chosen] + [dict size $extra]}]
 }

@@ -17,6 +17,10 @@
 # after it; a restored trunk gets its saved wires back too, unless the
 # route took it up again.
 #
+# The same route takes out what the route step's session could not: an
+# antenna diode on a trunk, whose trunk is then restored, and a buffer of
+# the ECO's clock trim, whose input net is routed again.
+#
 # Antennas of the nets routed again are checked, not repaired, here: a
 # miss is reported (FLW-1045) and left to sign-off's antenna check.
 source $::env(FLOW_SCRIPTS)/eco_routed.tcl
@@ -36,8 +40,28 @@ proc trunk_restore_step {} {
       lappend breaking $name
     }
   }
-  if {![llength $breaking]} {
-    utl::info FLW 1043 "Trunk restore step: every trunk on its layers, nothing to restore."
+  # Cells that the route step's session could not take out: antenna
+  # diodes on trunks and buffers whose output drives nothing (the ECO's
+  # clock trim, flow/eco_clock.tcl).
+  set remove {}
+  dict for {name diodes} $::trunk_diodes {
+    lappend remove {*}$diodes
+  }
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      lappend remove $inst
+    }
+  }
+  if {![llength $breaking] && ![llength $remove]} {
+    utl::info FLW 1043 "Trunk restore step: every trunk on its layers, nothing to restore or take out."
     return
   }
 
@@ -65,7 +89,7 @@ proc trunk_restore_step {} {
   set_routing_layers -clock Metal4-Metal5
   set_global_routing_layer_adjustment Metal2 0.55
 
-  if {![trunk_restore]} {
+  if {![trunk_restore $remove]} {
     utl::info FLW 1043 "Trunk restore step: no trunk could be restored ($breaking)."
     return
   }

@@ -27,6 +27,7 @@ proc trunk_taps {block port} {
 proc trunk_route_nets {} {
   set block [ord::get_db_block]
   set nets {}
+  set ::trunk_diodes {}
   foreach port {clk_core clk_cfg} {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -51,6 +52,12 @@ proc trunk_route_nets {} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         if {$inst in $taps || [string match sg13g2_slgcp_* $master]} {
+          continue
+        }
+        # An antenna diode of the router's or the ECO's antenna repair is
+        # noted (::trunk_diodes); the trunk restore step takes it off.
+        if {$master eq "sg13g2_antennanp"} {
+          dict lappend ::trunk_diodes [$net getName] $inst
           continue
         }
         if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {

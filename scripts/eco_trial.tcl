@@ -2,7 +2,7 @@
 # Runs flow/route_eco.tcl on a routed database read from a file, as the
 # route step's closing hook would, for trials of the ECO's steps:
 #   make -C $FLOW_HOME DESIGN_CONFIG=... WORK_HOME=W run \
-#     RUN_SCRIPT=scripts/eco_trial.tcl ECO_ROUNDS=1 [ECO_CLOCK=1]
+#     RUN_SCRIPT=scripts/eco_trial.tcl ECO_ROUNDS=1
 # with W/results/ihp-sg13g2/jd_top/base/5_2_trial.odb (a copy of a run's
 # last eco_N/routed.odb) and 5_1_grt.sdc. Read from a file, the router
 # loses the port nets' first points (specification, ECO), so the trial's
