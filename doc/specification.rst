@@ -1081,7 +1081,20 @@ antenna repair put on a trunk, which feeds clock gates and taps only
 (run 031's router put ``ANTENNA_6`` on ``net16139``, which read no
 violation without it), whose trunk then gets its saved wires back; and
 each buffer that the clock trim left without a load, whose input net is
-routed again.
+routed again. The cells go before the incremental global route starts:
+started first, it gave the diode's trunk new guides, and the route then
+routed that trunk again from them (trial tr23). A trunk's saved wire is
+written back with a patch of the same metal on each segment of the
+trunk's width that runs across its layer (a jog of one track on Metal4):
+read back from the database, such a segment drew a same-net spacing
+marker from the router, which then routed the trunk again off its layers
+(trial tr24: ``net16138`` at ``clk_core_r5_tap``'s pin, ``net16139`` near
+(1556.40, 489.60) um). On run 031's second ECO database (trial tr26) the
+step took out ``ANTENNA_6`` and both trimmed buffers, restored three
+trunks with three patches, routed 7 nets again (16 violations after the
+first pass, none after the fourth), and ``make check-rules`` on the result
+passed every rule (53 pin-access stubs, longest 1.88 um, none outside pin
+access; no load on a trunk but its gates and taps).
 
 In run 029 the restore ran inside the route step's own session, after the
 main route's antenna round and after the ECO's last route (twice), and did not

@@ -77,6 +77,44 @@ proc trunk_op_rule {op} {
   return [$ndr getLayerRule [[ord::get_db_tech] findLayer $layer_name]]
 }
 
+# A trunk segment across its layer's direction (a jog of one track on
+# Metal4, for one) carries the trunk's non-default width in the wire, but
+# the router that reads the wire back from the database flags a same-net
+# spacing marker at the jog (trial tr24: net16138 at clk_core_r5_tap's pin
+# and net16139 near (1556.40, 489.60) um, Metal4), and routes that trunk
+# again, off its layers. Each segment of the trunk's width (0.40 um) that
+# runs across its layer therefore also gets a patch of the same metal, a
+# rectangle that the router reads as drawn (trial tr25: no such marker
+# left). NET's wire must hold OPS; the patches follow as paths of their
+# own.
+proc trunk_patch_wrong_way {net ops} {
+  set wide [expr {round(0.39 * [trunk_restore_dbu])}]
+  set out $ops
+  set seen {}
+  set count 0
+  foreach box [trunk_wire_boxes [$net getWire]] {
+    lassign $box layer x1 y1 x2 y2
+    if {[$layer getType] ne "ROUTING" || [dict exists $seen $box]} {
+      continue
+    }
+    dict set seen $box 1
+    set dx [expr {$x2 - $x1}]
+    set dy [expr {$y2 - $y1}]
+    set across [expr {([$layer getDirection] eq "VERTICAL" && $dx > $dy && $dy >= $wide) ||
+                      ([$layer getDirection] eq "HORIZONTAL" && $dy > $dx && $dx >= $wide)}]
+    if {!$across} {
+      continue
+    }
+    set x [expr {($x1 + $x2) / 2}]
+    set y [expr {($y1 + $y2) / 2}]
+    incr count
+    lappend out [list path [$layer getName] ROUTED] [list point $x $y patch$count] \
+      [list rect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]]
+  }
+  set ::trunk_patches $count
+  return $out
+}
+
 proc trunk_wire_write {net ops} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -324,10 +362,14 @@ proc trunk_restore {{remove {}}} {
   set trunk_nets [trunk_route_nets]
   set ::trunk_cleared {}
   set ::trunk_chosen {}
+  set ::trunk_written {}
   set forced {}
   set extra {}
+  # The cells go before the incremental global route starts, so that it
+  # routes none of their nets again: started first, it gave net16139 new
+  # guides once its diode was gone, and the detailed route then routed
+  # that trunk again from them (trial tr23).
   if {[llength $remove]} {
-    global_route -start_incremental
     foreach inst $remove {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -375,14 +417,9 @@ proc trunk_restore {{remove {}}} {
     dict set chosen $name [list $net $breaks]
   }
   if {![dict size $chosen] && ![dict size $extra]} {
-    if {[llength $remove]} {
-      eco_end_global_route
-    }
     return 0
   }
-  if {![llength $remove]} {
-    global_route -start_incremental
-  }
+  global_route -start_incremental
   set added {}
   dict for {name entry} $chosen {
     lassign $entry net breaks
@@ -390,6 +427,12 @@ proc trunk_restore {{remove {}}} {
     set before {}
     foreach box [trunk_wire_boxes [$net getWire]] {
       dict set before $box 1
+    }
+    trunk_wire_write $net $ops
+    set ops [trunk_patch_wrong_way $net $ops]
+    dict set ::trunk_written $name $ops
+    if {$::trunk_patches} {
+      utl::info FLW 1055 "Trunk restore: $name gets $::trunk_patches patches on its segments across their layers."
     }
     trunk_wire_write $net $ops
     set boxes [trunk_wire_boxes [$net getWire]]

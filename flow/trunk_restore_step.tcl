@@ -114,7 +114,7 @@ proc trunk_restore_step {} {
         lappend taken_up $name
         continue
       }
-      set ops [lindex [dict get $::trunk_saved $name] 1]
+      set ops [dict get $::trunk_written $name]
     }
     if {[$net getWire] eq "NULL" || [trunk_wire_ops [$net getWire]] ne $ops} {
       trunk_wire_write $net $ops
