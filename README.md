@@ -181,9 +181,9 @@ Known misses and weaknesses:
   pin access and routed to 0 violations, so the router of the session
   fails after a cell is destroyed under it. Run 024's
   crash in its third round came without any trim. The cause is not read
-  in the router's code. `ECO_TRIM=0`, `ECO_PIN_SWAP=0` and
-  `ECO_TRIM_ONE=1` and `ECO_TRIM_KEEP=1` are switches for runs and trials
-  beside the flow, which runs with none of them set.
+  in the router's code. The flow now keeps a trimmed buffer in place in
+  the route step's session and takes it out in the trunk restore step
+  (5ac0223).
 - Run 018's final database had an open on the clk_core trunk net
   `net16025` (`wire16035` X to `clk_core_tap` A), open already after its
   detailed route, which sign-off's routing, parasitics and lvs checks
@@ -243,8 +243,11 @@ Known misses and weaknesses:
 - Trial patches and scripts stay in `runs/trials/` (each names the commit
   it applies to and the database it ran from: cd200 and cr250 at 2dabc75
   and 59c09c5, tr6 at 82b0bac, tr16 at 9701132, `fanout_placement.tcl`
-  at d558381) and `scripts/eco_trial.tcl` (an ECO round on a stored
-  database); none is part of the flow or of CI.
+  at d558381; the ECO switches `ECO_TRIM=0`, `ECO_PIN_SWAP=0`,
+  `ECO_TRIM_ONE=1` and `ECO_TRIM_KEEP=1` in `eco_switches.patch` and
+  trial ck1's clock step (`ECO_CLOCK=1`) in `ck1_eco_clock.tcl`, all of
+  which ran at f73b686) and `scripts/eco_trial.tcl` (an ECO round on a
+  stored database); none is part of the flow or of CI.
 - CI (`.ci/run`) runs `make test` beside `make ci-flow`, which reads the
   file list of `design.json` once and runs the checks of the placed design
   side by side. It passed in a clean clone with an empty HOME at 8303293
