@@ -1089,7 +1089,13 @@ trunk's width that runs across its layer (a jog of one track on Metal4):
 read back from the database, such a segment drew a same-net spacing
 marker from the router, which then routed the trunk again off its layers
 (trial tr24: ``net16138`` at ``clk_core_r5_tap``'s pin, ``net16139`` near
-(1556.40, 489.60) um). On run 031's second ECO database (trial tr26) the
+(1556.40, 489.60) um). The route step gives the trunks the same patches
+before its main route (``flow/pre_detail_route.tcl``): on run 032's
+global-route database (trial tr27, the main route and its antenna round)
+``net16138`` then kept its layers, no antenna diode went on a trunk, and
+``net16139`` left them only near its driver (Metal2 runs of up to
+22.68 um at x 1071.84 um), against two trunks off their layers and a diode
+on ``net16139`` in run 032's own route. On run 031's second ECO database (trial tr26) the
 step took out ``ANTENNA_6`` and both trimmed buffers, restored three
 trunks with three patches, routed 7 nets again (16 violations after the
 first pass, none after the fourth), and ``make check-rules`` on the result
