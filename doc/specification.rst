@@ -788,11 +788,24 @@ Each clock port drives a root buffer (``sg13g2_buf_16``) placed at the
 port. Its net, the trunk, feeds the CLK pins of every clock gate and the
 tap buffers (``sg13g2_buf_16``) of the ungated registers, and nothing else,
 so no register hangs on a trunk net. The ungated sinks of a clock are split
-into regions of about 150 by k-means on their places (Manhattan distance,
-started from the sink farthest from their centroid, so the split repeats
-for the same placement), and each region has a tap at its centre:
-``PORT_tap`` for a single region, ``PORT_rN_tap`` for each of several.
-clk_core's 876 ungated sinks make six regions; clk_cfg's 104 make one.
+into regions of about 150 by k-means on their places (started from the
+sink farthest from their centroid, so the split repeats for the same
+placement), and each region has a tap at its centre: ``PORT_tap`` for a
+single region, ``PORT_rN_tap`` for each of several. clk_core's 924
+ungated sinks make six regions; clk_cfg's 104 make one. The k-means
+distance is the clock wire's: Manhattan, plus, for two points on the two
+sides of an SRAM row whose span lies within one macro, twice the way from
+the nearer end of that span to the nearest gap or row end, since the
+macros block Metal1 to Metal4 and no wire crosses them. On the straight
+distance, run 032's ``clk_core_r1_tap`` took sinks above the
+``u_gram``/``u_sym`` row and ``u_sym``'s read registers and clock pin
+below it; the tree hung those on leaf nets across the row, routed round
+the macro (``clknet_5_3__leaf_clk_core_r1_leaves_regs``: 64.6 fF on the
+placement estimate, 234.9 fF routed), and that tree's flops spread over
+0.563 ns at slow on the final database against 0.253 ns on the tree
+database, so that the skew over the flops read 0.684 ns. With the clock
+wire's distance, the tree database of the same placement (trial tr29) has
+no tree net across the row but the trunk's, against 22 before.
 Both trunks are routed on Metal4 and Metal5 at 0.40 um width and 0.42 um
 spacing. clk_cfg has no clock gate, so its trunk ends at its tap. The tree
 builder then builds one tree under each gate and under each tap, with

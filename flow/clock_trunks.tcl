@@ -12,9 +12,76 @@ set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # REGIONS OF SINKS
-# K-means on the sinks' cell centres, Manhattan distance, started from the
-# sink farthest from the centroid and then each farthest from the chosen
-# centres, so that the split repeats exactly for the same placement.
+# K-means on the sinks' places, started from the sink farthest from the
+# centroid and then each farthest from the chosen centres, so that the
+# split repeats exactly for the same placement. The distance is the clock
+# wire's (clock_distance below), not the straight one.
+#
+# DISTANCE ROUND THE SRAM ROWS
+# No wire crosses an SRAM row: the macros block Metal1 to Metal4, so a
+# wire between the two sides of the u_gram/u_sym row runs round a row's end
+# or through the 60 um gap between the two macros. On the straight
+# distance, run 032's clk_core_r1_tap (2064, 1058 um) took 128 sinks above
+# that row and u_sym's read registers and clock pin below it; the tree
+# hung those on leaf nets across the row, whose routes ran round the
+# macro: clknet_5_3__leaf_clk_core_r1_leaves_regs had 64.6 fF on the
+# placement estimate and 234.9 fF routed (1,673 um of wire for four loads),
+# that tree's flops spread over 0.563 ns at slow on the final database
+# (0.253 ns on the tree database), and the skew over all flops read
+# 0.684 ns against 0.6. clk_core_r2_tap did the same at u_gram (0.468 ns),
+# and 22 clock nets of that tree database crossed the row with 192 to
+# 696 um round a macro. The distance between two points on the two sides
+# of a row therefore adds twice the way from the nearer end of their span
+# to the nearest gap or row end, when their span lies within one macro.
+proc clock_row_spans {block} {
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend rows [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set result {}
+  dict for {span xs} $rows {
+    lappend result [concat $span [list [lsort -integer -index 0 $xs]]]
+  }
+  return $result
+}
+set ::clock_rows [clock_row_spans $block]
+
+proc clock_distance {ax ay bx by} {
+  set d [expr {abs($ax - $bx) + abs($ay - $by)}]
+  foreach row $::clock_rows {
+    lassign $row low high spans
+    if {min($ay, $by) >= $low || max($ay, $by) <= $high} {
+      continue
+    }
+    set left [expr {min($ax, $bx)}]
+    set right [expr {max($ax, $bx)}]
+    foreach span $spans {
+      lassign $span x0 x1
+      if {$left > $x0 && $right < $x1} {
+        set d [expr {$d + 2 * min($left - $x0, $x1 - $right)}]
+        break
+      }
+    }
+  }
+  return $d
+}
+
+# A sink's place: its cell's centre, or for an SRAM's clock pin, which lies
+# on the macro's edge inside its box, the pin just outside that edge.
+proc clock_sink_point {iterm} {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    set y [expr {2 * $y < [$box yMin] + [$box yMax] ? [$box yMin] - 1 : [$box yMax] + 1}]
+    return [list [expr {double($x)}] [expr {double($y)}]]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
 proc clock_regions {sinks count} {
   if {$count <= 1} {
     return [list $sinks]
@@ -23,9 +90,7 @@ proc clock_regions {sinks count} {
   set x_sum 0.0
   set y_sum 0.0
   foreach iterm $sinks {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    lassign [clock_sink_point $iterm] x y
     lappend points [list $x $y]
     set x_sum [expr {$x_sum + $x}]
     set y_sum [expr {$y_sum + $y}]
@@ -42,7 +107,7 @@ proc clock_regions {sinks count} {
         set from $chosen
       }
       foreach centre $from {
-        set d [expr {abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1])}]
+        set d [clock_distance [lindex $point 0] [lindex $point 1] [lindex $centre 0] [lindex $centre 1]]
         if {$nearest eq "" || $d < $nearest} {
           set nearest $d
         }
@@ -63,7 +128,7 @@ proc clock_regions {sinks count} {
       set which 0
       for {set k 0} {$k < $count} {incr k} {
         set centre [lindex $centres $k]
-        set d [expr {abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1])}]
+        set d [clock_distance [lindex $point 0] [lindex $point 1] [lindex $centre 0] [lindex $centre 1]]
         if {$nearest eq "" || $d < $nearest} {
           set nearest $d
           set which $k
