@@ -945,10 +945,20 @@ database (run 025: 0.612 ns, the same two ends). The ECO's first round
 therefore trims the trees on its extracted parasitics, before its timing
 repair (``flow/eco_clock.tcl``, ``eco_trim_clock``): while the spread of
 the clk_core flops' arrivals (the ECO's timer, derates in) is over
-0.5 ns, the tree of the latest flop loses the first buffer of the delay
-chain that the balance put at its root, if it has one, and comes earlier
-by that buffer's extracted delay; each step must narrow the predicted
-spread by 5 ps or more, and six steps at most are taken. The buffer's
+0.5 ns, it weighs two moves on the arrivals so predicted and takes the
+one that leaves the smaller spread: the tree of the latest flop loses the
+first buffer of the delay chain that the balance put at its root, if it
+has one, and comes earlier by that buffer's extracted delay, or the tree
+of the earliest flop gets one ``sg13g2_buf_8`` at its root
+(``<root>_delay_liftN``, at most three on a tree), and comes later by the
+median extracted delay of the chain buffers. Each step must narrow the
+predicted spread by 5 ps or more, and eight steps at most are taken. The
+lift answers the trunk: the balance reads the trunks at Metal4's figures
+for one track, and they run at 0.40 um, so run 032's final database had
+the taps far along the trunk 0.11 to 0.30 ns earlier at their outputs
+than its tree database (``clk_core_r1_tap`` at 0.657 against 0.953 ns at
+slow), and the latest trees, ``u_cg_corr``'s among them, had no delay
+buffer to take out. A removed buffer's
 loads go to its input's net, which the round routes again with the
 repair's nets, and the round's timing repair then works on the changed
 trees. The buffer itself stays in place with its output unloaded, since a

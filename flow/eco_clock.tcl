@@ -61,16 +61,24 @@ proc eco_clock_root {net} {
 # earliest flop on u_cg_corr's tree and the latest on a copy's.
 #
 # On the first round's extraction, before its timing repair, the trim
-# takes the tree of the latest clk_core flop and, if a delay buffer of the
-# balance stands at its root, removes that buffer (its loads go to its
-# input's net), which brings the tree earlier by that buffer's delay as
-# extracted. It repeats on the arrivals so predicted while the spread is
-# over the target and each removal narrows it by 5 ps or more, at most
-# six times. The round's timing repair and route then run on the changed
-# trees. Arrivals are those of the ECO's timer (derates in), so the
-# target of 0.5 ns is about 0.48 ns of the own check's nominal figure.
+# weighs two moves on the arrivals so predicted: the tree of the latest
+# clk_core flop loses the first delay buffer of the balance at its root
+# (its loads go to its input's net), or the tree of the earliest flop gets
+# one sg13g2_buf_8 at its root, named <root>_delay_liftN. It takes the
+# move that leaves the smaller spread and repeats while the spread is over
+# the target and each move narrows it by 5 ps or more, at most eight
+# times. The lift is the balance's own move made on extracted arrivals:
+# the trunks run at 0.40 um on Metal4 and Metal5, which the balance reads
+# at Metal4's figures for one track, and run 032's final database had the
+# taps far along the trunk 0.11 to 0.30 ns earlier at their outputs than
+# its tree database (clk_core_r1_tap 0.657 against 0.953 ns at slow), and
+# the latest trees, u_cg_corr's among them, had no delay buffer to take
+# out. The round's timing
+# repair and route then run on the changed trees. Arrivals are those of the
+# ECO's timer (derates in), so the target of 0.5 ns is about 0.48 ns of
+# the own check's nominal figure.
 set ::eco_trim_target 0.50
-set ::eco_trim_steps 6
+set ::eco_trim_steps 8
 
 # The buffers of a root's delay chain, from the root down.
 proc eco_trim_chain {root} {
@@ -145,72 +153,147 @@ proc eco_trim_remove {inst} {
   }
 }
 
+# The spread over the flops with each tree's arrivals moved by its shift,
+# as {low high latest_tree earliest_tree}.
+proc eco_trim_spread {flops shift} {
+  set low ""
+  set high ""
+  set late ""
+  set early ""
+  foreach flop $flops {
+    lassign $flop arrival key
+    if {[dict exists $shift $key]} {
+      set arrival [expr {$arrival + [dict get $shift $key]}]
+    }
+    if {$low eq "" || $arrival < $low} {
+      set low $arrival
+      set early $key
+    }
+    if {$high eq "" || $arrival > $high} {
+      set high $arrival
+      set late $key
+    }
+  }
+  return [list $low $high $late $early]
+}
+
 proc eco_trim_clock {} {
   # Each flop's arrival and tree, and each tree's chain with the delay of
   # each of its buffers, from this extraction.
   set flops {}
   set chains {}
+  set roots {}
+  set delays {}
   foreach entry [eco_clock_arrivals] {
     lassign $entry arrival iterm
     set root [eco_clock_root [$iterm getNet]]
     set key [expr {$root eq "" ? "" : [[$root getInst] getName]}]
     lappend flops [list $arrival $key]
     if {$key ne "" && ![dict exists $chains $key]} {
+      dict set roots $key $root
       set chain {}
       foreach inst [eco_trim_chain $root] {
-        lappend chain [list $inst [expr {[eco_trim_arrival $inst X] - [eco_trim_arrival $inst A]}]]
+        set delay [expr {[eco_trim_arrival $inst X] - [eco_trim_arrival $inst A]}]
+        if {[llength $chain]} {
+          lappend delays $delay
+        }
+        lappend chain [list $inst $delay]
       }
       dict set chains $key $chain
     }
   }
+  # A lift adds one sg13g2_buf_8 at a root, taken at the median delay of
+  # the chain buffers below the first of their chain as extracted.
+  set lift_delay 0.095
+  if {[llength $delays]} {
+    set lift_delay [lindex [lsort -real $delays] [expr {[llength $delays] / 2}]]
+  }
   set shift {}
-  set removed {}
+  set moves {}
+  set lifts {}
   set spread ""
   for {set step 0} {$step <= $::eco_trim_steps} {incr step} {
-    set low ""
-    set high ""
-    set late ""
-    foreach flop $flops {
-      lassign $flop arrival key
-      if {[dict exists $shift $key]} {
-        set arrival [expr {$arrival - [dict get $shift $key]}]
-      }
-      if {$low eq "" || $arrival < $low} {
-        set low $arrival
-      }
-      if {$high eq "" || $arrival > $high} {
-        set high $arrival
-        set late $key
-      }
-    }
+    lassign [eco_trim_spread $flops $shift] low high late early
     set new_spread [expr {$high - $low}]
     if {$step == 0} {
-      utl::info FLW 1024 [format "ECO clock trim: clk_core flops from %.3f to %.3f ns, spread %.3f ns (target %.2f), latest on the tree of %s." \
-        $low $high $new_spread $::eco_trim_target $late]
+      utl::info FLW 1024 [format "ECO clock trim: clk_core flops from %.3f to %.3f ns, spread %.3f ns (target %.2f), latest on the tree of %s, earliest on the tree of %s." \
+        $low $high $new_spread $::eco_trim_target $late $early]
     } elseif {$new_spread > $spread - 0.005} {
-      # No gain: the last removal is undone before anything is changed.
-      set last [lindex $removed end]
-      set removed [lrange $removed 0 end-1]
-      dict set shift [lindex $last 1] [expr {[dict get $shift [lindex $last 1]] - [lindex $last 2]}]
-      dict set chains [lindex $last 1] [concat [list [list [lindex $last 0] [lindex $last 2]]] [dict get $chains [lindex $last 1]]]
+      # No gain: the last move is undone before anything is changed.
+      lassign [lindex $moves end] kind key inst delay
+      set moves [lrange $moves 0 end-1]
+      if {$kind eq "trim"} {
+        dict set shift $key [expr {[dict get $shift $key] + $delay}]
+        dict set chains $key [concat [list [list $inst $delay]] [dict get $chains $key]]
+      } else {
+        dict set shift $key [expr {[dict get $shift $key] - $delay}]
+        dict incr lifts $key -1
+      }
       break
     } else {
-      utl::info FLW 1024 [format "ECO clock trim: predicted spread %.3f ns, latest on the tree of %s." $new_spread $late]
+      utl::info FLW 1024 [format "ECO clock trim: predicted spread %.3f ns, latest on the tree of %s, earliest on the tree of %s." $new_spread $late $early]
     }
     set spread $new_spread
-    if {$spread <= $::eco_trim_target || $late eq "" || $step == $::eco_trim_steps ||
-        ![llength [dict get $chains $late]]} {
+    if {$spread <= $::eco_trim_target || $step == $::eco_trim_steps} {
       break
     }
-    lassign [lindex [dict get $chains $late] 0] inst delay
-    dict set chains $late [lrange [dict get $chains $late] 1 end]
-    dict set shift $late [expr {([dict exists $shift $late] ? [dict get $shift $late] : 0.0) + $delay}]
-    lappend removed [list $inst $late $delay]
+    # Two moves are weighed: the latest tree's first delay buffer taken
+    # out, or one buffer added at the earliest tree's root (at most three
+    # on one tree, and none on a tree that lost one). The move that leaves
+    # the smaller spread is taken.
+    set best ""
+    set best_spread $spread
+    if {$late ne "" && [llength [dict get $chains $late]] && ![dict exists $lifts $late]} {
+      lassign [lindex [dict get $chains $late] 0] inst delay
+      set trial $shift
+      dict set trial $late [expr {([dict exists $trial $late] ? [dict get $trial $late] : 0.0) - $delay}]
+      lassign [eco_trim_spread $flops $trial] trial_low trial_high
+      if {$trial_high - $trial_low < $best_spread} {
+        set best [list trim $late $inst $delay]
+        set best_spread [expr {$trial_high - $trial_low}]
+      }
+    }
+    set trimmed [lmap move $moves { expr {[lindex $move 0] eq "trim" ? [lindex $move 1] : ""} }]
+    if {$early ne "" && $early ni $trimmed &&
+        (![dict exists $lifts $early] || [dict get $lifts $early] < 3)} {
+      set trial $shift
+      dict set trial $early [expr {([dict exists $trial $early] ? [dict get $trial $early] : 0.0) + $lift_delay}]
+      lassign [eco_trim_spread $flops $trial] trial_low trial_high
+      if {$trial_high - $trial_low < $best_spread} {
+        set best [list lift $early "" $lift_delay]
+        set best_spread [expr {$trial_high - $trial_low}]
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best kind key inst delay
+    if {$kind eq "trim"} {
+      dict set chains $key [lrange [dict get $chains $key] 1 end]
+      dict set shift $key [expr {([dict exists $shift $key] ? [dict get $shift $key] : 0.0) - $delay}]
+    } else {
+      dict set shift $key [expr {([dict exists $shift $key] ? [dict get $shift $key] : 0.0) + $delay}]
+      dict incr lifts $key
+    }
+    lappend moves $best
   }
-  foreach entry $removed {
-    lassign $entry inst key delay
-    utl::info FLW 1026 [format "ECO clock trim: %s taken out of the tree of %s, which comes %.3f ns earlier." [$inst getName] $key $delay]
-    eco_trim_remove $inst
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach move $moves {
+    lassign $move kind key inst delay
+    if {$kind eq "trim"} {
+      utl::info FLW 1026 [format "ECO clock trim: %s taken out of the tree of %s, which comes %.3f ns earlier." [$inst getName] $key $delay]
+      eco_trim_remove $inst
+    } else {
+      set root [dict get $roots $key]
+      lassign [[$root getInst] getLocation] x y
+      set buffer ${key}_delay_lift[incr count]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [[$root getNet] getName] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $buffer -net_name ${buffer}_net
+      utl::info FLW 1057 [format "ECO clock lift: %s at the root of the tree of %s, which comes about %.3f ns later." $buffer $key $delay]
+    }
   }
-  return [llength $removed]
+  return [llength $moves]
 }
