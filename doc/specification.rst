@@ -1285,11 +1285,12 @@ locked, since a legalization with every untouched cell locked left four of
 run 008's diodes without a place. Every net on a new, resized or moved
 cell and every net whose pins changed loses its wires, global routing
 gives them guides incrementally, and the router routes only those nets
-again. Three rounds of repair run (``ECO_ROUNDS``; run 014's second round
-left one endpoint at -0.087 ns, behind a ``sg13g2_nand3_1`` driving 141 fF
-of routed wire, that its repair had timed at +0.010 ns on placement
-estimates), and a round whose
-extraction shows no violation ends the ECO. Each incremental route takes about ten
+again. Up to five rounds of repair run (``ECO_ROUNDS``; run 014's second
+round left one endpoint at -0.087 ns, behind a ``sg13g2_nand3_1`` driving
+141 fF of routed wire, that its repair had timed at +0.010 ns on placement
+estimates, and run 032's third repair, timed at +0.106 ns, ended at
+-0.146 ns with no round left), and a round whose extraction shows no
+violation ends the ECO. Each incremental route takes about ten
 minutes however few nets it routes, since the router finds every pin's
 access again. Each round then repairs the antennas that its routed
 database shows, in an incremental route of its own after the round's

@@ -28,10 +28,14 @@ source $::env(FLOW_SCRIPTS)/trunk_restore.tcl
 # flow/eco_clock.tcl: the clock trim of the first round.
 source $::env(FLOW_SCRIPTS)/eco_clock.tcl
 
-# Three rounds: run 014's second round left one endpoint at -0.087 ns
-# (u_solver.level_0[10], behind a sg13g2_nand3_1 driving 141 fF of routed
-# wire) that its repair had timed at +0.010 ns on placement estimates.
-set ::eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+# Up to five rounds; a round whose extraction is clean ends the ECO. Run
+# 014's second round left one endpoint at -0.087 ns (u_solver.level_0[10],
+# behind a sg13g2_nand3_1 driving 141 fF of routed wire) that its repair
+# had timed at +0.010 ns on placement estimates. Run 032's three rounds
+# read -1.562, -0.754 and -0.826 ns, and its third repair, 23 cells timed
+# at +0.106 ns, ended at -0.146 ns (u_solver.difference[0][0] to
+# u_solver.compare_exceed, two endpoints) with no round left to repair it.
+set ::eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 5}]
 # Setup margin: trial r13f lost 0.054 ns of setup in the antenna rounds
 # after the last repair (+0.076 to +0.022 ns), so the repair aims 0.10 ns
 # above zero. Capacitance margin: the repair buffers a net on its Steiner
