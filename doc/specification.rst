@@ -805,7 +805,8 @@ placement estimate, 234.9 fF routed), and that tree's flops spread over
 0.563 ns at slow on the final database against 0.253 ns on the tree
 database, so that the skew over the flops read 0.684 ns. With the clock
 wire's distance, the tree database of the same placement (trial tr29) has
-no tree net across the row but the trunk's, against 22 before.
+no clock net across the row but two trunk nets, against 21 tree nets and
+one trunk net before (``runs/trials/clock_crossings.tcl``).
 Both trunks are routed on Metal4 and Metal5 at 0.40 um width and 0.42 um
 spacing. clk_cfg has no clock gate, so its trunk ends at its tap. The tree
 builder then builds one tree under each gate and under each tap, with

@@ -383,6 +383,30 @@ Runs
      - 0
      - 0 (ECO's last route)
      - 999,237 (synthesis)
+   * - 032
+     - 5ac0223
+     - ``make signoff`` from a clean checkout with the ECO's extracted
+       read-back; SIGNOFF FAIL: the restore step left ``net16138`` open,
+       setup -0.146 ns, clock pin slew 230 ps; the clock tree check fails
+       at slow on the final database (0.684 ns)
+       (runs/032_tap_distance.rst)
+     - -0.146
+     - -0.23
+     - +0.020
+     - 0
+     - 0 (drc group passed; ``net16138`` open)
+     - 1,329,854 (final)
+   * - 033
+     - 7dcb5f8
+     - ``make signoff`` from a clean checkout with the trunk patches;
+       stopped in the first ECO round, since its trees (those of run 032)
+       could not pass the clock check (runs/032_tap_distance.rst)
+     - -1.617 (ECO's first extraction)
+     -
+     - -0.163 (ECO's first extraction)
+     - 0
+     - 0 (main route)
+     - 999,237 (synthesis)
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.
