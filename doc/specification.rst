@@ -806,7 +806,11 @@ placement estimate, 234.9 fF routed), and that tree's flops spread over
 database, so that the skew over the flops read 0.684 ns. With the clock
 wire's distance, the tree database of the same placement (trial tr29) has
 no clock net across the row but two trunk nets, against 21 tree nets and
-one trunk net before (``runs/trials/clock_crossings.tcl``).
+one trunk net before (``runs/trials/clock_crossings.tcl``). Run 034's first
+ECO extraction, on that placement, read a spread of 0.456 ns on the
+ECO's timer, where run 032's read 0.968 ns, and 0.434 ns of skew over the
+flops at slow with derates out (``clk_core_r1_tap``'s tree 0.265 ns, the
+widest, ``u_cg_solver``'s, 0.372 ns).
 Both trunks are routed on Metal4 and Metal5 at 0.40 um width and 0.42 um
 spacing. clk_cfg has no clock gate, so its trunk ends at its tap. The tree
 builder then builds one tree under each gate and under each tap, with
@@ -964,8 +968,11 @@ loads go to its input's net, which the round routes again with the
 repair's nets, and the round's timing repair then works on the changed
 trees. The buffer itself stays in place with its output unloaded, since a
 cell destroyed under the route step's router ended run 031's round in the
-router's pin access (signal 11), and the trunk restore step takes it out
-and routes its input net again (below). On run 026's first ECO database the trim read 0.629 ns, removed
+router's pin access (signal 11) while trial tr19 routed that round with
+the buffers kept, and the trunk restore step takes it out and routes its
+input net again (below). Run 034's first round ended in the same place
+with no trim at all, so a destroyed cell is not the crash's only
+trigger; its cause is not read in the router's code. On run 026's first ECO database the trim read 0.629 ns, removed
 one buffer from the tree of ``u_cg_corr.u_cell_c0`` (0.177 ns) and one
 from that of ``u_cg_solver.u_cell_c1`` (0.128 ns), and predicted
 0.513 ns, with ``u_cg_output``'s tree (no chain) then latest.

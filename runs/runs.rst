@@ -407,6 +407,19 @@ Runs
      - 0
      - 0 (main route)
      - 999,237 (synthesis)
+   * - 034
+     - ab50a7f
+     - ``make signoff`` from a clean checkout with the taps on the clock
+       wire's distance: skew over the flops 0.434 ns at slow on the ECO's
+       first extraction (run 032: 0.684 ns on its final database); the
+       round's detailed route ended in the router's pin access (signal 11)
+       with no trim (runs/034_tap_distance_run.rst)
+     - -1.512 (ECO's first extraction)
+     -
+     - -0.073 (ECO's first extraction)
+     - 0
+     - 0 (main route)
+     - 999,237 (synthesis)
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.
