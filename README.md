@@ -23,18 +23,26 @@ committed in the cycle after its word moved at the port, so a mark that
 waits in the buffer keeps that set, and `BUSY` no longer reads 0 for one
 cycle after a slot's last word. The `params` and `registers` runs test
 both (they fail on the RTL before it), and `make test` passes (8303293).
-Its layout did not close in this state
-([runs/031_skid_set.rst](runs/031_skid_set.rst)): in run 031 the route
-step ended in the detailed router's pin access (signal 11) in the ECO's
-first round, after the clock trim removed two buffers of one chain, in
-every try from the same global-route database, and with one trimmed
-buffer (trial tr18) as with two, but not with the trimmed buffers kept in
-place instead of destroyed (trial tr19, which routed that round); run 031b, the same flow with the trim
-left out (`ECO_TRIM=0`), routed that round, but its ECO ended at -0.388 ns
-of setup after three rounds and the route step stopped on an antenna diode
-that the router had put on a clk_core trunk net (FLW-0992). Neither run
-reached sign-off. The figures below are run 030's, a layout of the RTL
-before 01bb8e0.
+No layout of that RTL has reached SIGNOFF PASS:
+
+- Run 032 (5ac0223, [runs/032_tap_distance.rst](runs/032_tap_distance.rst))
+  ran through sign-off and failed it: the trunk restore step left the
+  clk_core trunk net `net16138` open, setup ended at -0.146 ns after the
+  ECO's three rounds, four clock pins had 230 ps of slew at typical, and
+  the own clock tree check read 0.684 ns of skew at slow against 0.6 ns.
+  The skew came from tap trees whose leaf nets crossed the `u_gram`/`u_sym`
+  row and were routed round the macros.
+- Run 034 (ab50a7f, [runs/034_tap_distance_run.rst](runs/034_tap_distance_run.rst))
+  carries the taps on the clock wire's distance (c000006), the ECO trim
+  that may also lift the earliest tree (22eb464), up to five ECO rounds
+  (ab50a7f) and the trunk patches (a6213c6, 8e52d72): its first ECO
+  extraction read 0.434 ns of skew over the flops at slow, but that
+  round's detailed route ended in the router's pin access (signal 11),
+  with no trim in the round.
+
+The trunk patches were tried on stored databases only (trials tr26 to
+tr28). The figures below are run 030's, a layout of the RTL before
+01bb8e0.
 
 The last signed-off run is run 030: `make signoff` in a clean clone of
 commit 9e433bf, from an empty build folder through synthesis, placement,
@@ -132,25 +140,35 @@ Known misses and weaknesses:
 
 - The clock tree check failed on the final database at slow in every run
   from run 014 to run 026 (run 021 0.749 ns, run 023 0.846 ns, run 025
-  0.612 ns, run 026 0.618 ns) and passes in runs 027 (0.524 ns), 029
-  (0.516 ns) and 030 (0.510 ns) with the ECO's clock trim, which removes
-  delay buffers that the balance put at the late trees' roots. The trim
-  stands for a cause that is not fixed: the balance works on placement
-  estimates, on which the largest tree (`u_cg_corr`'s) comes later than
-  it is routed. Up to run 027 the trunk step also moved the copy
-  `u_cg_corr.u_cell_c0` 98.40 um off its tree after the balance (fixed at
-  82b0bac; in runs 029 and 030 the trim took one buffer where run 027
-  took two).
-- The route step's session still takes `net16061` off its trunk layers
-  (runs 026, 027, 029 and 030, at `u_cg_solver.u_cell_c1`'s CLK pin):
-  the router's antenna round and the ECO's routes route that trunk again
-  as a plain net, while the main route alone keeps it (trials tr8 and
-  tr8b). The trunk rule is met on the final database only because the
-  restore step puts the wires back afterwards (run 030). A lock of the
-  trunks for the routes (trials tr2 to tr7 in runs/027_clock_trim.rst),
-  a do-not-touch mark (tr8, tr8b) and a restore inside the route step's
-  session (run 029) did not hold, and why the router in that session
-  takes the trunk up is inferred, not read in its code.
+  0.612 ns, run 026 0.618 ns), passed in runs 027 (0.524 ns), 029
+  (0.516 ns) and 030 (0.510 ns) with the ECO's clock trim, and failed
+  again in run 032 (0.684 ns) on the RTL of 01bb8e0. The balance works on
+  placement estimates, which miss two things: leaf nets across the
+  `u_gram`/`u_sym` row, which the route takes round the macros (run 032:
+  64.6 fF estimated, 234.9 fF routed), and the 0.40 um trunks, which it
+  reads at Metal4's figures for one track (run 032's far taps came 0.11 to
+  0.30 ns early). The taps' k-means now takes the clock wire's distance
+  round the row (c000006), and the trim may add a buffer at the earliest
+  tree's root (22eb464). Run 034 read 0.434 ns before its ECO; no final
+  database with these changes exists, and the lift has not yet acted in a
+  run.
+- The route step's session takes clk_core trunks off their layers:
+  `net16061` in runs 026, 027, 029 and 030 (at `u_cg_solver.u_cell_c1`'s
+  CLK pin), and three trunks in run 032, with an antenna diode on
+  `net16139`. The router's antenna round and the ECO's routes route a
+  trunk again as a plain net, while the main route alone kept it (trials
+  tr8 and tr8b). The trunk rule is met on a final database only because
+  the restore step puts the wires back afterwards (run 030); in run 032
+  the restore step of 5ac0223 had its own route take `net16139` and
+  `net16138` up again and left `net16138` open. The router flags
+  same-net spacing at the trunks' 0.40 um jogs across their layer (trial
+  tr24); with patches on those jogs (a6213c6, and before the main route,
+  8e52d72) the restore kept all three trunks on a stored database (trial
+  tr26), but no whole run has reached the restore step with them. A lock
+  of the trunks (trials tr2 to tr7), a do-not-touch mark (tr8, tr8b) and a
+  restore inside the route step's session (run 029) did not hold, and why
+  the router in that session takes a trunk up is inferred, not read in
+  its code.
 - Run 024's ECO diverged (setup -0.645, -0.945, -1.911 ns) on
   `u_solver.write_symbol`'s chain of `sg13g2_buf_1` fanout buffers from
   placement (`fanout12010` to `fanout12026`, 1,500 um from the register
@@ -170,20 +188,22 @@ Known misses and weaknesses:
   buffers against 326 and a global route that did not clear its
   overflow, so it is not in the flow.
 - The ECO's first round crashes the detailed router's pin access
-  (signal 11, `FlexPA::genInstRowPattern`) in run 031, in every try from
-  the same global-route database, after the clock trim removed two
-  buffers of one chain in the route step's session, and with one removed
-  (trial tr18); without the trim the round routes (run 031b), and from the
-  stored database in a session of its own the router gets past pin access
-  (trial tr17). The wires-first teardown of the trimmed buffer (c6e995c)
-  did not change it. With the trimmed buffers kept in place and their
-  outputs unloaded (trial tr19, `ECO_TRIM_KEEP=1`), the round got through
-  pin access and routed to 0 violations, so the router of the session
-  fails after a cell is destroyed under it. Run 024's
-  crash in its third round came without any trim. The cause is not read
-  in the router's code. The flow now keeps a trimmed buffer in place in
-  the route step's session and takes it out in the trunk restore step
-  (5ac0223).
+  (signal 11, `FlexPA::genInstRowPattern`) in runs 031 and 034. In run
+  031 it came after the clock trim destroyed two buffers of one chain, in
+  every try from the same global-route database and with one destroyed
+  buffer (trial tr18); with the trimmed buffers kept in place (trial tr19,
+  run 032, run 033) the round routed, and the flow keeps them since
+  5ac0223. Run 034's round crashed with no trim at all (1,188 new, resized
+  or moved cells), so a destroyed cell is not the only trigger. Run 024's
+  crash in its third round also came without a trim. The cause is not
+  read in the router's code, and nothing in the flow avoids it.
+- The ECO does not converge on the RTL of 01bb8e0 as it did in run 030:
+  run 031b's rounds read -1.562, -0.697, -0.934 and -0.388 ns and run
+  032's -1.562, -0.754, -0.826 and -0.146 ns, each route moving the
+  repaired paths by 0.25 to 0.9 ns against their repair's timing, although
+  each repair now reads back the extracted parasitics of the nets it has
+  not changed (5ac0223). The flow allows up to five rounds since ab50a7f;
+  no run has used them yet.
 - Run 018's final database had an open on the clk_core trunk net
   `net16025` (`wire16035` X to `clk_core_tap` A), open already after its
   detailed route, which sign-off's routing, parasitics and lvs checks
@@ -246,19 +266,26 @@ Known misses and weaknesses:
   at d558381; the ECO switches `ECO_TRIM=0`, `ECO_PIN_SWAP=0`,
   `ECO_TRIM_ONE=1` and `ECO_TRIM_KEEP=1` in `eco_switches.patch` and
   trial ck1's clock step (`ECO_CLOCK=1`) in `ck1_eco_clock.tcl`, all of
-  which ran at f73b686) and `scripts/eco_trial.tcl` (an ECO round on a
-  stored database); none is part of the flow or of CI.
+  which ran at f73b686; tr29's first form of the taps in
+  `tr29_tap_rows.patch` at 7dcb5f8; `clock_arrivals.tcl` and
+  `clock_crossings.tcl`, read-only reports of clock arrivals by tree and of
+  clock nets across the SRAM row, at adedc36) and `scripts/eco_trial.tcl`
+  (an ECO round on a stored database); none is part of the flow or of CI.
 - CI (`.ci/run`) runs `make test` beside `make ci-flow`, which reads the
   file list of `design.json` once and runs the checks of the placed design
-  side by side. It passed in a clean clone with an empty HOME at 8303293
-  in 649 s beside a flow run of eight threads; on the CI machine it passed
+  side by side. It passed in a clean clone with an empty HOME at 22eb464
+  in about 11 minutes beside run 034 on eight threads (the later commits
+  change the ECO's round count, records and documents, none of which CI
+  runs), and at 8303293 in 649 s; on the CI machine it passed
   in 643 s at 45b1635, earlier it took 21.5 minutes on a quiet
   machine at 4611181 and 31 minutes at 2ecaff7 with two sign-off runs
   beside it, before `make test` ran beside the flow.
 
 [signoff/pending](signoff/pending) has held no row since run 030, whose
-sign-off it served; runs 031 and 031b reached no sign-off of their own,
-so no sign-off of the RTL at HEAD has run to list misses from. The
+sign-off it served. Of the layouts of the RTL at HEAD only run 032
+reached sign-off, and its misses (routing, lvs, parasitics, slack,
+clocks; Status above) are failures of that layout, not items whose limit
+or check is in doubt, so they are not pending rows. The
 design is timed flat, since it is one level: sign-off's timing is the flat
 timing.
 
