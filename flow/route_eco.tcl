@@ -1,11 +1,12 @@
 # ECO ON THE ROUTED DATABASE
-# POST_DETAIL_ROUTE_TCL: the last violations are repaired in the detailed
-# router's own session, after its routing and antenna rounds. Read from a
-# stored database, the router loses the point after a path's first point of
-# extension 0, which it writes at pins on the die and SRAM edges (run 012:
-# clk_core's port net without its Metal4 segment, an open). In its own
-# session it keeps its design and routes again only the nets whose wires
-# were removed, so the ECO runs here and every other net keeps its wires.
+# POST_DETAIL_ROUTE_TCL: the last violations are repaired in the route
+# step's session, after the main route and its antenna rounds, and each of
+# the ECO's routes runs in a session of its own (eco_route_apart below),
+# whose wires this session takes over for the nets that it routed or
+# changed. Read from a stored database, the router loses the point after a
+# path's first point of extension 0, which it writes at pins on the die
+# and SRAM edges (run 012: clk_core's port net without its Metal4 segment,
+# an open); such a net keeps the wires that this session holds.
 #
 # Each round writes the routed database (results/eco_N/routed.odb, kept,
 # since the router crashed in run 013's third round), extracts it in a
@@ -113,6 +114,62 @@ proc eco_unroute_changed {} {
   return [dict size $nets]
 }
 
+# THE ROUTES IN A SESSION OF THEIR OWN
+# Each ECO route runs in a session of its own (flow/eco_route_session.tcl),
+# on the database as this session leaves it, with the route step's
+# arguments; this session then writes the wires of the nets that the route
+# made or changed into its own database, and makes any block via that the
+# router added. In runs 031 and 034 the router, run again in this session,
+# ended with signal 11 in its pin access in the first round
+# (FlexPA::genInstRowPattern), after a round that destroyed trimmed clock
+# buffers (run 031) and after one that destroyed none (run 034).
+proc eco_route_apart {tag} {
+  set folder $::env(RESULTS_DIR)/eco_route
+  file mkdir $folder
+  set database $folder/$tag.odb
+  set wires $folder/$tag.wires
+  file delete $wires
+  write_db $database
+  set ::env(ECO_ROUTE_DB) $database
+  set ::env(ECO_ROUTE_ARGS) $::all_args
+  set ::env(ECO_ROUTE_WIRES) $wires
+  set log $::env(LOG_DIR)/5_2_eco_route_$tag.log
+  if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+                $::env(FLOW_SCRIPTS)/eco_route_session.tcl >& $log} message] || ![file exists $wires]} {
+    utl::error FLW 1060 "ECO: route $tag in its own session failed, see $log: $message"
+  }
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set channel [open $wires]
+  set count 0
+  set made 0
+  while {[gets $channel line] >= 0} {
+    lassign $line kind name data
+    if {$kind eq "via"} {
+      if {[$block findVia $name] ne "NULL"} {
+        continue
+      }
+      set via [odb::dbVia_create $block $name]
+      foreach box $data {
+        lassign $box layer x1 y1 x2 y2
+        odb::dbBox_create $via [$tech findLayer $layer] $x1 $y1 $x2 $y2
+      }
+      incr made
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 1061 "ECO: route $tag gave a wire for net $name, which this session does not have."
+    }
+    trunk_wire_write $net $data
+    incr count
+  }
+  close $channel
+  file delete $database
+  utl::info FLW 1062 "ECO: route $tag in its own session: $count nets' wires and $made block vias taken over."
+  eco_check_routed
+}
+
 # New and resized cells and antenna diodes are legalized with the padding.
 # Nothing is locked (locked neighbours left four of run 008's diodes
 # without a place): the legalizer moves only cells that are not legal, and
@@ -133,8 +190,9 @@ proc eco_antenna_round {} {
   eco_legalize
   eco_unroute_changed
   eco_end_global_route
-  eco_route
+  eco_route_apart antenna_[incr ::eco_antenna_routes]
 }
+set ::eco_antenna_routes 0
 
 # One extraction in a session of its own, read back for both corners.
 proc eco_parasitics {round} {
@@ -481,7 +539,7 @@ for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
   set changed [eco_unroute_changed]
   eco_end_global_route
   if {$changed} {
-    eco_route
+    eco_route_apart round_$round
   }
   if {[check_antennas]} {
     eco_antenna_round
