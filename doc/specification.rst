@@ -966,13 +966,14 @@ slow), and the latest trees, ``u_cg_corr``'s among them, had no delay
 buffer to take out. A removed buffer's
 loads go to its input's net, which the round routes again with the
 repair's nets, and the round's timing repair then works on the changed
-trees. The buffer itself stays in place with its output unloaded, since a
-cell destroyed under the route step's router ended run 031's round in the
-router's pin access (signal 11) while trial tr19 routed that round with
-the buffers kept, and the trunk restore step takes it out and routes its
-input net again (below). Run 034's first round ended in the same place
-with no trim at all, so a destroyed cell is not the crash's only
-trigger; its cause is not read in the router's code. On run 026's first ECO database the trim read 0.629 ns, removed
+trees. The buffer itself stays in place with its output unloaded, and the
+trunk restore step takes it out and routes its input net again (below).
+It was kept because a cell destroyed under the route step's router ended
+run 031's round in the router's pin access (signal 11) while trial tr19
+routed that round with the buffers kept; run 034's first round ended in
+the same place with no trim at all, so the ECO's routes now run in a
+session of their own (below). The crash's cause is not read in the
+router's code. On run 026's first ECO database the trim read 0.629 ns, removed
 one buffer from the tree of ``u_cg_corr.u_cell_c0`` (0.177 ns) and one
 from that of ``u_cg_solver.u_cell_c1`` (0.128 ns), and predicted
 0.513 ns, with ``u_cg_output``'s tree (no chain) then latest.
@@ -1240,10 +1241,19 @@ of setup and -0.23 ns of hold, as sign-off did (-1.174 and -0.225 ns).
 ECO
 ~~~
 
-The last violations are repaired on the routed database in the detailed
-router's own session, after its routing and antenna rounds
+The last violations are repaired on the routed database in the route
+step's session, after the main route and its antenna rounds
 (``flow/route_eco.tcl``, the route step's closing hook), so ``make signoff``
-signs off the database that the ECO wrote. Each round writes the routed
+signs off the database that the ECO wrote. Each of the ECO's detailed
+routes runs in a session of its own (``flow/eco_route_session.tcl``) on
+the database as the route step's session leaves it, and that session then
+takes over the wires of every net that the route made or changed, and any
+block via that the router added. The router run again inside the route
+step's session ended runs 031 and 034 in its pin access (signal 11 in
+``FlexPA::genInstRowPattern``) in the first round, after a round that
+destroyed trimmed clock buffers (run 031) and after one that destroyed
+none (run 034); a router that reads a stored database starts its design
+afresh. Each round writes the routed
 database, extracts it in a session of its own as sign-off does
 (``flow/eco_extract.tcl``) and reads those parasitics at slow and fast;
 nets whose pins the repair changes get placement estimates until the next
@@ -1341,8 +1351,12 @@ Two traps of the router shaped the script:
   net with such a point (1,982 nets) gave 626,641 violations in the first
   iteration, and routing the whole level again moved every net's
   parasitics (run 012: setup -0.46 ns after the repair, against -0.33 ns
-  before it). In its own session the router keeps its design and reads
-  only the nets whose wires were removed, so the ECO runs there.
+  before it). A net whose wire comes back from the ECO's route session
+  as the wire that was read, less some of its points, therefore keeps the
+  route step's copy, as in the trunk restore step; the router did not see
+  the points that it left out, so each shape that such a net keeps is
+  checked against the wires taken over at the layer's minimum spacing, and
+  one too near is reported (FLW-1063) and left to sign-off's drc check.
 * Extraction in the same session reorders the nets' wires, and the router
   then stops on some of them as non-orthogonal (DRT-1010, 30 to 33 tie and
   port nets at the SRAM and die edges), so the parasitics come from a

@@ -92,6 +92,7 @@ set routed 0
 set changed 0
 set kept {}
 set lost {}
+set edge {}
 foreach net [eco_session_nets $block] {
   set name [$net getName]
   if {[$net getWire] eq "NULL"} {
@@ -110,6 +111,15 @@ foreach net [eco_session_nets $block] {
     continue
   } else {
     incr changed
+    # A changed net whose wire had a point of extension 0 that the new
+    # wire lacks may have lost a piece at a die or SRAM edge pin.
+    set plain [eco_session_plain $ops]
+    foreach op [eco_session_plain [dict get $before $name]] {
+      if {[lindex $op 0] eq "point_ext" && [lindex $op 3] == 0 && $op ni $plain} {
+        lappend edge $name
+        break
+      }
+    }
   }
   puts $channel [list wire $name $ops]
   lappend exported $net
@@ -153,6 +163,9 @@ foreach net $kept {
 }
 if {[llength $near]} {
   utl::warn FLW 1063 "ECO route session: [llength $near] shapes of kept nets near the wires written, left to sign-off's drc check: [lrange $near 0 9]"
+}
+if {[llength $edge]} {
+  utl::warn FLW 1064 "ECO route session: [llength $edge] changed nets without a point of extension 0 that they had, left to sign-off's routing and lvs checks: [lrange $edge 0 9]"
 }
 if {[llength $lost]} {
   utl::error FLW 1058 "ECO route session: [llength $lost] nets lost their wires in the route, first [lrange $lost 0 9]."
