@@ -111,9 +111,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # The trunks' wires are kept before the main route, for their restore after
 # the route step (flow/pre_detail_route.tcl, flow/trunk_restore_step.tcl).
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_detail_route.tcl
-# The ECO repairs the last violations in the router's own session, after
-# its routing and antenna rounds (flow/route_eco.tcl).
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_eco.tcl
 # One antenna round of the router's own: run 013 spent four more rounds of
 # ten minutes each on one violation, and the ECO repairs antennas again.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
@@ -121,7 +118,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # FINISHING
 # Fill only, no decap cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-# Before the fill, in a session of its own, a trunk that the router took
-# off its layers is restored (flow/trunk_restore_step.tcl).
-export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/trunk_restore_step.tcl
+# Before the fill, in the fill step's session, the ECO repairs the last
+# violations on extracted parasitics (flow/route_eco.tcl), and a trunk that
+# the router took off its layers is restored (flow/trunk_restore_step.tcl):
+# flow/eco_step.tcl runs both.
+export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/eco_step.tcl
 

@@ -3,15 +3,10 @@
 # changed nets' wires removed and their guides from the incremental global
 # route, to ECO_ROUTE_DB; this session reads it, runs the detailed router
 # with the route step's arguments (ECO_ROUTE_ARGS) and writes to
-# ECO_ROUTE_WIRES what the route step's session must take over: each block
-# via that the router made, and the wire of each net that the router
-# routed or changed. The route step's session writes those wires into its
-# own database.
-#
-# The router in the route step's own session ended with signal 11 in its
-# pin access (FlexPA::genInstRowPattern) in the ECO's first round of runs
-# 031 and 034; a router that reads a stored database starts its design
-# afresh (specification, ECO).
+# ECO_ROUTE_WIRES what the ECO's session must take over: each block via
+# that the router made, and the wire of each net that the router routed or
+# changed. The ECO's session writes those wires into its own database and
+# itself runs no detailed route (flow/eco_step.tcl).
 #
 # Read from a stored database, the router loses the point after a path's
 # first point of extension 0, which it writes at pins on the die and SRAM

@@ -1,12 +1,12 @@
 # ECO ON THE ROUTED DATABASE
-# POST_DETAIL_ROUTE_TCL: the last violations are repaired in the route
-# step's session, after the main route and its antenna rounds, and each of
-# the ECO's routes runs in a session of its own (eco_route_apart below),
-# whose wires this session takes over for the nets that it routed or
-# changed. Read from a stored database, the router loses the point after a
-# path's first point of extension 0, which it writes at pins on the die
-# and SRAM edges (run 012: clk_core's port net without its Metal4 segment,
-# an open); such a net keeps the wires that this session holds.
+# Sourced by flow/eco_step.tcl (PRE_FILLCELL_TCL): the last violations are
+# repaired in the fill step's session, on the route step's database, and
+# each of the ECO's routes runs in a session of its own (eco_route_apart
+# below), whose wires this session takes over for the nets that it routed
+# or changed. Read from a stored database, the router loses the point
+# after a path's first point of extension 0, which it writes at pins on
+# the die and SRAM edges (run 012: clk_core's port net without its Metal4
+# segment, an open); such a net keeps the wires that this session holds.
 #
 # Each round writes the routed database (results/eco_N/routed.odb, kept,
 # since the router crashed in run 013's third round), extracts it in a
@@ -20,7 +20,7 @@
 # repair ends the ECO, what the last route breaks is repaired after it,
 # every detailed route must leave each signal net with a wire
 # (flow/eco_routed.tcl), and the figures of each extraction are in the
-# route log under "ECO ROUND".
+# fill step's log (5_3_fillcell.log) under "ECO ROUND".
 source $::env(FLOW_SCRIPTS)/corner_rc.tcl
 source $::env(FLOW_SCRIPTS)/trunk_hold.tcl
 source $::env(FLOW_SCRIPTS)/eco_routed.tcl
@@ -119,10 +119,9 @@ proc eco_unroute_changed {} {
 # on the database as this session leaves it, with the route step's
 # arguments; this session then writes the wires of the nets that the route
 # made or changed into its own database, and makes any block via that the
-# router added. In runs 031 and 034 the router, run again in this session,
-# ended with signal 11 in its pin access in the first round
-# (FlexPA::genInstRowPattern), after a round that destroyed trimmed clock
-# buffers (run 031) and after one that destroyed none (run 034).
+# router added. This session runs no detailed route, so that its
+# incremental global routes find no router design to update
+# (flow/eco_step.tcl).
 proc eco_route_apart {tag} {
   set folder $::env(RESULTS_DIR)/eco_route
   file mkdir $folder

@@ -1,6 +1,7 @@
-# TRUNK RESTORE STEP (PRE_FILLCELL_TCL)
-# After the route step, in a session of its own, the trunks that the
-# router took off their layers get their wires back as the trunk route
+# TRUNK RESTORE STEP (flow/eco_step.tcl, after the ECO)
+# After the ECO, in the fill step's session, whose router has not run
+# before (the ECO's routes run in sessions of their own), the trunks that
+# the router took off their layers get their wires back as the trunk route
 # left them, and the nets in the way are routed again
 # (flow/trunk_restore.tcl). In the route step's own session the router's
 # next route left a restored trunk with the same pieces as before (run
@@ -17,7 +18,7 @@
 # after it; a restored trunk gets its saved wires back too, unless the
 # route took it up again.
 #
-# The same route takes out what the route step's session could not: an
+# The same route takes out what the ECO's session left in place: an
 # antenna diode on a trunk, whose trunk is then restored, and a buffer of
 # the ECO's clock trim, whose input net is routed again.
 #
@@ -40,7 +41,7 @@ proc trunk_restore_step {} {
       lappend breaking $name
     }
   }
-  # Cells that the route step's session could not take out: antenna
+  # Cells that the ECO's session left in place: antenna
   # diodes on trunks and buffers whose output drives nothing (the ECO's
   # clock trim, flow/eco_clock.tcl).
   set remove {}

@@ -1,14 +1,11 @@
 # ECO TRIAL ON A STORED DATABASE (not part of the flow)
 # Runs flow/route_eco.tcl on a routed database read from a file, as the
-# route step's closing hook would, for trials of the ECO's steps:
+# ECO step (flow/eco_step.tcl) does, for trials of the ECO's steps:
 #   make -C $FLOW_HOME DESIGN_CONFIG=... WORK_HOME=W run \
 #     RUN_SCRIPT=scripts/eco_trial.tcl ECO_ROUNDS=1
 # with W/results/ihp-sg13g2/jd_top/base/5_2_trial.odb (a copy of a run's
-# last eco_N/routed.odb) and 5_1_grt.sdc. Read from a file, the router
-# loses the port nets' first points (specification, ECO), so the trial's
-# extractions write the clk_core and clk_cfg port nets without
-# connections: their D_NET blocks must be taken out of the SPEF before
-# it is read elsewhere, and a trial's database is never a flow result.
+# last eco_N/routed.odb) and 5_1_grt.sdc. A trial's database is never a
+# flow result.
 utl::set_metrics_stage "trial__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_trial.odb 5_1_grt.sdc
