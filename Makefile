@@ -139,10 +139,10 @@ ci-flow:
 
 ci-checks: check-flow check-placed check-resets early
 
-# The whole level from a clean flow folder to GDS (the ECO runs inside the
-# route step, flow/route_eco.tcl), then sign-off of the final database in
-# both modes and the project's own checks and the hand-off views of the
-# same database. Every check runs, and the target fails if any of them
+# The whole level from a clean flow folder to GDS (the ECO and the trunk
+# restore run before the fill, flow/eco_step.tcl), then sign-off of the
+# final database in both modes and the project's own checks and the
+# hand-off views of the same database. Every check runs, and the target fails if any of them
 # does. SIGNOFF OPEN exits 0, with its misses listed in signoff/pending.
 # The sign-off run records its figures in runs/signoff.csv (--record), which
 # is committed with the run's record, so that the next run's record check

@@ -971,8 +971,8 @@ trunk restore step takes it out and routes its input net again (below).
 It was kept because a cell destroyed under the route step's router ended
 run 031's round in the router's pin access (signal 11) while trial tr19
 routed that round with the buffers kept; run 034's first round ended in
-the same place with no trim at all, so the ECO's routes now run in a
-session of their own (below). The crash's cause is not read in the
+the same place with no trim at all, and the ECO now runs in a session
+whose router has not run (below). The crash's cause is not read in the
 router's code. On run 026's first ECO database the trim read 0.629 ns, removed
 one buffer from the tree of ``u_cg_corr.u_cell_c0`` (0.177 ns) and one
 from that of ``u_cg_solver.u_cell_c1`` (0.128 ns), and predicted
@@ -1095,8 +1095,8 @@ trunks for every route (special nets, special wires, pins taken off) either
 stopped the router or did not keep other nets off them (trials tr2 to tr7,
 record 027). The route step therefore keeps each trunk's wires as the
 trunk route left them, before the main route, in the results folder
-(``flow/pre_detail_route.tcl``, ``trunk_saved.tcl``). After the route step,
-before the fill and in a session of its own
+(``flow/pre_detail_route.tcl``, ``trunk_saved.tcl``). After the ECO, in
+the fill step's session before the fill, whose router has not run before
 (``flow/trunk_restore_step.tcl``), a trunk with a shape that is not pin
 access gets those wires back, if its pins are where they were, and every
 other net with a shape on the same layer within 0.5 um of a shape that the
@@ -1105,10 +1105,10 @@ and is routed again in an incremental route. Read from the stored
 database, the router loses the point after a path's first point of
 extension 0 (ECO, below) and writes the nets back as it read them, so
 every net that was not routed again, and the restored trunk, get their
-wires back as the route step left them after that route. The restore's
+wires back as the ECO left them after that route. The restore's
 antenna check reports a miss (FLW-1045) and leaves it to sign-off.
-In the same incremental route the step takes out what the route step's
-session could not: an antenna diode that the router's or the ECO's
+In the same incremental route the step takes out what the ECO left in
+place: an antenna diode that the router's or the ECO's
 antenna repair put on a trunk, which feeds clock gates and taps only
 (run 031's router put ``ANTENNA_6`` on ``net16139``, which read no
 violation without it), whose trunk then gets its saved wires back; and
@@ -1241,19 +1241,25 @@ of setup and -0.23 ns of hold, as sign-off did (-1.174 and -0.225 ns).
 ECO
 ~~~
 
-The last violations are repaired on the routed database in the route
-step's session, after the main route and its antenna rounds
-(``flow/route_eco.tcl``, the route step's closing hook), so ``make signoff``
-signs off the database that the ECO wrote. Each of the ECO's detailed
-routes runs in a session of its own (``flow/eco_route_session.tcl``) on
-the database as the route step's session leaves it, and that session then
-takes over the wires of every net that the route made or changed, and any
-block via that the router added. The router run again inside the route
-step's session ended runs 031 and 034 in its pin access (signal 11 in
-``FlexPA::genInstRowPattern``) in the first round, after a round that
-destroyed trimmed clock buffers (run 031) and after one that destroyed
-none (run 034); a router that reads a stored database starts its design
-afresh. Each round writes the routed
+The last violations are repaired on the routed database in the fill
+step's session, before the fill and before the trunk restore
+(``flow/eco_step.tcl`` runs ``flow/route_eco.tcl``, then the restore), so
+``make signoff`` signs off the database that the ECO wrote. That session
+runs no detailed route during the ECO: each of the ECO's detailed routes
+runs in a session of its own (``flow/eco_route_session.tcl``) on the
+database as the ECO's session leaves it, and the ECO's session then takes
+over the wires of every net that the route made or changed, and any block
+via that the router added. Until run 035 the ECO ran in the route step's
+own session, whose router held its design from the main route, and the
+first round ended there with signal 11 in the router's pin access
+(``FlexPA::genInstRowPattern``, in a parallel region) in runs 031, 034
+and 035: after a round that destroyed trimmed clock buffers (run 031),
+after one that destroyed none (run 034), and in run 035 with the round's
+route already in a session of its own, right after FLW-0970, that is in
+the round's incremental global route. That the global router there asks
+the router that holds a design to find the pin access of the changed
+cells again is inferred from the log's order and the stack; the router's
+code was not read. Each round writes the routed
 database, extracts it in a session of its own as sign-off does
 (``flow/eco_extract.tcl``) and reads those parasitics at slow and fast;
 nets whose pins the repair changes get placement estimates until the next
@@ -1340,7 +1346,7 @@ times at most). The diodes go on every net within 20% of the limit, since
 in run 014 each reroute broke the rule again on a few nets and one was
 left, ``u_input.pair`` at a ratio of 282 against 200. A last extraction
 then gives the final figures, which stand
-in the route log under "ECO ROUND".
+in the fill step's log under "ECO ROUND".
 
 Two traps of the router shaped the script:
 

@@ -100,7 +100,8 @@ parameter sets and `BUSY` (from failing port-level cases). The flow goes from RT
 the floorplan, power grid, reserved tracks, padding, SRAM and output
 registers fixed at their pins, eight scan chains, clock trunks, balanced
 trees and repair on sign-off's wire models at both corners, and then an ECO
-on the routed database inside the router's own session.
+on the routed database in the fill step's session, whose detailed routes run
+in sessions of their own.
 
 Every figure below is run 030's (`make signoff` at 9e433bf, the RTL
 before 01bb8e0), from its sign-off report or from the named target on its
@@ -322,10 +323,10 @@ The slot library in `tests/cases/` is written by
 | `make check-placed check-flow check-resets` | floorplan, scan and constraint targets, and timed reset assertion, on the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci-flow` | all of the above, as CI runs it |
-| `make cts route finish` | clock trunks and trees, tree balance and repair, global routing with repair, detailed routing with the ECO on extracted parasitics, fill and GDS |
+| `make cts route finish` | clock trunks and trees, tree balance and repair, global routing with repair, detailed routing, the ECO on extracted parasitics and the trunk restore before the fill, fill and GDS |
 | `make global-route` | global routing with its repair alone, to judge a change before detailed routing |
 | `make pictures RUN=NNN` | the final report's routing and congestion pictures, scaled, as `runs/NNN_*.png` |
-| `make signoff` | the level from a clean flow folder to GDS (the ECO runs inside the route step), then on the final database `signoff run` (`--record`, or `--release` with `RELEASE=1`), the own checks, both netlist simulations, the area report and the hand-off views (`make signoff-checks` alone runs the checks) |
+| `make signoff` | the level from a clean flow folder to GDS (the ECO and the trunk restore run before the fill, `flow/eco_step.tcl`), then on the final database `signoff run` (`--record`, or `--release` with `RELEASE=1`), the own checks, both netlist simulations, the area report and the hand-off views (`make signoff-checks` alone runs the checks) |
 | `make area-report` | cell area from the synthesized netlist to the final database, by class |
 | `make handoff` | the chip's views of the final database in `build/handoff`: GDS, LEF abstract (checked against the database), Liberty at three corners, netlists, SPEF, SDC per mode, and the rule report |
 | `make scan-sim` | shift through every scan chain of the final netlist in Icarus (`SCAN_NETLIST=` names another) |
