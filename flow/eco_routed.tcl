@@ -45,10 +45,20 @@ proc eco_route {} {
 # guides. Taking the driver's pin off and putting it back did not bring the
 # net into a second incremental global route (trial t22b), while the same
 # pins on a new net were routed at once (22 guides, trial t22x). After each
-# incremental global route, every signal net of two or more pins that has
+# global route of the ECO, every signal net of two or more pins that has
 # neither a wire nor guides therefore moves to a new net of the same name
-# and type, routed in a second incremental global route; a net still
-# without guides stops the ECO.
+# and type, routed in a second global route; a net still without guides
+# stops the ECO.
+#
+# The ECO's global routes are whole, not incremental. In the fill step's
+# session (flow/eco_step.tcl) the setup repair of run 035's first round,
+# with an incremental global route started, stopped with GRT-0703 (no
+# segment of the routing connects to the pin position), also after a
+# whole global route in that session first (trial tr36); without the
+# incremental route the same repair went on (trial tr36b), and a whole
+# global route after the edits gives the changed nets their guides. Only
+# nets without wires are routed in detail, so the other nets' new guides
+# are not used.
 proc eco_unguided_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -64,13 +74,12 @@ proc eco_unguided_nets {} {
 }
 
 proc eco_end_global_route {} {
-  global_route -end_incremental -allow_congestion
+  global_route -congestion_iterations 30 -allow_congestion
   set missing [eco_unguided_nets]
   if {![llength $missing]} {
     return
   }
-  utl::warn FLW 1008 "ECO: [llength $missing] nets without guides after the incremental global route, first [lmap net [lrange $missing 0 4] {$net getName}]; routed again."
-  global_route -start_incremental
+  utl::warn FLW 1008 "ECO: [llength $missing] nets without guides after the global route, first [lmap net [lrange $missing 0 4] {$net getName}]; routed again."
   set block [ord::get_db_block]
   foreach net $missing {
     set name [$net getName]
@@ -87,7 +96,7 @@ proc eco_end_global_route {} {
     odb::dbNet_destroy $net
     $fresh rename $name
   }
-  global_route -end_incremental -allow_congestion
+  global_route -congestion_iterations 30 -allow_congestion
   set missing [eco_unguided_nets]
   if {[llength $missing]} {
     utl::error FLW 1009 "ECO: [llength $missing] nets still without guides, first [lmap net [lrange $missing 0 4] {$net getName}]."

@@ -119,9 +119,8 @@ proc eco_unroute_changed {} {
 # on the database as this session leaves it, with the route step's
 # arguments; this session then writes the wires of the nets that the route
 # made or changed into its own database, and makes any block via that the
-# router added. This session runs no detailed route, so that its
-# incremental global routes find no router design to update
-# (flow/eco_step.tcl).
+# router added. This session runs no detailed route, so that its global
+# routes find no router design to update (flow/eco_step.tcl).
 proc eco_route_apart {tag} {
   set folder $::env(RESULTS_DIR)/eco_route
   file mkdir $folder
@@ -184,7 +183,6 @@ proc eco_legalize {} {
 # the repair's new nets without wires (run 017).
 proc eco_antenna_round {} {
   eco_snapshot
-  global_route -start_incremental
   repair_antennas -ratio_margin 20
   eco_legalize
   eco_unroute_changed
@@ -500,7 +498,6 @@ for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
     break
   }
   eco_snapshot
-  global_route -start_incremental
   # The trim changes the netlist outside the repair, so the parasitics
   # are set up again as eco_parasitics sets them (without that, trial
   # tr1's repair_design stopped with EST-0104).

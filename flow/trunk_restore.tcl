@@ -349,7 +349,7 @@ proc trunk_save {{file ""}} {
 # net in the way, then routes those nets again. Returns the number of
 # trunks restored.
 #
-# REMOVE names cells to take out first, in the same incremental route:
+# REMOVE names cells to take out first, in the same route:
 # antenna diodes on trunks (their trunk is then restored whether or not it
 # breaks the rule, which drops the branch to the diode) and buffers without
 # a load (the ECO's clock trim; their input nets are routed again).
@@ -365,10 +365,10 @@ proc trunk_restore {{remove {}}} {
   set ::trunk_written {}
   set forced {}
   set extra {}
-  # The cells go before the incremental global route starts, so that it
-  # routes none of their nets again: started first, it gave net16139 new
-  # guides once its diode was gone, and the detailed route then routed
-  # that trunk again from them (trial tr23).
+  # The cells go before the global route, so that no net of theirs is
+  # routed again: with an incremental global route started first, net16139
+  # got new guides once its diode was gone, and the detailed route then
+  # routed that trunk again from them (trial tr23).
   if {[llength $remove]} {
     foreach inst $remove {
       foreach iterm [$inst getITerms] {
@@ -419,7 +419,6 @@ proc trunk_restore {{remove {}}} {
   if {![dict size $chosen] && ![dict size $extra]} {
     return 0
   }
-  global_route -start_incremental
   set added {}
   dict for {name entry} $chosen {
     lassign $entry net breaks
