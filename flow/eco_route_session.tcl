@@ -59,6 +59,79 @@ proc eco_session_subset {new old} {
   return [expr {$i == $count && [llength $new] < [llength $old]}]
 }
 
+# THE TRUNKS STAY AS THEY ARE
+# The router that reads a trunk it has routed again in an earlier session
+# may not route it once more: in run 035 the first ECO round's route took
+# parts of net16137 and net16138 up and routed them again, and the antenna
+# route that read that database stopped with DRT-0206 (net16137, 5 pins
+# not visited); trial tr30 stopped the same way on net16138. Trunks are
+# the trunk route's (flow/trunk_route.tcl) and the trunk restore step's,
+# so in this session each trunk net becomes routing obstructions of its
+# wire's shapes, Metal4 and Metal5 widened by the trunk's spacing less the
+# layer's own (0.42 um against the layer's minimum), cuts as they are,
+# and the net is taken off its pins, so that the router neither routes it
+# nor comes nearer than the trunk rule allows. The route step's session
+# keeps its trunks.
+source $::env(FLOW_SCRIPTS)/trunk_route.tcl
+
+proc eco_session_cut_boxes {wire} {
+  set boxes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last ""
+  while {1} {
+    set op [$decoder next]
+    switch -- $op {
+      1 - 2 - 3 { set last [lrange [$wire getCoord [$decoder getJunctionValue]] 0 1] }
+      4 { set last [lrange [$decoder getPoint] 0 1] }
+      5 { set last [lrange [$decoder getPoint_ext] 0 1] }
+      6 - 7 {
+        set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+        lassign $last x y
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getType] eq "CUT"} {
+            lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                             [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        }
+      }
+      12 { break }
+    }
+  }
+  return $boxes
+}
+
+set trunk_space [expr {round(0.42 * [$block getDbUnitsPerMicron])}]
+set held {}
+dict for {name net} [trunk_route_nets] {
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
+  set shapes [concat [trunk_wire_boxes [$net getWire]] [eco_session_cut_boxes [$net getWire]]]
+  foreach box $shapes {
+    lassign $box layer x1 y1 x2 y2
+    set grow 0
+    if {[$layer getName] in {Metal4 Metal5}} {
+      set grow [expr {max(0, $trunk_space - [$layer getSpacing])}]
+    }
+    odb::dbObstruction_create $block $layer [expr {$x1 - $grow}] [expr {$y1 - $grow}] \
+      [expr {$x2 + $grow}] [expr {$y2 + $grow}]
+  }
+  # The marks that hold the trunks in the repair are taken off in this
+  # session only.
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 0
+    $iterm disconnect
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+  }
+  odb::dbNet_destroy $net
+  lappend held "$name ([llength $shapes] shapes)"
+}
+utl::info FLW 1065 "ECO route session: [llength $held] trunk nets held as obstructions: $held"
+
 set before {}
 foreach net [eco_session_nets $block] {
   if {[$net getWire] ne "NULL"} {
