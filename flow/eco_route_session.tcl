@@ -69,8 +69,8 @@ proc eco_session_subset {new old} {
 # so in this session each trunk net becomes routing obstructions of its
 # wire's shapes, Metal4 and Metal5 widened by the trunk's spacing less the
 # layer's own (0.42 um against the layer's minimum), cuts as they are,
-# and the net is taken off its pins, so that the router neither routes it
-# nor comes nearer than the trunk rule allows. The route step's session
+# and the net is taken off its cells' pins, so that the router neither
+# routes it nor comes nearer than the trunk rule allows. The route step's session
 # keeps its trunks.
 source $::env(FLOW_SCRIPTS)/trunk_route.tcl
 
@@ -124,10 +124,16 @@ dict for {name net} [trunk_route_nets] {
     [$iterm getInst] setDoNotTouch 0
     $iterm disconnect
   }
-  foreach bterm [$net getBTerms] {
-    $bterm disconnect
+  # A port's net keeps its port, with no wire, guide or other pin: the
+  # router stopped with signal 11 on a port without a net
+  # (TopLayerBTermHandler::processBTermsAboveTopLayer, trial tr37), and
+  # with DRT-0222 on a port that its net's guides did not reach.
+  if {[llength [$net getBTerms]]} {
+    odb::dbWire_destroy [$net getWire]
+    $net clearGuides
+  } else {
+    odb::dbNet_destroy $net
   }
-  odb::dbNet_destroy $net
   lappend held "$name ([llength $shapes] shapes)"
 }
 utl::info FLW 1065 "ECO route session: [llength $held] trunk nets held as obstructions: $held"
