@@ -1113,9 +1113,9 @@ antenna repair put on a trunk, which feeds clock gates and taps only
 (run 031's router put ``ANTENNA_6`` on ``net16139``, which read no
 violation without it), whose trunk then gets its saved wires back; and
 each buffer that the clock trim left without a load, whose input net is
-routed again. The cells go before the incremental global route starts:
-started first, it gave the diode's trunk new guides, and the route then
-routed that trunk again from them (trial tr23). A trunk's saved wire is
+routed again. The cells go before the global route: with an incremental
+global route started first, the diode's trunk got new guides, and the
+route then routed that trunk again from them (trial tr23). A trunk's saved wire is
 written back with a patch of the same metal on each segment of the
 trunk's width that runs across its layer (a jog of one track on Metal4):
 read back from the database, such a segment drew a same-net spacing
@@ -1307,16 +1307,32 @@ Hold is repaired with ``scan_en`` free. The cells are legalized with the
 padding, and nothing is
 locked, since a legalization with every untouched cell locked left four of
 run 008's diodes without a place. Every net on a new, resized or moved
-cell and every net whose pins changed loses its wires, global routing
-gives them guides incrementally, and the router routes only those nets
-again. Up to five rounds of repair run (``ECO_ROUNDS``; run 014's second
+cell and every net whose pins changed loses its wires, a whole global
+route gives them guides, and the router routes only those nets again, in
+a session of its own. The global routes are whole: in the fill step's
+session, run 035's first setup repair stopped with GRT-0703 (no segment
+of the routing connects to the pin position) with an incremental global
+route started, also after a whole global route first (trial tr36), and
+went on without it (trial tr36b). Only nets without wires are routed in
+detail, so the other nets' new guides are not used. In each route
+session the trunks are held as routing obstructions of their shapes,
+Metal4 and Metal5 widened to the trunk's spacing of 0.42 um, and taken
+off their cells' pins (a port's net keeps its port with no wire or
+guide): run 035's first round's route took parts of ``net16137`` and
+``net16138`` up and routed them again, and the antenna route that read
+that database stopped with DRT-0206 on ``net16137`` (5 pins not
+visited), as trial tr30 had on ``net16138``. The same antenna route with
+the trunks held went to 0 violations (trial tr37). So the trunks stay as
+the route step left them through the ECO, and the restore step after it
+puts back any that the main route or its antenna round took off their
+layers. Up to five rounds of repair run (``ECO_ROUNDS``; run 014's second
 round left one endpoint at -0.087 ns, behind a ``sg13g2_nand3_1`` driving
 141 fF of routed wire, that its repair had timed at +0.010 ns on placement
 estimates, and run 032's third repair, timed at +0.106 ns, ended at
 -0.146 ns with no round left), and a round whose extraction shows no
-violation ends the ECO. Each incremental route takes about ten
-minutes however few nets it routes, since the router finds every pin's
-access again. Each round then repairs the antennas that its routed
+violation ends the ECO. Each of the ECO's routes takes about five to
+ten minutes however few nets it routes, since the router finds every
+pin's access again. Each round then repairs the antennas that its routed
 database shows, in an incremental route of its own after the round's
 route, as run 014's antenna rounds did. Two other places failed: ahead of
 the timing repair, the diodes left the parasitics that ``repair_design``
@@ -1332,9 +1348,9 @@ that ``repair_design`` added for capacitance to three fanout buffers, two
 of them new in the same round), so the detailed route never saw it. The
 same round run again on its stored database (``scripts/eco_trial.tcl``)
 left the same net, the only one of 88,278 without guides. After each
-incremental global route of the ECO, every signal net of two or more pins
-with neither a wire nor guides therefore moves to a new net of the same
-name and type, which a second incremental global route routes, and a net
+global route of the ECO, every signal net of two or more pins with
+neither a wire nor guides therefore moves to a new net of the same name
+and type, which a second global route routes, and a net
 still without guides stops the ECO (FLW-1009). Taking the driver's pin
 off and putting it back did not bring the net into the second route (trial
 t22b); the same pins on a new net were routed at once (trial t22x, 22
