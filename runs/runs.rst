@@ -420,6 +420,20 @@ Runs
      - 0
      - 0 (main route)
      - 999,237 (synthesis)
+   * - 035
+     - 641d9c5 to a77b69a
+     - ``make signoff`` from a clean checkout, going on from the changed
+       stage after each fix: the ECO out of the route step's session, its
+       routes in sessions of their own with the trunks held, whole global
+       routes; SIGNOFF PASS, but the clock tree check (0.719 ns at slow
+       with the SRAMs) and the trunk rule (one piece) fail
+       (runs/035_eco_sessions.rst)
+     - +0.077
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 1,321,671 (final)
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.

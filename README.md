@@ -23,34 +23,47 @@ committed in the cycle after its word moved at the port, so a mark that
 waits in the buffer keeps that set, and `BUSY` no longer reads 0 for one
 cycle after a slot's last word. The `params` and `registers` runs test
 both (they fail on the RTL before it), and `make test` passes (8303293).
-No layout of that RTL has reached SIGNOFF PASS:
+Run 035 ([runs/035_eco_sessions.rst](runs/035_eco_sessions.rst)) is
+the first layout of that RTL to reach **SIGNOFF PASS** (28 groups, both
+modes, every corner: setup +0.077 ns, hold +0.020 ns, drc, lvs, routing,
+antennas, IR drop 0.075%, clock pin slew 82.5 ps, power 61.09 mW;
+[runs/signoff.csv](runs/signoff.csv) is its record), but
+**two own checks fail on its final database**, so the RTL at HEAD is not
+signed off:
 
-- Run 032 (5ac0223, [runs/032_tap_distance.rst](runs/032_tap_distance.rst))
-  ran through sign-off and failed it: the trunk restore step left the
-  clk_core trunk net `net16138` open, setup ended at -0.146 ns after the
-  ECO's three rounds, four clock pins had 230 ps of slew at typical, and
-  the own clock tree check read 0.684 ns of skew at slow against 0.6 ns.
-  The skew came from tap trees whose leaf nets crossed the `u_gram`/`u_sym`
-  row and were routed round the macros.
-- Run 034 (ab50a7f, [runs/034_tap_distance_run.rst](runs/034_tap_distance_run.rst))
-  carries the taps on the clock wire's distance (c000006), the ECO trim
-  that may also lift the earliest tree (22eb464), up to five ECO rounds
-  (ab50a7f) and the trunk patches (a6213c6, 8e52d72): its first ECO
-  extraction read 0.434 ns of skew over the flops at slow, but that
-  round's detailed route ended in the router's pin access (signal 11),
-  with no trim in the round.
+- the clock tree check at slow: the flops' arrivals spread over 0.460 ns,
+  but with the SRAMs' clock advanced 0.300 ns the skew over flops and
+  SRAMs reads 0.719 ns against 0.6 ns (`u_fact0.u_macro/A_CLK` at
+  2.107 ns, the earliest flop `u_input.skid_tail_set[15]` at 1.688 ns);
+  it passes at typical and fast, and on the tree database at every corner;
+- the trunk rule: one trunk piece outside pin access, a 0.57 um Metal3
+  piece of `clock_split_0_016148` at (1258.95, 568.58) um, 3.4 um from
+  its pin above a 1.88 um Metal2 stub. The main route made it (it stands
+  in the route step's database), and the restore step's own test of a
+  trunk (`trunk_breaks`) does not count it, so it was not restored.
 
-The trunk patches were tried on stored databases only (trials tr26 to
-tr28). The figures below are run 030's, a layout of the RTL before
-01bb8e0.
+Run 035 was made in one clean clone from an empty build folder at
+641d9c5, which went on from the stage that changed after each fix up to
+a77b69a (the ECO moved out of the route step's session, 9c30ad5; whole
+global routes in the ECO, 67c78a0; trunks held as obstructions in the
+ECO's route sessions, a807255 and a77b69a). The pin-access crash of runs
+031 and 034 did not come back, and the ECO converged in five rounds
+(-1.512, -0.606, -0.327, -0.358, then +0.064 ns on its extractions).
+Runs 032 and 034 (records [032](runs/032_tap_distance.rst),
+[034](runs/034_tap_distance_run.rst)) ended in sign-off misses and in
+the crash. The hand-off views and the figures below are still run 030's.
 
-The last signed-off run is run 030: `make signoff` in a clean clone of
+The last run with sign-off and every own check passing is run 030, a
+layout of the RTL before 01bb8e0, which carries both faults that 01bb8e0
+repaired (a slot whose mark waits in the skid buffer takes a set
+committed after its mark moved, and `BUSY` reads 0 for one cycle after a
+slot's last word). Run 030 is `make signoff` in a clean clone of
 commit 9e433bf, from an empty build folder through synthesis, placement,
 the clock trees, routing, the ECO with its clock trim, the trunk restore
 step, GDS, sign-off (`--record`), the own checks, both netlist
 simulations and `make handoff`
-([runs/030_restore_step.rst](runs/030_restore_step.rst));
-[runs/signoff.csv](runs/signoff.csv) is its record. Sign-off gives
+([runs/030_restore_step.rst](runs/030_restore_step.rst), which holds
+its sign-off figures). Sign-off gives
 **SIGNOFF PASS** (28 groups, both modes, every corner), and **every own
 check passes on the same final database**: the clock trees at every
 corner, the outline, the trunk, padding and reserved-track rules, EM,
@@ -143,33 +156,28 @@ Known misses and weaknesses:
   from run 014 to run 026 (run 021 0.749 ns, run 023 0.846 ns, run 025
   0.612 ns, run 026 0.618 ns), passed in runs 027 (0.524 ns), 029
   (0.516 ns) and 030 (0.510 ns) with the ECO's clock trim, and failed
-  again in run 032 (0.684 ns) on the RTL of 01bb8e0. The balance works on
-  placement estimates, which miss two things: leaf nets across the
-  `u_gram`/`u_sym` row, which the route takes round the macros (run 032:
-  64.6 fF estimated, 234.9 fF routed), and the 0.40 um trunks, which it
-  reads at Metal4's figures for one track (run 032's far taps came 0.11 to
-  0.30 ns early). The taps' k-means now takes the clock wire's distance
-  round the row (c000006), and the trim may add a buffer at the earliest
-  tree's root (22eb464). Run 034 read 0.434 ns before its ECO; no final
-  database with these changes exists, and the lift has not yet acted in a
-  run.
+  again in run 032 (0.684 ns) and run 035 (0.719 ns) on the RTL of
+  01bb8e0. The balance works on placement estimates, which miss leaf nets
+  across the `u_gram`/`u_sym` row (run 032: 64.6 fF estimated, 234.9 fF
+  routed) and the 0.40 um trunks (run 032's far taps 0.11 to 0.30 ns
+  early); the taps' k-means on the clock wire's distance (c000006) took
+  run 035's flops to 0.460 ns at slow, but there the late SRAM clock of
+  `u_fact0` (2.107 ns, 0.42 ns after the earliest flop) fails the check
+  once the SRAMs' 0.300 ns advance is counted. The ECO's trim weighs the
+  flops only (its spread read 0.456 ns, under its 0.50 ns target, so it
+  did nothing), and the lift has not acted in a run.
 - The route step's session takes clk_core trunks off their layers:
-  `net16061` in runs 026, 027, 029 and 030 (at `u_cg_solver.u_cell_c1`'s
-  CLK pin), and three trunks in run 032, with an antenna diode on
-  `net16139`. The router's antenna round and the ECO's routes route a
-  trunk again as a plain net, while the main route alone kept it (trials
-  tr8 and tr8b). The trunk rule is met on a final database only because
-  the restore step puts the wires back afterwards (run 030); in run 032
-  the restore step of 5ac0223 had its own route take `net16139` and
-  `net16138` up again and left `net16138` open. The router flags
-  same-net spacing at the trunks' 0.40 um jogs across their layer (trial
-  tr24); with patches on those jogs (a6213c6, and before the main route,
-  8e52d72) the restore kept all three trunks on a stored database (trial
-  tr26), but no whole run has reached the restore step with them. A lock
-  of the trunks (trials tr2 to tr7), a do-not-touch mark (tr8, tr8b) and a
-  restore inside the route step's session (run 029) did not hold, and why
-  the router in that session takes a trunk up is inferred, not read in
-  its code.
+  `net16061` in runs 026, 027, 029 and 030, three trunks in run 032, and
+  `net16137` and `clock_split_0_516149` in run 035, which the restore step
+  put back. Since a807255 the ECO's route sessions hold the trunks as
+  obstructions, so only the main route and its antenna round move them.
+  The restore step's test of a trunk (`trunk_breaks`) and `make
+  check-rules` disagree on one piece of run 035 (`clock_split_0_016148`,
+  Metal3 3.4 um from its pin at the end of a Metal2 stub in two runs of
+  1.88 um), which the restore left and the check fails. A lock of the
+  trunks for the main route (trials tr2 to tr7) and a do-not-touch mark
+  (tr8, tr8b) did not hold, and why the router takes a trunk up is
+  inferred, not read in its code.
 - Run 024's ECO diverged (setup -0.645, -0.945, -1.911 ns) on
   `u_solver.write_symbol`'s chain of `sg13g2_buf_1` fanout buffers from
   placement (`fanout12010` to `fanout12026`, 1,500 um from the register
@@ -188,23 +196,27 @@ Known misses and weaknesses:
   the tree against -0.07 ns, but 29% more estimated wire, 1,121 hold
   buffers against 326 and a global route that did not clear its
   overflow, so it is not in the flow.
-- The ECO's first round crashes the detailed router's pin access
-  (signal 11, `FlexPA::genInstRowPattern`) in runs 031 and 034. In run
-  031 it came after the clock trim destroyed two buffers of one chain, in
-  every try from the same global-route database and with one destroyed
-  buffer (trial tr18); with the trimmed buffers kept in place (trial tr19,
-  run 032, run 033) the round routed, and the flow keeps them since
-  5ac0223. Run 034's round crashed with no trim at all (1,188 new, resized
-  or moved cells), so a destroyed cell is not the only trigger. Run 024's
-  crash in its third round also came without a trim. The cause is not
-  read in the router's code, and nothing in the flow avoids it.
-- The ECO does not converge on the RTL of 01bb8e0 as it did in run 030:
-  run 031b's rounds read -1.562, -0.697, -0.934 and -0.388 ns and run
-  032's -1.562, -0.754, -0.826 and -0.146 ns, each route moving the
-  repaired paths by 0.25 to 0.9 ns against their repair's timing, although
-  each repair now reads back the extracted parasitics of the nets it has
-  not changed (5ac0223). The flow allows up to five rounds since ab50a7f;
-  no run has used them yet.
+- The ECO's first round crashed the detailed router's pin access
+  (signal 11, `FlexPA::genInstRowPattern`) in runs 031, 034 and 035
+  while the ECO ran in the route step's session, whose router held the
+  main route's design: run 035 showed it in the round's incremental
+  global route, before any detailed route of the round (inferred from the
+  log and the stack, not read in the code). The ECO now runs in the fill
+  step's session, which runs no detailed route while it lasts, with each
+  route in a session of its own (9c30ad5, ee2198f) and whole global routes
+  (67c78a0: with an incremental one the first setup repair stopped with
+  GRT-0703, trials tr36 and tr36b). A route session reads a stored
+  database, and two changed nets of run 035's first round lost a point of
+  extension 0 that they had (FLW-1064: `u_fact0.macro_dout[63]`,
+  `net354`); sign-off's routing and lvs found no open on the final
+  database. Each route session finds every pin's access again (5 to 15
+  minutes a route).
+- The ECO's repair times a net that it adds on placement estimates: in
+  run 035 round 3's `repair_design` put a `sg13g2_buf_1` (`fanout17709`)
+  on 229 fF of routed wire, and a path timed at +0.292 ns read -0.358 ns
+  at the next extraction; round 4 repaired it. Run 035's rounds read
+  -1.512, -0.606, -0.327, -0.358 and +0.064 ns (run 032's -1.562, -0.754,
+  -0.826 and -0.146 ns in its three), so five rounds were needed.
 - Run 018's final database had an open on the clk_core trunk net
   `net16025` (`wire16035` X to `clk_core_tap` A), open already after its
   detailed route, which sign-off's routing, parasitics and lvs checks
@@ -274,19 +286,20 @@ Known misses and weaknesses:
   (an ECO round on a stored database); none is part of the flow or of CI.
 - CI (`.ci/run`) runs `make test` beside `make ci-flow`, which reads the
   file list of `design.json` once and runs the checks of the placed design
-  side by side. It passed in a clean clone with an empty HOME at 22eb464
-  in about 11 minutes beside run 034 on eight threads (the later commits
-  change the ECO's round count, records and documents, none of which CI
-  runs), and at 8303293 in 649 s; on the CI machine it passed
-  in 643 s at 45b1635, earlier it took 21.5 minutes on a quiet
+  side by side. It passed in a clean clone with an empty HOME at a77b69a
+  in 548 s beside run 035 on eight threads (later commits change records
+  and documents only), and at 3647082 in 483 s; on the CI machine it
+  passed in 404 s at 641d9c5 and in 643 s at 45b1635, earlier it took
+  21.5 minutes on a quiet
   machine at 4611181 and 31 minutes at 2ecaff7 with two sign-off runs
   beside it, before `make test` ran beside the flow.
 
 [signoff/pending](signoff/pending) has held no row since run 030, whose
-sign-off it served. Of the layouts of the RTL at HEAD only run 032
-reached sign-off, and its misses (routing, lvs, parasitics, slack,
-clocks; Status above) are failures of that layout, not items whose limit
-or check is in doubt, so they are not pending rows. The
+sign-off it served. Of the layouts of the RTL at HEAD, run 032 failed
+sign-off (routing, lvs, parasitics, slack, clocks) and run 035 passed it
+but failed two own checks (clock tree at slow, trunk rule; Status
+above). These are failures of the layouts, not items whose limit or
+check is in doubt, so they are not pending rows. The
 design is timed flat, since it is one level: sign-off's timing is the flat
 timing.
 
