@@ -167,9 +167,13 @@ The own checks on the same database:
 The trunk piece stands in the route step's database already (the main
 route or its antenna round made it) and no later step changed it. The
 restore step's test of a trunk (``trunk_breaks``, a piece below Metal4
-longer than 2.0 um or farther than 2.0 um from a pin) did not count it,
-while ``make check-rules`` does; why the two differ on it was not read
-out before this record.
+longer than 2.0 um or farther than 2.0 um from a pin) reads the wire's
+segments only: the two Metal2 segments are 1.88 um long and each starts
+within 2.0 um of the pin, so it passes them. ``make check-rules`` reads
+every shape, and the Metal3 piece that it fails, 0.57 x 0.20 um at the
+stub's far end, is the metal of the via up from the second Metal2
+segment, 3.2 um from the pin (read from the shapes of the three
+databases; neither test was run again on a changed script).
 
 The clock miss is the SRAM clock of ``u_fact0`` (``A_CLK`` at 2.107 ns,
 latest of the eight) against the earliest flop
@@ -177,6 +181,10 @@ latest of the eight) against the earliest flop
 earliest flop stood at 1.949 ns and the check passed. The ECO's clock
 trim weighs the flops only; its spread read 0.456 ns on the first
 extraction, under its 0.50 ns target, so it did nothing.
+
+``make handoff`` wrote every view (GDS, LEF abstract, Liberty at three
+corners, netlists, SPEF, SDC per mode); the abstract check passed, and
+the rule report failed on the same trunk piece, so the target failed.
 
 So run 035 does not sign off the RTL at HEAD: sign-off passes and two own
 checks fail on the same final database. Its views are not the hand-off.
