@@ -1098,7 +1098,8 @@ trunk route left them, before the main route, in the results folder
 (``flow/pre_detail_route.tcl``, ``trunk_saved.tcl``). After the ECO, in
 the fill step's session before the fill, whose router has not run before
 (``flow/trunk_restore_step.tcl``), a trunk with a shape that is not pin
-access gets those wires back, if its pins are where they were, and every
+access (a path segment or a patch of the router's, as ``make
+check-rules`` reads them) gets those wires back, if its pins are where they were, and every
 other net with a shape on the same layer within 0.5 um of a shape that the
 restore added (the trunk spacing of 0.42 um and a margin) loses its wires
 and is routed again in an incremental route. Read from the stored
@@ -1106,7 +1107,14 @@ database, the router loses the point after a path's first point of
 extension 0 (ECO, below) and writes the nets back as it read them, so
 every net that was not routed again, and the restored trunk, get their
 wires back as the ECO left them after that route. The restore's
-antenna check reports a miss (FLW-1045) and leaves it to sign-off.
+antenna check reports a miss (FLW-1045) and leaves it to sign-off. Until
+run 035 the restore read path segments only, and passed a 0.57 um Metal3
+patch of ``clock_split_0_016148`` 3.2 um from its pin, which the check
+failed; with patches read too, the restore step on run 035's last ECO
+database (trial tr39) restored that trunk with the two others, routed 10
+nets again (96, 5, 1, then 0 violations), and ``make check-rules`` on the
+result passed every rule (63 pin-access stubs, none outside; nearest
+other shape 0.615 um). Not in a whole run yet.
 In the same incremental route the step takes out what the ECO left in
 place: an antenna diode that the router's or the ECO's
 antenna repair put on a trunk, which feeds clock gates and taps only

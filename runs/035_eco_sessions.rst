@@ -171,9 +171,9 @@ longer than 2.0 um or farther than 2.0 um from a pin) reads the wire's
 segments only: the two Metal2 segments are 1.88 um long and each starts
 within 2.0 um of the pin, so it passes them. ``make check-rules`` reads
 every shape, and the Metal3 piece that it fails, 0.57 x 0.20 um at the
-stub's far end, is the metal of the via up from the second Metal2
-segment, 3.2 um from the pin (read from the shapes of the three
-databases; neither test was run again on a changed script).
+stub's far end, is the router's patch beside the via up from the second
+Metal2 segment, 3.2 um from the pin (read from the wire's shapes in the
+three databases).
 
 The clock miss is the SRAM clock of ``u_fact0`` (``A_CLK`` at 2.107 ns,
 latest of the eight) against the earliest flop

@@ -37,11 +37,11 @@ signed off:
   2.107 ns, the earliest flop `u_input.skid_tail_set[15]` at 1.688 ns);
   it passes at typical and fast, and on the tree database at every corner;
 - the trunk rule: one trunk piece outside pin access, a 0.57 um Metal3
-  piece of `clock_split_0_016148` at (1258.95, 568.58) um, the via metal
-  at the far end of a Metal2 stub of two 1.88 um segments, 3.2 um from its
-  pin. The main route made it (it stands in the route step's database),
-  and the restore step's test of a trunk (`trunk_breaks`) reads segments
-  only, so it was not restored.
+  piece of `clock_split_0_016148` at (1258.95, 568.58) um, the router's
+  patch beside the via at the far end of a Metal2 stub of two 1.88 um
+  segments, 3.2 um from its pin. The main route made it (it stands in the
+  route step's database), and the restore step's test of a trunk
+  (`trunk_breaks`) read path segments only, so it was not restored.
 
 Run 035 was made in one clean clone from an empty build folder at
 641d9c5, which went on from the stage that changed after each fix up to
@@ -172,11 +172,14 @@ Known misses and weaknesses:
   `net16137` and `clock_split_0_516149` in run 035, which the restore step
   put back. Since a807255 the ECO's route sessions hold the trunks as
   obstructions, so only the main route and its antenna round move them.
-  The restore step's test of a trunk (`trunk_breaks`) reads wire
-  segments only, and `make check-rules` every shape: on run 035 they
-  disagree on `clock_split_0_016148`, a Metal2 stub in two segments of
-  1.88 um whose far via's Metal3 lies 3.2 um from the pin, which the
-  restore left and the check fails. A lock of the
+  The restore step's test of a trunk (`trunk_breaks`) read path segments
+  only, and `make check-rules` every shape: on run 035 they disagreed on
+  `clock_split_0_016148`, a Metal2 stub in two segments of 1.88 um whose
+  far via has a Metal3 patch 3.2 um from the pin, which the restore left
+  and the check fails. Since the commit after record 035 the test reads
+  the patches too; on run 035's last ECO database the restore step then
+  restored that trunk and `make check-rules` passed every rule (trial
+  tr39), but no whole run has used it. A lock of the
   trunks for the main route (trials tr2 to tr7) and a do-not-touch mark
   (tr8, tr8b) did not hold, and why the router takes a trunk up is
   inferred, not read in its code.
