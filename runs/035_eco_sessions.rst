@@ -188,3 +188,21 @@ the rule report failed on the same trunk piece, so the target failed.
 
 So run 035 does not sign off the RTL at HEAD: sign-off passes and two own
 checks fail on the same final database. Its views are not the hand-off.
+
+After the run
+-------------
+
+f9c8aae makes the restore step's test of a trunk read the router's
+patches as well as path segments. Trial tr39 (the restore step alone,
+at that commit, on a copy of run 035's last ECO database,
+``eco_5/routed.odb``, 8 threads): the test flagged
+``clock_split_0_016148`` (Metal3 0.77 um at (1258.95, 568.58), length
+counted as width plus height), the step restored it with
+``clock_split_0_516149`` and ``net16137``, routed 10 nets again (96, 5,
+1, then 0 violations), and ``make check-rules`` on the result passed
+every rule: 63 pin-access stubs, none outside, the longest 1.64 um;
+nearest other shape to a trunk 0.615 um; padding and reserved Metal5
+tracks clean. A trial database is not a flow result, and no whole run
+has used the change. The clock tree miss at slow has no change yet: the
+ECO's trim weighs the flops only, while the check also counts the SRAM
+clocks advanced by 0.300 ns.

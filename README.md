@@ -176,7 +176,7 @@ Known misses and weaknesses:
   only, and `make check-rules` every shape: on run 035 they disagreed on
   `clock_split_0_016148`, a Metal2 stub in two segments of 1.88 um whose
   far via has a Metal3 patch 3.2 um from the pin, which the restore left
-  and the check fails. Since the commit after record 035 the test reads
+  and the check fails. Since f9c8aae the test reads
   the patches too; on run 035's last ECO database the restore step then
   restored that trunk and `make check-rules` passed every rule (trial
   tr39), but no whole run has used it. A lock of the
@@ -291,9 +291,10 @@ Known misses and weaknesses:
   (an ECO round on a stored database); none is part of the flow or of CI.
 - CI (`.ci/run`) runs `make test` beside `make ci-flow`, which reads the
   file list of `design.json` once and runs the checks of the placed design
-  side by side. It passed in a clean clone with an empty HOME at a77b69a
-  in 548 s beside run 035 on eight threads (later commits change records
-  and documents only), and at 3647082 in 483 s; on the CI machine it
+  side by side. It passed in a clean clone with an empty HOME at ad66118
+  in 551 s and at a77b69a in 548 s beside run 035 on eight threads
+  (f9c8aae changes the trunk restore step, which CI does not run, and
+  records), and at 3647082 in 483 s; on the CI machine it
   passed in 404 s at 641d9c5 and in 643 s at 45b1635, earlier it took
   21.5 minutes on a quiet
   machine at 4611181 and 31 minutes at 2ecaff7 with two sign-off runs
