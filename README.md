@@ -287,7 +287,10 @@ Known misses and weaknesses:
   which ran at f73b686; tr29's first form of the taps in
   `tr29_tap_rows.patch` at 7dcb5f8; `clock_arrivals.tcl` and
   `clock_crossings.tcl`, read-only reports of clock arrivals by tree and of
-  clock nets across the SRAM row, at adedc36) and `scripts/eco_trial.tcl`
+  clock nets across the SRAM row, at adedc36; trial tr39's restore step
+  alone in `tr39_restore_step.tcl` at f9c8aae, and `eco_path_report.tcl`,
+  trial tr38's read-only path report on ECO databases, at a77b69a) and
+  `scripts/eco_trial.tcl`
   (an ECO round on a stored database); none is part of the flow or of CI.
 - CI (`.ci/run`) runs `make test` beside `make ci-flow`, which reads the
   file list of `design.json` once and runs the checks of the placed design
