@@ -42,8 +42,13 @@ signed off:
   segments, 3.2 um from its pin. The main route made it (it stands in the
   route step's database), and the restore step's test of a trunk
   (`trunk_breaks`) read path segments only, so it was not restored.
+  f9c8aae reads the router's patches too; the restore step alone on run
+  035's last ECO database then passed every rule of `make check-rules`
+  (trial tr39), but no whole run has used it.
 
-Run 035 was made in one clean clone from an empty build folder at
+The outline, padding and reserved-track rules, EM, TopMetal2, the scan
+shift (8 chains, 8,720 flops) and the four-state simulation pass on run
+035's final database. Run 035 was made in one clean clone from an empty build folder at
 641d9c5, which went on from the stage that changed after each fix up to
 a77b69a (the ECO moved out of the route step's session, 9c30ad5; whole
 global routes in the ECO, 67c78a0; trunks held as obstructions in the
