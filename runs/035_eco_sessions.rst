@@ -203,6 +203,19 @@ counted as width plus height), the step restored it with
 every rule: 63 pin-access stubs, none outside, the longest 1.64 um;
 nearest other shape to a trunk 0.615 um; padding and reserved Metal5
 tracks clean. A trial database is not a flow result, and no whole run
-has used the change. The clock tree miss at slow has no change yet: the
-ECO's trim weighs the flops only, while the check also counts the SRAM
-clocks advanced by 0.300 ns.
+has used the change.
+
+The clock tree miss at slow has no change yet. ``runs/trials/clock_arrivals.tcl``
+on the final database with sign-off's slow SPEF (derates out, trial tr40,
+read only) walks ``u_fact0.u_macro/A_CLK`` up to 2.124 ns: the
+``clk_core_r0_tap`` tree (its root chain of five ``sg13g2_buf_8`` and a
+``sg13g2_dlygate4sd3_1`` to 1.459 ns, its leaves to 1.740 ns), then three
+delay buffers of the SRAM clock balance (``u_fact0.u_macro_clock16154``
+and its ``_delay_0`` to ``_delay_2``, 0.095 ns each). The tree step
+brings each SRAM clock to 0.3 ns before the latest tree's mean arrival
+(``flow/tree_balance.tcl``; 2.292 ns on its estimates), while the check
+counts each SRAM 0.300 ns later against the earliest flop (1.740 ns here,
+``clk_core_r2_tap``'s ``clkload29``; 1.688 ns with the check's derates).
+Without those delay buffers the SRAM would stand at about 1.84 ns,
+inside the check's limit; that is worked out from the walk, not tried.
+The ECO's trim weighs the flops only and would not see it.

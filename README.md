@@ -169,9 +169,13 @@ Known misses and weaknesses:
   early); the taps' k-means on the clock wire's distance (c000006) took
   run 035's flops to 0.460 ns at slow, but there the late SRAM clock of
   `u_fact0` (2.107 ns, 0.42 ns after the earliest flop) fails the check
-  once the SRAMs' 0.300 ns advance is counted. The ECO's trim weighs the
-  flops only (its spread read 0.456 ns, under its 0.50 ns target, so it
-  did nothing), and the lift has not acted in a run.
+  once the SRAMs' 0.300 ns advance is counted. The tree step balances each
+  SRAM clock to 0.3 ns before the latest tree's mean, and gave `u_fact0`'s
+  three delay buffers (0.095 ns each) that the check, which counts the
+  SRAM against the earliest flop, does not allow (trial tr40, record 035).
+  The ECO's trim weighs the flops only (its spread read 0.456 ns, under
+  its 0.50 ns target, so it did nothing), and the lift has not acted in a
+  run.
 - The route step's session takes clk_core trunks off their layers:
   `net16061` in runs 026, 027, 029 and 030, three trunks in run 032, and
   `net16137` and `clock_split_0_516149` in run 035, which the restore step
