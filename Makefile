@@ -8,10 +8,14 @@ FLOW_CONFIG = $(CURDIR)/flow/config.mk
 NUM_CORES = 8
 LANES ?= 2
 FLOW_VARIANT ?= base
+# SRAM clock advance in ns (0.4 at most): the tree step's balance
+# (flow/tree_balance.tcl), the ECO's clock trim (flow/eco_clock.tcl) and the
+# own clock check (scripts/check_clock_tree.tcl) all count it.
+SRAM_CLOCK_ADVANCE ?= 0.3
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
-	NUM_CORES=$(NUM_CORES) LANES=$(LANES) \
+	NUM_CORES=$(NUM_CORES) LANES=$(LANES) SRAM_CLOCK_ADVANCE=$(SRAM_CLOCK_ADVANCE) \
 	YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/jd_top/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/jd_top/$(FLOW_VARIANT)
@@ -186,8 +190,6 @@ area-report:
 FINAL_STAGE ?= 6_final
 CLOCK_STAGES ?= 4_cts $(FINAL_STAGE)
 CLOCK_CORNERS ?= slow fast typ
-# SRAM clock advance in ns, as flow/post_cts.tcl plans it (0.4 at most).
-SRAM_CLOCK_ADVANCE ?= 0.3
 IR_FOLDER ?= build/signoff/jd_top/ir
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 FINAL_DEF ?= $(FLOW_RESULTS)/$(FINAL_STAGE).def

@@ -876,9 +876,14 @@ same model: with the platform's model, run 025's tree database read
 800 um bound above takes off the solver copy's tree.
 
 Each SRAM clock pin has a buffer of its own at the macro's pin edge,
-to meet the pin's 0.38 ns slew limit, and is brought to 0.3 ns before the
-latest tree. This is the planned clock advance of the macros (at most
-0.4 ns), and it is left out of the register skew.
+to meet the pin's 0.38 ns slew limit. The macros' planned clock advance is
+0.3 ns (at most 0.4 ns; ``SRAM_CLOCK_ADVANCE`` in the Makefile): each SRAM
+clock pin's arrival, counted 0.3 ns later, is held within the clk_core
+skew limit of the flops' earliest and latest arrival, as the own clock
+check measures it. The tree balance delays an SRAM clock by one buffer at
+a time while that sum lies more than 0.05 ns before the middle of the
+flops' spread, and the ECO's clock trim weighs the SRAMs so counted with
+the flops on the first extraction.
 
 The builder hangs a register that lies apart from every cluster on an
 upper net of its tree, up to 490 um from that net's driver (run 012, 22
@@ -949,14 +954,16 @@ one to the other: 0.599 ns before the ECO and 0.618 ns on the final
 database (run 025: 0.612 ns, the same two ends). The ECO's first round
 therefore trims the trees on its extracted parasitics, before its timing
 repair (``flow/eco_clock.tcl``, ``eco_trim_clock``): while the spread of
-the clk_core flops' arrivals (the ECO's timer, derates in) is over
-0.5 ns, it weighs two moves on the arrivals so predicted and takes the
-one that leaves the smaller spread: the tree of the latest flop loses the
-first buffer of the delay chain that the balance put at its root, if it
-has one, and comes earlier by that buffer's extracted delay, or the tree
-of the earliest flop gets one ``sg13g2_buf_8`` at its root
-(``<root>_delay_liftN``, at most three on a tree), and comes later by the
-median extracted delay of the chain buffers. Each step must narrow the
+the clk_core registers' arrivals (the ECO's timer, derates in; each SRAM
+clock pin counted later by the 0.3 ns advance, as the own clock check
+counts it) is over 0.5 ns, it weighs two kinds of move on the arrivals so
+predicted and takes the one that leaves the smallest spread: a root above
+the latest register (a gate, a tap, or an SRAM's own clock buffer) loses
+the first buffer of the delay chain that the balance put at it, if it has
+one, and everything below it comes earlier by that buffer's extracted
+delay, or the root nearest the earliest register gets one
+``sg13g2_buf_8`` (``<root>_delay_liftN``, at most three on a root), and
+comes later by the median extracted delay of the chain buffers. Each step must narrow the
 predicted spread by 5 ps or more, and eight steps at most are taken. The
 lift answers the trunk: the balance reads the trunks at Metal4's figures
 for one track, and they run at 0.40 um, so run 032's final database had

@@ -90,6 +90,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+# SRAM clock advance in ns (at most 0.4), counted by the tree balance and
+# the ECO's clock trim as the own clock check counts it; the project's
+# Makefile passes its own figure.
+export SRAM_CLOCK_ADVANCE ?= 0.3
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100

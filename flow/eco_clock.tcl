@@ -1,8 +1,12 @@
 # CLOCK ARRIVALS ON EXTRACTED PARASITICS
 # Procedures that the clock trim below reads.
 
-# Rising late arrival at each clk_core flop clock pin, SRAMs left out.
+# Rising late arrival at each clk_core register clock pin, as
+# {arrival iterm sram}. An SRAM's arrival counts its listed advance
+# (SRAM_CLOCK_ADVANCE), as the own clock check counts it
+# (scripts/check_clock_tree.tcl).
 proc eco_clock_arrivals {} {
+  set advance $::env(SRAM_CLOCK_ADVANCE)
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
     set clocks [get_property $pin clocks]
@@ -10,44 +14,56 @@ proc eco_clock_arrivals {} {
       continue
     }
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
+    set sram [[$inst getMaster] isBlock]
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
     set arrival [get_property $pin arrival_max_rise]
     if {$iterm eq "NULL" || ![string is double -strict $arrival]} {
       utl::error FLW 1001 "ECO clock: no arrival or pin at [get_full_name $pin]."
     }
-    lappend arrivals [list $arrival $iterm]
+    if {$sram} {
+      set arrival [expr {$arrival + $advance}]
+    }
+    lappend arrivals [list $arrival $iterm $sram]
   }
   if {![llength $arrivals]} {
-    utl::error FLW 1001 "ECO clock: no clk_core flop found."
+    utl::error FLW 1001 "ECO clock: no clk_core register found."
   }
   return [lsort -real -index 0 $arrivals]
 }
 
-# The gate or tap above a clock net, or "" for a trunk.
-proc eco_clock_root {net} {
+# The roots above a clock net, nearest first: each gate's output and each
+# tap's output on the way up to the clock's port and, for an SRAM's clock
+# pin, the first driver above its pin that is not a delay buffer of the
+# tree balance (its own clock buffer, which the balance took as the
+# SRAM's root). Delay buffers of a chain are stepped through.
+proc eco_clock_roots {net sram} {
+  set roots {}
   set seen {}
   while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
     dict set seen [$net getName] 1
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return ""
+      break
     }
     set inst [$driver getInst]
-    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] || [string match *_tap [$inst getName]]} {
-      return $driver
+    set name [$inst getName]
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+      lappend roots $driver
+      set input [$inst findITerm CLK]
+    } else {
+      if {[string match *_tap $name] || ($sram && ![string match *_delay_* $name])} {
+        lappend roots $driver
+        set sram 0
+      }
+      set input [$inst findITerm A]
     }
-    set input [$inst findITerm A]
     if {$input eq "NULL"} {
-      return ""
+      break
     }
     set net [$input getNet]
   }
-  return ""
+  return $roots
 }
-
 
 # CLOCK TRIM (part of the flow, in the ECO's first round)
 # The tree balance delays each gate's and tap's tree at its root with a
@@ -61,13 +77,18 @@ proc eco_clock_root {net} {
 # earliest flop on u_cg_corr's tree and the latest on a copy's.
 #
 # On the first round's extraction, before its timing repair, the trim
-# weighs two moves on the arrivals so predicted: the tree of the latest
-# clk_core flop loses the first delay buffer of the balance at its root
-# (its loads go to its input's net), or the tree of the earliest flop gets
-# one sg13g2_buf_8 at its root, named <root>_delay_liftN. It takes the
-# move that leaves the smaller spread and repeats while the spread is over
-# the target and each move narrows it by 5 ps or more, at most eight
-# times. The lift is the balance's own move made on extracted arrivals:
+# weighs two moves on the arrivals so predicted, over the clk_core flops and
+# SRAMs together, each SRAM counted later by the listed advance as the own
+# clock check counts it: a root above the latest register (a gate, a tap
+# or the SRAM's own clock buffer) loses the first delay buffer of its chain
+# (its loads go to its input's net), or the root nearest the earliest
+# register gets one sg13g2_buf_8, named <root>_delay_liftN. A register
+# moves with every root above it. It takes the move that leaves the
+# smallest spread and repeats while the spread is over the target and each
+# move narrows it by 5 ps or more, at most eight times. Run 035's trim
+# weighed the flops only (0.456 ns) and did nothing, while u_fact0's SRAM,
+# three buffers deep, lay 0.719 ns after the earliest flop with its advance
+# counted. The lift is the balance's own move made on extracted arrivals:
 # the trunks run at 0.40 um on Metal4 and Metal5, which the balance reads
 # at Metal4's figures for one track, and run 032's final database had the
 # taps far along the trunk 0.11 to 0.30 ns earlier at their outputs than
@@ -153,54 +174,65 @@ proc eco_trim_remove {inst} {
   }
 }
 
-# The spread over the flops with each tree's arrivals moved by its shift,
-# as {low high latest_tree earliest_tree}.
-proc eco_trim_spread {flops shift} {
+# The spread over the registers with each root's chain moved by its
+# shift (a register moves by the sum over the roots above it), as
+# {low high latest_roots earliest_roots}.
+proc eco_trim_spread {registers shift} {
   set low ""
   set high ""
-  set late ""
-  set early ""
-  foreach flop $flops {
-    lassign $flop arrival key
-    if {[dict exists $shift $key]} {
-      set arrival [expr {$arrival + [dict get $shift $key]}]
+  set late {}
+  set early {}
+  foreach register $registers {
+    lassign $register arrival keys
+    foreach key $keys {
+      if {[dict exists $shift $key]} {
+        set arrival [expr {$arrival + [dict get $shift $key]}]
+      }
     }
     if {$low eq "" || $arrival < $low} {
       set low $arrival
-      set early $key
+      set early $keys
     }
     if {$high eq "" || $arrival > $high} {
       set high $arrival
-      set late $key
+      set late $keys
     }
   }
   return [list $low $high $late $early]
 }
 
+proc eco_trim_shifted {shift key delay} {
+  dict set shift $key [expr {([dict exists $shift $key] ? [dict get $shift $key] : 0.0) + $delay}]
+  return $shift
+}
+
 proc eco_trim_clock {} {
-  # Each flop's arrival and tree, and each tree's chain with the delay of
-  # each of its buffers, from this extraction.
-  set flops {}
+  # Each register's arrival and roots, and each root's chain with the delay
+  # of each of its buffers, from this extraction.
+  set registers {}
   set chains {}
   set roots {}
   set delays {}
   foreach entry [eco_clock_arrivals] {
-    lassign $entry arrival iterm
-    set root [eco_clock_root [$iterm getNet]]
-    set key [expr {$root eq "" ? "" : [[$root getInst] getName]}]
-    lappend flops [list $arrival $key]
-    if {$key ne "" && ![dict exists $chains $key]} {
-      dict set roots $key $root
-      set chain {}
-      foreach inst [eco_trim_chain $root] {
-        set delay [expr {[eco_trim_arrival $inst X] - [eco_trim_arrival $inst A]}]
-        if {[llength $chain]} {
-          lappend delays $delay
+    lassign $entry arrival iterm sram
+    set keys {}
+    foreach root [eco_clock_roots [$iterm getNet] $sram] {
+      set key [[$root getInst] getName]
+      lappend keys $key
+      if {![dict exists $chains $key]} {
+        dict set roots $key $root
+        set chain {}
+        foreach inst [eco_trim_chain $root] {
+          set delay [expr {[eco_trim_arrival $inst X] - [eco_trim_arrival $inst A]}]
+          if {[llength $chain]} {
+            lappend delays $delay
+          }
+          lappend chain [list $inst $delay]
         }
-        lappend chain [list $inst $delay]
+        dict set chains $key $chain
       }
-      dict set chains $key $chain
     }
+    lappend registers [list $arrival $keys]
   }
   # A lift adds one sg13g2_buf_8 at a root, taken at the median delay of
   # the chain buffers below the first of their chain as extracted.
@@ -213,54 +245,55 @@ proc eco_trim_clock {} {
   set lifts {}
   set spread ""
   for {set step 0} {$step <= $::eco_trim_steps} {incr step} {
-    lassign [eco_trim_spread $flops $shift] low high late early
+    lassign [eco_trim_spread $registers $shift] low high late early
     set new_spread [expr {$high - $low}]
     if {$step == 0} {
-      utl::info FLW 1024 [format "ECO clock trim: clk_core flops from %.3f to %.3f ns, spread %.3f ns (target %.2f), latest on the tree of %s, earliest on the tree of %s." \
-        $low $high $new_spread $::eco_trim_target $late $early]
+      utl::info FLW 1024 [format "ECO clock trim: clk_core registers (SRAMs advanced %.3f ns) from %.3f to %.3f ns, spread %.3f ns (target %.2f), latest below %s, earliest below %s." \
+        $::env(SRAM_CLOCK_ADVANCE) $low $high $new_spread $::eco_trim_target [lindex $late 0] [lindex $early 0]]
     } elseif {$new_spread > $spread - 0.005} {
       # No gain: the last move is undone before anything is changed.
       lassign [lindex $moves end] kind key inst delay
       set moves [lrange $moves 0 end-1]
       if {$kind eq "trim"} {
-        dict set shift $key [expr {[dict get $shift $key] + $delay}]
+        set shift [eco_trim_shifted $shift $key $delay]
         dict set chains $key [concat [list [list $inst $delay]] [dict get $chains $key]]
       } else {
-        dict set shift $key [expr {[dict get $shift $key] - $delay}]
+        set shift [eco_trim_shifted $shift $key -$delay]
         dict incr lifts $key -1
       }
       break
     } else {
-      utl::info FLW 1024 [format "ECO clock trim: predicted spread %.3f ns, latest on the tree of %s, earliest on the tree of %s." $new_spread $late $early]
+      utl::info FLW 1024 [format "ECO clock trim: predicted spread %.3f ns, latest below %s, earliest below %s." \
+        $new_spread [lindex $late 0] [lindex $early 0]]
     }
     set spread $new_spread
     if {$spread <= $::eco_trim_target || $step == $::eco_trim_steps} {
       break
     }
-    # Two moves are weighed: the latest tree's first delay buffer taken
-    # out, or one buffer added at the earliest tree's root (at most three
-    # on one tree, and none on a tree that lost one). The move that leaves
-    # the smaller spread is taken.
+    # Two kinds of move are weighed: the first delay buffer taken out of
+    # the chain of a root above the latest register, or one buffer added
+    # at the root nearest the earliest register (at most three on one root,
+    # and none on a root that lost one). The move that leaves the smallest
+    # spread is taken.
     set best ""
     set best_spread $spread
-    if {$late ne "" && [llength [dict get $chains $late]] && ![dict exists $lifts $late]} {
-      lassign [lindex [dict get $chains $late] 0] inst delay
-      set trial $shift
-      dict set trial $late [expr {([dict exists $trial $late] ? [dict get $trial $late] : 0.0) - $delay}]
-      lassign [eco_trim_spread $flops $trial] trial_low trial_high
+    foreach key $late {
+      if {![llength [dict get $chains $key]] || [dict exists $lifts $key]} {
+        continue
+      }
+      lassign [lindex [dict get $chains $key] 0] inst delay
+      lassign [eco_trim_spread $registers [eco_trim_shifted $shift $key -$delay]] trial_low trial_high
       if {$trial_high - $trial_low < $best_spread} {
-        set best [list trim $late $inst $delay]
+        set best [list trim $key $inst $delay]
         set best_spread [expr {$trial_high - $trial_low}]
       }
     }
     set trimmed [lmap move $moves { expr {[lindex $move 0] eq "trim" ? [lindex $move 1] : ""} }]
-    if {$early ne "" && $early ni $trimmed &&
-        (![dict exists $lifts $early] || [dict get $lifts $early] < 3)} {
-      set trial $shift
-      dict set trial $early [expr {([dict exists $trial $early] ? [dict get $trial $early] : 0.0) + $lift_delay}]
-      lassign [eco_trim_spread $flops $trial] trial_low trial_high
+    set key [lindex $early 0]
+    if {$key ne "" && $key ni $trimmed && (![dict exists $lifts $key] || [dict get $lifts $key] < 3)} {
+      lassign [eco_trim_spread $registers [eco_trim_shifted $shift $key $lift_delay]] trial_low trial_high
       if {$trial_high - $trial_low < $best_spread} {
-        set best [list lift $early "" $lift_delay]
+        set best [list lift $key "" $lift_delay]
         set best_spread [expr {$trial_high - $trial_low}]
       }
     }
@@ -270,9 +303,9 @@ proc eco_trim_clock {} {
     lassign $best kind key inst delay
     if {$kind eq "trim"} {
       dict set chains $key [lrange [dict get $chains $key] 1 end]
-      dict set shift $key [expr {([dict exists $shift $key] ? [dict get $shift $key] : 0.0) - $delay}]
+      set shift [eco_trim_shifted $shift $key -$delay]
     } else {
-      dict set shift $key [expr {([dict exists $shift $key] ? [dict get $shift $key] : 0.0) + $delay}]
+      set shift [eco_trim_shifted $shift $key $delay]
       dict incr lifts $key
     }
     lappend moves $best

@@ -102,11 +102,48 @@ proc tree_roots {} {
   return [list $roots $macro_roots]
 }
 
+# The clk_core flop clock pins' earliest and latest arrival, as the own
+# clock check reads them (scripts/check_clock_tree.tcl): every register
+# clock pin of clk_core alone, SRAMs left out.
+proc core_flop_window {} {
+  set low ""
+  set high ""
+  foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk_core"} {
+      continue
+    }
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      utl::error FLW 969 "Tree balance: no arrival at [get_full_name $pin]."
+    }
+    if {$low eq "" || $arrival < $low} {
+      set low $arrival
+    }
+    if {$high eq "" || $arrival > $high} {
+      set high $arrival
+    }
+  }
+  if {$low eq ""} {
+    utl::error FLW 969 "Tree balance: no clk_core flop found."
+  }
+  return [list $low $high]
+}
+
 proc tree_balance {} {
   lassign [tree_roots] roots macro_roots
-  # The SRAMs are brought to 0.3 ns before the latest tree, inside the
-  # planned clock advance of at most 0.4 ns.
-  set macro_advance 0.3
+  # The own clock check counts each SRAM's arrival plus the listed advance
+  # (SRAM_CLOCK_ADVANCE, at most 0.4 ns) against the earliest and the latest
+  # clk_core flop. An SRAM clock gets a buffer (about 0.095 ns at slow)
+  # while that sum lies more than 0.05 ns before the middle of the flops'
+  # spread, so that it ends as near the middle as one buffer allows. Run
+  # 035 brought each SRAM to 0.3 ns before the latest tree's mean instead:
+  # u_fact0's SRAM took three buffers, and on the final database its pin,
+  # advance counted, lay 0.719 ns after the earliest flop at slow.
+  set macro_advance $::env(SRAM_CLOCK_ADVANCE)
   tree_balance_wire_model
   estimate_parasitics -placement
   for {set round 0} {$round < 12} {incr round} {
@@ -127,12 +164,15 @@ proc tree_balance {} {
         incr added
       }
     }
+    lassign [core_flop_window] low high
+    set middle [expr {($low + $high) / 2.0}]
     foreach root $macro_roots {
       set name [[$root getInst] getName]
       set pin [lindex [tree_loads [$root getNet]] 0]
       set arrival [get_property [get_pins $pin] arrival_max_rise]
-      utl::info FLW 962 [format "SRAM clock %s: arrival %.3f ns, latest tree %.3f ns." $pin $arrival $latest]
-      if {$latest - $macro_advance - $arrival > 0.1} {
+      utl::info FLW 962 [format "SRAM clock %s: arrival %.3f ns, with the advance %.3f ns; clk_core flops %.3f to %.3f ns." \
+        $pin $arrival [expr {$arrival + $macro_advance}] $low $high]
+      if {$middle - ($arrival + $macro_advance) > 0.05} {
         insert_buffer -buffer_cell sg13g2_buf_8 -net [[$root getNet] getName] -buffer_name ${name}_delay_$round
         incr added
       }
