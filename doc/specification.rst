@@ -880,9 +880,9 @@ to meet the pin's 0.38 ns slew limit. The macros' planned clock advance is
 0.3 ns (at most 0.4 ns; ``SRAM_CLOCK_ADVANCE`` in the Makefile): each SRAM
 clock pin's arrival, counted 0.3 ns later, is held within the clk_core
 skew limit of the flops' earliest and latest arrival, as the own clock
-check measures it. The tree balance delays an SRAM clock by one buffer at
-a time while that sum lies more than 0.05 ns before the middle of the
-flops' spread, and the ECO's clock trim weighs the SRAMs so counted with
+check measures it. Once the trees' means are balanced, the tree balance
+delays an SRAM clock by one buffer at a time while that sum lies more
+than 0.05 ns before the middle of the flops' spread, and the ECO's clock trim weighs the SRAMs so counted with
 the flops on the first extraction.
 
 The builder hangs a register that lies apart from every cluster on an

@@ -137,16 +137,20 @@ proc tree_balance {} {
   lassign [tree_roots] roots macro_roots
   # The own clock check counts each SRAM's arrival plus the listed advance
   # (SRAM_CLOCK_ADVANCE, at most 0.4 ns) against the earliest and the latest
-  # clk_core flop. An SRAM clock gets a buffer (about 0.095 ns at slow)
-  # while that sum lies more than 0.05 ns before the middle of the flops'
-  # spread, so that it ends as near the middle as one buffer allows. Run
+  # clk_core flop. Once no tree takes a buffer in a round, an SRAM clock
+  # gets a buffer (about 0.095 ns at slow) while that sum lies more than
+  # 0.05 ns before the middle of the flops' spread, so that it ends as near
+  # the middle as one buffer allows. A tap's delay moves the SRAMs below it
+  # too: weighed in the same rounds as the trees, u_fact0's SRAM took its
+  # own buffers while its tap (clk_core_r0_tap) was still being delayed,
+  # and ended 0.19 ns after the middle (first tree step of run 036). Run
   # 035 brought each SRAM to 0.3 ns before the latest tree's mean instead:
   # u_fact0's SRAM took three buffers, and on the final database its pin,
   # advance counted, lay 0.719 ns after the earliest flop at slow.
   set macro_advance $::env(SRAM_CLOCK_ADVANCE)
   tree_balance_wire_model
   estimate_parasitics -placement
-  for {set round 0} {$round < 12} {incr round} {
+  for {set round 0} {$round < 20} {incr round} {
     set latest 0.0
     set means {}
     foreach root $roots {
@@ -163,6 +167,11 @@ proc tree_balance {} {
         insert_buffer -buffer_cell $cell -net [[$root getNet] getName] -buffer_name ${name}_delay_$round
         incr added
       }
+    }
+    if {$added} {
+      detailed_placement
+      estimate_parasitics -placement
+      continue
     }
     lassign [core_flop_window] low high
     set middle [expr {($low + $high) / 2.0}]
