@@ -973,7 +973,9 @@ slow), and the latest trees, ``u_cg_corr``'s among them, had no delay
 buffer to take out. A removed buffer's
 loads go to its input's net, which the round routes again with the
 repair's nets, and the round's timing repair then works on the changed
-trees. The buffer itself stays in place with its output unloaded, and the
+trees. The buffer itself stays in place with its output unconnected (its
+output net is destroyed, since the round's route session stops on a net of
+one pin with DRT-0222), and the
 trunk restore step takes it out and routes its input net again (below).
 It was kept because a cell destroyed under the route step's router ended
 run 031's round in the router's pin access (signal 11) while trial tr19
@@ -1127,7 +1129,7 @@ place: an antenna diode that the router's or the ECO's
 antenna repair put on a trunk, which feeds clock gates and taps only
 (run 031's router put ``ANTENNA_6`` on ``net16139``, which read no
 violation without it), whose trunk then gets its saved wires back; and
-each buffer that the clock trim left without a load, whose input net is
+each buffer that the clock trim left with its output unconnected, whose input net is
 routed again. The cells go before the global route: with an incremental
 global route started first, the diode's trunk got new guides, and the
 route then routed that trunk again from them (trial tr23). A trunk's saved wire is

@@ -145,13 +145,17 @@ proc eco_trim_arrival {inst pin} {
 # Takes a chain buffer out of its tree: its output net's loads go to its
 # input's net, whose wires the round then routes again
 # (eco_unroute_changed), and the buffer stays where it is, its input on
-# that net and its output on a net of its own with no load. It is removed
-# in the trunk restore step's session (flow/trunk_restore_step.tcl). A
-# cell destroyed here, under the route step's router, ended the round's
-# detailed route in the router's pin access with signal 11 (run 031, three
-# tries, also with its wires removed first and with one buffer); with the
-# buffer kept, the round routed to 0 violations (trial tr19). Both nets'
-# wires are removed first.
+# that net and its output left unconnected; its output net, with no pin
+# left but the buffer's, is destroyed. The trunk restore step's session
+# (flow/trunk_restore_step.tcl) takes the buffer out and routes its input
+# net again. A cell destroyed under the route step's router ended the
+# round's detailed route in the router's pin access with signal 11 (run
+# 031, three tries, also with its wires removed first and with one
+# buffer); with the buffer kept, the round routed to 0 violations (trial
+# tr19). With the output net kept as a net of one pin, the round's route
+# in a session of its own stopped on it with DRT-0222 (pin not visited by
+# any guide, run 036's first fill step). Both nets' wires are removed
+# first.
 proc eco_trim_remove {inst} {
   set input [$inst findITerm A]
   set output [$inst findITerm X]
@@ -171,6 +175,10 @@ proc eco_trim_remove {inst} {
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $in_net
+  }
+  $output disconnect
+  if {![llength [$out_net getITerms]] && ![llength [$out_net getBTerms]]} {
+    odb::dbNet_destroy $out_net
   }
 }
 

@@ -53,10 +53,17 @@ proc trunk_restore_step {} {
       continue
     }
     set output [$inst findITerm X]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    if {$output eq "NULL"} {
       continue
     }
+    # The clock trim leaves its buffers' outputs unconnected.
     set net [$output getNet]
+    if {$net eq "NULL"} {
+      if {[[$inst findITerm A] getNet] ne "NULL"} {
+        lappend remove $inst
+      }
+      continue
+    }
     if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
       lappend remove $inst
     }

@@ -169,6 +169,9 @@ proc trunk_orient_buffers {} {
         continue
       }
       set output [$inst findITerm X]
+      if {[$output getNet] eq "NULL"} {
+        continue
+      }
       set loads {}
       foreach load [[$output getNet] getITerms] {
         if {[$load isInputSignal]} {
