@@ -388,7 +388,9 @@ one cycle after a slot's last input word (README, Status). Run 035
 (a77b69a) lays out the RTL at HEAD and passes sign-off, but fails the
 own clock tree check at slow (0.719 ns over flops and SRAMs against
 0.6 ns) and the trunk rule (one Metal3 piece), so its views are not the
-hand-off and none of the figures above is run 035's.
+hand-off. Run 036 (a41bf15), the RTL at HEAD with the flow that mends
+both, has not finished. None of the figures above is run 035's or run
+036's.
 Release 1.0 (commit 2dabc75, run 021) is the last release, and its
 verdict was SIGNOFF FAIL on one port register's clock skew (0.522 ns
 against 0.5 ns at slow), with the clock skew over flops (0.749 ns) and two

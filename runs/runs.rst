@@ -434,6 +434,20 @@ Runs
      - 0
      - 0
      - 1,321,671 (final)
+   * - 036
+     - 7e2913b to a41bf15
+     - ``make clean-flow`` and ``make flow-full`` from a clean checkout,
+       going on from the changed stage after each fix: the SRAM clocks
+       balanced and trimmed to the clock check's measure (tree database
+       0.406 ns at slow with the SRAMs, every corner passing), a trimmed
+       buffer's output left unconnected after the first ECO route stopped
+       with DRT-0222 (runs/036_sram_balance.rst)
+     - -1.742 (ECO's first extraction)
+     -
+     - -0.328 (ECO's first extraction)
+     - 0
+     - 0 (main route)
+     - 999,237 (synthesis)
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.

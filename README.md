@@ -23,41 +23,49 @@ committed in the cycle after its word moved at the port, so a mark that
 waits in the buffer keeps that set, and `BUSY` no longer reads 0 for one
 cycle after a slot's last word. The `params` and `registers` runs test
 both (they fail on the RTL before it), and `make test` passes (8303293).
-Run 035 ([runs/035_eco_sessions.rst](runs/035_eco_sessions.rst)) is
-the first layout of that RTL to reach **SIGNOFF PASS** (28 groups, both
-modes, every corner: setup +0.077 ns, hold +0.020 ns, drc, lvs, routing,
-antennas, IR drop 0.075%, clock pin slew 82.5 ps, power 61.09 mW;
-[runs/signoff.csv](runs/signoff.csv) is its record), but
-**two own checks fail on its final database**, so the RTL at HEAD is not
-signed off:
+No layout of that RTL has passed sign-off and every own check on one
+final database. The last finished layout is run 030 at 9e433bf, and it
+carries the RTL before 01bb8e0, with both faults (below).
 
-- the clock tree check at slow: the flops' arrivals spread over 0.460 ns,
-  but with the SRAMs' clock advanced 0.300 ns the skew over flops and
-  SRAMs reads 0.719 ns against 0.6 ns (`u_fact0.u_macro/A_CLK` at
-  2.107 ns, the earliest flop `u_input.skid_tail_set[15]` at 1.688 ns);
-  it passes at typical and fast, and on the tree database at every corner;
-- the trunk rule: one trunk piece outside pin access, a 0.57 um Metal3
-  piece of `clock_split_0_016148` at (1258.95, 568.58) um, the router's
-  patch beside the via at the far end of a Metal2 stub of two 1.88 um
-  segments, 3.2 um from its pin. The main route made it (it stands in the
-  route step's database), and the restore step's test of a trunk
-  (`trunk_breaks`) read path segments only, so it was not restored.
-  f9c8aae reads the router's patches too; the restore step alone on run
-  035's last ECO database then passed every rule of `make check-rules`
-  (trial tr39), but no whole run has used it.
+Run 035 ([runs/035_eco_sessions.rst](runs/035_eco_sessions.rst)), the
+first layout of the RTL at HEAD to finish, reached **SIGNOFF PASS** (28
+groups, both modes, every corner: setup +0.077 ns, hold +0.020 ns;
+[runs/signoff.csv](runs/signoff.csv) is its record), but two own checks
+failed on its final database: the clock tree check at slow (0.719 ns
+over flops and SRAMs with the SRAMs' 0.300 ns advance counted, against
+0.6 ns: `u_fact0.u_macro/A_CLK` at 2.107 ns, three delay buffers deep,
+against the earliest flop at 1.688 ns), and the trunk rule (a 0.57 um
+Metal3 patch of `clock_split_0_016148` 3.2 um from its pin, which the
+restore step's test, reading path segments only, left). The outline,
+padding and reserved-track rules, EM, TopMetal2, the scan shift (8
+chains, 8,720 flops) and the four-state simulation passed there.
 
-The outline, padding and reserved-track rules, EM, TopMetal2, the scan
-shift (8 chains, 8,720 flops) and the four-state simulation pass on run
-035's final database. Run 035 was made in one clean clone from an empty build folder at
-641d9c5, which went on from the stage that changed after each fix up to
-a77b69a (the ECO moved out of the route step's session, 9c30ad5; whole
-global routes in the ECO, 67c78a0; trunks held as obstructions in the
-ECO's route sessions, a807255 and a77b69a). The pin-access crash of runs
-031 and 034 did not come back, and the ECO converged in five rounds
-(-1.512, -0.606, -0.327, -0.358, then +0.064 ns on its extractions).
-Runs 032 and 034 (records [032](runs/032_tap_distance.rst),
-[034](runs/034_tap_distance_run.rst)) ended in sign-off misses and in
-the crash. The hand-off views and the figures below are still run 030's.
+The flow at HEAD mends both causes, and no whole run has finished with
+it yet:
+
+- The tree step's balance (`flow/tree_balance.tcl`) counts each SRAM's
+  clock arrival plus the listed advance (`SRAM_CLOCK_ADVANCE`, 0.3 ns)
+  against the earliest and latest clk_core flop, as the check does, and
+  brings it to the middle of the flops' spread once the trees are
+  balanced (2646cc4, d2837c5). Run 035 brought each SRAM to 0.3 ns before
+  the latest tree's mean. The ECO's clock trim (`flow/eco_clock.tcl`)
+  weighs the SRAMs, advance counted, with the flops, and moves every
+  register with every root above it (2646cc4).
+- The restore step's trunk test reads the router's patches too (f9c8aae).
+- A trimmed buffer's output is left unconnected (a41bf15): with a net of
+  one pin the ECO round's route session stopped with DRT-0222.
+
+Run 036 ([runs/036_sram_balance.rst](runs/036_sram_balance.rst)) lays
+out the RTL at HEAD with that flow from an empty build folder. Its tree
+database passes the clock tree check at every corner (0.406 ns with the
+SRAMs at slow, 0.286 ns typical, 0.332 ns fast), and the ECO's trim took
+two delay buffers out on the first extraction (0.591 ns predicted to
+0.491 ns). A trimmed buffer's one-pin output net stopped the first
+round's route (DRT-0222); at a41bf15 that route ran, but ended with one
+violation (a Metal5 short of `net10955` against a held trunk's
+obstruction). The run was stopped in the ECO's first round when the
+working session ended, so it has no final database, sign-off or own
+check on one, and the RTL at HEAD stays not signed off.
 
 The last run with sign-off and every own check passing is run 030, a
 layout of the RTL before 01bb8e0, which carries both faults that 01bb8e0
@@ -169,13 +177,17 @@ Known misses and weaknesses:
   early); the taps' k-means on the clock wire's distance (c000006) took
   run 035's flops to 0.460 ns at slow, but there the late SRAM clock of
   `u_fact0` (2.107 ns, 0.42 ns after the earliest flop) fails the check
-  once the SRAMs' 0.300 ns advance is counted. The tree step balances each
-  SRAM clock to 0.3 ns before the latest tree's mean, and gave `u_fact0`'s
-  three delay buffers (0.095 ns each) that the check, which counts the
-  SRAM against the earliest flop, does not allow (trial tr40, record 035).
-  The ECO's trim weighs the flops only (its spread read 0.456 ns, under
-  its 0.50 ns target, so it did nothing), and the lift has not acted in a
-  run.
+  once the SRAMs' 0.300 ns advance is counted. The tree step then
+  balanced each SRAM clock to 0.3 ns before the latest tree's mean, and
+  gave `u_fact0`'s three delay buffers (0.095 ns each) that the check,
+  which counts the SRAM against the earliest flop, does not allow (trial
+  tr40, record 035); the ECO's trim weighed the flops only (0.456 ns,
+  under its 0.50 ns target) and did nothing. Since 2646cc4 and d2837c5
+  the balance and the trim count the SRAMs as the check does; run 036's
+  tree database passes at every corner, but no final database has been
+  checked with them. The balance still works on placement estimates, so
+  the trim on the first extraction is what holds the final figure, and
+  its lift has not acted in a run.
 - The route step's session takes clk_core trunks off their layers:
   `net16061` in runs 026, 027, 029 and 030, three trunks in run 032, and
   `net16137` and `clock_split_0_516149` in run 035, which the restore step
@@ -298,12 +310,15 @@ Known misses and weaknesses:
   `clock_crossings.tcl`, read-only reports of clock arrivals by tree and of
   clock nets across the SRAM row, at adedc36; trial tr39's restore step
   alone in `tr39_restore_step.tcl` at f9c8aae, and `eco_path_report.tcl`,
-  trial tr38's read-only path report on ECO databases, at a77b69a) and
+  trial tr38's read-only path report on ECO databases, at a77b69a;
+  `tr41_trim_predict.tcl`, the ECO's clock trim once on a stored
+  database without writing it, at 2646cc4) and
   `scripts/eco_trial.tcl`
   (an ECO round on a stored database); none is part of the flow or of CI.
 - CI (`.ci/run`) runs `make test` beside `make ci-flow`, which reads the
   file list of `design.json` once and runs the checks of the placed design
-  side by side. It passed in a clean clone with an empty HOME at ad66118
+  side by side. It passed in a clean clone with an empty HOME at 2646cc4
+  in 961 s beside run 036's tree step on this slower machine, at ad66118
   in 551 s and at a77b69a in 548 s beside run 035 on eight threads
   (f9c8aae changes the trunk restore step, which CI does not run, and
   records), and at 3647082 in 483 s; on the CI machine it
