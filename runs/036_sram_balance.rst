@@ -102,13 +102,25 @@ flow-full`` went on from the tree step. The six taps are run 035's (65,
    (FLW-1064: ``net14533``, ``net13316``, ``u_fact0.macro_dout[45]``,
    ``u_fact0.macro_dout[56]``, ``net355``, ``net460``), and took over
    2,325 nets' wires (FLW-1062). The antenna check then found 45 nets
-   over the rule, and the antenna route began.
+   over the rule; the antenna route, in its own session, routed 45 nets
+   and changed 150 others, and also ended with one violation (not read);
+   FLW-1064 named 6 nets there as well.
+6. Round 2's extraction read setup -1.499 ns at
+   ``u_solver.level_1[15]`` (then ``u_solver.compare_exceed``,
+   ``u_solver.level_1[31]``, ``u_corr.column_place[8]``), hold
+   +0.050 ns, 11 slew and no capacitance misses (run 035's round 2:
+   -0.606 ns). Before it the parasitics' estimate printed EST-0026
+   (missing route to a pin) up to its limit of 1,000, among them pins of
+   ``output_enable`` and ``gram_rdata[58]``; whether run 035 printed
+   them too, and whether the wires taken over from the route sessions
+   miss those pins, was not read. Its setup passes went from -1.499 and
+   -0.497 ns.
 
 Where the run stopped
 ---------------------
 
-The run was stopped in the ECO's first round, in its antenna route, when
-the working session ended (about 19:25); no round after the first was
+The run was stopped in the ECO's second round, in its timing repair,
+when the working session ended (after 19:35); no later round was
 extracted. So run 036 has no final database: no sign-off, no own check
 on a final database and no hand-off views come from it, and the RTL at
 HEAD is not signed off. runs/signoff.csv stays run 035's record.
@@ -127,8 +139,10 @@ What stays open:
   first extraction read 0.591 ns over flops and SRAMs (derates in)
   before the trim, and the trim predicted 0.491 ns.
 - The one violation left by the first round's route (``net10955``
-  against a held trunk on Metal5), and whether later rounds or the
-  restore step clear it.
+  against a held trunk on Metal5) and the one left by its antenna route,
+  and whether later rounds or the restore step clear them.
+- Round 2's setup (-1.499 ns, against run 035's -0.606 ns) and the
+  EST-0026 warnings before it.
 - The trunk rule with f9c8aae's patch test in a whole run.
 - Sign-off of the whole layout.
 

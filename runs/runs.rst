@@ -441,7 +441,8 @@ Runs
        balanced and trimmed to the clock check's measure (tree database
        0.406 ns at slow with the SRAMs, every corner passing), a trimmed
        buffer's output left unconnected after the first ECO route stopped
-       with DRT-0222 (runs/036_sram_balance.rst)
+       with DRT-0222; stopped in the ECO's second round
+       (runs/036_sram_balance.rst)
      - -1.742 (ECO's first extraction)
      -
      - -0.328 (ECO's first extraction)

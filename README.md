@@ -63,7 +63,8 @@ two delay buffers out on the first extraction (0.591 ns predicted to
 0.491 ns). A trimmed buffer's one-pin output net stopped the first
 round's route (DRT-0222); at a41bf15 that route ran, but ended with one
 violation (a Metal5 short of `net10955` against a held trunk's
-obstruction). The run was stopped in the ECO's first round when the
+obstruction); round 2's extraction read -1.499 ns of setup (run 035:
+-0.606 ns). The run was stopped in the ECO's second round when the
 working session ended, so it has no final database, sign-off or own
 check on one, and the RTL at HEAD stays not signed off.
 
