@@ -113,15 +113,15 @@ flow-full`` went on from the tree step. The six taps are run 035's (65,
    (missing route to a pin) up to its limit of 1,000, among them pins of
    ``output_enable`` and ``gram_rdata[58]``; whether run 035 printed
    them too, and whether the wires taken over from the route sessions
-   miss those pins, was not read. Its setup passes went from -1.499 and
-   -0.497 ns.
+   miss those pins, was not read. Its setup passes went from -1.499,
+   -0.497 and +0.043 ns (107 new, resized or moved cells, 189 nets), and
+   its route began in its own session.
 
 Where the run stopped
 ---------------------
 
-The run was stopped in the ECO's second round, in its timing repair,
-when the working session ended (after 19:35); no later round was
-extracted. So run 036 has no final database: no sign-off, no own check
+The run was stopped in the ECO's second round, in its route, when the
+working session ended (after 19:37); no later round was extracted. So run 036 has no final database: no sign-off, no own check
 on a final database and no hand-off views come from it, and the RTL at
 HEAD is not signed off. runs/signoff.csv stays run 035's record.
 

@@ -319,7 +319,8 @@ Known misses and weaknesses:
 - CI (`.ci/run`) runs `make test` beside `make ci-flow`, which reads the
   file list of `design.json` once and runs the checks of the placed design
   side by side. It passed in a clean clone with an empty HOME at 2646cc4
-  in 961 s beside run 036's tree step on this slower machine, at ad66118
+  in 961 s beside run 036's tree step on this slower machine and at
+  3910779 in 972 s beside its ECO, at ad66118
   in 551 s and at a77b69a in 548 s beside run 035 on eight threads
   (f9c8aae changes the trunk restore step, which CI does not run, and
   records), and at 3647082 in 483 s; on the CI machine it
