@@ -62,6 +62,11 @@ check-flow-flow check-flow-func check-flow-shift: check-flow-%:
 check-resets:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_reset_paths.tcl RUN_LOG_NAME_STEM=check_resets JD_SDC_MODE=flow
 
+# The ECO's timing repair on placement estimates (flow/eco_repair.tcl),
+# against the installed OpenROAD, without a design.
+check-eco-repair:
+	openroad -exit -no_init scripts/check_eco_repair.tcl
+
 # Gate-level simulations in Icarus. Either netlist can be named on the
 # command line, for example a netlist written from a placed database.
 SIM_WORK = $(FLOW_WORK)/objects/ihp-sg13g2/jd_top/$(FLOW_VARIANT)
@@ -117,7 +122,7 @@ TEST_CHECKS = lock,design,bench,mutants,coverage
 SIGNOFF_CORES ?=
 SIGNOFF_JOBS = $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 
-.PHONY: test early ci-flow ci-checks
+.PHONY: test early ci-flow ci-checks check-eco-repair
 
 test:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only $(TEST_CHECKS) --out build/signoff/test
@@ -141,7 +146,7 @@ ci-flow:
 	$(MAKE) place
 	$(MAKE) -j $(CI_JOBS) --keep-going --output-sync=target ci-checks
 
-ci-checks: check-flow check-placed check-resets early
+ci-checks: check-flow check-placed check-resets check-eco-repair early
 
 # The whole level from a clean flow folder to GDS (the ECO and the trunk
 # restore run before the fill, flow/eco_step.tcl), then sign-off of the

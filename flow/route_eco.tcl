@@ -28,6 +28,8 @@ source $::env(FLOW_SCRIPTS)/trunk_route.tcl
 source $::env(FLOW_SCRIPTS)/trunk_restore.tcl
 # flow/eco_clock.tcl: the clock trim of the first round.
 source $::env(FLOW_SCRIPTS)/eco_clock.tcl
+# flow/eco_repair.tcl: the timing repair on placement estimates.
+source $::env(FLOW_SCRIPTS)/eco_repair.tcl
 
 # Up to five rounds; a round whose extraction is clean ends the ECO. Run
 # 014's second round left one endpoint at -0.087 ns (u_solver.level_0[10],
@@ -522,13 +524,13 @@ for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
       if {$pass > 1 && $worst >= $::eco_setup_margin} {
         break
       }
-      repair_timing -setup -setup_margin $::eco_setup_margin -verbose
+      eco_repair_timing -setup -setup_margin $::eco_setup_margin -verbose
       if {$pass == $::eco_setup_passes} {
         eco_reload_extracted
       }
     }
     eco_mode flow
-    repair_timing -hold -hold_margin $::eco_hold_margin -verbose
+    eco_repair_timing -hold -hold_margin $::eco_hold_margin -verbose
     hold_trunks 0
   }
   eco_legalize
