@@ -1281,6 +1281,16 @@ database, extracts it in a session of its own as sign-off does
 (``flow/eco_extract.tcl``) and reads those parasitics at slow and fast;
 nets whose pins the repair changes get placement estimates until the next
 extraction, and every other net keeps its extracted parasitics. The
+tool's ``repair_timing`` takes the detailed route's parasitics instead
+whenever every signal net has a wire, and then builds buffer trees and
+estimates changed nets from the session's global routes, which do not
+follow the repair's edits; on a wholly wired database it stops (RSZ-0074,
+or signal 11 without a global route; trial tr42). The ECO's setup and
+hold repairs therefore run through ``eco_repair_timing``
+(``flow/eco_repair.tcl``), which has the tool see the database as not
+wholly routed for the length of the repair, and which stops with FLW-1070
+if the tool no longer makes that choice there; ``make check-eco-repair``
+tests it. The
 resizer estimates each net of a cell that it touches, resized cells too,
 and on the worst paths those estimates fall far short of the routed nets
 (trial tr21 on run 031's second ECO database: the heaviest nets on the 40

@@ -370,6 +370,7 @@ The slot library in `tests/cases/` is written by
 | `make place-report` | slow-corner timing before and after repair of the worst path, and the placement picture |
 | `make check-placed check-flow check-resets` | floorplan, scan and constraint targets, and timed reset assertion, on the placed design |
 | `make early` | `signoff run --early` on the placed database |
+| `make check-eco-repair` | the ECO's timing repair wrapper (`flow/eco_repair.tcl`) against the installed OpenROAD, without a design |
 | `make ci-flow` | all of the above, as CI runs it |
 | `make cts route finish` | clock trunks and trees, tree balance and repair, global routing with repair, detailed routing, the ECO on extracted parasitics and the trunk restore before the fill, fill and GDS |
 | `make global-route` | global routing with its repair alone, to judge a change before detailed routing |
