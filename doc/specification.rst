@@ -1130,7 +1130,9 @@ antenna repair put on a trunk, which feeds clock gates and taps only
 (run 031's router put ``ANTENNA_6`` on ``net16139``, which read no
 violation without it), whose trunk then gets its saved wires back; and
 each buffer that the clock trim left with its output unconnected, whose input net is
-routed again. The cells go before the global route: with an incremental
+routed again. The trim marks those buffers (the instance property
+``eco_trimmed``); the tree's dummy loads (``clkload*``), whose outputs are
+unconnected as well, balance the tree and stay. The cells go before the global route: with an incremental
 global route started first, the diode's trunk got new guides, and the
 route then routed that trunk again from them (trial tr23). A trunk's saved wire is
 written back with a patch of the same metal on each segment of the

@@ -155,8 +155,11 @@ proc eco_trim_arrival {inst pin} {
 # tr19). With the output net kept as a net of one pin, the round's route
 # in a session of its own stopped on it with DRT-0222 (pin not visited by
 # any guide, run 036's first fill step). Both nets' wires are removed
-# first.
+# first. The buffer carries the property eco_trimmed, by which the
+# restore step knows it from the tree's dummy loads (clkload*), whose
+# outputs are unconnected too and which stay.
 proc eco_trim_remove {inst} {
+  odb::dbBoolProperty_create $inst eco_trimmed 1
   set input [$inst findITerm A]
   set output [$inst findITerm X]
   set in_net [$input getNet]

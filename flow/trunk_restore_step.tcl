@@ -56,10 +56,12 @@ proc trunk_restore_step {} {
     if {$output eq "NULL"} {
       continue
     }
-    # The clock trim leaves its buffers' outputs unconnected.
+    # The clock trim leaves its buffers' outputs unconnected and marks
+    # them (eco_trimmed); the tree's dummy loads have unconnected outputs
+    # too, and balance the tree.
     set net [$output getNet]
     if {$net eq "NULL"} {
-      if {[[$inst findITerm A] getNet] ne "NULL"} {
+      if {[odb::dbBoolProperty_find $inst eco_trimmed] ne "NULL"} {
         lappend remove $inst
       }
       continue
