@@ -379,18 +379,13 @@ every corner (setup +0.137 ns, hold +0.019 ns), with slew, capacitance,
 antennas, drc (the kit's main rules), lvs, routing, IR drop, power, the
 bench and the gate-level runs passing, and every own check of the project
 passes on the same final database, the clock trees (skew over the flops
-0.510 ns at slow) and the trunk rule included. The project's pending list
-is empty. Run 030 was not a release run (``make signoff RELEASE=1``).
-Run 030 carries the RTL before 01bb8e0, with two faults seen at the
-ports: a slot whose mark waits in the input's skid buffer takes a
-parameter set committed after its mark moved, and ``BUSY`` reads 0 for
-one cycle after a slot's last input word (README, Status). Run 035
-(a77b69a) lays out the RTL at HEAD and passes sign-off, but fails the
-own clock tree check at slow (0.719 ns over flops and SRAMs against
-0.6 ns) and the trunk rule (one Metal3 piece), so its views are not the
-hand-off. Run 036 (a41bf15), the RTL at HEAD with the flow that mends
-both, has not finished. None of the figures above is run 035's or run
-036's.
+0.510 ns at slow) and the trunk rule included. Run 030 was not a release
+run (``make signoff RELEASE=1``). It carries the RTL before 01bb8e0, with
+two faults seen at the ports: a slot whose mark waits in the input's skid
+buffer takes a parameter set committed after its mark moved, and
+``BUSY`` reads 0 for one cycle after a slot's last input word. No layout
+of the RTL at HEAD has passed sign-off and every own check on one final
+database (README, Status), so no views of it are given here.
 Release 1.0 (commit 2dabc75, run 021) is the last release, and its
 verdict was SIGNOFF FAIL on one port register's clock skew (0.522 ns
 against 0.5 ns at slow), with the clock skew over flops (0.749 ns) and two

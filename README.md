@@ -17,105 +17,45 @@ The views for the chip (`make handoff`) and how to integrate the block are in [d
 
 ## Status
 
-The RTL at HEAD is not signed off. Commit 01bb8e0 changed the input and
-the sequencer: each entry of the input's skid buffer now carries the set
-committed in the cycle after its word moved at the port, so a mark that
-waits in the buffer keeps that set, and `BUSY` no longer reads 0 for one
-cycle after a slot's last word. The `params` and `registers` runs test
-both (they fail on the RTL before it), and `make test` passes (8303293).
-No layout of that RTL has passed sign-off and every own check on one
-final database. The last finished layout is run 030 at 9e433bf, and it
-carries the RTL before 01bb8e0, with both faults (below).
+The RTL at HEAD is not signed off: no layout of it has passed sign-off
+and every own check on one final database. It holds 01bb8e0's change of
+the input and the sequencer (each entry of the input's skid buffer
+carries the set committed in the cycle after its word moved at the port,
+and `BUSY` no longer reads 0 for one cycle after a slot's last word);
+the `params` and `registers` runs test both, and `make test` passes.
 
-Run 035 ([runs/035_eco_sessions.rst](runs/035_eco_sessions.rst)), the
-first layout of the RTL at HEAD to finish, reached **SIGNOFF PASS** (28
-groups, both modes, every corner: setup +0.077 ns, hold +0.020 ns;
-[runs/signoff.csv](runs/signoff.csv) is its record), but two own checks
-failed on its final database: the clock tree check at slow (0.719 ns
-over flops and SRAMs with the SRAMs' 0.300 ns advance counted, against
-0.6 ns: `u_fact0.u_macro/A_CLK` at 2.107 ns, three delay buffers deep,
-against the earliest flop at 1.688 ns), and the trunk rule (a 0.57 um
-Metal3 patch of `clock_split_0_016148` 3.2 um from its pin, which the
-restore step's test, reading path segments only, left). The outline,
-padding and reserved-track rules, EM, TopMetal2, the scan shift (8
-chains, 8,720 flops) and the four-state simulation passed there.
+Run 037 ([runs/037_routed_repair.rst](runs/037_routed_repair.rst)) lays
+out the RTL at HEAD from an empty build folder (`make signoff` in a clean
+clone of b7124d1, moved to f0bba71 before the fill step). Its ECO
+converged in five rounds, to setup +0.124 ns, hold +0.054 ns and no slew
+or capacitance miss on the last extraction. At b7124d1 the flow stopped
+in round 3, whose `repair_design` added no net: the tool's timing repair
+on a wholly wired database stops (RSZ-0074, or signal 11 without a
+global route), and `flow/eco_repair.tcl` (f0bba71) keeps the ECO's repair
+on placement estimates for the nets that it changes. The restore step
+then took the tree's dummy loads for the trim's buffers; since 6e2665d it
+takes out only the buffers that the trim marked. The fill step ran again
+at 6e2665d from the ECO's final database (the one edit: the mark on
+round 1's two trimmed buffers), and the finish stage and sign-off ran
+from it. Its sign-off had not finished when this was written, so no
+sign-off figure or own check of its final database is given here.
 
-The flow at HEAD mends both causes, and no whole run has finished with
-it yet:
-
-- The tree step's balance (`flow/tree_balance.tcl`) counts each SRAM's
-  clock arrival plus the listed advance (`SRAM_CLOCK_ADVANCE`, 0.3 ns)
-  against the earliest and latest clk_core flop, as the check does, and
-  brings it to the middle of the flops' spread once the trees are
-  balanced (2646cc4, d2837c5). Run 035 brought each SRAM to 0.3 ns before
-  the latest tree's mean. The ECO's clock trim (`flow/eco_clock.tcl`)
-  weighs the SRAMs, advance counted, with the flops, and moves every
-  register with every root above it (2646cc4).
-- The restore step's trunk test reads the router's patches too (f9c8aae).
-- A trimmed buffer's output is left unconnected (a41bf15): with a net of
-  one pin the ECO round's route session stopped with DRT-0222.
-
-Run 036 ([runs/036_sram_balance.rst](runs/036_sram_balance.rst)) lays
-out the RTL at HEAD with that flow from an empty build folder. Its tree
-database passes the clock tree check at every corner (0.406 ns with the
-SRAMs at slow, 0.286 ns typical, 0.332 ns fast), and the ECO's trim took
-two delay buffers out on the first extraction (0.591 ns predicted to
-0.491 ns). A trimmed buffer's one-pin output net stopped the first
-round's route (DRT-0222); at a41bf15 that route ran, but ended with one
-violation (a Metal5 short of `net10955` against a held trunk's
-obstruction); round 2's extraction read -1.499 ns of setup (run 035:
--0.606 ns). The run was stopped in the ECO's second round when the
-working session ended, so it has no final database, sign-off or own
-check on one, and the RTL at HEAD stays not signed off.
-
-The last run with sign-off and every own check passing is run 030, a
-layout of the RTL before 01bb8e0, which carries both faults that 01bb8e0
-repaired (a slot whose mark waits in the skid buffer takes a set
-committed after its mark moved, and `BUSY` reads 0 for one cycle after a
-slot's last word). Run 030 is `make signoff` in a clean clone of
-commit 9e433bf, from an empty build folder through synthesis, placement,
-the clock trees, routing, the ECO with its clock trim, the trunk restore
-step, GDS, sign-off (`--record`), the own checks, both netlist
-simulations and `make handoff`
-([runs/030_restore_step.rst](runs/030_restore_step.rst), which holds
-its sign-off figures). Sign-off gives
-**SIGNOFF PASS** (28 groups, both modes, every corner), and **every own
-check passes on the same final database**: the clock trees at every
-corner, the outline, the trunk, padding and reserved-track rules, EM,
-TopMetal2, the scan shift through all eight chains and the four-state
-simulation. The block was signed off at run 030, commit 9e433bf, with
-the RTL before 01bb8e0.
-
-Run 030 is the first whole run with the trunk restore in a step of its
-own before the fill (3ff3c62). As in runs 026, 027 and 029, the route
-step's session took one clk_core trunk (`net16061`) off its layers at
-`u_cg_solver.u_cell_c1`'s CLK pin; the restore step put its wires back
-and routed the 7 nets in the way again, and `make check-rules` then
-found every trunk piece off Metal4 and Metal5 within pin access (55
-stubs, the longest 1.64 um).
+The last layout with **SIGNOFF PASS** and every own check passing on the
+same final database is run 030 (`make signoff` in a clean clone of
+9e433bf, [runs/030_restore_step.rst](runs/030_restore_step.rst)). It
+carries the RTL before 01bb8e0, with both faults that 01bb8e0 repaired.
+The hand-off views that [doc/integration.rst](doc/integration.rst)
+describes are run 030's. [runs/signoff.csv](runs/signoff.csv) is the
+record of run 035 (a77b69a), a layout of the RTL at HEAD that passed
+sign-off (setup +0.077 ns, hold +0.020 ns) and failed the own clock tree
+check at slow (0.719 ns against 0.6 ns) and the trunk rule.
 
 Release 1.0 is commit 2dabc75, run 021 (`make signoff RELEASE=1`,
 [runs/021_release_candidate.rst](runs/021_release_candidate.rst)): SIGNOFF
 FAIL on one port register's clock skew (0.522 ns against 0.5 ns) and a
-stale slew row, with setup +0.031 ns and hold +0.014 ns. No release run
-(`RELEASE=1`) has been made since. The hand-off views that
-[doc/integration.rst](doc/integration.rst) describes are run 030's, from
-`make handoff` inside that run.
-
-Between the release and run 030: run 022 stopped in its ECO on a repair
-net that the router left without a wire
-([runs/022_release_stop.rst](runs/022_release_stop.rst)); run 023
-([runs/023_release_bar.rst](runs/023_release_bar.rst)) closed the port
-skew and missed one clock pin's slew at typical; the clock trees were
-rebuilt with taps, gate copies and trunk pins clear of the grid's via
-columns ([runs/024_taps.rst](runs/024_taps.rst),
-[runs/025_clock_trees.rst](runs/025_clock_trees.rst)); the ECO's clock
-trim closed the clock skew check
-([runs/027_clock_trim.rst](runs/027_clock_trim.rst)); and run 029
-([runs/029_trunk_restore.rst](runs/029_trunk_restore.rst)) gave SIGNOFF
-PASS with the trunk rule failing on one 6.92 um Metal3 piece, which the
-restore step of run 030 closed. Earlier runs are in
-[runs/runs.rst](runs/runs.rst).
+stale slew row. No release run has been made since. Every run and what
+it changed is listed in [runs/runs.rst](runs/runs.rst), with a record
+for each.
 
 The specification, the interface, the review table, the bit-exact reference
 model, the full RTL at full size (eight SRAM macros, `LANES` = 2) and the
@@ -167,88 +107,51 @@ another run. The testbench, mutant and coverage rows are `make test` at
 
 Known misses and weaknesses:
 
-- The clock tree check failed on the final database at slow in every run
-  from run 014 to run 026 (run 021 0.749 ns, run 023 0.846 ns, run 025
-  0.612 ns, run 026 0.618 ns), passed in runs 027 (0.524 ns), 029
-  (0.516 ns) and 030 (0.510 ns) with the ECO's clock trim, and failed
-  again in run 032 (0.684 ns) and run 035 (0.719 ns) on the RTL of
-  01bb8e0. The balance works on placement estimates, which miss leaf nets
-  across the `u_gram`/`u_sym` row (run 032: 64.6 fF estimated, 234.9 fF
-  routed) and the 0.40 um trunks (run 032's far taps 0.11 to 0.30 ns
-  early); the taps' k-means on the clock wire's distance (c000006) took
-  run 035's flops to 0.460 ns at slow, but there the late SRAM clock of
-  `u_fact0` (2.107 ns, 0.42 ns after the earliest flop) fails the check
-  once the SRAMs' 0.300 ns advance is counted. The tree step then
-  balanced each SRAM clock to 0.3 ns before the latest tree's mean, and
-  gave `u_fact0`'s three delay buffers (0.095 ns each) that the check,
-  which counts the SRAM against the earliest flop, does not allow (trial
-  tr40, record 035); the ECO's trim weighed the flops only (0.456 ns,
-  under its 0.50 ns target) and did nothing. Since 2646cc4 and d2837c5
-  the balance and the trim count the SRAMs as the check does; run 036's
-  tree database passes at every corner, but no final database has been
-  checked with them. The balance still works on placement estimates, so
-  the trim on the first extraction is what holds the final figure, and
-  its lift has not acted in a run.
-- The route step's session takes clk_core trunks off their layers:
-  `net16061` in runs 026, 027, 029 and 030, three trunks in run 032, and
-  `net16137` and `clock_split_0_516149` in run 035, which the restore step
-  put back. Since a807255 the ECO's route sessions hold the trunks as
-  obstructions, so only the main route and its antenna round move them.
-  The restore step's test of a trunk (`trunk_breaks`) read path segments
-  only, and `make check-rules` every shape: on run 035 they disagreed on
-  `clock_split_0_016148`, a Metal2 stub in two segments of 1.88 um whose
-  far via has a Metal3 patch 3.2 um from the pin, which the restore left
-  and the check fails. Since f9c8aae the test reads
-  the patches too; on run 035's last ECO database the restore step then
-  restored that trunk and `make check-rules` passed every rule (trial
-  tr39), but no whole run has used it. A lock of the
-  trunks for the main route (trials tr2 to tr7) and a do-not-touch mark
-  (tr8, tr8b) did not hold, and why the router takes a trunk up is
-  inferred, not read in its code.
-- Run 024's ECO diverged (setup -0.645, -0.945, -1.911 ns) on
-  `u_solver.write_symbol`'s chain of `sg13g2_buf_1` fanout buffers from
-  placement (`fanout12010` to `fanout12026`, 1,500 um from the register
-  to its loads), which no timing repair sized up in runs 024 to 027; in
-  run 025 that path had +0.867 ns. Run 026's first ECO round read
-  -1.163 ns through a `sg13g2_inv_1` on 329 fF of wire and the same kind
-  of chain. The chains are the resize step's fanout repair (1,180 fanout
-  violations, 6,307 buffers, nearly all `sg13g2_buf_1`): the flow gives
-  that repair no slew or capacitance margin, so a `sg13g2_buf_1` with
-  eight loads over 1,700 um is within the Liberty limits, and timing
-  repair sizes only failing paths. Gain buffering ahead of placement
-  with margins of 60% and 50% took the placement's worst setup from
-  -3.79 ns to -0.49 ns at 2.7% more area (trials tr12 to tr15 on run
-  029's placement, in runs/030_restore_step.rst). Put into the flow
-  (trial tr16 from run 030's placement), it gave +0.02 ns of setup after
-  the tree against -0.07 ns, but 29% more estimated wire, 1,121 hold
-  buffers against 326 and a global route that did not clear its
-  overflow, so it is not in the flow.
-- The ECO's first round crashed the detailed router's pin access
-  (signal 11, `FlexPA::genInstRowPattern`) in runs 031, 034 and 035
-  while the ECO ran in the route step's session, whose router held the
-  main route's design: run 035 showed it in the round's incremental
-  global route, before any detailed route of the round (inferred from the
-  log and the stack, not read in the code). The ECO now runs in the fill
-  step's session, which runs no detailed route while it lasts, with each
-  route in a session of its own (9c30ad5, ee2198f) and whole global routes
-  (67c78a0: with an incremental one the first setup repair stopped with
-  GRT-0703, trials tr36 and tr36b). A route session reads a stored
-  database, and two changed nets of run 035's first round lost a point of
-  extension 0 that they had (FLW-1064: `u_fact0.macro_dout[63]`,
-  `net354`); sign-off's routing and lvs found no open on the final
-  database. Each route session finds every pin's access again (5 to 15
-  minutes a route).
-- The ECO's repair times a net that it adds on placement estimates: in
-  run 035 round 3's `repair_design` put a `sg13g2_buf_1` (`fanout17709`)
-  on 229 fF of routed wire, and a path timed at +0.292 ns read -0.358 ns
-  at the next extraction; round 4 repaired it. Run 035's rounds read
-  -1.512, -0.606, -0.327, -0.358 and +0.064 ns (run 032's -1.562, -0.754,
-  -0.826 and -0.146 ns in its three), so five rounds were needed.
-- Run 018's final database had an open on the clk_core trunk net
-  `net16025` (`wire16035` X to `clk_core_tap` A), open already after its
-  detailed route, which sign-off's routing, parasitics and lvs checks
-  found; the router reported no violation on it. The trunk nets of runs
-  020 to 026 are connected. The cause in run 018 is not found.
+- The tree step balances the clock trees on placement estimates, which
+  miss leaf nets across the `u_gram`/`u_sym` row and the 0.40 um trunks,
+  so the final skew rests on the ECO's clock trim on the first
+  extraction. The balance and the trim count each SRAM clock with its
+  0.3 ns advance, as `make check-clock-tree` does.
+- The route step's session takes clk_core trunks off their layers; the
+  restore step before the fill (`flow/trunk_restore_step.tcl`) puts them
+  back. Why the router takes a trunk up is inferred, not read in its
+  code; a lock of the trunks and a do-not-touch mark did not hold
+  (trials tr2 to tr8b).
+- The resize step's fanout repair leaves chains of `sg13g2_buf_1` with
+  no slew or capacitance margin, which only the timing repair and the ECO
+  size up. Gain buffering ahead of placement (trials tr12 to tr16) cut
+  placement's worst setup but gave 29% more estimated wire and a global
+  route that did not clear its overflow, so it is not in the flow.
+- The ECO times each net that it changes on a placement estimate until
+  the next extraction, and those estimates fall short of the routed
+  nets on long paths, so the ECO needs several rounds (run 037: five, its
+  extractions reading -1.742, -1.499, -0.597, -0.002 and +0.124 ns).
+- The tool's `repair_timing` takes the detailed route's parasitics when
+  every signal net has a wire, and then stops (RSZ-0074, or signal 11);
+  `flow/eco_repair.tcl` has it see the ECO's database as not wholly
+  routed for the length of the repair. This depends on the wrapper of
+  the installed OpenROAD; `make check-eco-repair` (in CI) and FLW-1070 in
+  the flow fail if that wrapper changes.
+- Each ECO route runs in a session of its own on a stored database. A
+  router that reads a stored database loses the point after a path's
+  first point of extension 0 at die and SRAM edge pins; such nets keep
+  the wires that the ECO's session holds, and changed nets that lack
+  such a point are listed (FLW-1064) and left to sign-off's routing and
+  lvs checks. Each session finds every pin's access again.
+- The ECO's global route gives `net10955` (from `load_slew10965` to
+  `wire10964` and `_237305_`, above `u_fact0`) a path along the macro's
+  north edge on Metal5, and each of run 037's ECO routes ended with one
+  short of that net's Metal5 jog against a reserved Metal5 line
+  (y = 203.18 to 203.38 um) at a different x. Why the router does not
+  leave that row on Metal4 there is not read.
+- The ECO's antenna round prints EST-0026 (a missing route to a pin, up
+  to the message limit) from its global route, on nets whose new diodes
+  the session's global routes do not reach; no timing is read from those
+  parasitics, since the next round reads its own extraction.
+- Run 018's final database had an open on a clk_core trunk net after
+  its detailed route, which sign-off's routing, parasitics and lvs checks
+  found and the router did not report. Its cause is not found; no later
+  run has shown it.
 - The synthesized design is about twice the hand-off estimate of 32,000
   cells, even at `LANES` = 2 (run 001). The kit has no full-adder cell, so
   the 25 multipliers of the two units dominate.
@@ -313,30 +216,21 @@ Known misses and weaknesses:
   alone in `tr39_restore_step.tcl` at f9c8aae, and `eco_path_report.tcl`,
   trial tr38's read-only path report on ECO databases, at a77b69a;
   `tr41_trim_predict.tcl`, the ECO's clock trim once on a stored
-  database without writing it, at 2646cc4) and
+  database without writing it, at 2646cc4; `tr42_routed_repair.tcl`,
+  the tool's timing repair on a wholly wired database of the platform's
+  `gcd` example, with and without `flow/eco_repair.tcl`, at f0bba71) and
   `scripts/eco_trial.tcl`
   (an ECO round on a stored database); none is part of the flow or of CI.
 - CI (`.ci/run`) runs `make test` beside `make ci-flow`, which reads the
   file list of `design.json` once and runs the checks of the placed design
-  side by side. It passed in a clean clone with an empty HOME at 2646cc4
-  in 961 s beside run 036's tree step on this slower machine and at
-  3910779 in 972 s beside its ECO, at ad66118
-  in 551 s and at a77b69a in 548 s beside run 035 on eight threads
-  (f9c8aae changes the trunk restore step, which CI does not run, and
-  records), and at 3647082 in 483 s; on the CI machine it
-  passed in 404 s at 641d9c5 and in 643 s at 45b1635, earlier it took
-  21.5 minutes on a quiet
-  machine at 4611181 and 31 minutes at 2ecaff7 with two sign-off runs
-  beside it, before `make test` ran beside the flow.
+  (and `make check-eco-repair`) side by side. It passed in a clean clone
+  with an empty HOME at f0bba71 in 835 s beside run 037 on eight threads;
+  the CI machine passed b7124d1 in 944 s.
 
-[signoff/pending](signoff/pending) has held no row since run 030, whose
-sign-off it served. Of the layouts of the RTL at HEAD, run 032 failed
-sign-off (routing, lvs, parasitics, slack, clocks) and run 035 passed it
-but failed two own checks (clock tree at slow, trunk rule; Status
-above). These are failures of the layouts, not items whose limit or
-check is in doubt, so they are not pending rows. The
-design is timed flat, since it is one level: sign-off's timing is the flat
-timing.
+[signoff/pending](signoff/pending) is empty: the misses above are
+failures of the layouts, not items whose limit or check is in doubt. The
+design is timed flat, since it is one level: sign-off's timing is the
+flat timing.
 
 ## Tools
 
