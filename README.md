@@ -224,7 +224,8 @@ Known misses and weaknesses:
 - CI (`.ci/run`) runs `make test` beside `make ci-flow`, which reads the
   file list of `design.json` once and runs the checks of the placed design
   (and `make check-eco-repair`) side by side. It passed in a clean clone
-  with an empty HOME at f0bba71 in 835 s beside run 037 on eight threads;
+  with an empty HOME at f0bba71 in 835 s and at 6e2665d in 945 s, each
+  beside run 037 on eight threads;
   the CI machine passed b7124d1 in 944 s.
 
 [signoff/pending](signoff/pending) is empty: the misses above are
