@@ -141,13 +141,40 @@ sign-off ran from that fill step. A ``make signoff`` at 6e2665d from a
 clean checkout would go through the same stages up to round 5; it has
 not been run.
 
-State of this record
---------------------
+The final database
+------------------
 
-This record was written while the finish stage and sign-off of the
-fill step at 6e2665d were running; it holds no sign-off figure, no own
-check on a final database and no hand-off view. The restore step's
-step restored ``net16138``, routed 3 nets again and wrote 146 other
-nets' wires back (FLW-1044); its route, like every ECO route, ended with
-one violation, ``net10955``'s Metal5 on the reserved line at
-y = 203.18 um, now at x = 117.82 um (``5_3_trunk_restore_drc.rpt``).
+The finish stage of the resumed fill step (ORFS ``do-finish``) wrote
+``6_final.odb``, its netlist and SPEF at 05:47, but no GDS: that target
+has no GDS step. The own checks that do not read the GDS or sign-off's
+output ran on that database:
+
+- ``make check-clock-tree``: passes at every corner. Over flops and
+  SRAMs with the SRAMs advanced 0.300 ns: 0.435 ns at slow (flops 1.691
+  to 2.126 ns, SRAMs 1.632 to 1.810 ns), 0.353 ns typical, 0.343 ns
+  fast; over the flops 0.435, 0.302 and 0.228 ns; insertion 2.126, 1.405
+  and 0.984 ns. The tree database reads as in run 036 (0.406, 0.286 and
+  0.332 ns).
+- ``make check-outline``: passes (standard cells at 47.85% of the core
+  outside the macros).
+- ``make scan-sim``: passes, 8 chains, 8,720 flops.
+- ``make area-report``: 1,319,931 um2, +32.1% on synthesis (repair
+  buffers 6,573, clock tree 2,345 cells, hold cells 978, diodes 459).
+- ``make check-rules``: fails on two items. A 2.120 um Metal3 piece of
+  the clk_core trunk net ``net16139`` at (1474.46, 508.52) um, on a pin
+  but outside pin access (stubs 2.00 um at most); the restore step did
+  not list that trunk as off its layers. And ``net10955``'s Metal5
+  segment (183.94, 202.34) to (184.14, 204.64) um across the reserved
+  line at y = 203.28 um (-0.940 um where 0.310 um is needed), the
+  violation that every ECO route left. Trunk width and spacing, the
+  trunk's clearance of the reserved lines, and the padding (1,650 cells)
+  pass.
+
+The GDS target (``make ... gds``) was then run in the same build folder;
+since the clone's files were newer than the stored results, it began the
+flow again from synthesis and was stopped in the global route (it
+rewrote the results up to the tree step; the final database and the
+fill step's results were not touched). Sign-off, ``make check-em``,
+``make check-top-metal``, the four-state simulation and ``make handoff``
+did not run on run 037's final database, and it has no sign-off
+verdict. runs/signoff.csv stays run 035's record.

@@ -455,13 +455,15 @@ Runs
        placement estimates (f0bba71) took round 3 past the stop of
        b7124d1, five rounds to +0.124 / +0.054 ns; the fill step again
        at 6e2665d from the ECO's final database, since the restore step
-       took out the tree's dummy loads (runs/037_routed_repair.rst)
+       took out the tree's dummy loads; clock tree check passes (0.435 ns
+       at slow), check-rules fails on two items, no GDS and no sign-off
+       (runs/037_routed_repair.rst)
      - +0.124 (ECO's last extraction)
      -
      - +0.054 (ECO's last extraction)
      - 0
      - 1 (each ECO route: ``net10955`` on a reserved Metal5 line)
-     - 999,237 (synthesis)
+     - 1,319,931 (final)
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.

@@ -36,9 +36,19 @@ on placement estimates for the nets that it changes. The restore step
 then took the tree's dummy loads for the trim's buffers; since 6e2665d it
 takes out only the buffers that the trim marked. The fill step ran again
 at 6e2665d from the ECO's final database (the one edit: the mark on
-round 1's two trimmed buffers), and the finish stage and sign-off ran
-from it. Its sign-off had not finished when this was written, so no
-sign-off figure or own check of its final database is given here.
+round 1's two trimmed buffers), and the finish stage ran from it. On
+that final database the clock tree check passes at every
+corner (0.435 ns over flops and SRAMs at slow, 0.353 ns typical,
+0.343 ns fast; insertion 2.126, 1.405 and 0.984 ns), and the outline
+check (47.85%), the scan shift (8 chains, 8,720 flops) and the area
+report (+32.1%) pass. `make check-rules` fails on two items:
+`net16139` keeps a 2.120 um Metal3 piece outside pin access (stubs
+2.00 um at most), and `net10955`'s Metal5 crosses the reserved line at
+y = 203.28 um (-0.940 um where 0.310 um is needed). Sign-off, EM,
+TopMetal2, the four-state simulation and the hand-off views were not run
+on it: the finish stage of the resumed fill step wrote no GDS, and the
+GDS target then began the flow again from synthesis in that build folder
+and was stopped. So run 037 gives no sign-off verdict.
 
 The last layout with **SIGNOFF PASS** and every own check passing on the
 same final database is run 030 (`make signoff` in a clean clone of
