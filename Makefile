@@ -67,6 +67,14 @@ check-resets:
 check-eco-repair:
 	openroad -exit -no_init scripts/check_eco_repair.tcl
 
+# The route rules' flow code (trunk pieces, reserved Metal5 lines, Metal5
+# over the SRAMs) on a small database built from the platform's and the
+# kit's LEFs.
+check-route-rules:
+	PLATFORM_LEF_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2/lef \
+	  SRAM_LEF=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	  openroad -exit -no_init scripts/check_route_rules.tcl
+
 # Gate-level simulations in Icarus. Either netlist can be named on the
 # command line, for example a netlist written from a placed database.
 SIM_WORK = $(FLOW_WORK)/objects/ihp-sg13g2/jd_top/$(FLOW_VARIANT)
@@ -122,7 +130,7 @@ TEST_CHECKS = lock,design,bench,mutants,coverage
 SIGNOFF_CORES ?=
 SIGNOFF_JOBS = $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 
-.PHONY: test early ci-flow ci-checks check-eco-repair
+.PHONY: test early ci-flow ci-checks check-eco-repair check-route-rules
 
 test:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only $(TEST_CHECKS) --out build/signoff/test
@@ -146,7 +154,7 @@ ci-flow:
 	$(MAKE) place
 	$(MAKE) -j $(CI_JOBS) --keep-going --output-sync=target ci-checks
 
-ci-checks: check-flow check-placed check-resets check-eco-repair early
+ci-checks: check-flow check-placed check-resets check-eco-repair check-route-rules early
 
 # The whole level from a clean flow folder to GDS (the ECO and the trunk
 # restore run before the fill, flow/eco_step.tcl), then sign-off of the

@@ -1,3 +1,6 @@
+# flow/reserved_lines.tcl: no routed shape on a reserved Metal5 line.
+source $::env(FLOW_SCRIPTS)/reserved_lines.tcl
+
 # NETS WITHOUT WIRES
 # Every signal net with two or more pins must have a wire once the ECO's
 # detailed route has run. In run 017 the antenna repair shared each round's
@@ -26,6 +29,7 @@ proc eco_check_routed {} {
   if {[llength $names]} {
     utl::error FLW 984 "ECO: [llength $names] nets without wires after detailed routing, first [lrange $names 0 9]."
   }
+  reserved_line_check "ECO route"
 }
 
 # The ECO's detailed route (the route step's arguments, ::all_args), and

@@ -50,3 +50,4 @@ proc no_routes_beside_macros {} {
   utl::info FLW 990 "Routing obstructions on Metal2 to Metal5 in $strips strips between a macro and the die edge."
 }
 no_routes_beside_macros
+

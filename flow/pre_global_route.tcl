@@ -65,6 +65,8 @@ if {[trunk_clear_columns]} {
 # as well, with 100 rounds, gave 412, so only Metal2 is changed.
 set_global_routing_layer_adjustment Metal2 0.55
 source $::env(FLOW_SCRIPTS)/macro_strips.tcl
+source $::env(FLOW_SCRIPTS)/reserved_lines.tcl
+no_metal5_over_macros
 
 # SMALL OVERFLOW
 # The stock script routes again after power recovery without

@@ -491,6 +491,10 @@ set_global_routing_layer_adjustment Metal2 0.55
 # What the last round's route breaks is repaired after it, and a last
 # extraction then gives the final figures.
 set changed 0
+# The route step's database holds no shape on a reserved line
+# (flow/reserved_lines.tcl).
+reserved_line_check "Route step"
+
 for {set round 1} {$round <= $::eco_rounds + 1} {incr round} {
   eco_parasitics $round
   eco_report $round

@@ -240,48 +240,11 @@ proc trunk_wire_boxes {wire} {
   return $boxes
 }
 
-# The patches of a wire (the router's rectangles beside its vias),
-# {layer_name x1 y1 x2 y2} in database units.
-proc trunk_wire_patches {wire} {
-  set patches {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set layer ""
-  set last ""
-  while {1} {
-    set op [$decoder next]
-    switch -- $op {
-      0 - 1 - 2 - 3 {
-        set layer [$decoder getLayer]
-        set last ""
-        if {$op != 0} {
-          set last [lrange [$wire getCoord [$decoder getJunctionValue]] 0 1]
-        }
-      }
-      4 { set last [lrange [$decoder getPoint] 0 1] }
-      5 { set last [lrange [$decoder getPoint_ext] 0 1] }
-      6 - 7 {
-        set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
-        set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
-      }
-      8 {
-        set id [$decoder getJunctionId]
-        lassign [lmap k {0 1 2 3} { $wire getData [expr {$id + $k}] }] dx1 dy1 dx2 dy2
-        lassign $last x y
-        lappend patches [list [$layer getName] [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
-      }
-      12 { break }
-    }
-  }
-  return $patches
-}
-
 # A trunk's shapes that are not pin access: off Metal4 and Metal5, not a
 # via's metal, and longer than 2.0 um or farther than 2.0 um from a pin.
-# Segments and patches both count, as in make check-rules: in run 035 a
-# 0.57 um Metal3 patch of clock_split_0_016148, 3.2 um from its pin at the
-# far end of a Metal2 stub of two 1.88 um segments, failed that check
-# while this test, reading segments only, passed it.
+# Segments and patches both count, each by its box with the segment's
+# extensions (trunk_wire_pieces), so that this test counts every piece that
+# make check-rules counts.
 proc trunk_breaks {net} {
   set limit [expr {round(2.0 * [trunk_restore_dbu])}]
   set tech [ord::get_db_tech]
@@ -297,18 +260,14 @@ proc trunk_breaks {net} {
     lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   set breaks {}
-  foreach segment [concat [trunk_wire_segments [$net getWire]] [trunk_wire_patches [$net getWire]]] {
-    lassign $segment layer_name x1 y1 x2 y2
+  foreach piece [trunk_wire_pieces [$net getWire]] {
+    lassign $piece layer_name kind - - - - xa ya xb yb
     set layer [$tech findLayer $layer_name]
     set level [$layer getRoutingLevel]
     if {$level == $metal4 || $level == $metal5} {
       continue
     }
-    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-    set xa [expr {min($x1, $x2)}]
-    set xb [expr {max($x1, $x2)}]
-    set ya [expr {min($y1, $y2)}]
-    set yb [expr {max($y1, $y2)}]
+    set length [expr {max($xb - $xa, $yb - $ya)}]
     set reach ""
     foreach pin $pins {
       lassign $pin px1 py1 px2 py2
@@ -316,7 +275,7 @@ proc trunk_breaks {net} {
       set reach [expr {$reach eq "" ? $gap : min($reach, $gap)}]
     }
     if {$level > $metal5 || $length > $limit || $reach eq "" || $reach > $limit} {
-      lappend breaks [format "%s %.2f um at (%.2f, %.2f)" $layer_name [expr {$length / double([trunk_restore_dbu])}] \
+      lappend breaks [format "%s %.3f um at (%.2f, %.2f)" $layer_name [expr {$length / double([trunk_restore_dbu])}] \
                         [expr {$xa / double([trunk_restore_dbu])}] [expr {$ya / double([trunk_restore_dbu])}]]
     }
   }

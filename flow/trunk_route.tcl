@@ -342,6 +342,82 @@ proc trunk_clear_columns {} {
   return $moved
 }
 
+# The pieces of a wire off its vias, as make check-rules reads them (the
+# same decoding as its wire_shapes): each segment, at its width (a rule's
+# where the path has one) and with its extensions, and each patch, as
+# {layer_name kind x1 y1 x2 y2 bx1 by1 bx2 by2}: kind segment or patch,
+# the centre line (a patch: its box) and the box, in database units.
+# Every length limit on trunk pieces is taken on the box.
+proc trunk_wire_pieces {wire} {
+  set pieces {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set width 0
+  set last ""
+  while {1} {
+    set op [$decoder next]
+    switch -- $op {
+      0 - 1 - 2 - 3 {
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        set last ""
+        if {$op != 0} {
+          lassign [$wire getCoord [$decoder getJunctionValue]] x y
+          set last [list $x $y [expr {$width / 2}]]
+        }
+        if {$op == 3} {
+          set layer ""
+        }
+      }
+      4 - 5 {
+        if {$op == 4} {
+          lassign [$decoder getPoint] x y
+          set point [list $x $y [expr {$width / 2}]]
+        } else {
+          set point [lrange [$decoder getPoint_ext] 0 2]
+        }
+        if {$last ne "" && $layer ne "" && [lrange $last 0 1] ne [lrange $point 0 1]} {
+          lassign $last xa ya ea
+          lassign $point xb yb eb
+          set half [expr {$width / 2}]
+          if {$ya == $yb} {
+            if {$xa > $xb} { lassign [list $xb $eb $xa $ea] xa ea xb eb }
+            set box [list [expr {$xa - $ea}] [expr {$ya - $half}] [expr {$xb + $eb}] [expr {$ya + $half}]]
+          } else {
+            if {$ya > $yb} { lassign [list $yb $eb $ya $ea] ya ea yb eb }
+            set box [list [expr {$xa - $half}] [expr {$ya - $ea}] [expr {$xa + $half}] [expr {$yb + $eb}]]
+          }
+          lappend pieces [list [$layer getName] segment {*}[lrange $last 0 1] {*}[lrange $point 0 1] {*}$box]
+        }
+        set last $point
+      }
+      6 - 7 {
+        set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+        lassign $last x y
+        set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+        set width [$layer getWidth]
+        set last [list $x $y [expr {$width / 2}]]
+      }
+      8 {
+        set id [$decoder getJunctionId]
+        lassign [lmap k {0 1 2 3} { $wire getData [expr {$id + $k}] }] dx1 dy1 dx2 dy2
+        lassign $last x y
+        set box [list [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+        lappend pieces [list [$layer getName] patch {*}$box {*}$box]
+      }
+      11 {
+        set width [[$decoder getRule] getWidth]
+        if {$last ne ""} {
+          lset last 2 [expr {$width / 2}]
+        }
+      }
+      12 { break }
+    }
+  }
+  return $pieces
+}
+
 # TRUNK PINS UNDER THEIR RUNS
 # The router takes a trunk's Metal4 run straight from its driver and meets
 # a load pin that lies beside the run by a Metal3 jog, since Metal5 leaves
@@ -355,44 +431,6 @@ proc trunk_clear_columns {} {
 # fixed cells, and FIRM from then on), the moved cells' nets are routed
 # again by an incremental global route, and the trunks are routed again;
 # twice at most.
-proc trunk_wire_segments {wire} {
-  set segments {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set layer ""
-  set last ""
-  while {1} {
-    set op [$decoder next]
-    if {$op == 12} {
-      break
-    }
-    switch -- $op {
-      0 - 1 - 2 - 3 {
-        set layer [$decoder getLayer]
-        set last ""
-        if {$op != 0} {
-          set last [lrange [$wire getCoord [$decoder getJunctionValue]] 0 1]
-        }
-      }
-      4 - 5 {
-        if {$op == 4} {
-          set point [lrange [$decoder getPoint] 0 1]
-        } else {
-          set point [lrange [$decoder getPoint_ext] 0 1]
-        }
-        if {$last ne "" && $layer ne "" && $last ne $point} {
-          lappend segments [list [$layer getName] {*}$last {*}$point]
-        }
-        set last $point
-      }
-      6 - 7 {
-        set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
-        set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
-      }
-    }
-  }
-  return $segments
-}
 
 # The jogs of the trunks: {cell dx} for each Metal2 or Metal3 piece along a
 # row longer than the limit, dx from the pin's end of the piece to its
@@ -411,9 +449,11 @@ proc trunk_jogs {limit} {
     if {[$net getWire] eq "NULL"} {
       continue
     }
-    foreach segment [trunk_wire_segments [$net getWire]] {
-      lassign $segment layer x1 y1 x2 y2
-      if {$layer ni {Metal2 Metal3} || $y1 != $y2 || abs($x2 - $x1) <= $limit} {
+    foreach piece [trunk_wire_pieces [$net getWire]] {
+      lassign $piece layer kind x1 y1 x2 y2 bx1 by1 bx2 by2
+      # The limit holds for the piece's box with its extensions, as in
+      # make check-rules.
+      if {$layer ni {Metal2 Metal3} || $kind ne "segment" || $y1 != $y2 || $bx2 - $bx1 <= $limit} {
         continue
       }
       # The pin nearest to either end of the piece.
