@@ -1082,8 +1082,9 @@ narrow places between the reserved lines. With six taps the clk_core trunk
 gained branches, and on the global route of trial t2 two such jogs were
 over the limit: 7.40 um at ``u_cg_solver``'s CLK pin and 5.96 um at the
 input of a trunk buffer. After the trunks are routed, each Metal2 or
-Metal3 jog of more than 2.0 um along a row with a pin at one end (within
-0.5 um) therefore moves the cell of that pin by the sites that put the pin
+Metal3 jog whose box (with the segment's extensions, as ``make
+check-rules`` measures it) is longer than 2.0 um along a row, with a pin
+at one end (within 0.5 um), therefore moves the cell of that pin by the sites that put the pin
 under the run at its other end (clear of the columns and of fixed cells, and FIRM), the moved
 cells' nets are routed again by an incremental global route, and the
 trunks are routed again, twice at most. On trial t2's global route
@@ -1107,8 +1108,7 @@ trunk route left them, before the main route, in the results folder
 (``flow/pre_detail_route.tcl``, ``trunk_saved.tcl``). After the ECO, in
 the fill step's session before the fill, whose router has not run before
 (``flow/trunk_restore_step.tcl``), a trunk with a shape that is not pin
-access (a path segment or a patch of the router's, as ``make
-check-rules`` reads them) gets those wires back, if its pins are where they were, and every
+access gets those wires back, if its pins are where they were, and every
 other net with a shape on the same layer within 0.5 um of a shape that the
 restore added (the trunk spacing of 0.42 um and a margin) loses its wires
 and is routed again in an incremental route. Read from the stored
@@ -1116,7 +1116,12 @@ database, the router loses the point after a path's first point of
 extension 0 (ECO, below) and writes the nets back as it read them, so
 every net that was not routed again, and the restored trunk, get their
 wires back as the ECO left them after that route. The restore's
-antenna check reports a miss (FLW-1045) and leaves it to sign-off. Until
+antenna check reports a miss (FLW-1045) and leaves it to sign-off. The
+restore and the trunk route's jog test read each path segment by its box
+with its extensions, and each patch of the router's, through one decoding
+of the wire (``trunk_wire_pieces``) that is the same as ``make
+check-rules``'; ``make check-route-rules`` tests both on a small database
+built from the LEFs. Until
 run 035 the restore read path segments only, and passed a 0.57 um Metal3
 patch of ``clock_split_0_016148`` 3.2 um from its pin, which the check
 failed; with patches read too, the restore step on run 035's last ECO
@@ -1242,6 +1247,31 @@ ECO. On run 019's tree database the net then runs above ``u_fact1``
 the same strips had left every route as it was. The pins stand beside no
 macro, so their strips stay open. The reserved-track and abstract checks
 count only obstructions that cross the die, so these do not change them.
+
+Metal5 over the SRAMs
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs block Metal1 to Metal4, so a Metal5 track takes a Via4 down only
+where the via's Metal4 landing (0.145 um from the track) keeps the SRAM
+obstruction's Metal4 spacing (0.21 um): 0.355 um or more outside the
+outline, taken as 0.5 um. From a track over an SRAM or nearer its edge
+than that, the way to Metal4 runs on Metal5 against the track direction,
+and crosses a reserved line wherever one lies between the track and the
+nearest track that takes a via. Before the global route, each SRAM
+therefore gets a Metal5 routing obstruction over its width, from the first
+reserved line above the highest via-taking track below it to the last line
+below the lowest via-taking track above it (``flow/reserved_lines.tcl``,
+``no_metal5_over_macros``); the tracks between a via-taking track and that
+line stay open.
+
+Every route of the flow is then checked against the reserved lines with
+``make check-rules``' measure (half the Metal5 width plus the shape's
+spacing from each line): the route step's database when the fill step
+reads it, and each of the ECO's and the restore step's routes
+(``reserved_line_check``); a shape too near a line stops the flow
+(FLW-1071). ``make check-route-rules`` tests the test and the
+obstructions on six SRAMs at different heights against a count of the
+tracks from which Metal4 is reached only across a line.
 
 Parasitics and repair
 ~~~~~~~~~~~~~~~~~~~~~

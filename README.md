@@ -233,10 +233,10 @@ Known misses and weaknesses:
   (an ECO round on a stored database); none is part of the flow or of CI.
 - CI (`.ci/run`) runs `make test` beside `make ci-flow`, which reads the
   file list of `design.json` once and runs the checks of the placed design
-  (and `make check-eco-repair`) side by side. It passed in a clean clone
-  with an empty HOME at f0bba71 in 835 s and at 6e2665d in 945 s, each
-  beside run 037 on eight threads;
-  the CI machine passed b7124d1 in 944 s.
+  (and `make check-eco-repair` and `make check-route-rules`) side by side.
+  It passed in a clean clone with an empty HOME at d92cabe in 894 s,
+  beside run 038 on eight threads; the CI machine passed 335d8b6 in
+  729 s.
 
 [signoff/pending](signoff/pending) is empty: the misses above are
 failures of the layouts, not items whose limit or check is in doubt. The
@@ -276,6 +276,7 @@ The slot library in `tests/cases/` is written by
 | `make check-placed check-flow check-resets` | floorplan, scan and constraint targets, and timed reset assertion, on the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-eco-repair` | the ECO's timing repair wrapper (`flow/eco_repair.tcl`) against the installed OpenROAD, without a design |
+| `make check-route-rules` | the flow's trunk piece tests, reserved-line test and Metal5 obstructions over the SRAMs (`flow/trunk_route.tcl`, `flow/trunk_restore.tcl`, `flow/reserved_lines.tcl`) on a small database built from the platform's and the kit's LEFs |
 | `make ci-flow` | all of the above, as CI runs it |
 | `make cts route finish` | clock trunks and trees, tree balance and repair, global routing with repair, detailed routing, the ECO on extracted parasitics and the trunk restore before the fill, fill and GDS |
 | `make global-route` | global routing with its repair alone, to judge a change before detailed routing |
