@@ -148,12 +148,14 @@ Known misses and weaknesses:
   the wires that the ECO's session holds, and changed nets that lack
   such a point are listed (FLW-1064) and left to sign-off's routing and
   lvs checks. Each session finds every pin's access again.
-- The ECO's global route gives `net10955` (from `load_slew10965` to
-  `wire10964` and `_237305_`, above `u_fact0`) a path along the macro's
-  north edge on Metal5, and each of run 037's ECO routes ended with one
-  short of that net's Metal5 jog against a reserved Metal5 line
-  (y = 203.18 to 203.38 um) at a different x. Why the router does not
-  leave that row on Metal4 there is not read.
+- A Metal5 track over an SRAM, or within 0.355 um of its outline, takes
+  no via to Metal4, so a wire there reaches Metal4 only across a
+  reserved line or beyond the SRAM's end; each of run 037's ECO routes
+  left `net10955` across the line at y = 203.28 um above `u_fact0`. The
+  flow now puts a Metal5 routing obstruction over each SRAM and its
+  trapped edge tracks before the global route, and stops (FLW-1071) on a
+  shape too near a reserved line after every route. A route that cannot
+  keep clear of a line now stops the flow instead of leaving the shape.
 - The ECO's antenna round prints EST-0026 (a missing route to a pin, up
   to the message limit) from its global route, on nets whose new diodes
   the session's global routes do not reach; no timing is read from those
