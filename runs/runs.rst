@@ -464,6 +464,19 @@ Runs
      - 0
      - 1 (each ECO route: ``net10955`` on a reserved Metal5 line)
      - 1,319,931 (final)
+   * - 038
+     - d92cabe
+     - ``make signoff`` from a clean checkout; Metal5 obstructions over the
+       SRAMs, reserved-line test after every route, trunk tests on boxes;
+       ECO in three rounds, every route 0 violations; SIGNOFF PASS;
+       clock tree, check-rules, EM, TopMetal2 pass
+       (runs/038_route_rules.rst)
+     - +0.102
+     -
+     - +0.046
+     - 0
+     - 0
+     - 1,320,800 (sign-off)
 
 Up to run 006, slack is at the slow corner (setup) and the fast corner
 (hold), placed with estimated wires and ideal clocks, before timing repair.

@@ -17,38 +17,16 @@ The views for the chip (`make handoff`) and how to integrate the block are in [d
 
 ## Status
 
-The RTL at HEAD is not signed off: no layout of it has passed sign-off
-and every own check on one final database. It holds 01bb8e0's change of
-the input and the sequencer (each entry of the input's skid buffer
-carries the set committed in the cycle after its word moved at the port,
-and `BUSY` no longer reads 0 for one cycle after a slot's last word);
-the `params` and `registers` runs test both, and `make test` passes.
-
-Run 037 ([runs/037_routed_repair.rst](runs/037_routed_repair.rst)) lays
-out the RTL at HEAD from an empty build folder (`make signoff` in a clean
-clone of b7124d1, moved to f0bba71 before the fill step). Its ECO
-converged in five rounds, to setup +0.124 ns, hold +0.054 ns and no slew
-or capacitance miss on the last extraction. At b7124d1 the flow stopped
-in round 3, whose `repair_design` added no net: the tool's timing repair
-on a wholly wired database stops (RSZ-0074, or signal 11 without a
-global route), and `flow/eco_repair.tcl` (f0bba71) keeps the ECO's repair
-on placement estimates for the nets that it changes. The restore step
-then took the tree's dummy loads for the trim's buffers; since 6e2665d it
-takes out only the buffers that the trim marked. The fill step ran again
-at 6e2665d from the ECO's final database (the one edit: the mark on
-round 1's two trimmed buffers), and the finish stage ran from it. On
-that final database the clock tree check passes at every
-corner (0.435 ns over flops and SRAMs at slow, 0.353 ns typical,
-0.343 ns fast; insertion 2.126, 1.405 and 0.984 ns), and the outline
-check (47.85%), the scan shift (8 chains, 8,720 flops) and the area
-report (+32.1%) pass. `make check-rules` fails on two items:
-`net16139` keeps a 2.120 um Metal3 piece outside pin access (stubs
-2.00 um at most), and `net10955`'s Metal5 crosses the reserved line at
-y = 203.28 um (-0.940 um where 0.310 um is needed). Sign-off, EM,
-TopMetal2, the four-state simulation and the hand-off views were not run
-on it: the finish stage of the resumed fill step wrote no GDS, and the
-GDS target then began the flow again from synthesis in that build folder
-and was stopped. So run 037 gives no sign-off verdict.
+Run 038 ([runs/038_route_rules.rst](runs/038_route_rules.rst)) is
+`make signoff` in a clean clone of d92cabe from an empty build folder,
+with no change of commit. It gives **SIGNOFF PASS** (setup +0.102 ns,
+hold +0.046 ns), and on its final database the clock tree check passes
+at every corner (0.455 ns at slow over flops and SRAMs), and
+`make check-rules` (trunks, padding, reserved lines), `make check-em`
+and `make check-top-metal` pass. Its scan shift, four-state simulation,
+area report and hand-off views had not finished when this was written,
+so the RTL at HEAD is not yet shown signed off with every own check, and
+the figures table below is still run 030's.
 
 The last layout with **SIGNOFF PASS** and every own check passing on the
 same final database is run 030 (`make signoff` in a clean clone of
