@@ -24,8 +24,8 @@ Flow
   4.040 um Metal3 piece), restored; 5 nets routed again.
 - Finish stage wrote the final database and the GDS (10:24).
 
-Sign-off and own checks (from the run's log, read while it ran)
----------------------------------------------------------------
+Sign-off and own checks (from the run's log)
+--------------------------------------------
 
 - ``signoff run --record``: **SIGNOFF PASS** jd_top, 28 passed (setup
   +0.102 ns, hold +0.046 ns, power 61.006 mW, cell area 1,320,800 um2,
@@ -38,6 +38,13 @@ Sign-off and own checks (from the run's log, read while it ran)
   1.640 um; trunk spacing nearest 0.430 um; 1,650 padded cells; 221,254
   Metal5 shapes clear of the reserved lines (worst 0.320 um where 0.310 um
   is needed).
-- Scan shift, four-state simulation, area report and hand-off views were
-  still running when this record was written; their results are not
-  recorded here.
+- ``make scan-sim``: PASS, 8 chains, 8,720 flops. ``make four-state`` on
+  the final netlist: PASS, 11 control outputs known over 64 cycles.
+  ``make area-report``: 1,320,836 um2, +32.2% on synthesis.
+- ``make handoff``: every view written (GDS, LEF abstract, Liberty and
+  SPEF at three corners, netlists, SDC per mode, scan chains); the
+  abstract check and the rule report pass.
+
+The run's log holds no make error and ends after the hand-off's rule
+report; its exit status was not captured, so exit 0 is read from the
+log, not from the shell.

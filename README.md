@@ -23,10 +23,13 @@ with no change of commit. It gives **SIGNOFF PASS** (setup +0.102 ns,
 hold +0.046 ns), and on its final database the clock tree check passes
 at every corner (0.455 ns at slow over flops and SRAMs), and
 `make check-rules` (trunks, padding, reserved lines), `make check-em`
-and `make check-top-metal` pass. Its scan shift, four-state simulation,
-area report and hand-off views had not finished when this was written,
-so the RTL at HEAD is not yet shown signed off with every own check, and
-the figures table below is still run 030's.
+and `make check-top-metal` pass, as do the scan shift (8 chains, 8,720
+flops), the four-state simulation of the final netlist, the area report
+(+32.2%) and the hand-off views with their abstract check and rule
+report. The log holds no make error; the exit status itself was not
+captured. The figures table below and the views described in the
+integration notes are still run 030's; they are not yet rewritten from
+run 038.
 
 The last layout with **SIGNOFF PASS** and every own check passing on the
 same final database is run 030 (`make signoff` in a clean clone of
