@@ -31,15 +31,9 @@ captured. The figures table below and the views described in the
 integration notes are still run 030's; they are not yet rewritten from
 run 038.
 
-The last layout with **SIGNOFF PASS** and every own check passing on the
-same final database is run 030 (`make signoff` in a clean clone of
-9e433bf, [runs/030_restore_step.rst](runs/030_restore_step.rst)). It
-carries the RTL before 01bb8e0, with both faults that 01bb8e0 repaired.
-The hand-off views that [doc/integration.rst](doc/integration.rst)
-describes are run 030's. [runs/signoff.csv](runs/signoff.csv) is the
-record of run 035 (a77b69a), a layout of the RTL at HEAD that passed
-sign-off (setup +0.077 ns, hold +0.020 ns) and failed the own clock tree
-check at slow (0.719 ns against 0.6 ns) and the trunk rule.
+Before run 038, the last layout with **SIGNOFF PASS** and every own
+check passing was run 030 (9e433bf, the RTL before 01bb8e0);
+[runs/signoff.csv](runs/signoff.csv) is now run 038's record.
 
 Release 1.0 is commit 2dabc75, run 021 (`make signoff RELEASE=1`,
 [runs/021_release_candidate.rst](runs/021_release_candidate.rst)): SIGNOFF
